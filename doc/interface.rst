@@ -1,0 +1,620 @@
+Rhodolite-TRC interface specification
+=====================================
+
+This document gives what is seen at the pins of ``trc_top`` and in its ring
+registers, fully enough to build a testbench from. Times are in core cycles
+unless a clock is named. A core cycle is one period of the selected core clock
+(``clk_dbg`` in FULL, ``clk_aon`` in LOW).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_dbg``
+     - in
+     - 1
+     -
+     - Debug PLL clock, 1.0 GHz, core clock in FULL
+   * - ``clk_aon``
+     - in
+     - 1
+     -
+     - Always-on clock, 250 MHz, core clock in LOW, rate controller
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - Fabric clock, 1.1 GHz, AXI4 master and fabric bus
+   * - ``clk_tp``
+     - in
+     - 1
+     -
+     - Trace PHY clock, 625 MHz
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Register ring clock, 100 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan clock, 100 MHz, used only while ``test_mode`` is 1
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - Reset of the AXI4 master side of the memory FIFOs, active low
+   * - ``rst_tp_n``
+     - in
+     - 1
+     - async
+     - Reset of the trace PHY side of the trace FIFO, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Register ring reset, active low
+   * - ``linkN_valid`` (N = 0 to 3)
+     - in
+     - 1
+     - core
+     - A flit is on ``linkN_header`` and ``linkN_payload`` this cycle
+   * - ``linkN_header``
+     - in
+     - 16
+     - core
+     - Flit header, see below
+   * - ``linkN_payload``
+     - in
+     - 128
+     - core
+     - Flit payload
+   * - ``linkN_credit``
+     - out
+     - 2
+     - core
+     - Credits returned this cycle (0, 1 or 2), or 3 for a credit restart
+   * - ``linkN_hold``
+     - out
+     - 1
+     - core
+     - Partner must stop sending
+   * - ``link_rate_low``
+     - out
+     - 1
+     - core
+     - 1 while the core runs on ``clk_aon``
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1
+     - ``clk_fab``
+     - AXI4 write address handshake
+   * - ``axi_awaddr``
+     - out
+     - 32
+     - ``clk_fab``
+     - Burst address, 64-byte aligned
+   * - ``axi_awlen``, ``axi_awsize``, ``axi_awburst``
+     - out
+     - 8, 3, 2
+     - ``clk_fab``
+     - Always 3 (four beats), 4 (16 bytes) and 1 (INCR)
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1
+     - ``clk_fab``
+     - AXI4 write data handshake
+   * - ``axi_wdata``
+     - out
+     - 128
+     - ``clk_fab``
+     - One flit per beat
+   * - ``axi_wstrb``
+     - out
+     - 16
+     - ``clk_fab``
+     - Always all ones
+   * - ``axi_wlast``
+     - out
+     - 1
+     - ``clk_fab``
+     - Fourth beat of a burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1
+     - ``clk_fab``
+     - Write response handshake; ``axi_bready`` is 1 outside reset
+   * - ``axi_bresp``
+     - in
+     - 2
+     - ``clk_fab``
+     - Write response; a non-zero value is counted in ``MEM_ERRORS``
+   * - ``tp_data``
+     - out
+     - 64
+     - ``clk_tp``
+     - Trace word
+   * - ``tp_valid``, ``tp_ready``
+     - out, in
+     - 1
+     - ``clk_tp``
+     - A word moves on each ``clk_tp`` edge where both are 1
+   * - ``ring_in_valid``, ``ring_in``
+     - in
+     - 1, 48
+     - ``clk_ring``
+     - Ring word into the block
+   * - ``ring_out_valid``, ``ring_out``
+     - out
+     - 1, 48
+     - ``clk_ring``
+     - Ring word out of the block
+   * - ``fab_in``
+     - in
+     - 288
+     - ``clk_fab``
+     - Fabric bus from the memory controller
+   * - ``fab_out``
+     - out
+     - 288
+     - ``clk_fab``
+     - Fabric bus to the I/O hub, ``fab_in`` two ``clk_fab`` cycles later
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at every clock root and bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 selects shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - ``scan_clk``
+     - Scan chains; chains 4 to 11 run through the ports, two each
+
+Every output is driven by a register, except ``axi_bready``, which is 1
+outside reset, and ``fab_out``, which is the second pipeline register.
+
+Link protocol
+-------------
+
+Flit header
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - ``source``
+     - Source number, 0 to ``SOURCES`` - 1
+   * - 7:6
+     - ``class``
+     - Message class, 0 is the highest priority
+   * - 8
+     - ``start``
+     - First flit of a message
+   * - 9
+     - ``end``
+     - Last flit of a message
+   * - 15:10
+     - ``sequence``
+     - Message sequence of the source, the same on every flit of a message,
+       one more (modulo 64) for each new message
+
+Credits and hold
+~~~~~~~~~~~~~~~~
+
+Each credit stands for one reassembly slot. A partner sends a flit only while
+it holds a credit and spends one credit for each flit. A partner sends at most
+one flit every two core cycles. ``linkN_credit`` carries 0, 1 or 2 credits in
+a cycle. The value 3 is the credit restart: the partner sets its credit count
+to zero and counts the credits that follow.
+
+A credit leaves at most six core cycles after its slot is released or its flit
+is dropped, except while ``linkN_hold`` is 1. While hold is 1 credits are
+counted and are sent after hold falls, at two a cycle.
+
+When ``linkN_hold`` rises the partner stops sending within 4 core cycles. A
+flit that arrives while hold is 1 is accepted as any other. The port treats
+the link as quiet 16 core cycles after hold rises.
+
+Message rules
+~~~~~~~~~~~~~
+
+A port handles each valid flit by these rules, in this order.
+
+1. A ``source`` of ``SOURCES`` or more is a header error. The flit is dropped,
+   its credit returns and the port's ``HEADER_ERRORS`` count rises.
+2. A start flit while the source has an open message abandons the open
+   message. Its slots are freed and the source's loss count rises by one.
+3. A start flit opens a message. If the source has received a message since
+   the last core reset and ``sequence`` is not the expected value, the loss
+   count of the source rises by one. The expected value becomes
+   ``sequence`` + 1. The first message of a source after a core reset sets the
+   base and counts nothing.
+4. A flit without start, for a source with no open message, is dropped and its
+   credit returns. If the source is discarding (after an overflow), nothing is
+   counted. Otherwise the loss count of the source rises by one and the source
+   starts discarding. A start flit ends the discarding.
+5. A message holds at most 8 flits. An eighth flit without ``end`` abandons the
+   message as an overflow: the flit is dropped, the message's 7 slots are
+   freed, the overflow count of the source rises by one, and the source
+   discards until its next start flit. An open message therefore holds at most
+   7 slots.
+6. A flit with ``end`` completes its message. The completed message is queued
+   for the interleaver in its class.
+7. With ``SOURCES`` above 36, a port that has no free slot after admitting a
+   flit and no completed message waiting abandons its oldest open message as
+   an overflow. At 36 sources or fewer this can't happen.
+
+The sequence field of a flit without start is not checked. Dropped flits are
+never written to memory. Slots of abandoned messages return their credits
+after the bank controller has walked them.
+
+Credit restart after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_core_n`` is low, ``linkN_hold`` is 1 and ``linkN_credit`` is 0
+(from at most 3 core cycles after the fall). After release each port keeps
+hold at 1 and credit at 0 until no rate switch is in progress and the top
+allows the links to run. It then sends the restart code 3 for one cycle,
+then 256 credits at two a cycle while hold is still 1, then lowers hold.
+Flits that a partner launched before the reset are lost.
+
+Egress stream
+-------------
+
+The interleaver emits 128-bit flits. A message leaves as one header flit
+followed by its payload flits, unchanged and in link order. A count report
+is a single header flit. The memory sink stores this stream; the trace sink
+frames it.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Message
+     - Count report
+   * - 3:0
+     - ``kind``
+     - 1
+     - 2
+   * - 5:4
+     - ``port``
+     - port number
+     - port number
+   * - 11:6
+     - ``source``
+     - source
+     - source
+   * - 13:12
+     - ``class``
+     - class
+     - 0
+   * - 16:14
+     - ``length``
+     - payload flits minus 1
+     - 0
+   * - 22:17
+     - ``sequence``
+     - message sequence
+     - 0
+   * - 30:23
+     - ``overflows``
+     - 0
+     - overflow count since the last report, saturating at 255
+   * - 38:31
+     - ``losses``
+     - 0
+     - loss count since the last report, saturating at 255
+   * - 127:39
+     -
+     - 0
+     - 0
+
+A filler flit is a count report with every field zero (port 0, source 0,
+counts 0). It is used only to complete a memory burst.
+
+Order and priority
+~~~~~~~~~~~~~~~~~~
+
+- Messages of one source and one class leave in the order in which they
+  completed. The order between sources, and between classes of one source,
+  is free.
+- A message is never interleaved with another message or a count report.
+- Count reports have priority over every message class. Message classes
+  follow in strict priority, class 0 first. Within a class or among count
+  reports, ports are served round robin.
+- A port offers a count report for a source whose overflow or loss count is
+  not zero. A report carries and clears both counts of that source. An
+  event that is counted in the same cycle as the report is kept for the next
+  report, never lost.
+- With ``SINK`` = 0 (memory) and all four links at full load, the stream
+  carries one flit every core cycle.
+
+Memory sink
+-----------
+
+With ``SINK`` = 0 the stream is written to a circular buffer in memory in
+64-byte bursts of four flits. The first burst after a reset of the memory
+side goes to ``BUF_BASE``; each later one to the next 64 bytes, wrapping to
+``BUF_BASE`` after ``BUF_SIZE`` bytes. Flit k of a burst is beat k and lies at
+offset 16 k.
+
+A burst that is part filled when no flit has entered it for ``FLUSH_IDLE``
+core cycles is completed with filler flits. The last message therefore
+reaches memory without further traffic.
+
+``axi_awvalid`` rises only when all four flits of the burst are in the memory
+FIFO, and the four W beats follow without waiting for anything but
+``axi_wready``. Several bursts may be outstanding. ``axi_bready`` is 1.
+
+Trace sink
+----------
+
+With ``SINK`` = 1 each message or count report leaves as one frame of 64-bit
+words on ``tp_data``.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - Bits 63:48 are 16'hA55A, bits 35:32 the number of flits in the frame
+       (1 to 9), the rest 0
+   * - 1 to 2F
+     - Flit f as two words, bits 63:0 first
+   * - 2F + 1
+     - Bits 63:48 are 16'h5AA5, bits 31:0 the CRC-32 of words 1 to 2F, the
+       rest 0
+
+The CRC is that of IEEE 802.3 (reflected polynomial 32'hEDB88320, initial
+value and final XOR 32'hFFFFFFFF), computed over the bytes of words 1 to 2F
+in little-endian order. It equals ``zlib.crc32`` of the little-endian bytes of
+the frame's flits.
+
+The trace sink carries about 300 flits per 1,000 core cycles in FULL. The
+framer holds the interleaver back when the trace FIFO is full, and the links
+then slow through their credits.
+
+Changing ``SINK`` takes effect at the next message boundary.
+
+Register ring
+-------------
+
+The ring runs on ``clk_ring`` from ``ring_in`` through the top node and ports
+0 to 3 to ``ring_out``. Each node delays a word by one cycle.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - ``response``, set by the addressed node
+   * - 46
+     - ``write``
+   * - 45:43
+     - ``node``: 0 is the top, 1 to 4 are ports 0 to 3
+   * - 42
+     - ``error``: set with ``response`` for an unmapped address, or a core
+       register that did not answer within 64 ring cycles
+   * - 41:40
+     - 0
+   * - 39:32
+     - ``address``
+   * - 31:0
+     - ``data``: write data, or read data in a response
+
+A host sends one request with ``response`` 0 and waits for it to come back at
+``ring_out`` with ``response`` 1 before sending the next. The addressed node
+keeps the word until its access is done. A word addressed to no node comes
+back unchanged. A write response carries the written data.
+
+Control registers live in the ring domain and reach the core through a
+synchronized update: the node marks the registers unstable, waits 4 ring
+cycles, writes, and marks them stable; the core copies them while they are
+stable. Status registers are read by a request to the core, which captures
+the value in one core cycle and acknowledges. A read of a register that the
+core is updating in that cycle returns either the old or the new value, never
+a mixture of the two.
+
+.. list-table:: Top registers (node 0)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x54524301
+     - Block identifier
+   * - 0x01
+     - ``RATE``
+     - RW
+     - 1
+     - Bit 0: 1 selects LOW (``clk_aon``), 0 FULL. Reset only at power-on
+   * - 0x02
+     - ``SINK``
+     - RW
+     - 0
+     - Bit 0: 0 memory, 1 trace
+   * - 0x03
+     - ``BUF_BASE``
+     - RW
+     - 0
+     - Buffer base address; bits 5:0 read as 0
+   * - 0x04
+     - ``BUF_SIZE``
+     - RW
+     - 0x10000
+     - Buffer size in bytes; bits 5:0 read as 0; 0 counts as 64
+   * - 0x05
+     - ``FLUSH_IDLE``
+     - RW
+     - 256
+     - Bits 15:0: idle core cycles before a part-filled burst is padded
+   * - 0x06
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: core on ``clk_aon``; bit 1: rate switch in progress
+   * - 0x07
+     - ``BUF_OFFSET``
+     - RO
+     - 0
+     - Byte offset of the next burst in the buffer
+   * - 0x08
+     - ``DROPPED``
+     - RO
+     - 0
+     - Partial bursts and frames dropped by sink resets, saturating
+   * - 0x09
+     - ``MEM_ERRORS``
+     - RO
+     - 0
+     - Write responses with a non-zero ``axi_bresp``, saturating
+
+.. list-table:: Port registers (nodes 1 to 4)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x50000000 + port
+     - Port identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 1
+     - Bit 0: count reports enabled
+   * - 0x02
+     - ``HEADER_ERRORS``
+     - RO
+     - 0
+     - Flits dropped for a bad source, saturating at 65535
+   * - 0x03
+     - ``FREE_SLOTS``
+     - RO
+     - 256
+     - Free reassembly slots
+   * - 0x04
+     - ``OVERFLOWS``
+     - RO
+     - 0
+     - Messages abandoned as overflow, saturating at 65535
+   * - 0x05
+     - ``LOSSES``
+     - RO
+     - 0
+     - Loss events, saturating at 65535
+
+Status counts reset with the core.
+
+Rate switch
+-----------
+
+A write of ``RATE`` that changes its value starts a switch. A write during a
+switch takes effect when the switch ends.
+
+1. Every ``linkN_hold`` rises. Sixteen core cycles later the links count as
+   quiet. From then on credits are counted, not sent.
+2. The interleaver makes no new grant and pops no count report. The message
+   in progress finishes. The core waits until the write buffers, bank
+   writes, slot releases and credit pipelines are empty.
+3. The rate controller, on ``clk_aon``, closes the old clock at all five
+   clock muxes, waits until all have closed, then opens the new clock and
+   waits until all are open.
+4. The grants resume, ``link_rate_low`` changes, and 16 core cycles later
+   every ``linkN_hold`` falls and the counted credits are sent.
+
+No flit is lost, repeated or reordered by a switch. No clock mux output has
+a high or low phase shorter than 500 ps. ``clk_dbg`` must run from the write
+of ``RATE`` = 0 to the end of that switch, and may stop only while
+``link_rate_low`` is 1. Link partners take their clock from
+``link_rate_low``.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released synchronously in its
+domain. Each may be applied alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Ports, banks, interleaver and framer return to their reset state. Links
+       hold and restart as above. Messages not yet written whole to a sink
+       FIFO are lost. The partial burst or frame being written is dropped and
+       counted in ``DROPPED``; whole bursts and frames already in the FIFOs are
+       still sent, so a burst that the AXI4 master has started always
+       completes. The FIFO write pointers keep their committed value. The
+       rate controller and clock selection are not reset.
+   * - ``rst_fab_n``
+     - The AXI4 master and both pointers of the memory FIFOs are cleared. The
+       framer drops and counts its partial burst, and treats the memory sink
+       as full until release. The next burst goes to ``BUF_BASE``.
+   * - ``rst_tp_n``
+     - The trace sink and both pointers of the trace FIFO are cleared. The
+       framer drops and counts its partial frame, and treats the trace sink as
+       full until release.
+   * - ``rst_ring_n``
+     - Ring registers return to their defaults, except ``RATE``. A ring word in
+       flight is lost.
+   * - ``rst_core_n`` and ``rst_ring_n`` low together
+     - Power-on: ``RATE``, the rate controller and the clock selection return
+       to ``clk_aon``.
+
+A reset of one domain alone never switches the clock, and the core reset
+always has a running clock to release on. No port accepts a transfer while
+the logic behind it is in reset: links get no credits, the AXI4 master raises
+no valid, the trace sink raises no ``tp_valid``, and a ring node forwards
+nothing.
+
+Fabric bus
+----------
+
+``fab_out`` equals ``fab_in`` two ``clk_fab`` cycles earlier. The two
+registers have no reset and no logic between them.
+
+Scan
+----
+
+With ``test_mode`` at 1 every clock root takes ``scan_clk`` and each reset
+synchronizer passes its reset input straight through. ``scan_en`` at 1 shifts
+every chain by one bit on each ``scan_clk`` edge. Chains 0 to 3 are the
+top's (core, fabric, trace and ring with the rate controller), chains 4 to 11
+are the ports' (core and ring of port 0, then of ports 1 to 3). Reset and
+clock mux synchronizers are in no chain.
