@@ -230,8 +230,11 @@ a cycle. The value 3 is the credit restart: the partner sets its credit count
 to zero and counts the credits that follow.
 
 A credit leaves at most six core cycles after its slot is released or its flit
-is dropped, except while ``linkN_hold`` is 1. While hold is 1 credits are
-counted and are sent after hold falls, at two a cycle.
+is dropped, while the link runs. During a rate switch, from the rise of
+``linkN_hold``, credits are counted instead and are sent at two a cycle after
+hold falls; the six-cycle bound applies again once those counted credits have
+left. The restart credits after a core reset are the one exception: they are
+sent while hold is still 1 (see Credit restart after a core reset).
 
 When ``linkN_hold`` rises the partner stops sending within 4 core cycles. A
 flit that arrives while hold is 1 is accepted as any other. The port treats
@@ -276,9 +279,12 @@ Credit restart after a core reset
 While ``rst_core_n`` is low, ``linkN_hold`` is 1 and ``linkN_credit`` is 0
 (from at most 3 core cycles after the fall). After release each port keeps
 hold at 1 and credit at 0 until no rate switch is in progress and the top
-allows the links to run. It then sends the restart code 3 for one cycle,
-then 256 credits at two a cycle while hold is still 1, then lowers hold.
-Flits that a partner launched before the reset are lost.
+allows the links to run, and at least 16 core cycles. It then sends the
+restart code 3 for one cycle, then 256 credits at two a cycle while hold is
+still 1, then lowers hold. Until the restart code has been sent, every valid
+flit is dropped without a credit and without a count: the partner's credits
+are void from the reset on, and the restart sets them to zero. Flits that a
+partner launched before the reset are lost.
 
 Egress stream
 -------------
@@ -346,9 +352,10 @@ Order and priority
   follow in strict priority, class 0 first. Within a class or among count
   reports, ports are served round robin.
 - A port offers a count report for a source whose overflow or loss count is
-  not zero. A report carries and clears both counts of that source. An
-  event that is counted in the same cycle as the report is kept for the next
-  report, never lost.
+  not zero, at most once every 16 core cycles. The offered source and counts
+  hold steady while offered. Taking the report subtracts the offered counts
+  from that source's counts, so an event that is counted while the report is
+  offered or taken is kept for the next report, never lost.
 - With ``SINK`` = 0 (memory) and all four links at full load, the stream
   carries one flit every core cycle.
 
@@ -362,8 +369,9 @@ side goes to ``BUF_BASE``; each later one to the next 64 bytes, wrapping to
 offset 16 k.
 
 A burst that is part filled when no flit has entered it for ``FLUSH_IDLE``
-core cycles is completed with filler flits. The last message therefore
-reaches memory without further traffic.
+core cycles is completed with filler flits. The idle count runs only between
+messages, and filler flits go only between messages. The last message
+therefore reaches memory without further traffic.
 
 ``axi_awvalid`` rises only when all four flits of the burst are in the memory
 FIFO, and the four W beats follow without waiting for anything but
@@ -394,7 +402,9 @@ value and final XOR 32'hFFFFFFFF), computed over the bytes of words 1 to 2F
 in little-endian order. It equals ``zlib.crc32`` of the little-endian bytes of
 the frame's flits.
 
-The trace sink carries about 300 flits per 1,000 core cycles in FULL. The
+The trace sink carries 64 bits at 625 MHz, which is 312.5 flits per 1,000
+core cycles in FULL before framing, 281 with 9-flit frames and 208 with
+2-flit frames (a one-flit message). The
 framer holds the interleaver back when the trace FIFO is full, and the links
 then slow through their credits.
 
@@ -461,8 +471,9 @@ a mixture of the two.
    * - 0x02
      - ``SINK``
      - RW
-     - 0
-     - Bit 0: 0 memory, 1 trace
+     - 1
+     - Bit 0: 0 memory, 1 trace. The memory sink is used only once software
+       has set the buffer and selected it
    * - 0x03
      - ``BUF_BASE``
      - RW
@@ -580,19 +591,26 @@ domain. Each may be applied alone.
        FIFO are lost. The partial burst or frame being written is dropped and
        counted in ``DROPPED``; whole bursts and frames already in the FIFOs are
        still sent, so a burst that the AXI4 master has started always
-       completes. The FIFO write pointers keep their committed value. The
-       rate controller and clock selection are not reset.
+       completes. The FIFO write pointers keep their committed value. A
+       message whose header is already committed to the memory FIFO is
+       completed with as many filler flits as it still owes, before any new
+       message, so the stored stream stays parseable. The rate controller and
+       clock selection are not reset.
    * - ``rst_fab_n``
      - The AXI4 master and both pointers of the memory FIFOs are cleared. The
-       framer drops and counts its partial burst, and treats the memory sink
-       as full until release. The next burst goes to ``BUF_BASE``.
+       framer drops and counts its partial burst, drops the rest of the
+       message in progress, and treats the memory sink as full until release.
+       The next burst goes to ``BUF_BASE`` and starts with a header flit. The
+       fabric's AXI4 port is reset with ``rst_fab_n``, so no burst is left open
+       there.
    * - ``rst_tp_n``
      - The trace sink and both pointers of the trace FIFO are cleared. The
-       framer drops and counts its partial frame, and treats the trace sink as
-       full until release.
+       framer drops and counts its partial frame and the rest of the message
+       in progress, and treats the trace sink as full until release.
    * - ``rst_ring_n``
      - Ring registers return to their defaults, except ``RATE``. A ring word in
-       flight is lost.
+       flight is lost. Writes to read-only registers are ignored and answer
+       without error.
    * - ``rst_core_n`` and ``rst_ring_n`` low together
      - Power-on: ``RATE``, the rate controller and the clock selection return
        to ``clk_aon``.

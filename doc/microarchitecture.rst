@@ -79,7 +79,10 @@ Inside ``trc_port``: ``u_clock_mux`` (``trc_clock_mux``), ``u_reset_core`` and
 ``u_write_buffer`` (``trc_write_buffer``), ``u_queues``
 (``trc_completion_queues``), ``u_discard`` (``trc_discard_queue``),
 ``u_credits`` (``trc_credit_return``), ``u_counters`` (``trc_source_counters``),
-``u_regs`` (``trc_port_regs``). A unit may be split further, one module a file.
+``u_regs`` (``trc_port_regs``), ``u_test_mux_ring`` (``trc_clock_test_mux``)
+at the port's ``clk_ring`` root. A unit may be split further, one module a
+file. The top also has a test mux at the ``clk_aon`` root of the rate
+controller (``u_test_mux_aon`` in ``u_clocks``).
 
 Wrappers
 --------
@@ -270,16 +273,28 @@ Port and bank controller
   each chain, and the tail's head slot and second slot, are in flops. An
   append to a non-empty chain writes the link entry of the tail's head slot as
   ``{tail_second_slot, 1, new_descriptor}``.
-- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head, no link
-  write to that head slot is pending, and the write buffer can absorb the
-  flits that arrive during a whole 8-flit read plus the grant latency.
+- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head and the
+  write buffer can absorb the flits that arrive during a whole 8-flit read
+  plus the grant latency, counting the read cycles still owed to walks
+  already granted or accepted: free entries at least (R + 8 + 4) / 2 rounded
+  up, where R is the owed read cycles. The grant latency is at most 4 cycles.
+- If ``cq_pop`` takes a head whose head-slot link entry still has an append
+  write pending, the port takes the chain's next head from that write's data
+  and cancels the write.
 - After ``cq_pop``, ``cq_valid`` and ``cq_desc`` show the next head in the
   following cycle. The bank controller reads the head slot and returns its
   link entry on ``refill_*``; the port takes the chain's next head from it when
   the chain had more than one message at the pop.
 - A discard walk frees ``dd_count`` + 1 slots starting at ``dd_head``. The port
-  raises ``dd_valid`` only when its write buffer can absorb the flits that
-  arrive during the walk and the flits already waiting.
+  raises ``dd_valid`` only when every payload and link write of the abandoned
+  message has been accepted, and when its write buffer can absorb the flits
+  that arrive during the walk by the same sum as for ``cq_valid``, with the
+  walk's length in place of 8.
+- The interleaver grants one port at most every other cycle.
+- ``cr_source``, ``cr_overflows`` and ``cr_losses`` hold steady while ``cr_valid``
+  is 1; ``cr_pop`` subtracts the offered counts. A port raises ``cr_valid`` at
+  most once every 16 cycles.
+- ``drained`` stays 0 while restart credits remain to be sent.
 - ``release_valid`` comes once for every slot of every read or discard walk.
 
 Bank controller and interleaver
@@ -317,7 +332,10 @@ writes 64-bit words into ``u_trace_fifo`` or 128-bit flits into
 ``u_mem_fifo``. Each FIFO publishes its write pointer to the read side only
 at a whole frame or burst (``commit``), so a core reset drops only the
 uncommitted part. The write pointers are reset by the read side's reset,
-synchronized into the core domain, and not by ``rst_core_n``.
+synchronized into the core domain, and not by ``rst_core_n``. So is the
+framer's count of payload flits still owed by the memory message whose
+header is committed; after a core reset the framer first writes that many
+filler flits.
 
 Rate switch signals
 -------------------
@@ -353,4 +371,5 @@ Rate switch signals
        once no switch is in progress
    * - ``freeze``
      - ``u_rate_seq`` to interleaver
-     - No new grant or count pop
+     - No new grant or count pop. Reset value 1; after a core reset it falls
+       only once no switch is in progress
