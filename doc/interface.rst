@@ -265,9 +265,9 @@ A port handles each valid flit by these rules, in this order.
    7 slots.
 6. A flit with ``end`` completes its message. The completed message is queued
    for the interleaver in its class.
-7. With ``SOURCES`` above 36, a port that has no free slot after admitting a
-   flit and no completed message waiting abandons its oldest open message as
-   an overflow. At 36 sources or fewer this can't happen.
+7. When every slot belongs to an open message, the port abandons its oldest
+   open message as an overflow. With an open message holding at most 7
+   slots, this can happen only with ``SOURCES`` above 36.
 
 The sequence field of a flit without start is not checked. Dropped flits are
 never written to memory. Slots of abandoned messages return their credits
@@ -279,10 +279,12 @@ Credit restart after a core reset
 While ``rst_core_n`` is low, ``linkN_hold`` is 1 and ``linkN_credit`` is 0
 (from at most 3 core cycles after the fall). After release each port keeps
 hold at 1 and credit at 0 until no rate switch is in progress and the top
-allows the links to run, and at least 16 core cycles. It then sends the
+allows the links to run, and at least 16 core cycles, so the link is
+quiet. It then sends the
 restart code 3 for one cycle, then 256 credits at two a cycle while hold is
-still 1, then lowers hold. Until the restart code has been sent, every valid
-flit is dropped without a credit and without a count: the partner's credits
+still 1, then lowers hold. From the fall of ``rst_core_n`` until the restart code
+has been sent, every valid flit is dropped without a credit and without a
+count: the partner's credits
 are void from the reset on, and the restart sets them to zero. Flits that a
 partner launched before the reset are lost.
 

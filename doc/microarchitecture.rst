@@ -278,9 +278,9 @@ Port and bank controller
   plus the grant latency, counting the read cycles still owed to walks
   already granted or accepted: free entries at least (R + 8 + 4) / 2 rounded
   up, where R is the owed read cycles. The grant latency is at most 4 cycles.
-- If ``cq_pop`` takes a head whose head-slot link entry still has an append
-  write pending, the port takes the chain's next head from that write's data
-  and cancels the write.
+- ``cq_valid[c]`` is also 0 while an append to the chain whose turn it is
+  waits for its link write, so a head read never overtakes an append.
+- An append waits one cycle when its chain is popped in the same cycle.
 - After ``cq_pop``, ``cq_valid`` and ``cq_desc`` show the next head in the
   following cycle. The bank controller reads the head slot and returns its
   link entry on ``refill_*``; the port takes the chain's next head from it when
@@ -351,7 +351,9 @@ Rate switch signals
      - ``RATE`` bit 0, synchronized into ``clk_aon``
    * - ``switch_request``
      - ``u_rate_ctrl`` to ``u_rate_seq``
-     - Level; a switch is in progress. Synchronized into the core
+     - Level; a switch is in progress. Synchronized into the core. Raised
+       only while ``quiet`` is seen low, so a second switch never starts on
+       the quiet of the first
    * - ``quiet``
      - ``u_rate_seq`` to ``u_rate_ctrl``
      - Level; hold and freeze are in force and everything is drained
@@ -367,8 +369,12 @@ Rate switch signals
      - Each input's gate is open
    * - ``hold_request``
      - ``u_rate_seq`` to ports
-     - Reset value 1; falls 16 cycles after the freeze ends, or after reset
-       once no switch is in progress
+     - Reset value 1 at power-on; falls 16 cycles after the freeze ends.
+       The switch state of ``u_rate_seq`` (its ``switch_request``
+       synchronizer, its state and ``quiet``) is reset only at power-on, like
+       the rate controller, so a core reset during a switch cannot restart
+       the links while the clocks change. Each port keeps its own hold until
+       its restart
    * - ``freeze``
      - ``u_rate_seq`` to interleaver
      - No new grant or count pop. Reset value 1; after a core reset it falls

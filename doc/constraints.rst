@@ -1,0 +1,269 @@
+Rhodolite-TRC timing constraints
+================================
+
+Both levels are constrained in three modes: ``full`` with the core on
+``clk_dbg``, ``low`` with the core on ``clk_aon``, and ``shift`` with every
+clock root on ``scan_clk``. Each level has one self-contained SDC file per
+mode. Times are in ps and loads in fF, the units of the ASAP7 Liberty. The
+clocks, budgets and limits come from the Rhodolite-TRC implementation
+specification (Clocks and modes, Floorplan and interfaces, Targets).
+
+Clocks
+------
+
+Every functional clock is defined in every mode, so that the clock mux
+synchronizers, which stay on ``clk_dbg`` and ``clk_aon`` in the shift mode, are
+never unclocked. The port defines only the clocks that it receives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Modes
+     - Levels
+   * - ``clk_dbg``
+     - 1000
+     - 30
+     - all
+     - both
+   * - ``clk_aon``
+     - 4000
+     - 120
+     - all
+     - both
+   * - ``clk_fab``
+     - 909
+     - 27.3
+     - all
+     - top
+   * - ``clk_tp``
+     - 1600
+     - 48
+     - all
+     - top
+   * - ``clk_ring``
+     - 10000
+     - 300
+     - all
+     - both
+   * - ``scan_clk``
+     - 10000
+     - 300
+     - shift
+     - both
+
+Hold uncertainty is 8 ps on every clock. Cells and nets are derated by 5%
+early and late. The SRAM views are typical only, so their cells take 10%.
+
+Mode selection
+--------------
+
+The five glitch-free muxes merge their two gated clocks in a NAND gate
+(``u_merge_nand``), and a NAND-NAND test mux behind it (``u_test_mux``) selects
+``scan_clk``. The test muxes at the top's ``clk_aon``, ``clk_fab``, ``clk_tp``
+and ``clk_ring`` roots and at each port's ring root are built the same way.
+
+We select a mode by disabling one timing arc of a leaf cell in the wrapper,
+together with case analysis on the static pins:
+
+- ``full`` disables ``B`` to ``Y`` of the merge gate (the ``clk_aon`` leg),
+  with ``test_mode``, ``scan_en`` and ``scan_clk`` held at 0.
+- ``low`` disables ``A`` to ``Y`` of the merge gate (the ``clk_dbg`` leg), with
+  the same case analysis.
+- ``shift`` disables ``A`` to ``Y`` of the functional NAND of every test mux,
+  with ``test_mode`` and ``scan_en`` held at 1.
+
+Case analysis alone on the unused leg blocks its paths, but OpenSTA's clock
+network ignores constants, so ``check_setup`` then reports both clocks on
+every core register. Physically exclusive groups on the mux output would need
+two generated clocks on one pin, which stops the clock tree builder
+(CTS-0114). A disabled arc avoids both. At the top, each port selects its
+clock inside its own timing view, which is written once for each mode.
+
+Top-level budgets
+-----------------
+
+Port budgets are those of the specification and count from the mean clock
+arrival at the registers (``at_mean_arrival`` from the sign-off tool's SDC
+helper). Minimum input and output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``full``
+     - ``low``
+   * - ``link*_``, ``link_rate_low``
+     - core
+     - 450
+     - 1800
+   * - ``axi_*``
+     - ``clk_fab``
+     - 400
+     - 400
+   * - ``tp_*``
+     - ``clk_tp``
+     - 560
+     - 560
+   * - ``ring_*``
+     - ``clk_ring``
+     - 5000
+     - 5000
+   * - ``fab_in``, ``fab_out``
+     - ``clk_fab``
+     - 500
+     - 500
+   * - ``scan_in``, ``scan_out``
+     - core
+     - 500
+     - 2000
+
+In the shift mode every register shifts on ``scan_clk``, so the functional
+pins keep their ``full`` budgets against it and the scan pins take half its
+period. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF at
+the top and 2 fF at the port.
+
+Port budgets
+------------
+
+The port's pins get budgets derived from the top. The core budgets scale with
+the core period, so the ``low`` figures are four times the ``full`` ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port pins
+     - Delay outside the port, ``full``
+     - ``low``
+     - Derivation
+   * - ``link_*`` in and out
+     - 500
+     - 1850
+     - The top's link budget, plus 50 ps for the top's pin buffer and the
+       short wire from the north edge to the port's link pins.
+   * - Outputs to the bank controllers and the rate sequencer
+     - 600
+     - 2400
+     - Registered on both sides. The port's part is a clock-to-output and a
+       wire to its south edge, the top's part the long wire to the bank
+       controller at the bank pins, so the top takes 60%.
+   * - Inputs from top registers (``release_*``, ``refill_*``, ``cq_pop*``,
+       ``cr_pop``, ``hold_request``)
+     - 400
+     - 1600
+     - Registered at the top, 40% of the period. The port keeps the rest for
+       the logic behind them.
+   * - ``pw_accept``, ``lw_accept``, ``dd_accept``
+     - 450
+     - 1800
+     - Decoded at the top with at most two gates, 45%.
+   * - ``ring_*``
+     - 5000
+     - 5000
+     - Registered on both sides, half the ring period.
+   * - ``port_id``, ``scan_in``, ``scan_out``
+     - 500
+     - 2000
+     - Tied or unused in these modes, half the period.
+   * - ``mux_*_enable``, ``mux_*_active``
+     - 600 against ``clk_aon``
+     - 600
+     - The rate controller's part. The whole path is bounded by one
+       ``clk_dbg`` period (below), which leaves the port 400 ps.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Every crossing between two clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` on the same pair. The
+bound is the shorter of the two periods, so a Gray pointer settles within one
+period of its source and a held word is stable before the synchronized
+request that qualifies it is seen. No clock groups and no full false paths
+are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair (both directions)
+     - Scheme
+     - ``full``
+     - ``low``
+     - ``shift``
+   * - core and ``clk_tp``
+     - trace FIFO, Gray pointers
+     - 1000
+     - 1600
+     -
+   * - core and ``clk_fab``
+     - memory FIFOs, Gray pointers
+     - 909
+     - 909
+     -
+   * - core and ``clk_ring``
+     - held ring words, synchronized request and acknowledge
+     - 1000
+     - 4000
+     -
+   * - ``clk_aon`` and ``clk_dbg``
+     - rate controller, mux enables and flags
+     - 1000
+     - 1000
+     -
+   * - ``clk_aon`` and ``clk_ring``
+     - rate register
+     - 4000
+     -
+     -
+   * - ``clk_fab`` and ``clk_ring``
+     - memory error count
+     - 909
+     - 909
+     -
+   * - ``scan_clk`` and ``clk_dbg``
+     - mux enables and flags
+     -
+     -
+     - 1000
+   * - ``scan_clk`` and ``clk_aon``
+     - mux enables and flags
+     -
+     -
+     - 4000
+
+In ``low`` the rate register crossing is part of the core and ``clk_ring``
+pair. The port has only the core and ``clk_ring`` pair (1000 in ``full``, 4000 in
+``low``). In ``shift`` its core and ring registers share ``scan_clk``.
+
+Reset pins get an input delay of 0 against their domain clock and a bound of
+one ``clk_dbg`` period (``clk_fab`` for ``rst_fab_n`` and ``rst_tp_n``), because
+``rst_core_n`` and ``rst_ring_n`` also form the power-on reset of the clock
+mux flops. In the shift mode the reset synchronizers pass the pins straight
+through, and the bound is one scan period. Every bound has its hold check
+removed.
+
+Timing views
+------------
+
+The port's timing model is written for each mode and corner in a session of
+its own, from the mode's SDC without input drivers, which the model would
+otherwise count into every arc. The top reads the model of the mode that it
+analyses. Models written before the port's clock tree is built carry the
+unbuffered clock network, so top-level hold and port-boundary latency at
+placement are estimates.
+
+Checks in the flow
+------------------
+
+Each timing step reads the SDC with object queries that fail when they match
+nothing, and then fails on any of these:
+
+- ``check_setup`` reports anything (unconstrained endpoint, unclocked
+  register, port without a delay, register with two clocks, loop).
+- A ``set_max_delay`` covers no path.
+- A path between two different clocks is timed without a bound.
+
+Each check is run once on a bad constraint file kept with the test cases, and
+must fail there.
