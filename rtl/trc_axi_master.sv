@@ -1,0 +1,120 @@
+// AXI4 write master that copies whole bursts from the memory FIFO into a circular buffer.
+module trc_axi_master (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [31:6]  buffer_base,
+  input  logic [31:6]  buffer_size,         // 0 counts as 64 bytes
+  output logic [31:6]  buffer_offset,       // of the next burst
+  output logic [15:0]  mem_errors,
+  input  logic [7:0]   read_count,
+  output logic         read_enable,
+  input  logic [127:0] read_data,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [31:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [127:0] axi_wdata,
+  output logic [15:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [1:0]   axi_bresp
+);
+
+  assign axi_awlen = 8'd3;
+  assign axi_awsize = 3'd4;
+  assign axi_awburst = 2'd1;
+  assign axi_wstrb = '1;
+
+  // WRITE ADDRESS
+
+  logic [7:0]  announced;                   // FIFO entries of presented bursts not yet read
+  logic [7:0]  unannounced;
+  logic        present;
+  logic        address_done;
+  logic [26:0] offset_step;
+
+  assign unannounced = read_count - announced;
+  assign present = !axi_awvalid && unannounced >= 8'd4;
+  assign address_done = axi_awvalid && axi_awready;
+  assign offset_step = {1'b0, buffer_offset} + 27'd1;
+
+  // awvalid drops for a cycle after each handshake, so that the next address
+  // is added from the updated offset register and not through the wrap
+  // logic. Each burst takes four W beats, so the gap costs no throughput.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_awvalid <= 1'b0;
+      buffer_offset <= '0;
+    end else if (address_done) begin
+      axi_awvalid <= 1'b0;
+      if (offset_step >= {1'b0, buffer_size}) begin
+        buffer_offset <= '0;
+      end else begin
+        buffer_offset <= offset_step[25:0];
+      end
+    end else if (present) begin
+      axi_awvalid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (present) begin
+      axi_awaddr <= {buffer_base + buffer_offset, 6'd0};
+    end
+  end
+
+  // WRITE DATA
+
+  logic [1:0] beat;                         // of the next W beat in its burst
+
+  // A burst is read only once its address is presented, so W beats never
+  // run ahead of awvalid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      announced <= '0;
+    end else begin
+      announced <= announced + (present ? 8'd4 : 8'd0) - {7'd0, read_enable};
+    end
+  end
+
+  trc_read_buffer #(.WIDTH(128)) u_buffer (
+    .clk         (clk),
+    .reset       (reset),
+    .request     (announced != 8'd0),
+    .read_enable (read_enable),
+    .read_data   (read_data),
+    .out_valid   (axi_wvalid),
+    .out_data    (axi_wdata),
+    .out_ready   (axi_wready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat <= '0;
+      axi_wlast <= 1'b0;
+    end else if (axi_wvalid && axi_wready) begin
+      beat <= beat + 2'd1;
+      axi_wlast <= beat == 2'd2;
+    end
+  end
+
+  // WRITE RESPONSE
+
+  assign axi_bready = !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mem_errors <= '0;
+    end else begin
+      if (axi_bvalid && axi_bresp != 2'd0 && mem_errors != 16'hFFFF) begin
+        mem_errors <= mem_errors + 16'd1;
+      end
+    end
+  end
+
+endmodule

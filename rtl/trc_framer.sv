@@ -1,0 +1,287 @@
+// Egress framer that fills memory bursts or builds trace frames with a CRC-32.
+module trc_framer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         sink_trace,          // taken at a message boundary
+  input  logic [15:0]  flush_idle,
+  output logic [15:0]  dropped,
+  input  logic         egress_valid,
+  input  logic [127:0] egress_data,
+  input  logic         egress_last,
+  output logic         egress_ready,
+  output logic         mem_write_valid,
+  output logic [1:0]   mem_write_offset,
+  output logic [127:0] mem_write_data,
+  output logic         mem_write_commit,
+  input  logic         mem_write_space,
+  input  logic         mem_sink_reset,
+  input  logic         mem_write_rollback,
+  output logic         trace_write_valid,
+  output logic [4:0]   trace_write_offset,
+  output logic [63:0]  trace_write_data,
+  output logic         trace_write_commit,
+  output logic [4:0]   trace_commit_size,
+  input  logic         trace_write_space,
+  input  logic         trace_sink_reset,
+  input  logic         trace_write_rollback
+);
+
+  localparam logic [127:0] FILLER = 128'd2;   // count report with zero fields
+  localparam logic [15:0]  FRAME_START = 16'hA55A;
+  localparam logic [15:0]  FRAME_END = 16'h5AA5;
+
+  typedef enum logic [2:0] {
+    TRACE_IDLE,
+    TRACE_LOW,
+    TRACE_HIGH,
+    TRACE_TRAILER,
+    TRACE_HEADER,
+    TRACE_DISCARD
+  } trace_state_t;
+
+  // INPUT BUFFER
+
+  logic [1:0]   entry_count;
+  logic [127:0] first_data;
+  logic         first_last;
+  logic [127:0] second_data;
+  logic         second_last;
+  logic         head_valid;
+  logic         push;
+  logic         pop;
+  logic [1:0]   remaining;
+  logic [1:0]   count_next;
+
+  // egress_ready is a register, so two entries keep one flit a cycle moving
+  assign head_valid = entry_count != 2'd0;
+  assign push = egress_valid && egress_ready;
+  assign remaining = entry_count - {1'b0, pop};
+  assign count_next = remaining + {1'b0, push};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_count <= '0;
+      egress_ready <= 1'b0;
+    end else begin
+      entry_count <= count_next;
+      egress_ready <= count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && entry_count == 2'd2) begin
+      first_data <= second_data;
+      first_last <= second_last;
+    end else if (push && remaining == 2'd0) begin
+      first_data <= egress_data;
+      first_last <= egress_last;
+    end
+    if (push && remaining == 2'd1) begin
+      second_data <= egress_data;
+      second_last <= egress_last;
+    end
+  end
+
+  // MESSAGE SINK
+
+  logic         message_open;               // started, last flit still to come
+  logic         message_trace;
+  logic         head_trace;
+  logic         trace_start;
+
+  assign head_trace = message_open ? message_trace : sink_trace;
+
+  // A trace message is tied to its sink by its first word, a cycle before
+  // the flit leaves the buffer, so a change of sink_trace in between is
+  // ignored.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      message_open <= 1'b0;
+      message_trace <= 1'b0;
+    end else if (pop) begin
+      message_open <= !first_last;
+      message_trace <= head_trace;
+    end else if (trace_start) begin
+      message_open <= 1'b1;
+      message_trace <= 1'b1;
+    end
+  end
+
+  // MEMORY BURSTS
+
+  logic [1:0]  mem_position;
+  logic        mem_padding;
+  logic [15:0] mem_idle;
+  logic        mem_flush_due;
+  logic        mem_fill;
+  logic        mem_take;
+  logic        mem_write;
+  logic        mem_drop;
+
+  // Filler flits go in only between messages
+  assign mem_fill = !mem_sink_reset && mem_position != 2'd0
+                    && (mem_padding || (mem_flush_due && !(message_open && !message_trace)));
+  assign mem_take = head_valid && !head_trace && !mem_sink_reset && !mem_fill
+                    && (mem_position != 2'd0 || mem_write_space);
+  assign mem_write = mem_take || mem_fill;
+  assign mem_drop = mem_sink_reset && (mem_position != 2'd0 || mem_write_commit);
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_sink_reset) begin
+      mem_position <= '0;
+      mem_padding <= 1'b0;
+      mem_idle <= '0;
+      mem_flush_due <= 1'b0;
+      mem_write_valid <= 1'b0;
+      mem_write_commit <= 1'b0;
+    end else begin
+      mem_write_valid <= mem_write;
+      mem_write_commit <= mem_write && mem_position == 2'd3;
+      if (mem_write) begin
+        mem_position <= mem_position + 2'd1;
+      end
+      mem_padding <= mem_fill && mem_position != 2'd3;
+      // The compare is registered to keep it off the egress_ready path, so
+      // padding starts one cycle after the idle count is reached.
+      if (mem_take || mem_position == 2'd0) begin
+        mem_idle <= '0;
+        mem_flush_due <= 1'b0;
+      end else begin
+        if (mem_idle != 16'hFFFF) begin
+          mem_idle <= mem_idle + 16'd1;
+        end
+        mem_flush_due <= mem_idle >= flush_idle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_write) begin
+      mem_write_offset <= mem_position;
+      mem_write_data <= mem_fill ? FILLER : first_data;
+    end
+  end
+
+  // TRACE FRAMES
+
+  trace_state_t trace_state;
+  logic [3:0]   trace_flits;
+  logic [31:0]  trace_crc;
+  logic [31:0]  crc_next;
+  logic         trace_low;
+  logic         trace_high;
+  logic         trace_trailer;
+  logic         trace_header;
+  logic         discard_pop;
+  logic         trace_drop;
+
+  assign trace_start = trace_state == TRACE_IDLE && head_valid && head_trace
+                       && trace_write_space && !trace_sink_reset;
+  assign trace_low = trace_start || (trace_state == TRACE_LOW && head_valid && !trace_sink_reset);
+  assign trace_high = trace_state == TRACE_HIGH && !trace_sink_reset;
+  assign trace_trailer = trace_state == TRACE_TRAILER && !trace_sink_reset;
+  assign trace_header = trace_state == TRACE_HEADER && !trace_sink_reset;
+  assign discard_pop = trace_state == TRACE_DISCARD && head_valid && !trace_sink_reset;
+  assign trace_drop = trace_sink_reset
+                      && (trace_write_commit || (trace_state != TRACE_IDLE && trace_state != TRACE_DISCARD));
+
+  trc_crc32 u_crc (
+    .crc_in  ((trace_state == TRACE_IDLE) ? 32'hFFFFFFFF : trace_crc),
+    .data    ((trace_state == TRACE_HIGH) ? first_data[127:64] : first_data[63:0]),
+    .crc_out (crc_next)
+  );
+
+  // The header word is written last, into the slot kept at offset 0, once
+  // the flit count is known. The commit then publishes the whole frame.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      trace_state <= TRACE_IDLE;
+      trace_flits <= '0;
+      trace_write_valid <= 1'b0;
+      trace_write_commit <= 1'b0;
+    end else if (trace_sink_reset) begin
+      if (trace_state == TRACE_LOW || trace_state == TRACE_HIGH || trace_state == TRACE_DISCARD) begin
+        trace_state <= TRACE_DISCARD;
+      end else begin
+        trace_state <= TRACE_IDLE;
+      end
+      trace_flits <= '0;
+      trace_write_valid <= 1'b0;
+      trace_write_commit <= 1'b0;
+    end else begin
+      trace_write_valid <= trace_low || trace_high || trace_trailer || trace_header;
+      trace_write_commit <= trace_header;
+      case (trace_state)
+        TRACE_IDLE, TRACE_LOW: begin
+          if (trace_low) begin
+            trace_state <= TRACE_HIGH;
+          end
+        end
+        TRACE_HIGH: begin
+          trace_flits <= trace_flits + 4'd1;
+          if (first_last) begin
+            trace_state <= TRACE_TRAILER;
+          end else begin
+            trace_state <= TRACE_LOW;
+          end
+        end
+        TRACE_TRAILER: begin
+          trace_state <= TRACE_HEADER;
+        end
+        TRACE_HEADER: begin
+          trace_flits <= '0;
+          trace_state <= TRACE_IDLE;
+        end
+        TRACE_DISCARD: begin
+          if (discard_pop && first_last) begin
+            trace_state <= TRACE_IDLE;
+          end
+        end
+        default: begin
+          trace_state <= TRACE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trace_low || trace_high) begin
+      trace_crc <= crc_next;
+    end
+    if (trace_low) begin
+      trace_write_offset <= {trace_flits, 1'b1};
+      trace_write_data <= first_data[63:0];
+    end else if (trace_high) begin
+      trace_write_offset <= {trace_flits + 4'd1, 1'b0};
+      trace_write_data <= first_data[127:64];
+    end else if (trace_trailer) begin
+      trace_write_offset <= {trace_flits, 1'b1};
+      trace_write_data <= {FRAME_END, 16'd0, ~trace_crc};
+    end else if (trace_header) begin
+      trace_write_offset <= '0;
+      trace_write_data <= {FRAME_START, 12'd0, trace_flits, 32'd0};
+      trace_commit_size <= {trace_flits + 4'd1, 1'b0};
+    end
+  end
+
+  assign pop = mem_take || trace_high || discard_pop;
+
+  // DROPPED FRAMES AND BURSTS
+
+  logic [2:0]  drop_count;
+  logic [16:0] dropped_sum;
+
+  assign drop_count = 3'(mem_drop) + 3'(trace_drop) + 3'(mem_write_rollback) + 3'(trace_write_rollback);
+  assign dropped_sum = {1'b0, dropped} + {14'd0, drop_count};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped <= '0;
+    end else if (dropped_sum[16]) begin
+      dropped <= '1;
+    end else begin
+      dropped <= dropped_sum[15:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+read_db $::env(CASE)
+source flow/check_supply.tcl
