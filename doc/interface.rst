@@ -505,7 +505,9 @@ a mixture of the two.
      - ``DROPPED``
      - RO
      - 0
-     - Partial bursts and frames dropped by sink resets, saturating
+     - Partial bursts and frames dropped by resets, and memory messages
+       completed with filler flits after a core reset, at most one count per
+       sink per reset, saturating
    * - 0x09
      - ``MEM_ERRORS``
      - RO

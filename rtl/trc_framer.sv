@@ -117,14 +117,45 @@ module trc_framer (
   logic        mem_take;
   logic        mem_write;
   logic        mem_drop;
+  logic        mem_open;
+  logic        mem_repair;
+  logic        mem_discard;                 // rest of a message cut by a sink reset
+  logic        mem_discard_pop;
+  logic [3:0]  mem_owed;                    // payload flits owed by the message written
+  logic [3:0]  mem_owed_next;
+  logic [3:0]  mem_write_owed;
+  logic [3:0]  mem_owed_committed;          // as of the last committed burst
+
+  // A core reset loses the open message but not its committed header, so
+  // the flits it still owes are written as fillers before anything else.
+  assign mem_open = message_open && !message_trace;
+  assign mem_repair = mem_owed != 4'd0 && !mem_open;
 
   // Filler flits go in only between messages
-  assign mem_fill = !mem_sink_reset && mem_position != 2'd0
-                    && (mem_padding || (mem_flush_due && !(message_open && !message_trace)));
+  assign mem_fill = !mem_sink_reset
+                    && (mem_position != 2'd0 || (mem_repair && mem_write_space))
+                    && (mem_repair || mem_padding || (mem_flush_due && !mem_open));
   assign mem_take = head_valid && !head_trace && !mem_sink_reset && !mem_fill
+                    && !mem_repair && !mem_discard
                     && (mem_position != 2'd0 || mem_write_space);
   assign mem_write = mem_take || mem_fill;
   assign mem_drop = mem_sink_reset && (mem_position != 2'd0 || mem_write_commit);
+  assign mem_discard_pop = mem_discard && head_valid && !mem_sink_reset;
+
+  always_comb begin
+    mem_owed_next = mem_owed;
+    if (mem_take) begin
+      if (first_last) begin
+        mem_owed_next = '0;
+      end else if (message_open) begin
+        mem_owed_next = mem_owed - 4'd1;
+      end else begin
+        mem_owed_next = {1'b0, first_data[16:14]} + 4'd1;
+      end
+    end else if (mem_fill && mem_repair) begin
+      mem_owed_next = mem_owed - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || mem_sink_reset) begin
@@ -140,7 +171,7 @@ module trc_framer (
       if (mem_write) begin
         mem_position <= mem_position + 2'd1;
       end
-      mem_padding <= mem_fill && mem_position != 2'd3;
+      mem_padding <= mem_fill && !mem_repair && mem_position != 2'd3;
       // The compare is registered to keep it off the egress_ready path, so
       // padding starts one cycle after the idle count is reached.
       if (mem_take || mem_position == 2'd0) begin
@@ -155,10 +186,44 @@ module trc_framer (
     end
   end
 
+  // The committed count is taken when the FIFO accepts the commit, which it
+  // refuses in a core reset cycle. Like the write pointers, it is cleared
+  // only by the sink reset.
+  always_ff @(posedge clk) begin
+    if (mem_sink_reset) begin
+      mem_owed <= '0;
+      mem_owed_committed <= '0;
+    end else begin
+      if (reset) begin
+        mem_owed <= mem_owed_committed;
+      end else begin
+        mem_owed <= mem_owed_next;
+      end
+      if (mem_write_valid && mem_write_commit && !reset) begin
+        mem_owed_committed <= mem_write_owed;
+      end
+    end
+  end
+
+  // The FIFO pointers are cleared under the open message, so its remaining
+  // flits are popped unwritten and the next burst starts with a header.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mem_discard <= 1'b0;
+    end else if (mem_sink_reset) begin
+      if (mem_open) begin
+        mem_discard <= 1'b1;
+      end
+    end else if (mem_discard_pop && first_last) begin
+      mem_discard <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (mem_write) begin
       mem_write_offset <= mem_position;
       mem_write_data <= mem_fill ? FILLER : first_data;
+      mem_write_owed <= mem_owed_next;
     end
   end
 
@@ -172,7 +237,7 @@ module trc_framer (
   logic         trace_high;
   logic         trace_trailer;
   logic         trace_header;
-  logic         discard_pop;
+  logic         trace_discard_pop;
   logic         trace_drop;
 
   assign trace_start = trace_state == TRACE_IDLE && head_valid && head_trace
@@ -181,7 +246,7 @@ module trc_framer (
   assign trace_high = trace_state == TRACE_HIGH && !trace_sink_reset;
   assign trace_trailer = trace_state == TRACE_TRAILER && !trace_sink_reset;
   assign trace_header = trace_state == TRACE_HEADER && !trace_sink_reset;
-  assign discard_pop = trace_state == TRACE_DISCARD && head_valid && !trace_sink_reset;
+  assign trace_discard_pop = trace_state == TRACE_DISCARD && head_valid && !trace_sink_reset;
   assign trace_drop = trace_sink_reset
                       && (trace_write_commit || (trace_state != TRACE_IDLE && trace_state != TRACE_DISCARD));
 
@@ -233,7 +298,7 @@ module trc_framer (
           trace_state <= TRACE_IDLE;
         end
         TRACE_DISCARD: begin
-          if (discard_pop && first_last) begin
+          if (trace_discard_pop && first_last) begin
             trace_state <= TRACE_IDLE;
           end
         end
@@ -264,14 +329,23 @@ module trc_framer (
     end
   end
 
-  assign pop = mem_take || trace_high || discard_pop;
+  assign pop = mem_take || mem_discard_pop || trace_high || trace_discard_pop;
 
   // DROPPED FRAMES AND BURSTS
 
+  logic        reset_seen;
+  logic        mem_cut;
   logic [2:0]  drop_count;
   logic [16:0] dropped_sum;
 
-  assign drop_count = 3'(mem_drop) + 3'(trace_drop) + 3'(mem_write_rollback) + 3'(trace_write_rollback);
+  always_ff @(posedge clk) begin
+    reset_seen <= reset;
+  end
+
+  // A core reset that cuts a memory message counts once, whether it rolled
+  // back a partial burst, left fillers owed, or both.
+  assign mem_cut = mem_write_rollback || (reset_seen && mem_repair && !mem_sink_reset);
+  assign drop_count = 3'(mem_drop) + 3'(trace_drop) + 3'(mem_cut) + 3'(trace_write_rollback);
   assign dropped_sum = {1'b0, dropped} + {14'd0, drop_count};
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Runs every check that CI runs and ends with a count of passed and failed steps.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL; FAIL and ERROR exit non-zero.
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" -j 4 --out "build/signoff-ci/$name"
+}
+
+# FUNCTION
+signoff_step top_function signoff/trc_top.toml --only lock,design,bench
+signoff_step port_function signoff/trc_port.toml --only lock,design,bench
+step model_cases python3 model/trc_model.py --self-test tests/cases
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step port_flow make ci-flow
+step top_synth make top-synth
+step own_check_selftests make selftest
+
+# CONSTRAINTS AND TAPS
+signoff_step port_early signoff/trc_port.toml --early build/trc_port/4_1_global.odb
+signoff_step top_early signoff/trc_top.toml --early build/trc_top/1_synth.v
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
