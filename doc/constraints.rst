@@ -79,8 +79,10 @@ Case analysis alone on the unused leg blocks its paths, but OpenSTA's clock
 network ignores constants, so ``check_setup`` then reports both clocks on
 every core register. Physically exclusive groups on the mux output would need
 two generated clocks on one pin, which stops the clock tree builder
-(CTS-0114). A disabled arc avoids both. At the top, each port selects its
-clock inside its own timing view, which is written once for each mode.
+(CTS-0114). A disabled arc avoids both.
+
+At the top each port selects its clock inside its timing model, which is
+written once for each mode (see Timing views).
 
 Top-level budgets
 -----------------
@@ -123,8 +125,8 @@ helper). Minimum input and output delays are 0.
 
 In the shift mode every register shifts on ``scan_clk``, so the functional
 pins keep their ``full`` budgets against it and the scan pins take half its
-period. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF at
-the top and 2 fF at the port.
+period. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and
+outputs carry 4 fF at the top and 2 fF at the port.
 
 Port budgets
 ------------
@@ -248,11 +250,14 @@ Timing views
 ------------
 
 The port's timing model is written for each mode and corner in a session of
-its own, from the mode's SDC without input drivers, which the model would
-otherwise count into every arc. The top reads the model of the mode that it
-analyses. Models written before the port's clock tree is built carry the
-unbuffered clock network, so top-level hold and port-boundary latency at
-placement are estimates.
+its own, from the mode's SDC. Input drivers are left out, because the model
+would count them into every arc, and the derates are taken out, because the
+top derates the model. A model that keeps both mux legs would serve every
+mode, but its arcs from the unused clock then meet the top's registers as
+bounded crossings that fail by most of a period, so we keep one model a mode.
+Models written before the port's clock tree is built carry its unbuffered
+clock network, so top-level hold and the port's clock latency at placement
+are estimates.
 
 Checks in the flow
 ------------------
@@ -264,6 +269,11 @@ nothing, and then fails on any of these:
   register, port without a delay, register with two clocks, loop).
 - A ``set_max_delay`` covers no path.
 - A path between two different clocks is timed without a bound.
+
+Until the scan chains are stitched, the ports tie their scan outputs low, so
+the top's ``scan_out`` pins of chains 4 to 11 are driven by pins without a
+timing arc. Those endpoints alone are allowed while the level's settings plan
+no chains, as in the sign-off tool's early run.
 
 Each check is run once on a bad constraint file kept with the test cases, and
 must fail there.

@@ -18,3 +18,201 @@ sdc = ["sdc/trc_port.low.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/trc_port.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and the registered boundary (Rhodolite-TRC
+# constraints, Port level): link pins get the top's budget plus the top's pin
+# buffer and wire, bank and queue signals share the period with the top.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "link_*"
+modes = ["full", "shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "link_*"
+modes = ["low"]
+input_ns = [0.0, 1.85]
+output_ns = [0.0, 1.85]
+
+[[timing.port]]
+name = "pw_*"
+modes = ["full", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "pw_*"
+modes = ["low"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "lw_*"
+modes = ["full", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "lw_*"
+modes = ["low"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "dd_*"
+modes = ["full", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "dd_*"
+modes = ["low"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "cq_*"
+modes = ["full"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "cq_*"
+modes = ["low"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "cq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["full"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["low"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "release_*"
+modes = ["full"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "release_*"
+modes = ["low"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "release_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["full"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["low"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "hold_request"
+modes = ["full"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "hold_request"
+modes = ["low"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "hold_request"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "drained"
+modes = ["full", "shift"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "drained"
+modes = ["low"]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "port_id*"
+modes = ["full", "shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "port_id*"
+modes = ["low"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "mux_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["full"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["low"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["full"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["low"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]

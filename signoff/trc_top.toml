@@ -33,4 +33,72 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "trc_port"
 lef = "build/trc_port/trc_port.lef"
 gds = "build/trc_port/6_final.gds"
-lib = { slow = "build/trc_port/trc_port.full.SS.lib", fast = "build/trc_port/trc_port.full.FF.lib" }
+lib = { slow = "build/trc_port/trc_port.full.SS.lib", typical = "build/trc_port/trc_port.full.TT.lib", fast = "build/trc_port/trc_port.full.FF.lib" }
+
+# PORT BUDGETS
+# The specification's budgets are in the locked limits; these add the test
+# pins, the shift mode and the drivers and loads.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["full"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["low"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["full"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["low"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -1,0 +1,49 @@
+# SESSION
+set level $::env(LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count 8
+
+source flow/platform.tcl
+source flow/$level.tcl
+
+# LIBRARIES
+proc read_physical {} {
+  global tech_lef cell_lefs sram_lefs level
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach lef $sram_lefs { read_lef $lef }
+  if {$level eq "trc_top"} {
+    read_lef build/trc_port/trc_port.lef
+  }
+}
+
+# One corner is loaded for repair, slow and fast together for the reports. The top reads the
+# port's timing model of the mode that it analyses.
+proc read_timing {corners {mode full}} {
+  global sram_libs level
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [corner_libs $corner]
+    if {$level eq "trc_top"} {
+      lappend libs {*}$sram_libs build/trc_port/trc_port.$mode.$corner.lib
+    }
+    foreach lib $libs { read_liberty -corner $corner $lib }
+  }
+}
+
+# Wire parasitics from the kit's correlation. Clock wires take M5, where the tree will be routed.
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc read_mode_sdc {mode} {
+  global level
+  source flow/strict_sdc.tcl
+  read_sdc sdc/$level.$mode.sdc
+  strict_sdc_done
+}

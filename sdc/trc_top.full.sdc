@@ -1,0 +1,161 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Times are in ps and loads in fF, the units of the ASAP7 Liberty.
+create_clock -name clk_dbg -period 1000 [get_ports clk_dbg]
+create_clock -name clk_aon -period 4000 [get_ports clk_aon]
+create_clock -name clk_fab -period 909 [get_ports clk_fab]
+create_clock -name clk_tp -period 1600 [get_ports clk_tp]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [get_clocks clk_dbg]
+set_clock_uncertainty -setup 120 [get_clocks clk_aon]
+set_clock_uncertainty -setup 27.3 [get_clocks clk_fab]
+set_clock_uncertainty -setup 48 [get_clocks clk_tp]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional operation: the test muxes pass the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# The chains do not shift.
+set_case_analysis 0 [get_ports scan_en]
+# The scan clock is stopped outside the shift mode.
+set_case_analysis 0 [get_ports scan_clk]
+# The core runs on clk_dbg, so the clk_aon leg of the core clock mux's merge gate is disabled.
+# Case analysis on that leg would block its paths but leave both clocks on every core register
+# in check_setup, and exclusive groups would need two clocks on the mux output, which stops the
+# clock tree builder. The ports select the same clock inside their own timing views.
+set_disable_timing -from B -to Y [get_cells u_clocks.u_clock_mux.u_merge_nand]
+
+# DERATES
+# The SRAM views are typical only, so their cells take 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# LINKS
+set core [at_mean_arrival clk_dbg]
+set link_inputs [get_ports {link*_valid link*_header* link*_payload*}]
+set link_outputs [get_ports {link*_credit* link*_hold link_rate_low}]
+set_input_delay {*}$core -max 450 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 450 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# SCAN PINS
+# The chains do not shift in this mode, so their pins are timed as core pins.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# AXI4 MEMORY SINK AND FABRIC BUS
+set fab [at_mean_arrival clk_fab]
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$fab -max 400 $axi_inputs
+set_input_delay {*}$fab -min 0 $axi_inputs
+set_output_delay {*}$fab -max 400 $axi_outputs
+set_output_delay {*}$fab -min 0 $axi_outputs
+set_input_delay {*}$fab -max 500 [get_ports fab_in*]
+set_input_delay {*}$fab -min 0 [get_ports fab_in*]
+set_output_delay {*}$fab -max 500 [get_ports fab_out*]
+set_output_delay {*}$fab -min 0 [get_ports fab_out*]
+
+# TRACE SINK
+set trace [at_mean_arrival clk_tp]
+set trace_inputs [get_ports -filter "direction == input" tp_*]
+set trace_outputs [get_ports -filter "direction == output" tp_*]
+set_input_delay {*}$trace -max 560 $trace_inputs
+set_input_delay {*}$trace -min 0 $trace_inputs
+set_output_delay {*}$trace -max 560 $trace_outputs
+set_output_delay {*}$trace -min 0 $trace_outputs
+
+# RING
+set ring [at_mean_arrival clk_ring]
+set ring_inputs [get_ports -filter "direction == input" ring_*]
+set ring_outputs [get_ports -filter "direction == output" ring_*]
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# RESETS
+set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$fab -max 0 [get_ports rst_fab_n]
+set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
+set_input_delay {*}$trace -max 0 [get_ports rst_tp_n]
+set_input_delay {*}$trace -min 0 [get_ports rst_tp_n]
+set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# Core and ring resets are asserted asynchronously and released through synchronizers. Both also
+# form the power-on reset, which reaches clk_dbg registers, so one clk_dbg period bounds them.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 1000
+# Asynchronous reset assertion has no hold requirement.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# The fabric and trace resets reach their own synchronizers, bounded by one clk_fab period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_fab_n rst_tp_n}] 909
+# Asynchronous reset assertion has no hold requirement.
+set_false_path -hold -from [get_ports {rst_fab_n rst_tp_n}]
+
+# CROSSINGS
+# Every crossing is a two-clock FIFO with Gray pointers, a held word behind a synchronized
+# request or acknowledge, or a level into a synchronizer. Each is bounded by the shorter of the
+# two periods, so a Gray pointer settles within one period of its source.
+# Core to trace FIFO read side: Gray write pointer and held FIFO words.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_tp] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_tp]
+# Trace FIFO read side to core: Gray read pointer and the synchronized sink reset.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_tp] -to [get_clocks clk_dbg] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_tp] -to [get_clocks clk_dbg]
+# Core to memory FIFO read side: Gray write pointer and held FIFO words.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_fab] 909
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_fab]
+# Memory FIFO read side to core: Gray read pointer and the synchronized sink reset.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dbg] 909
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_dbg]
+# Ring registers to the core, held behind a synchronized request.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dbg] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dbg]
+# Core status words to the ring, held behind a synchronized acknowledge.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_ring] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_ring]
+# Rate controller to the core and to the clk_dbg side of every clock mux.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_aon] -to [get_clocks clk_dbg] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_aon] -to [get_clocks clk_dbg]
+# Core quiet handshake and the mux active flags to the rate controller.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_aon] 1000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_aon]
+# Rate register to the rate controller.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_aon] 4000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_aon]
+# Rate controller status to the ring.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_aon] -to [get_clocks clk_ring] 4000
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_aon] -to [get_clocks clk_ring]
+# Memory error count to the ring, held behind a synchronized acknowledge.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_ring] 909
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_ring]
+# Ring request to the fabric side.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_fab] 909
+# Synchronized crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_fab]
