@@ -48,8 +48,7 @@ module trc_rate_ctrl (
     WAIT_QUIET,
     WAIT_CLOSED,
     WAIT_OPEN,
-    SETTLE,
-    WAIT_RELEASE
+    SETTLE
   } state_t;
 
   // rate_low must lead the fall of switch_request by at least two cycles
@@ -75,8 +74,10 @@ module trc_rate_ctrl (
       mux_aon_enable <= 1'b1;
     end else begin
       case (state)
+        // A request never starts while quiet is still seen, so the quiet of
+        // an earlier switch cannot answer it.
         IDLE: begin
-          if (rate_target != rate_low) begin
+          if ((rate_target != rate_low) && !quiet_synced) begin
             target_low <= rate_target;
             switch_request <= 1'b1;
             state <= WAIT_QUIET;
@@ -114,18 +115,10 @@ module trc_rate_ctrl (
           end
         end
 
-        SETTLE: begin
+        default: begin
           settle_count <= settle_count + 2'd1;
           if (settle_count == SETTLE_CYCLES - 2'd1) begin
             switch_request <= 1'b0;
-            state <= WAIT_RELEASE;
-          end
-        end
-
-        // A new switch waits for quiet to fall, so that it never reads the
-        // quiet of the switch that has just ended.
-        default: begin
-          if (!quiet_synced) begin
             state <= IDLE;
           end
         end

@@ -1,7 +1,8 @@
 // Core side of a rate switch, which holds the links, freezes grants and reports quiet.
 module trc_rate_seq (
   input  logic       clk,
-  input  logic       reset,
+  input  logic       power_on_reset,     // both reset pins low together
+  input  logic       core_reset,
   input  logic       switch_request,     // clk_aon domain
   input  logic       rate_low,           // clk_aon domain
   input  logic       interleaver_idle,
@@ -18,19 +19,18 @@ module trc_rate_seq (
   logic switch_synced;
   logic rate_low_synced;
 
-  // Resets to 1 so that QUIET does not end before the real value arrives
-  trc_sync #(.RESET_VALUE(1'b1)) u_switch_sync (
+  // Both keep their value through a core reset, so the sequencer never
+  // answers a request that is already over or misses one in progress.
+  trc_sync u_switch_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (power_on_reset),
     .d     (switch_request),
     .q     (switch_synced)
   );
 
-  // This level needs no reset. It lets link_rate_low follow the clock
-  // selection through a core reset instead of jumping to a reset value.
-  trc_sync u_rate_low_sync (
+  trc_sync #(.RESET_VALUE(1'b1)) u_rate_low_sync (
     .clk   (clk),
-    .reset (1'b0),
+    .reset (power_on_reset),
     .d     (rate_low),
     .q     (rate_low_synced)
   );
@@ -57,18 +57,22 @@ module trc_rate_seq (
   state_t     state;
   logic [4:0] count;
   logic       all_idle;
+  logic       switching;
 
-  assign all_idle = interleaver_idle && (&bank_idle) && (&port_drained);
+  // A core held in reset is drained, so a switch can finish during a long
+  // core reset. The drained flags themselves read 0 in reset.
+  assign all_idle = core_reset || (interleaver_idle && (&bank_idle) && (&port_drained));
+  assign switching = switch_synced || (state == HOLD) || (state == DRAIN) || (state == QUIET);
 
-  // Reset leaves the sequence in QUIET, so a switch that is in progress
-  // completes, and the links restart once no switch is pending.
+  // State, count and quiet are reset only at power-on, so a core reset never
+  // ends a switch early. Power-on starts in RELEASE, like the end of a switch.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      state <= QUIET;
+    if (power_on_reset) begin
+      state <= RELEASE;
       count <= '0;
       hold_request <= 1'b1;
       freeze <= 1'b1;
-      quiet <= 1'b1;
+      quiet <= 1'b0;
     end else begin
       case (state)
         RUN: begin
@@ -109,6 +113,7 @@ module trc_rate_seq (
         end
 
         default: begin
+          freeze <= 1'b0;
           count <= count + 5'd1;
           if (switch_synced) begin
             count <= '0;
@@ -119,14 +124,26 @@ module trc_rate_seq (
           end
         end
       endcase
+
+      // A core reset raises hold and freeze. Outside a switch it also starts
+      // the release again, so the ports restart 16 cycles after it at the
+      // earliest. During a switch the sequence goes on and releases both.
+      if (core_reset) begin
+        hold_request <= 1'b1;
+        freeze <= 1'b1;
+        if (!switching) begin
+          count <= '0;
+          state <= RELEASE;
+        end
+      end
     end
   end
 
   // LINK RATE
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      link_rate_low <= rate_low_synced;
+    if (power_on_reset) begin
+      link_rate_low <= 1'b1;
     end else if ((state == QUIET) && !switch_synced) begin
       link_rate_low <= rate_low_synced;
     end

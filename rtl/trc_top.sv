@@ -75,38 +75,40 @@ module trc_top (
   logic ring_reset;
   logic aon_reset;
   logic power_on_reset;
+  logic core_power_on_reset;
   logic mux_dbg_enable;
   logic mux_aon_enable;
   logic [4:0] mux_dbg_active;   // top mux, then ports 0 to 3
   logic [4:0] mux_aon_active;
 
   trc_top_clocks u_clocks (
-    .clk_dbg        (clk_dbg),
-    .clk_aon        (clk_aon),
-    .clk_fab        (clk_fab),
-    .clk_tp         (clk_tp),
-    .clk_ring       (clk_ring),
-    .scan_clk       (scan_clk),
-    .test_mode      (test_mode),
-    .rst_core_n     (rst_core_n),
-    .rst_fab_n      (rst_fab_n),
-    .rst_tp_n       (rst_tp_n),
-    .rst_ring_n     (rst_ring_n),
-    .mux_dbg_enable (mux_dbg_enable),
-    .mux_aon_enable (mux_aon_enable),
-    .mux_dbg_active (mux_dbg_active[0]),
-    .mux_aon_active (mux_aon_active[0]),
-    .clk_core       (clk_core),
-    .clk_aon_root   (clk_aon_root),
-    .clk_fab_root   (clk_fab_root),
-    .clk_tp_root    (clk_tp_root),
-    .clk_ring_root  (clk_ring_root),
-    .core_reset     (core_reset),
-    .fab_reset      (fab_reset),
-    .tp_reset       (tp_reset),
-    .ring_reset     (ring_reset),
-    .aon_reset      (aon_reset),
-    .power_on_reset (power_on_reset)
+    .clk_dbg             (clk_dbg),
+    .clk_aon             (clk_aon),
+    .clk_fab             (clk_fab),
+    .clk_tp              (clk_tp),
+    .clk_ring            (clk_ring),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
+    .rst_core_n          (rst_core_n),
+    .rst_fab_n           (rst_fab_n),
+    .rst_tp_n            (rst_tp_n),
+    .rst_ring_n          (rst_ring_n),
+    .mux_dbg_enable      (mux_dbg_enable),
+    .mux_aon_enable      (mux_aon_enable),
+    .mux_dbg_active      (mux_dbg_active[0]),
+    .mux_aon_active      (mux_aon_active[0]),
+    .clk_core            (clk_core),
+    .clk_aon_root        (clk_aon_root),
+    .clk_fab_root        (clk_fab_root),
+    .clk_tp_root         (clk_tp_root),
+    .clk_ring_root       (clk_ring_root),
+    .core_reset          (core_reset),
+    .fab_reset           (fab_reset),
+    .tp_reset            (tp_reset),
+    .ring_reset          (ring_reset),
+    .aon_reset           (aon_reset),
+    .power_on_reset      (power_on_reset),
+    .core_power_on_reset (core_power_on_reset)
   );
 
   // PORT SIGNALS
@@ -736,7 +738,8 @@ module trc_top (
 
   trc_rate_seq u_rate_seq (
     .clk              (clk_core),
-    .reset            (core_reset),
+    .power_on_reset   (core_power_on_reset),
+    .core_reset       (core_reset),
     .switch_request   (switch_request),
     .rate_low         (rate_low),
     .interleaver_idle (interleaver_idle),

@@ -11,10 +11,10 @@ module trc_top_clocks (
   input  logic rst_fab_n,
   input  logic rst_tp_n,
   input  logic rst_ring_n,
-  input  logic mux_dbg_enable,    // from the rate controller
+  input  logic mux_dbg_enable,      // from the rate controller
   input  logic mux_aon_enable,
-  output logic mux_dbg_active,    // top mux, clk_dbg side
-  output logic mux_aon_active,    // top mux, clk_aon side
+  output logic mux_dbg_active,      // top mux, clk_dbg side
+  output logic mux_aon_active,      // top mux, clk_aon side
   output logic clk_core,
   output logic clk_aon_root,
   output logic clk_fab_root,
@@ -24,8 +24,9 @@ module trc_top_clocks (
   output logic fab_reset,
   output logic tp_reset,
   output logic ring_reset,
-  output logic aon_reset,         // power-on, clk_aon domain
-  output logic power_on_reset     // power-on, clk_ring domain
+  output logic aon_reset,           // power-on, clk_aon domain
+  output logic power_on_reset,      // power-on, clk_ring domain
+  output logic core_power_on_reset  // power-on, core domain
 );
 
   // POWER-ON
@@ -93,6 +94,14 @@ module trc_top_clocks (
     .reset_in_n (power_on_n),
     .test_mode  (test_mode),
     .reset      (power_on_reset)
+  );
+
+  // Power-on in the core domain, for the switch state of the rate sequencer
+  trc_reset_sync u_reset_power_on_core (
+    .clk        (clk_core),
+    .reset_in_n (power_on_n),
+    .test_mode  (test_mode),
+    .reset      (core_power_on_reset)
   );
 
   trc_reset_sync u_reset_core (

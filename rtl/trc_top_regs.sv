@@ -2,7 +2,7 @@
 module trc_top_regs (
   input  logic        clk_ring,
   input  logic        ring_reset,
-  input  logic        power_on_reset,   // ring domain, resets RATE
+  input  logic        power_on_reset,   // ring domain, resets RATE and STATUS
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        clk_aon,
@@ -109,16 +109,18 @@ module trc_top_regs (
   logic rate_low_ring;
   logic switch_request_ring;
 
+  // Reset only at power-on, like their sources. A ring reset would leave the
+  // reset values here for two cycles, and STATUS would read LOW in FULL.
   trc_sync #(.RESET_VALUE(1'b1)) u_rate_low_sync (
     .clk   (clk_ring),
-    .reset (ring_reset),
+    .reset (power_on_reset),
     .d     (rate_low),
     .q     (rate_low_ring)
   );
 
   trc_sync u_switch_request_sync (
     .clk   (clk_ring),
-    .reset (ring_reset),
+    .reset (power_on_reset),
     .d     (switch_request),
     .q     (switch_request_ring)
   );
