@@ -36,12 +36,26 @@ module trc_axi_master (
   logic [7:0]  unannounced;
   logic        present;
   logic        address_done;
-  logic [26:0] offset_step;
+  logic [25:0] offset_step;                 // buffer_offset + 1
+  logic [25:0] last_offset;                 // offset of the buffer's last burst
+  logic        offset_wraps;
 
   assign unannounced = read_count - announced;
   assign present = !axi_awvalid && unannounced >= 8'd4;
   assign address_done = axi_awvalid && axi_awready;
-  assign offset_step = {1'b0, buffer_offset} + 27'd1;
+
+  // The next offset and its wrap are registered from buffer_offset, so the
+  // handshake only selects. They are ready two cycles after an update, before
+  // the next handshake can come. A size of 0 counts as one burst.
+  always_ff @(posedge clk) begin
+    if (buffer_size == 26'd0) begin
+      last_offset <= 26'd0;
+    end else begin
+      last_offset <= buffer_size - 26'd1;
+    end
+    offset_step <= buffer_offset + 26'd1;
+    offset_wraps <= buffer_offset >= last_offset;
+  end
 
   // awvalid drops for a cycle after each handshake, so that the next address
   // is added from the updated offset register and not through the wrap
@@ -52,10 +66,10 @@ module trc_axi_master (
       buffer_offset <= '0;
     end else if (address_done) begin
       axi_awvalid <= 1'b0;
-      if (offset_step >= {1'b0, buffer_size}) begin
+      if (offset_wraps) begin
         buffer_offset <= '0;
       end else begin
-        buffer_offset <= offset_step[25:0];
+        buffer_offset <= offset_step;
       end
     end else if (present) begin
       axi_awvalid <= 1'b1;

@@ -107,7 +107,7 @@ module trc_fifo_pointers #(
 
   logic [7:0] read_gray_core;
   logic [7:0] read_pointer_core;
-  logic [7:0] used_next;
+  logic [7:0] used;
 
   for (genvar i = 0; i < 8; i++) begin : g_read_sync
     trc_sync #(.RESET_VALUE(1'b0)) u_sync (
@@ -118,7 +118,9 @@ module trc_fifo_pointers #(
     );
   end
 
-  assign used_next = commit_next - read_pointer_core;
+  // The count is taken from the registered commit pointer, which keeps the
+  // commit adder off this path. The flag then lags a commit by two cycles.
+  assign used = commit_pointer - read_pointer_core;
 
   always_ff @(posedge write_clk) begin
     if (sink_reset) begin
@@ -126,7 +128,7 @@ module trc_fifo_pointers #(
       write_space <= 1'b0;
     end else begin
       read_pointer_core <= from_gray(read_gray_core);
-      write_space <= used_next <= 8'(128 - RESERVE);
+      write_space <= used <= 8'(128 - RESERVE);
     end
   end
 

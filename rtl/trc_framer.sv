@@ -34,52 +34,60 @@ module trc_framer (
     TRACE_IDLE,
     TRACE_LOW,
     TRACE_HIGH,
-    TRACE_TRAILER,
     TRACE_HEADER,
+    TRACE_TRAILER,
     TRACE_DISCARD
   } trace_state_t;
 
   // INPUT BUFFER
 
-  logic [1:0]   entry_count;
-  logic [127:0] first_data;
-  logic         first_last;
-  logic [127:0] second_data;
-  logic         second_last;
-  logic         head_valid;
-  logic         push;
-  logic         pop;
-  logic [1:0]   remaining;
-  logic [1:0]   count_next;
+  logic [1:0][128:0] entries;
+  logic [1:0]        entry_count;
+  logic [1:0]        count_next;
+  logic              write_index;
+  logic              read_index;
+  logic [127:0]      head_data;
+  logic              head_last;
+  logic              head_valid;
+  logic              push;
+  logic              pop;
 
-  // egress_ready is a register, so two entries keep one flit a cycle moving
+  // egress_ready is a register, so two entries keep one flit a cycle moving.
+  // The entries stay where they were written and only the indices move, so
+  // a pop never reaches the 128-bit registers.
   assign head_valid = entry_count != 2'd0;
+  assign {head_last, head_data} = entries[read_index];
   assign push = egress_valid && egress_ready;
-  assign remaining = entry_count - {1'b0, pop};
-  assign count_next = remaining + {1'b0, push};
+  assign count_next = entry_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_count <= '0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
       egress_ready <= 1'b0;
     end else begin
       entry_count <= count_next;
       egress_ready <= count_next != 2'd2;
+      if (push) begin
+        write_index <= !write_index;
+      end
+      if (pop) begin
+        read_index <= !read_index;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && entry_count == 2'd2) begin
-      first_data <= second_data;
-      first_last <= second_last;
-    end else if (push && remaining == 2'd0) begin
-      first_data <= egress_data;
-      first_last <= egress_last;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic [128:0] entry_q;
+
+    always_ff @(posedge clk) begin
+      if (push && write_index == 1'(entry)) begin
+        entry_q <= {egress_last, egress_data};
+      end
     end
-    if (push && remaining == 2'd1) begin
-      second_data <= egress_data;
-      second_last <= egress_last;
-    end
+
+    assign entries[entry] = entry_q;
   end
 
   // MESSAGE SINK
@@ -99,7 +107,7 @@ module trc_framer (
       message_open <= 1'b0;
       message_trace <= 1'b0;
     end else if (pop) begin
-      message_open <= !first_last;
+      message_open <= !head_last;
       message_trace <= head_trace;
     end else if (trace_start) begin
       message_open <= 1'b1;
@@ -123,7 +131,6 @@ module trc_framer (
   logic        mem_discard_pop;
   logic [3:0]  mem_owed;                    // payload flits owed by the message written
   logic [3:0]  mem_owed_next;
-  logic [3:0]  mem_write_owed;
   logic [3:0]  mem_owed_committed;          // as of the last committed burst
 
   // A core reset loses the open message but not its committed header, so
@@ -145,12 +152,12 @@ module trc_framer (
   always_comb begin
     mem_owed_next = mem_owed;
     if (mem_take) begin
-      if (first_last) begin
+      if (head_last) begin
         mem_owed_next = '0;
       end else if (message_open) begin
         mem_owed_next = mem_owed - 4'd1;
       end else begin
-        mem_owed_next = {1'b0, first_data[16:14]} + 4'd1;
+        mem_owed_next = {1'b0, head_data[16:14]} + 4'd1;
       end
     end else if (mem_fill && mem_repair) begin
       mem_owed_next = mem_owed - 4'd1;
@@ -187,8 +194,9 @@ module trc_framer (
   end
 
   // The committed count is taken when the FIFO accepts the commit, which it
-  // refuses in a core reset cycle. Like the write pointers, it is cleared
-  // only by the sink reset.
+  // refuses in a core reset cycle. mem_owed then already reflects the burst's
+  // last flit. Like the write pointers, the count is cleared only by the
+  // sink reset.
   always_ff @(posedge clk) begin
     if (mem_sink_reset) begin
       mem_owed <= '0;
@@ -200,7 +208,7 @@ module trc_framer (
         mem_owed <= mem_owed_next;
       end
       if (mem_write_valid && mem_write_commit && !reset) begin
-        mem_owed_committed <= mem_write_owed;
+        mem_owed_committed <= mem_owed;
       end
     end
   end
@@ -214,7 +222,7 @@ module trc_framer (
       if (mem_open) begin
         mem_discard <= 1'b1;
       end
-    end else if (mem_discard_pop && first_last) begin
+    end else if (mem_discard_pop && head_last) begin
       mem_discard <= 1'b0;
     end
   end
@@ -222,8 +230,7 @@ module trc_framer (
   always_ff @(posedge clk) begin
     if (mem_write) begin
       mem_write_offset <= mem_position;
-      mem_write_data <= mem_fill ? FILLER : first_data;
-      mem_write_owed <= mem_owed_next;
+      mem_write_data <= mem_fill ? FILLER : head_data;
     end
   end
 
@@ -233,10 +240,11 @@ module trc_framer (
   logic [3:0]   trace_flits;
   logic [31:0]  trace_crc;
   logic [31:0]  crc_next;
+  logic         crc_step;                   // trace_write_data holds a flit word not yet in the CRC
   logic         trace_low;
   logic         trace_high;
-  logic         trace_trailer;
   logic         trace_header;
+  logic         trace_trailer;
   logic         trace_discard_pop;
   logic         trace_drop;
 
@@ -244,20 +252,15 @@ module trc_framer (
                        && trace_write_space && !trace_sink_reset;
   assign trace_low = trace_start || (trace_state == TRACE_LOW && head_valid && !trace_sink_reset);
   assign trace_high = trace_state == TRACE_HIGH && !trace_sink_reset;
-  assign trace_trailer = trace_state == TRACE_TRAILER && !trace_sink_reset;
   assign trace_header = trace_state == TRACE_HEADER && !trace_sink_reset;
+  assign trace_trailer = trace_state == TRACE_TRAILER && !trace_sink_reset;
   assign trace_discard_pop = trace_state == TRACE_DISCARD && head_valid && !trace_sink_reset;
   assign trace_drop = trace_sink_reset
                       && (trace_write_commit || (trace_state != TRACE_IDLE && trace_state != TRACE_DISCARD));
 
-  trc_crc32 u_crc (
-    .crc_in  ((trace_state == TRACE_IDLE) ? 32'hFFFFFFFF : trace_crc),
-    .data    ((trace_state == TRACE_HIGH) ? first_data[127:64] : first_data[63:0]),
-    .crc_out (crc_next)
-  );
-
-  // The header word is written last, into the slot kept at offset 0, once
-  // the flit count is known. The commit then publishes the whole frame.
+  // The header word is written into the slot kept at offset 0 once the flit
+  // count is known, and the trailer last. The commit on the trailer then
+  // publishes the whole frame.
   always_ff @(posedge clk) begin
     if (reset) begin
       trace_state <= TRACE_IDLE;
@@ -274,8 +277,8 @@ module trc_framer (
       trace_write_valid <= 1'b0;
       trace_write_commit <= 1'b0;
     end else begin
-      trace_write_valid <= trace_low || trace_high || trace_trailer || trace_header;
-      trace_write_commit <= trace_header;
+      trace_write_valid <= trace_low || trace_high || trace_header || trace_trailer;
+      trace_write_commit <= trace_trailer;
       case (trace_state)
         TRACE_IDLE, TRACE_LOW: begin
           if (trace_low) begin
@@ -284,21 +287,21 @@ module trc_framer (
         end
         TRACE_HIGH: begin
           trace_flits <= trace_flits + 4'd1;
-          if (first_last) begin
-            trace_state <= TRACE_TRAILER;
+          if (head_last) begin
+            trace_state <= TRACE_HEADER;
           end else begin
             trace_state <= TRACE_LOW;
           end
         end
-        TRACE_TRAILER: begin
-          trace_state <= TRACE_HEADER;
-        end
         TRACE_HEADER: begin
+          trace_state <= TRACE_TRAILER;
+        end
+        TRACE_TRAILER: begin
           trace_flits <= '0;
           trace_state <= TRACE_IDLE;
         end
         TRACE_DISCARD: begin
-          if (trace_discard_pop && first_last) begin
+          if (trace_discard_pop && head_last) begin
             trace_state <= TRACE_IDLE;
           end
         end
@@ -310,22 +313,47 @@ module trc_framer (
   end
 
   always_ff @(posedge clk) begin
-    if (trace_low || trace_high) begin
-      trace_crc <= crc_next;
-    end
     if (trace_low) begin
       trace_write_offset <= {trace_flits, 1'b1};
-      trace_write_data <= first_data[63:0];
+      trace_write_data <= head_data[63:0];
     end else if (trace_high) begin
       trace_write_offset <= {trace_flits + 4'd1, 1'b0};
-      trace_write_data <= first_data[127:64];
-    end else if (trace_trailer) begin
-      trace_write_offset <= {trace_flits, 1'b1};
-      trace_write_data <= {FRAME_END, 16'd0, ~trace_crc};
+      trace_write_data <= head_data[127:64];
     end else if (trace_header) begin
       trace_write_offset <= '0;
       trace_write_data <= {FRAME_START, 12'd0, trace_flits, 32'd0};
+    end else if (trace_trailer) begin
+      trace_write_offset <= {trace_flits, 1'b1};
+      trace_write_data <= {FRAME_END, 16'd0, ~trace_crc};
       trace_commit_size <= {trace_flits + 4'd1, 1'b0};
+    end
+  end
+
+  // FRAME CRC
+
+  // Each flit word enters the CRC from trace_write_data in the cycle after it
+  // is written, so the 64-bit step is the only logic in front of trace_crc.
+  // The last word goes in while the header is written, in time for the
+  // trailer, which also sets the register back to all ones.
+  trc_crc32 u_crc (
+    .crc_in  (trace_crc),
+    .data    (trace_write_data),
+    .crc_out (crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      crc_step <= 1'b0;
+    end else begin
+      crc_step <= trace_low || trace_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || trace_sink_reset || trace_state == TRACE_TRAILER) begin
+      trace_crc <= '1;
+    end else if (crc_step) begin
+      trace_crc <= crc_next;
     end
   end
 
@@ -335,7 +363,7 @@ module trc_framer (
 
   logic        reset_seen;
   logic        mem_cut;
-  logic [2:0]  drop_count;
+  logic [2:0]  drop_count;                  // events of the previous cycle
   logic [16:0] dropped_sum;
 
   always_ff @(posedge clk) begin
@@ -345,16 +373,21 @@ module trc_framer (
   // A core reset that cuts a memory message counts once, whether it rolled
   // back a partial burst, left fillers owed, or both.
   assign mem_cut = mem_write_rollback || (reset_seen && mem_repair && !mem_sink_reset);
-  assign drop_count = 3'(mem_drop) + 3'(trace_drop) + 3'(mem_cut) + 3'(trace_write_rollback);
   assign dropped_sum = {1'b0, dropped} + {14'd0, drop_count};
 
+  // The events are summed a cycle ahead of the count to keep the sink
+  // handshakes off the 16-bit adder.
   always_ff @(posedge clk) begin
     if (reset) begin
+      drop_count <= '0;
       dropped <= '0;
-    end else if (dropped_sum[16]) begin
-      dropped <= '1;
     end else begin
-      dropped <= dropped_sum[15:0];
+      drop_count <= 3'(mem_drop) + 3'(trace_drop) + 3'(mem_cut) + 3'(trace_write_rollback);
+      if (dropped_sum[16]) begin
+        dropped <= '1;
+      end else begin
+        dropped <= dropped_sum[15:0];
+      end
     end
   end
 

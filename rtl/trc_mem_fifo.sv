@@ -19,8 +19,9 @@ module trc_mem_fifo (
   logic [6:0] write_address;
   logic [6:0] read_address;
 
-  // The space flag lags a commit by a cycle, so it asks for two bursts to
-  // let the next burst open straight away.
+  // A burst takes at least four cycles. The space flag lags a commit by two
+  // cycles, so at most one committed burst is not yet counted when the next
+  // opens, and the flag asks for two bursts.
   trc_fifo_pointers #(.RESERVE(8)) u_pointers (
     .write_clk      (write_clk),
     .write_reset    (write_reset),

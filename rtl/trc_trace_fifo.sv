@@ -20,8 +20,9 @@ module trc_trace_fifo (
   logic [6:0] write_address;
   logic [6:0] read_address;
 
-  // A frame holds at most 20 words. The space flag lags a commit by a cycle,
-  // so it asks for two frames to let the next frame open straight away.
+  // A frame holds at most 20 words and takes at least four cycles. The space
+  // flag lags a commit by two cycles, so at most one committed frame is not
+  // yet counted when the next opens, and the flag asks for two frames.
   trc_fifo_pointers #(.RESERVE(40)) u_pointers (
     .write_clk      (write_clk),
     .write_reset    (write_reset),
