@@ -5,8 +5,9 @@ Both levels are constrained in three modes: ``full`` with the core on
 ``clk_dbg``, ``low`` with the core on ``clk_aon``, and ``shift`` with every
 clock root on ``scan_clk``. Each level has one self-contained SDC file per
 mode. Times are in ps and loads in fF, the units of the ASAP7 Liberty. The
-clocks, budgets and limits come from the Rhodolite-TRC implementation
-specification (Clocks and modes, Floorplan and interfaces, Targets).
+clocks, budgets and limits come from the Rhodolite-TRC specification (Clocks
+and modes, Targets) and the Rhodolite-TRC interface specification (Top-level
+ports).
 
 Clocks
 ------

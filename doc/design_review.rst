@@ -6,9 +6,11 @@ through it: areas and pins against the floorplan, budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case are listed. Rows R1 to R10 come
 from the first review of the plan, rows S1 to S5 from a second review of the
-contract documents, and rows T1 to T15 from a third pass over the plan and the
-contract. Each row names the testbench run (its ``+test=`` name) or the run
-record that covers it.
+contract documents, rows T1 to T15 from a third pass over the plan and the
+contract, and rows L1 to L4 and P1 to P3 from the Rhodolite-TRC protocol
+models. The fix column says where each fault was settled: in the
+specification, in the RTL, or still open with its reason. Each row names the
+testbench run (its ``+test=`` name) or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -24,28 +26,29 @@ record that covers it.
        Reserving slots at each start takes all 256 by cycle 62, and about 19
        of 32 messages are then dropped while the partner still holds credits.
      - serious
-     - Admit on credit alone. A message holds at most 8 flits, so an open
-       message holds at most 7 slots and up to 36 sources cannot deadlock.
-       Above 36 the port abandons its oldest open message when no slot is free
-       and no message is complete.
-     - ``workload``, ``errors``. The rule above 36 sources cannot run in the
-       testbench at the default of 32 and rests on the link protocol model.
+     - Fixed in the specification and the RTL. Admit on credit alone. A
+       message holds at most 8 flits, so an open message holds at most 7 slots
+       and up to 36 sources cannot deadlock. Above 36 the port abandons its
+       oldest open message when every slot belongs to an open message (L2).
+     - ``workload``, ``review``, ``errors``. Rule 7 is not built at the
+       default of 16 sources and rests on the link protocol model.
    * - R2
      - Trace sink selected (0.31 flits a cycle) and 1-flit messages at 0.5 a
        cycle. Up to 249 completed messages wait, and a 32-entry queue in flops
        fills after about 93 cycles.
      - serious
-     - Completion queues threaded through the link bank, with only heads and
-       tails in flops.
-     - ``trace`` (256 one-flit messages behind a stalled sink, drained in
-       order)
+     - Fixed in the specification and the RTL. Completion queues threaded
+       through the link bank, with only heads and tails in flops.
+     - ``trace`` and ``review`` (256 one-flit messages behind a stalled sink,
+       drained in order)
    * - R3
      - One port, one source, 8-flit messages at full rate. The payload bank is
        busy every cycle, and a 4-entry write buffer with a grant latency of 2
        or more idles the bank about one cycle a message (471 against 500).
      - serious
-     - 8-entry write buffer, a grant check on buffer space, and both bank
-       budgets derived in the specification.
+     - Fixed in the specification and the RTL. 8-entry write buffer, a grant
+       check on buffer space, and both bank budgets derived in the
+       specification.
      - ``workload`` (``port_flits_per_kcycle``)
    * - R4
      - Interleaver waiting mid-message on a full trace FIFO when the rate
@@ -53,17 +56,19 @@ record that covers it.
        one new-clock cycle apart, so pops, releases and credits are missed or
        seen four times.
      - serious
-     - Hold, a fixed wait for flight and partner latency, a freeze of grants
-       and count pops, drain of releases and credits, credits counted during
-       hold, and a rate controller on ``clk_aon`` that closes all five muxes
-       before opening any.
-     - ``rate_switch`` (20 switches each way, both sinks, an end flit at the
-       hold edge, a count report pending)
+     - Fixed in the specification and the RTL. Hold, a fixed wait for flight
+       and partner latency, a freeze of grants and count pops, drain of
+       releases and credits, credits counted during hold, and a rate
+       controller on ``clk_aon`` that closes all five muxes before opening
+       any.
+     - ``rate_switch`` (20 switches, both sinks, end flits and count reports
+       at the hold edge)
    * - R5
      - Memory sink, one 1-flit message, then no traffic. Its two flits wait
        for a burst that never fills.
      - serious
-     - Part-filled burst padded with filler flits after ``FLUSH_IDLE``.
+     - Fixed in the specification and the RTL. Part-filled burst padded with
+       filler flits after ``FLUSH_IDLE``.
      - ``review``
    * - R6
      - All 256 slots hold completed messages and ``rst_core_n`` pulses alone.
@@ -71,26 +76,28 @@ record that covers it.
        ``rst_fab_n`` alone with write pointer 36 and read pointer 32 makes
        eight bursts go out again.
      - serious
-     - Credit restart after a core reset. Either reset of a two-clock FIFO
-       clears both pointers, and the framer drops and counts the partial burst
-       or frame.
+     - Fixed in the specification and the RTL. Credit restart after a core
+       reset. Either reset of a two-clock FIFO clears both pointers, and the
+       framer drops and counts the partial burst or frame.
      - ``reset_core``, ``reset_fab``, ``reset_tp``
    * - R7
      - A source sends 9 flits without ``end``. The slots of flits 1 to 8 are
        never read, and 32 such messages stop the link.
      - serious
-     - Discard descriptor walked by the bank controller like a read, without
-       sending.
-     - ``errors``
+     - Fixed in the specification and the RTL. Discard descriptor walked by
+       the bank controller through the link bank, without sending.
+     - ``errors``, ``review``
    * - R8
      - The rate register keeps its value through every reset, so the
        four-state simulation shows X on every clock mux. Resetting it to FULL
        with the core instead selects a stopped ``clk_dbg`` in LOW.
      - serious
-     - Rate register, rate controller and clock selection reset to
-       ``clk_aon`` only while ``rst_core_n`` and ``rst_ring_n`` are low
-       together.
-     - four-state Icarus run, ``reset_core`` in LOW with ``clk_dbg`` stopped
+     - Fixed in the specification and the RTL. Rate register, rate controller
+       and clock selection reset to ``clk_aon`` only while ``rst_core_n`` and
+       ``rst_ring_n`` are low together.
+     - ``reset_core`` (core reset in LOW with ``clk_dbg`` stopped). The
+       four-state Icarus run is not in place, because Icarus does not read
+       ``trc_crc32``.
    * - R9
      - The 500 ps floor equals the ``clk_dbg`` half period. Three buffer stages
        with 4 to 6 ps of rise and fall mismatch give a 487 ps low phase.
@@ -99,53 +106,58 @@ record that covers it.
        at its clock pins, and the shortest phase reported at SS and FF. Only
        zero distortion meets the floor, so the residue of the gate and
        combining stage (about 3 to 6 ps at SS) stays a listed miss.
-     - ``rate_switch`` on RTL and netlist, clock phase report (run record)
+     - ``rate_switch`` on RTL and netlist, clock phase report (not run yet,
+       no clock tree)
    * - R10
      - With the trace sink, one port at full rate needs about 560 egress
        flits per 1,000 cycles against about 300, so the port figure depends
        on the sink.
      - minor
-     - The port figure is measured with the memory sink, and the trace sink's
-       limit is stated.
+     - Fixed in the specification. The port figure is measured with the
+       memory sink, and the trace sink's limit is stated.
      - ``workload``, ``trace``
    * - S1
      - 32 sources each send 8 flits without ``end``. Under a ninth-flit limit
        the 256 slots fill and the port hangs.
      - serious
-     - The eighth flit without ``end`` abandons the message and is dropped.
-       Holds: 32 x 7 = 224 slots at most, and 36 x 7 = 252 still leaves 4.
-     - ``errors``
+     - Fixed in the specification and the RTL (rule 5). The eighth flit
+       without ``end`` abandons the message and is dropped. Open messages then
+       hold at most 7 slots each, 112 at the default of 16 sources and 252 at
+       36.
+     - ``review`` (every source starts an overlong message), ``errors``
    * - S2
      - A core reset empties the memory FIFO under a started AXI4 burst, and W
        loses its WLAST.
      - serious
-     - Pointers committed per burst, committed data and write pointers kept
-       through a core reset, AW only for a whole committed burst. Holds for
-       the AXI4 side. The stream's framing in memory is T6.
+     - Fixed in the RTL. Pointers committed per burst, committed data and
+       write pointers kept through a core reset, AW only for a whole
+       committed burst. The stream's framing in memory is T6.
      - ``reset_core``
    * - S3
      - A core reset during a rate switch sends credits while the muxes close.
      - serious
-     - Hold 1 and credit 0 after a core reset until no switch is in progress,
-       then the restart and 256 credits. Holds. Restart credits not yet sent
-       when a switch starts must keep ``drained`` at 0 or be counted like
-       other credits, so that none leaves while the muxes change.
-     - ``reset_core``, ``rate_switch``
+     - Fixed in the RTL. Hold 1 and credit 0 after a core reset until no
+       switch is in progress, then the restart and 256 credits. Restart
+       credits still owed when hold is requested again are counted like any
+       other credit, so none leaves while the muxes change.
+     - ``reset_core`` (a core reset at each step of a switch)
    * - S4
      - Two abandoned 7-slot messages walked during an 8-flit read overflow the
        write buffer by three flits.
      - serious
-     - A discard walk starts only when the buffer can absorb its arrivals.
-       Holds for one walk alone. Walks accepted back to back are T2.
-     - ``errors``
+     - Fixed in the RTL. A discard walk is offered only when the bank budget
+       allows its length, with every walk already owed counted (T2).
+     - ``errors``, ``review`` (discard walks during an 8-flit read)
    * - S5
      - 1-flit messages at the port rate need a pop every 2 cycles, and a
        queue chain cannot refill from the link bank in time.
      - serious
-     - Two chains used alternately, heads in flops. Holds if the head slot is
-       read in the cycle ``cq_pop`` arrives and the refill comes two cycles
-       later. A pop and an append on one chain is T1.
-     - ``workload`` (port figure with 1-flit messages)
+     - Fixed in the RTL. Two chains used alternately, heads in flops. The head
+       slot is read in the cycle after ``cq_pop``, and the refill reaches the
+       port a cycle later, straight from the link bank. A pop and an append on
+       one chain are T1, P2 and P3.
+     - ``workload`` and ``review`` (port figure with 1-flit messages of one
+       class)
    * - T1
      - A class chain holds one message M1. While another walk of the port is
        in progress, M3 completes and its append to that chain waits to write
@@ -154,20 +166,22 @@ record that covers it.
        append lands. The refill carries no descriptor and M3 is lost with its
        slots.
      - serious
-     - When ``cq_pop`` meets an append write to the popped head slot that has
-       not been accepted, the port takes the next head from that write's data
-       and cancels the write.
-     - ``review``
+     - Fixed in the RTL. ``cq_valid`` is 0 while an append write to the head
+       slot of the chain in turn waits (P2). A pop that still meets such a
+       write, because ``cq_valid`` was registered before it, takes the next
+       head from the write's data and cancels the write.
+     - ``review`` (cases P2 and P3)
    * - T2
      - One port, 8-flit messages at the link rate, messages waiting. A grant
        passes with 2 flits waiting. Two cycles later the next head passes the
        same check, since the first walk has not started. The two walks read
        for 16 cycles in a row, 8 flits arrive, and 10 flits meet 8 entries.
      - serious
-     - The check counts the read cycles still owed to walks granted or
-       accepted: free entries at least (owed + 8 + 4) / 2. The interleaver
-       grants a port at most every other cycle, and the grant latency is at
-       most 4 cycles.
+     - Fixed in the specification and the RTL. The check counts the read
+       cycles owed to walks granted or accepted and to offers that may still
+       turn into pops (Rhodolite-TRC specification, Write buffer and grant
+       condition). The interleaver grants a port at most every other cycle,
+       and the grant latency is 3 cycles.
      - ``workload``, ``review``
    * - T3
      - A source's eighth flit without ``end`` arrives while the link write of
@@ -175,9 +189,10 @@ record that covers it.
        once, reads a stale ``next_slot`` at slot 6, frees a slot of another
        message and never frees slot 7.
      - serious
-     - ``dd_valid`` rises only after every link and payload write of the
-       abandoned message has been accepted, as for an append.
-     - ``errors``
+     - Fixed in the RTL. ``dd_valid`` rises only after every link write
+       queued ahead of the descriptor has been accepted (P1). The walk reads
+       only the link bank, so the payload writes need no wait.
+     - ``errors``, ``review``
    * - T4
      - Link at full rate with credits, ``rst_core_n`` low for 2 cycles. The
        port leaves reset with no switch in progress and sends the restart at
@@ -185,18 +200,18 @@ record that covers it.
        admitted, so the partner ends with 256 credits while fewer slots are
        free.
      - serious
-     - After a core reset the port drops every flit, without a credit or a
-       count, until it has sent the restart, and it sends the restart no
-       earlier than 16 core cycles after its reset ends.
-     - ``reset_core`` (2-cycle pulse at full load)
+     - Fixed in the interface specification and the RTL (L1). After a core
+       reset the port ignores every flit until it has sent the restart, and it
+       sends the restart no earlier than 16 core cycles after its reset ends.
+     - ``reset_core`` (2-cycle and 1-cycle pulses at full load)
    * - T5
      - Source 5 offers a report with one loss. In the cycle the interleaver
        takes it, a second loss is counted. The pop then clears the counter to
        zero and the second loss is never reported.
      - serious
-     - ``cr_source``, ``cr_overflows`` and ``cr_losses`` hold steady while
-       ``cr_valid`` is 1, and ``cr_pop`` subtracts the offered counts instead
-       of clearing.
+     - Fixed in the RTL, in another way. The counts move from the source into
+       the report when it is offered and hold until ``cr_pop``, so an event
+       counted during the offer goes into the next report.
      - ``errors``
    * - T6
      - Memory sink. An 8-flit message has its header and 5 payload flits in
@@ -205,20 +220,21 @@ record that covers it.
        message is misread. After ``rst_fab_n`` the rest of the message in
        progress is written from ``BUF_BASE`` without its header.
      - serious
-     - Keep the framer's count of flits still owed by the memory message in
-       progress with the write pointers. After a core reset write that many
-       filler flits before any new message and count it in ``DROPPED``.
-       After a sink reset drop the rest of the message in progress, so the
-       stream from ``BUF_BASE`` starts with a header.
-     - ``reset_core``, ``reset_fab``, ``reset_tp``
+     - Fixed in the RTL. The framer keeps the count of flits owed by the
+       memory message in progress with the write pointers, writes that many
+       filler flits after a core reset before any new message, and counts the
+       cut once in ``DROPPED``. After a sink reset it drops the rest of the
+       message in progress, so the stream from ``BUF_BASE`` starts with a
+       header.
+     - ``reset_core`` (cut messages at full rate and behind a stalled sink),
+       ``reset_fab``, ``reset_tp``
    * - T7
      - Memory sink, ``FLUSH_IDLE`` = 16, AXI4 stalled until the memory FIFO
        is full in the middle of a message. The idle count passes 16 while the
        framer waits, and a filler lands between two payload flits.
      - serious
-     - The idle time counts only while no message is in progress and the
-       framer is not held by a full FIFO. Filler flits go only between
-       messages.
+     - Fixed in the RTL. Filler flits go in only between messages, and the
+       idle count restarts with every flit taken.
      - ``review``
    * - T8
      - Power-on with default registers and a link sending. ``SINK`` = 0 and
@@ -226,51 +242,58 @@ record that covers it.
        follows ``rst_ring_n`` alone while the memory sink writes a buffer
        elsewhere.
      - serious
-     - ``SINK`` resets to 1 (trace), and ``SINK``, ``BUF_BASE`` and
-       ``BUF_SIZE`` keep their values through ``rst_ring_n`` alone, like
-       ``RATE``.
-     - ``reset_ring``
+     - Power-on fixed in the RTL, as ``SINK`` resets to 1 (trace). The ring
+       reset case is open. A ring reset alone returns ``SINK``,
+       ``BUF_BASE`` and ``BUF_SIZE`` to their defaults, so the rest of a
+       memory message and the bursts in the memory FIFO go to the default
+       buffer. The interface specification forbids a ring reset alone while
+       the memory sink writes a buffer of its own.
+     - ``reset_ring`` (defaults after a ring reset). The case of a buffer
+       elsewhere is not tested.
    * - T9
      - SHIFT mode. Chain 3 holds the rate controller, whose flops run on
        ``clk_aon``, and each port's chain 5 + 2p runs on ``clk_ring``. No test
        mux is listed at either root, so these chains do not shift on
        ``scan_clk``.
      - serious
-     - A test mux at the ``clk_aon`` root of the rate controller and at the
-       ``clk_ring`` root of each port, and a lock-up latch where chain 3
-       passes from the ring flops to the rate controller.
-     - scan shift simulation
+     - Test muxes fixed in the RTL (``u_test_mux_aon`` in ``u_clocks``,
+       ``u_ring_test_mux`` in each port). The lock-up latch where chain 3
+       passes from the ring flops to the rate controller is open until the
+       chains are stitched.
+     - scan shift simulation, not run yet (chains not stitched)
    * - T10
      - ``rst_fab_n`` pulses alone after an AW handshake and two W beats. The
        master forgets the burst, and the slave waits for two beats that never
        come.
      - serious
-     - ``rst_fab_n`` must also reset the fabric port that the AXI4 master
-       drives. The integration notes require it.
+     - No design change. ``rst_fab_n`` must also reset the fabric port that
+       the AXI4 master drives, and the integration notes require it.
      - ``reset_fab`` (the memory model resets with the master)
    * - T11
      - Sources in ports 0 and 1 send only start flits, each abandoning the
        last. Each port offers a count report every 2 cycles, the reports fill
        every egress cycle ahead of all messages, and ports 2 and 3 stop.
      - minor
-     - A port offers a count report at most once every 16 core cycles.
-       Counts saturate meanwhile.
-     - ``errors``
+     - Open. The planned spacing of 16 cycles is not built. A port offers its
+       next report 3 cycles after the last was taken at the earliest, so two
+       such ports fill at most two grants in three and the other ports keep
+       moving. Three or more such ports can still take every grant.
+     - ``errors`` (ports 0 and 1 only)
    * - T12
      - After a rate switch, reads in the 16 cycles before hold falls count 16
        credits. They leave at two a cycle while reads free a slot a cycle, so
        a slot freed just after hold falls gets its credit 8 cycles later.
      - minor
-     - The six-cycle bound applies once the credits counted during hold have
-       been sent. No design change.
+     - Fixed in the specification. The six-cycle bound applies once the
+       credits counted during hold have been sent. No design change.
      - ``rate_switch``
    * - T13
      - The trace sink is stated as about 300 flits per 1,000 cycles after
        framing. A 9-flit frame takes 20 words, which gives 281, and 1-flit
        messages give 208.
      - minor
-     - State 312.5 before framing and 312.5 x F / (F + 1) for frames of F
-       flits.
+     - Fixed in the specification. 312.5 before framing and 312.5 x F /
+       (F + 1) for frames of F flits.
      - ``trace``
    * - T14
      - The interface says that while hold is 1 credits are counted and sent
@@ -278,9 +301,9 @@ record that covers it.
        hold rises, and the credit restart sends 256 credits while hold is 1, so
        a testbench check written from the first rule fails on both.
      - minor
-     - Credits are counted from 16 core cycles after hold rises for a rate
-       switch, and the restart's 256 credits are sent while hold is 1. No
-       design change.
+     - Fixed in the specification. In a rate switch credits are counted from
+       the rise of ``linkN_hold``, and the restart's 256 credits are sent
+       while hold is 1. No design change.
      - ``rate_switch``, ``reset_core``
    * - T15
      - ``rst_core_n`` pulses while the five muxes are closed for a rate switch.
@@ -290,6 +313,71 @@ record that covers it.
        stale head, and its walk releases slots that the port then counts as
        free once more.
      - serious
-     - ``freeze`` resets to 1 and, after a core reset, falls only once no
-       switch is in progress, as ``hold_request`` does.
-     - ``rate_switch`` (a core reset during a switch)
+     - Fixed in the RTL. ``freeze`` resets to 1 and, after a core reset, falls
+       only once no switch is in progress.
+     - ``reset_core`` (a core reset at each step of a switch)
+   * - L1
+     - The partner launches a flit, ``rst_core_n`` pulses with no switch in
+       progress, and the port sends its restart while the flit is in flight.
+       The flit lands after the restart, so the partner ends with one credit
+       more than there are slots.
+     - serious
+     - Fixed in the interface specification and the RTL, with T4.
+     - ``reset_core`` (1-cycle pulses at full rate with the partners stopping
+       late, credits and ``FREE_SLOTS`` checked)
+   * - L2
+     - 35 sources hold 7 slots each, a 36th restarts over its 7, and 3 slots
+       are in a message being read. No slot is free and no completed message
+       waits, so rule 7 abandons a message although the discard will free 7
+       slots.
+     - serious
+     - Fixed in the interface specification and the RTL. Rule 7 applies only
+       when every slot belongs to an open message.
+     - ``review`` (every slot of port 0 in use, completed messages behind a
+       stalled sink standing in for the sources above 16). No overflow may be
+       counted.
+   * - L3
+     - A switch ends, and a second write of ``RATE`` starts the next one at
+       once. The rate controller still sees ``quiet`` from the first switch
+       and closes the clocks while the core runs.
+     - serious
+     - Fixed in the RTL. The rate controller raises ``switch_request`` only
+       while it sees ``quiet`` low.
+     - ``rate_switch`` (two writes of ``RATE`` during one switch, early and
+       near its end)
+   * - L4
+     - After ``quiet`` is seen, ``rst_core_n`` pulses. The core's copy of
+       ``switch_request`` leaves reset at 0, so the sequencer lowers hold and
+       the ports restart while the clocks change.
+     - serious
+     - Fixed in the RTL. The switch state of ``u_rate_seq`` is reset only at
+       power-on, a core held in reset counts as drained, and each port keeps
+       its own hold until its restart.
+     - ``reset_core`` (a core reset at eight points of a switch in each
+       direction)
+   * - P1
+     - A message is abandoned while the link write to its second flit still
+       waits in the write buffer. Its discard walk is offered at once and
+       reads the head's link entry before it is written.
+     - serious
+     - Fixed in the RTL, with T3.
+     - ``review`` (overlong messages and new starts abandoned during an
+       8-flit read)
+   * - P2
+     - Chain A holds m1, chain B holds m2, and m1 is offered. The interleaver
+       grants m1 while the append of m3 to A issues its write to m1's head
+       slot. The walk reads that slot first, the refill carries no descriptor,
+       and m3 is lost.
+     - serious
+     - Fixed in the RTL, with T1.
+     - ``review`` (two chains with a message each, a third message 0 to 7
+       cycles later)
+   * - P3
+     - With the P2 fix alone, m1 is popped in the cycle in which m3 is
+       appended to A. The append still sees m1 in A and writes its head slot
+       while the pop empties A, so m3 is lost.
+     - serious
+     - Fixed in the RTL, differently from the model, which delays the append
+       by a cycle. The appended message becomes the chain's head at once,
+       without a link write.
+     - ``review`` (as P2)

@@ -37,9 +37,11 @@ so timing through the banks and FIFOs is an estimate.
 Placement
 ---------
 
-The block is a rectangle about 2:1, wide east-west (the measured outline
-stands in the LEF). It must be placed unrotated, because its pins face its
-neighbours.
+The block is a rectangle about 2:1, wide east-west. The latest placement
+gives a die of 389.544 by 184.704 um with the ports at 32 sources, and the
+ports' default of 16 sources will make it smaller. The outline is fixed at RTL
+freeze, which has not been declared, and the LEF of the hand-off carries it.
+The block must be placed unrotated, because its pins face its neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +113,13 @@ Each quadrant network must meet the link protocol of the Rhodolite-TRC
 interface specification. In short:
 
 - it sends a flit only while it holds a credit, and at most one every two core
-  cycles
+  cycles, since a flit sent without a credit may be dropped without a credit
+  or a count
 - it stops sending within 4 core cycles after ``linkN_hold`` rises, and a flit
   reaches the pins within 16 core cycles of hold rising
 - on the credit restart code it sets its credit count to zero and counts the
-  credits that follow
+  credits that follow, and it takes every flit that reached the block between
+  the core reset and the restart code as lost
 - it takes its clock from ``link_rate_low`` (``clk_dbg`` at 0, ``clk_aon`` at
   1) and completes its own clock change within the 16 core cycles between the
   change of ``link_rate_low`` and the fall of hold
@@ -128,7 +132,8 @@ AXI4 memory port
 The block is a write-only AXI4 master of 128 bits. Every burst is INCR of four
 16-byte beats at a 64-byte aligned address inside the buffer set by
 ``BUF_BASE`` and ``BUF_SIZE``, so no burst crosses a 4 KB boundary. Several
-bursts may be outstanding, and ``axi_bready`` is 1 outside reset. A non-zero
+bursts may be outstanding, and ``axi_bready`` is 1 outside reset. The W
+beats of a burst may complete before its AW handshake. A non-zero
 ``axi_bresp`` is only counted.
 
 - The full egress rate of 1,000 flits per 1,000 core cycles needs
@@ -136,7 +141,10 @@ bursts may be outstanding, and ``axi_bready`` is 1 outside reset. A non-zero
 - ``rst_fab_n`` must also reset the fabric port that this master drives,
   because a reset of the master alone can leave a burst short of its W beats.
 - Software sets ``BUF_BASE`` and ``BUF_SIZE`` to memory that it owns before it
-  selects the memory sink.
+  selects the memory sink. A ring reset returns both to their defaults, so it
+  must not be applied alone while the memory sink writes such a buffer.
+- After ``rst_fab_n`` the master stays idle for about 35 ``clk_fab`` cycles
+  while the memory FIFO is cleared.
 
 Trace PHY
 ---------
@@ -150,8 +158,9 @@ Register ring and fabric bus
 ----------------------------
 
 - The ring host sends one 48-bit request on ``ring_in`` and waits for it to
-  return on ``ring_out`` with ``response`` set before the next. A core register
-  that does not answer within 64 ring cycles returns ``error``.
+  return on ``ring_out`` with ``response`` set before the next. A status
+  register that does not answer within 64 ring cycles returns ``error``, as
+  every core status register does during a core reset.
 - ``fab_out`` is ``fab_in`` two ``clk_fab`` cycles later, with no logic and no
   reset. Each end has 500 ps of the period outside the block.
 
@@ -162,10 +171,12 @@ All four resets are active low and asynchronous, and each may be applied
 alone with the effects given in the interface specification, Resets.
 
 - Power-on needs ``rst_core_n`` and ``rst_ring_n`` low together with
-  ``clk_aon`` running. Only then do the rate register and the clock selection
-  return to ``clk_aon``.
+  ``clk_aon`` and ``clk_ring`` running. Only then do the rate register and the
+  clock selection return to ``clk_aon`` and ``link_rate_low`` to 1.
 - ``rst_core_n`` may be applied in either rate and during a rate switch. The
-  core always has a running clock to leave reset on.
+  core always has a running clock to leave reset on. The links then stay held
+  for at least 16 core cycles after the release, and for about 130 more while
+  the restart credits are sent.
 - ``rst_fab_n`` is shared with the fabric port of the AXI4 master, as above.
 - Reset inputs carry no timing budget. They are bounded inside the block only
   as far as their synchronizers.

@@ -111,7 +111,7 @@ Top-level ports
      - out
      - 8, 3, 2
      - ``clk_fab``
-     - Always 3 (four beats), 4 (16 bytes) and 1 (INCR)
+     - Tied to 3 (four beats), 4 (16 bytes) and 1 (INCR)
    * - ``axi_wvalid``, ``axi_wready``
      - out, in
      - 1
@@ -126,7 +126,7 @@ Top-level ports
      - out
      - 16
      - ``clk_fab``
-     - Always all ones
+     - Tied to all ones
    * - ``axi_wlast``
      - out
      - 1
@@ -136,12 +136,13 @@ Top-level ports
      - in, out
      - 1
      - ``clk_fab``
-     - Write response handshake; ``axi_bready`` is 1 outside reset
+     - Write response handshake. ``axi_bready`` is 1 outside the fabric
+       reset
    * - ``axi_bresp``
      - in
      - 2
      - ``clk_fab``
-     - Write response; a non-zero value is counted in ``MEM_ERRORS``
+     - Write response. A non-zero value is counted in ``MEM_ERRORS``
    * - ``tp_data``
      - out
      - 64
@@ -186,10 +187,12 @@ Top-level ports
      - in, out
      - 12
      - ``scan_clk``
-     - Scan chains; chains 4 to 11 run through the ports, two each
+     - Scan chains. Chains 4 to 11 run through the ports, two each
 
 Every output is driven by a register, except ``axi_bready``, which is 1
-outside reset, and ``fab_out``, which is the second pipeline register.
+outside the fabric reset, the tied fields ``axi_awlen``, ``axi_awsize``,
+``axi_awburst`` and ``axi_wstrb``, and ``fab_out``, which is the second
+pipeline register.
 
 Link protocol
 -------------
@@ -205,7 +208,7 @@ Flit header
      - Meaning
    * - 5:0
      - ``source``
-     - Source number, 0 to ``SOURCES`` - 1
+     - Source number, 0 to ``SOURCES`` - 1. ``SOURCES`` is 16.
    * - 7:6
      - ``class``
      - Message class, 0 is the highest priority
@@ -227,18 +230,20 @@ Each credit stands for one reassembly slot. A partner sends a flit only while
 it holds a credit and spends one credit for each flit. A partner sends at most
 one flit every two core cycles. ``linkN_credit`` carries 0, 1 or 2 credits in
 a cycle. The value 3 is the credit restart: the partner sets its credit count
-to zero and counts the credits that follow.
+to zero and counts the credits that follow. A flit sent without a credit is
+outside the protocol. It may find no free slot, and it is then dropped without
+a credit and without a count.
 
 A credit leaves at most six core cycles after its slot is released or its flit
 is dropped, while the link runs. During a rate switch, from the rise of
 ``linkN_hold``, credits are counted instead and are sent at two a cycle after
-hold falls; the six-cycle bound applies again once those counted credits have
-left. The restart credits after a core reset are the one exception: they are
-sent while hold is still 1 (see Credit restart after a core reset).
+hold falls. The six-cycle bound applies again once those counted credits have
+left. The restart credits after a core reset are the one exception, since
+they are sent while hold is still 1 (see Credit restart after a core reset).
 
-When ``linkN_hold`` rises the partner stops sending within 4 core cycles. A
-flit that arrives while hold is 1 is accepted as any other. The port treats
-the link as quiet 16 core cycles after hold rises.
+When ``linkN_hold`` rises the partner stops sending within 4 core cycles, and
+its flits may reach the pins until 16 core cycles after the rise. A flit that
+arrives while hold is 1 is accepted as any other.
 
 Message rules
 ~~~~~~~~~~~~~
@@ -253,7 +258,7 @@ A port handles each valid flit by these rules, in this order.
    the last core reset and ``sequence`` is not the expected value, the loss
    count of the source rises by one. The expected value becomes
    ``sequence`` + 1. The first message of a source after a core reset sets the
-   base and counts nothing.
+   base and counts nothing. Rules 2 and 3 can both count for one flit.
 4. A flit without start, for a source with no open message, is dropped and its
    credit returns. If the source is discarding (after an overflow), nothing is
    counted. Otherwise the loss count of the source rises by one and the source
@@ -266,35 +271,38 @@ A port handles each valid flit by these rules, in this order.
 6. A flit with ``end`` completes its message. The completed message is queued
    for the interleaver in its class.
 7. When every slot belongs to an open message, the port abandons its oldest
-   open message as an overflow. With an open message holding at most 7
-   slots, this can happen only with ``SOURCES`` above 36.
+   open message as an overflow. A slot of a message that is being discarded
+   or read does not belong to an open message. Since an open message holds at
+   most 7 slots, this needs more than 36 sources, and the port has the logic
+   for it only then. At 16 sources rule 7 never fires.
 
 The sequence field of a flit without start is not checked. Dropped flits are
 never written to memory. Slots of abandoned messages return their credits
 after the bank controller has walked them.
 
 Credit restart after a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``rst_core_n`` is low, ``linkN_hold`` is 1 and ``linkN_credit`` is 0
-(from at most 3 core cycles after the fall). After release each port keeps
-hold at 1 and credit at 0 until no rate switch is in progress and the top
-allows the links to run, and at least 16 core cycles, so the link is
-quiet. It then sends the
-restart code 3 for one cycle, then 256 credits at two a cycle while hold is
-still 1, then lowers hold. From the fall of ``rst_core_n`` until the restart code
-has been sent, every valid flit is dropped without a credit and without a
-count: the partner's credits
-are void from the reset on, and the restart sets them to zero. Flits that a
-partner launched before the reset are lost.
+from the first core clock edge after the fall. After release each port keeps
+hold at 1 and credit at 0 until no rate switch is in progress, and for at
+least 16 core cycles, so that the link is quiet. It then sends the restart
+code 3 for one cycle, then 256 credits at two a cycle, and lowers hold after
+the last of them unless a rate switch holds the link.
+
+A flit on the pins from the first core edge after the fall of ``rst_core_n``
+up to and including the cycle in which the restart code is on
+``linkN_credit`` is ignored. It takes no slot, returns no credit and is not
+counted. The partner's credits are void from the reset on, and the restart
+sets them to zero. Flits that a partner launched before the reset are lost.
 
 Egress stream
 -------------
 
 The interleaver emits 128-bit flits. A message leaves as one header flit
 followed by its payload flits, unchanged and in link order. A count report
-is a single header flit. The memory sink stores this stream; the trace sink
-frames it.
+is a single header flit. The memory sink stores this stream, and the trace
+sink frames it.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -341,7 +349,7 @@ frames it.
      - 0
 
 A filler flit is a count report with every field zero (port 0, source 0,
-counts 0). It is used only to complete a memory burst.
+counts 0), that is, the value 2. It is used only to complete a memory burst.
 
 Order and priority
 ~~~~~~~~~~~~~~~~~~
@@ -353,11 +361,12 @@ Order and priority
 - Count reports have priority over every message class. Message classes
   follow in strict priority, class 0 first. Within a class or among count
   reports, ports are served round robin.
-- A port offers a count report for a source whose overflow or loss count is
-  not zero, at most once every 16 core cycles. The offered source and counts
-  hold steady while offered. Taking the report subtracts the offered counts
-  from that source's counts, so an event that is counted while the report is
-  offered or taken is kept for the next report, never lost.
+- A port offers one count report at a time, taking its sources in turn and
+  skipping those whose overflow and loss counts are both zero. The offered
+  source and counts hold steady until the report is taken. The counts move
+  from the source into the report when it is offered, so an event counted
+  later goes into the next report and is never lost. A port offers its next
+  report 3 core cycles after the last was taken at the earliest.
 - With ``SINK`` = 0 (memory) and all four links at full load, the stream
   carries one flit every core cycle.
 
@@ -366,18 +375,19 @@ Memory sink
 
 With ``SINK`` = 0 the stream is written to a circular buffer in memory in
 64-byte bursts of four flits. The first burst after a reset of the memory
-side goes to ``BUF_BASE``; each later one to the next 64 bytes, wrapping to
-``BUF_BASE`` after ``BUF_SIZE`` bytes. Flit k of a burst is beat k and lies at
-offset 16 k.
+side goes to ``BUF_BASE``, and each later one to the next 64 bytes, wrapping
+to ``BUF_BASE`` after ``BUF_SIZE`` bytes. Flit k of a burst is beat k and lies
+at offset 16 k.
 
-A burst that is part filled when no flit has entered it for ``FLUSH_IDLE``
-core cycles is completed with filler flits. The idle count runs only between
-messages, and filler flits go only between messages. The last message
-therefore reaches memory without further traffic.
+A burst that is part filled and has taken no flit for ``FLUSH_IDLE`` core
+cycles is completed with filler flits. Filler flits go in only between
+messages. The last message therefore reaches memory without further traffic.
 
 ``axi_awvalid`` rises only when all four flits of the burst are in the memory
-FIFO, and the four W beats follow without waiting for anything but
-``axi_wready``. Several bursts may be outstanding. ``axi_bready`` is 1.
+FIFO, and it is low for at least one cycle after each AW handshake. The four
+W beats of a burst start once its AW is presented and wait for nothing but
+``axi_wready``, so they may complete before the AW handshake. Several bursts
+may be outstanding. ``axi_bready`` is 1 outside reset.
 
 Trace sink
 ----------
@@ -406,9 +416,8 @@ the frame's flits.
 
 The trace sink carries 64 bits at 625 MHz, which is 312.5 flits per 1,000
 core cycles in FULL before framing, 281 with 9-flit frames and 208 with
-2-flit frames (a one-flit message). The
-framer holds the interleaver back when the trace FIFO is full, and the links
-then slow through their credits.
+2-flit frames (a one-flit message). The framer holds the interleaver back when
+the trace FIFO is full, and the links then slow through their credits.
 
 Changing ``SINK`` takes effect at the next message boundary.
 
@@ -416,7 +425,7 @@ Register ring
 -------------
 
 The ring runs on ``clk_ring`` from ``ring_in`` through the top node and ports
-0 to 3 to ``ring_out``. Each node delays a word by one cycle.
+0 to 3 to ``ring_out``.
 
 .. list-table:: Ring word
    :header-rows: 1
@@ -430,7 +439,7 @@ The ring runs on ``clk_ring`` from ``ring_in`` through the top node and ports
    * - 45:43
      - ``node``: 0 is the top, 1 to 4 are ports 0 to 3
    * - 42
-     - ``error``: set with ``response`` for an unmapped address, or a core
+     - ``error``: set with ``response`` for an unmapped address, or a status
        register that did not answer within 64 ring cycles
    * - 41:40
      - 0
@@ -440,17 +449,36 @@ The ring runs on ``clk_ring`` from ``ring_in`` through the top node and ports
      - ``data``: write data, or read data in a response
 
 A host sends one request with ``response`` 0 and waits for it to come back at
-``ring_out`` with ``response`` 1 before sending the next. The addressed node
-keeps the word until its access is done. A word addressed to no node comes
-back unchanged. A write response carries the written data.
+``ring_out`` with ``response`` 1 before sending the next.
 
-Control registers live in the ring domain and reach the core through a
-synchronized update: the node marks the registers unstable, waits 4 ring
-cycles, writes, and marks them stable; the core copies them while they are
-stable. Status registers are read by a request to the core, which captures
-the value in one core cycle and acknowledges. A read of a register that the
-core is updating in that cycle returns either the old or the new value, never
-a mixture of the two.
+- Each node passes a word on in one ring cycle. A word addressed to no node
+  (node 5 to 7), or one with ``response`` 1, comes back unchanged.
+- The addressed node keeps the request until its access is done and sends the
+  response at least 2 ring cycles after the request reached it. A word that
+  reaches a node while it keeps a request is dropped.
+- A write response carries the written data. A read response carries the
+  register's value, or 0 with ``error``.
+- An unmapped address (0x0A to 0xFF at the top, 0x06 to 0xFF in a port)
+  answers with ``error``. A write to a read-only register is ignored and
+  answered without error.
+
+Control registers live in the ring domain, and reads of them answer at once.
+Each is copied into the domain that uses it (the core, or ``clk_fab`` for
+``BUF_BASE`` and ``BUF_SIZE``) through a synchronized update. A write marks the
+registers of that domain unstable, waits 4 ring cycles, writes, and marks them
+stable, so it takes about 6 ring cycles. The domain copies them while they are
+stable. ``RATE`` is written at once and passed to the rate controller through
+a synchronizer.
+
+Status registers are read by a request to their domain, which captures all of
+its status registers in one of its cycles and acknowledges. A read of a
+register that is updated in that cycle returns either the old or the new
+value, never a mixture of the two. A read that gets no acknowledge within
+64 ring cycles is answered with ``error``. This is the answer to a read of
+``DROPPED`` or of the port counts while ``rst_core_n`` stays low, and of
+``BUF_OFFSET`` or ``MEM_ERRORS`` while ``rst_fab_n`` stays low or ``clk_fab``
+is stopped. ``STATUS`` is read from synchronizers in the ring domain and
+answers at once.
 
 .. list-table:: Top registers (node 0)
    :header-rows: 1
@@ -459,60 +487,70 @@ a mixture of the two.
      - Name
      - Access
      - Reset
+     - Reset by
      - Description
    * - 0x00
      - ``ID``
      - RO
      - 0x54524301
+     -
      - Block identifier
    * - 0x01
      - ``RATE``
      - RW
      - 1
-     - Bit 0: 1 selects LOW (``clk_aon``), 0 FULL. Reset only at power-on
+     - power-on
+     - Bit 0: 1 selects LOW (``clk_aon``), 0 FULL
    * - 0x02
      - ``SINK``
      - RW
      - 1
+     - ``rst_ring_n``
      - Bit 0: 0 memory, 1 trace. The memory sink is used only once software
        has set the buffer and selected it
    * - 0x03
      - ``BUF_BASE``
      - RW
      - 0
-     - Buffer base address; bits 5:0 read as 0
+     - ``rst_ring_n``
+     - Buffer base address. Bits 5:0 read as 0
    * - 0x04
      - ``BUF_SIZE``
      - RW
      - 0x10000
-     - Buffer size in bytes; bits 5:0 read as 0; 0 counts as 64
+     - ``rst_ring_n``
+     - Buffer size in bytes. Bits 5:0 read as 0, and 0 counts as 64
    * - 0x05
      - ``FLUSH_IDLE``
      - RW
      - 256
+     - ``rst_ring_n``
      - Bits 15:0: idle core cycles before a part-filled burst is padded
    * - 0x06
      - ``STATUS``
      - RO
-     - 0
-     - Bit 0: core on ``clk_aon``; bit 1: rate switch in progress
+     - 1
+     - power-on
+     - Bit 0: the core runs on ``clk_aon``. Bit 1: a rate switch is in
+       progress
    * - 0x07
      - ``BUF_OFFSET``
      - RO
      - 0
+     - ``rst_fab_n``
      - Byte offset of the next burst in the buffer
    * - 0x08
      - ``DROPPED``
      - RO
      - 0
-     - Partial bursts and frames dropped by resets, and memory messages
-       completed with filler flits after a core reset, at most one count per
-       sink per reset, saturating
+     - ``rst_core_n``
+     - Bits 15:0: bursts and frames lost by a reset, saturating (see Resets)
    * - 0x09
      - ``MEM_ERRORS``
      - RO
      - 0
-     - Write responses with a non-zero ``axi_bresp``, saturating
+     - ``rst_fab_n``
+     - Bits 15:0: write responses with a non-zero ``axi_bresp``, saturating
 
 .. list-table:: Port registers (nodes 1 to 4)
    :header-rows: 1
@@ -521,54 +559,62 @@ a mixture of the two.
      - Name
      - Access
      - Reset
+     - Reset by
      - Description
    * - 0x00
      - ``ID``
      - RO
      - 0x50000000 + port
+     -
      - Port identifier
    * - 0x01
      - ``CONTROL``
      - RW
      - 1
-     - Bit 0: count reports enabled
+     - ``rst_ring_n``
+     - Bit 0: count reports enabled. At 0 the port offers no new report, a
+       report already offered is still sent, and the counts keep rising
    * - 0x02
      - ``HEADER_ERRORS``
      - RO
      - 0
-     - Flits dropped for a bad source, saturating at 65535
+     - ``rst_core_n``
+     - Bits 15:0: flits dropped for a bad source, saturating
    * - 0x03
      - ``FREE_SLOTS``
      - RO
      - 256
-     - Free reassembly slots
+     - ``rst_core_n``
+     - Bits 8:0: free reassembly slots
    * - 0x04
      - ``OVERFLOWS``
      - RO
      - 0
-     - Messages abandoned as overflow, saturating at 65535
+     - ``rst_core_n``
+     - Bits 15:0: messages abandoned as overflow, saturating
    * - 0x05
      - ``LOSSES``
      - RO
      - 0
-     - Loss events, saturating at 65535
-
-Status counts reset with the core.
+     - ``rst_core_n``
+     - Bits 15:0: loss events, saturating
 
 Rate switch
 -----------
 
-A write of ``RATE`` that changes its value starts a switch. A write during a
-switch takes effect when the switch ends.
+A write of ``RATE`` that changes its value starts a switch, and a write of the
+value in force starts none. A write during a switch takes effect when the
+switch ends. ``STATUS`` bit 1 is 1 while the rate controller runs a switch.
 
-1. Every ``linkN_hold`` rises. Sixteen core cycles later the links count as
-   quiet. From then on credits are counted, not sent.
+1. Every ``linkN_hold`` rises, and from then on credits are counted, not sent.
+   The partner stops within 4 core cycles.
 2. The interleaver makes no new grant and pops no count report. The message
    in progress finishes. The core waits until the write buffers, bank
-   writes, slot releases and credit pipelines are empty.
+   walks, slot releases and credit pipelines are empty.
 3. The rate controller, on ``clk_aon``, closes the old clock at all five
    clock muxes, waits until all have closed, then opens the new clock and
-   waits until all are open.
+   waits until all are open. ``STATUS`` bit 0 then changes, and bit 1 falls
+   3 ``clk_aon`` cycles later.
 4. The grants resume, ``link_rate_low`` changes, and 16 core cycles later
    every ``linkN_hold`` falls and the counted credits are sent.
 
@@ -590,40 +636,53 @@ domain. Each may be applied alone.
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Ports, banks, interleaver and framer return to their reset state. Links
-       hold and restart as above. Messages not yet written whole to a sink
-       FIFO are lost. The partial burst or frame being written is dropped and
-       counted in ``DROPPED``; whole bursts and frames already in the FIFOs are
-       still sent, so a burst that the AXI4 master has started always
-       completes. The FIFO write pointers keep their committed value. A
-       message whose header is already committed to the memory FIFO is
-       completed with as many filler flits as it still owes, before any new
-       message, so the stored stream stays parseable. The rate controller and
-       clock selection are not reset.
+     - Ports, banks, interleaver and framer return to their reset state, and
+       so do the port counts and ``DROPPED``. Links hold and restart as above,
+       and reads of core status registers answer with ``error`` while it
+       lasts. Messages not yet in a whole burst or frame of a sink FIFO are
+       lost. The partial burst or frame being written is dropped. Whole bursts
+       and frames already in the FIFOs are still sent, so a burst that the
+       AXI4 master has started always completes. A memory message whose
+       header is already in a whole burst is completed with as many filler
+       flits as it still owes, before any new message, so the stored stream
+       stays parseable. ``DROPPED`` counts such a loss once for each sink, in
+       the first core cycle after the release. ``RATE``, ``link_rate_low``,
+       the rate controller and the clock selection are not reset, and a rate
+       switch in progress goes on.
    * - ``rst_fab_n``
-     - The AXI4 master and both pointers of the memory FIFOs are cleared. The
-       framer drops and counts its partial burst, drops the rest of the
-       message in progress, and treats the memory sink as full until release.
-       The next burst goes to ``BUF_BASE`` and starts with a header flit. The
-       fabric's AXI4 port is reset with ``rst_fab_n``, so no burst is left open
-       there.
+     - The AXI4 master, ``BUF_OFFSET``, ``MEM_ERRORS`` and both pointers of
+       the memory FIFO are cleared. The framer drops its partial burst,
+       counts it in ``DROPPED``, drops the rest of the memory message in
+       progress, and treats the memory sink as full until the FIFO is cleared.
+       After the release the master stays idle for at least 32 ``clk_fab``
+       cycles (about 35 in all). The next burst goes to ``BUF_BASE`` and
+       starts with a header flit. The fabric's AXI4 port is reset with
+       ``rst_fab_n``, so no burst is left open there.
    * - ``rst_tp_n``
      - The trace sink and both pointers of the trace FIFO are cleared. The
-       framer drops and counts its partial frame and the rest of the message
-       in progress, and treats the trace sink as full until release.
+       framer drops its partial frame, counts it in ``DROPPED``, drops the
+       rest of the trace message in progress, and treats the trace sink as
+       full until the FIFO is cleared. After the release the sink stays idle
+       for at least 32 ``clk_tp`` cycles (about 35 in all).
    * - ``rst_ring_n``
-     - Ring registers return to their defaults, except ``RATE``. A ring word in
-       flight is lost. Writes to read-only registers are ignored and answer
-       without error.
+     - Ring registers return to their defaults, except ``RATE`` and
+       ``STATUS``, and the core and ``clk_fab`` domains take the defaults. A
+       ring word in flight is lost. With ``SINK`` back at 1 the stream moves
+       to the trace sink at the next message boundary, but the rest of a
+       memory message in progress and the bursts already in the memory FIFO
+       are written with the default ``BUF_BASE`` and ``BUF_SIZE``. While the
+       memory sink writes a buffer of its own, ``rst_ring_n`` must therefore
+       not be applied alone.
    * - ``rst_core_n`` and ``rst_ring_n`` low together
-     - Power-on: ``RATE``, the rate controller and the clock selection return
-       to ``clk_aon``.
+     - Power-on. ``RATE``, ``STATUS`` and ``link_rate_low`` return to 1, and
+       the rate controller and the clock selection to ``clk_aon``.
 
 A reset of one domain alone never switches the clock, and the core reset
 always has a running clock to release on. No port accepts a transfer while
 the logic behind it is in reset: links get no credits, the AXI4 master raises
 no valid, the trace sink raises no ``tp_valid``, and a ring node forwards
-nothing.
+nothing. The valid outputs fall at the first edge of their clock after the
+reset input falls, and ``axi_bready`` falls with ``rst_fab_n``.
 
 Fabric bus
 ----------

@@ -1,15 +1,17 @@
 Rhodolite-TRC microarchitecture
 ===============================
 
-This document fixes the modules, their instance names and the signals between
-them. The external behaviour is in the interface specification. Every register
-uses a synchronous reset from its domain's reset synchronizer (active high,
-named ``reset`` inside a unit). One clock edge per domain: rising.
+The modules, instance names and signals between units are fixed here. The
+behaviour at the pins is given in the Rhodolite-TRC interface specification.
+Every register uses a synchronous reset from its domain's reset synchronizer
+(active high, named ``reset`` inside a unit). The flops of the reset
+synchronizers and of the clock muxes are the only ones with an asynchronous
+reset. One clock edge per domain: rising.
 
 Hierarchy
 ---------
 
-.. list-table::
+.. list-table:: ``trc_top``
    :header-rows: 1
 
    * - Instance
@@ -19,10 +21,11 @@ Hierarchy
    * - ``u_clocks``
      - ``trc_top_clocks``
      - all
-     - Top core clock mux (``trc_clock_mux``), test muxes at the roots of
-       ``clk_fab``, ``clk_tp`` and ``clk_ring`` (``trc_clock_test_mux``), reset
-       synchronizers (``trc_reset_sync``) for core, fabric, trace, ring, aon and
-       power-on
+     - Top core clock mux ``u_clock_mux`` (``trc_clock_mux``). Test muxes
+       ``u_test_mux_aon``, ``u_test_mux_fab``, ``u_test_mux_tp`` and
+       ``u_test_mux_ring`` (``trc_clock_test_mux``) at the roots of
+       ``clk_aon``, ``clk_fab``, ``clk_tp`` and ``clk_ring``. Reset
+       synchronizers (``trc_reset_sync``), listed under Resets
    * - ``u_port0`` to ``u_port3``
      - ``trc_port``
      - port core, ring
@@ -35,35 +38,43 @@ Hierarchy
    * - ``u_interleaver``
      - ``trc_interleaver``
      - core
-     - Grants, header flits, egress stream
+     - Grants, header flits, merge of the bank outputs, 5-entry skid buffer,
+       egress register
    * - ``u_framer``
      - ``trc_framer``
      - core
-     - Trace frames with CRC-32, memory bursts with flush
+     - Trace frames with ``u_crc`` (``trc_crc32``), memory bursts with flush
+       and owed fillers
    * - ``u_trace_fifo``
      - ``trc_trace_fifo``
      - core, ``clk_tp``
-     - Two-clock FIFO of 128 x 64 with ``u_ram`` (``trc_sram_128x64``)
+     - Two-clock FIFO of 128 x 64 with ``u_pointers`` (``trc_fifo_pointers``)
+       and ``u_ram`` (``trc_sram_128x64``)
    * - ``u_mem_fifo``
      - ``trc_mem_fifo``
      - core, ``clk_fab``
-     - Two-clock FIFO of 128 x 128 with ``u_ram_low`` and ``u_ram_high``
+     - Two-clock FIFO of 128 x 128 with ``u_pointers``, ``u_ram_low`` and
+       ``u_ram_high``
    * - ``u_trace_sink``
      - ``trc_trace_sink``
      - ``clk_tp``
-     - ``tp_*`` handshake
+     - ``tp_*`` handshake through ``u_buffer`` (``trc_read_buffer``)
    * - ``u_axi``
      - ``trc_axi_master``
      - ``clk_fab``
-     - AXI4 write master, circular buffer
+     - AXI4 write master and circular buffer, W data through ``u_buffer``
+       (``trc_read_buffer``)
    * - ``u_fabric``
      - ``trc_fabric_pipe``
      - ``clk_fab``
      - Two register stages
    * - ``u_regs``
      - ``trc_top_regs``
-     - ``clk_ring``, core, aon, fab
-     - Top ring node (``trc_ring_node``) and registers
+     - ``clk_ring``, core, ``clk_aon``, ``clk_fab``
+     - Ring node ``u_node`` (``trc_ring_node``), ``u_core_bridge`` and
+       ``u_fab_bridge`` (``trc_reg_bridge``), synchronizers of ``RATE`` into
+       ``clk_aon`` and of ``rate_low`` and ``switch_request`` into
+       ``clk_ring`` for ``STATUS``
    * - ``u_rate_ctrl``
      - ``trc_rate_ctrl``
      - ``clk_aon``
@@ -73,19 +84,106 @@ Hierarchy
      - core
      - Hold, freeze, quiet and ``link_rate_low``
 
-Inside ``trc_port``: ``u_clock_mux`` (``trc_clock_mux``), ``u_reset_core`` and
-``u_reset_ring`` (``trc_reset_sync``), ``u_receiver`` (``trc_link_receiver``),
-``u_context`` (``trc_context_table``), ``u_slots`` (``trc_slot_allocator``),
-``u_write_buffer`` (``trc_write_buffer``), ``u_queues``
-(``trc_completion_queues``), ``u_discard`` (``trc_discard_queue``),
-``u_credits`` (``trc_credit_return``), ``u_counters`` (``trc_source_counters``),
-``u_regs`` (``trc_port_regs``), ``u_test_mux_ring`` (``trc_clock_test_mux``)
-at the port's ``clk_ring`` root. A unit may be split further, one module a
-file. The top also has a test mux at the ``clk_aon`` root of the rate
-controller (``u_test_mux_aon`` in ``u_clocks``).
+.. list-table:: ``trc_port``
+   :header-rows: 1
 
-Wrappers
---------
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_clock_mux``
+     - ``trc_clock_mux``
+     - Port core clock. Its power-on reset is ``rst_core_n`` or ``rst_ring_n``
+       straight from the pins
+   * - ``u_ring_test_mux``
+     - ``trc_clock_test_mux``
+     - Test mux at the port's ``clk_ring`` root
+   * - ``u_reset_core``, ``u_reset_ring``
+     - ``trc_reset_sync``
+     - Core and ring resets
+   * - ``u_receiver``
+     - ``trc_link_receiver``
+     - Pin registers and header check
+   * - ``u_context``
+     - ``trc_context_table``
+     - Source entries and message rules. With ``SOURCES`` above 36 it also
+       holds ``u_order`` (``trc_open_order``) for rule 7
+   * - ``u_slots``
+     - ``trc_slot_allocator``
+     - Free bitmap, two-stage search, queue of 4 free slots, free count
+   * - ``u_write_buffer``
+     - ``trc_write_buffer``
+     - 8 entries, payload and link write ports, queue appends
+   * - ``u_queues``
+     - ``trc_completion_queues``
+     - Two chains a class, offers and the bank budget
+   * - ``u_discard``
+     - ``trc_discard_queue``
+     - 64 discard descriptors
+   * - ``u_credits``
+     - ``trc_credit_return``
+     - Credits, restart and ``link_hold``
+   * - ``u_counters``
+     - ``trc_source_counters``
+     - Per-source counts, count reports and status counts
+   * - ``u_regs``
+     - ``trc_port_regs``
+     - Ring node ``u_node`` and ``u_core_bridge``
+
+The discard queue holds 64 descriptors and has no overflow check. Every
+descriptor holds at least one slot, and a ready descriptor is walked ahead of
+any message offer.
+
+Resets
+~~~~~~
+
+Power-on is ``rst_core_n`` and ``rst_ring_n`` low together. The top
+synchronizes it into three domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Synchronizer
+     - Clock
+     - Resets
+   * - ``core_reset``
+     - ``u_reset_core``
+     - core
+     - bank controllers, interleaver, framer, write sides of the FIFOs except
+       their pointers, core side of ``u_regs``
+   * - ``fab_reset``
+     - ``u_reset_fab``
+     - ``clk_fab``
+     - ``u_axi``, read side of ``u_mem_fifo``, ``clk_fab`` side of ``u_regs``
+   * - ``tp_reset``
+     - ``u_reset_tp``
+     - ``clk_tp``
+     - ``u_trace_sink``, read side of ``u_trace_fifo``
+   * - ``ring_reset``
+     - ``u_reset_ring``
+     - ``clk_ring``
+     - ring side of ``u_regs``, except ``RATE`` and the ``STATUS``
+       synchronizers
+   * - ``aon_reset``
+     - ``u_reset_aon``
+     - ``clk_aon``
+     - ``u_rate_ctrl``, the ``RATE`` synchronizer, the flops of the top's
+       clock mux
+   * - ``power_on_reset``
+     - ``u_reset_power_on``
+     - ``clk_ring``
+     - ``RATE``, the ``STATUS`` synchronizers
+   * - ``core_power_on_reset``
+     - ``u_reset_power_on_core``
+     - core
+     - switch state of ``u_rate_seq`` and ``link_rate_low``
+
+The FIFO write pointers, and the framer's count of filler flits owed to a cut
+memory message, are reset by ``sink_reset``, the read side's reset passed into
+the core by ``trc_fifo_pointers``, and not by ``core_reset``.
+
+Wrappers and shared modules
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -119,21 +217,132 @@ Wrappers
      - ``clk_dbg``, ``clk_aon``, ``scan_clk``, ``test_mode``, ``power_on_n``,
        ``dbg_enable``, ``aon_enable``, ``clk_out``, ``dbg_active``,
        ``aon_active``
-     - Glitch-free mux with a latch-based gate on each input and a test mux
-       after it
+     - Matched inverter pairs on both inputs. On each side two synchronizer
+       flops and a state flop (``*_active``), reset asynchronously by
+       ``power_on_n`` (debug side closed, always-on side open), and a
+       latch-based gate. Inverters and a NAND gate merge the two gated
+       clocks, and a test mux follows
    * - ``trc_clock_test_mux``
      - ``clk``, ``scan_clk``, ``test_mode``, ``clk_out``
-     - Static clock select for test
+     - Static clock select for test, NAND-NAND
+   * - ``trc_ring_node``
+     - ``clk``, ``reset``, ``node_id[2:0]``, ``ring_in_valid``,
+       ``ring_in[47:0]``, ``ring_out_valid``, ``ring_out[47:0]``,
+       ``access_valid``, ``access_write``, ``access_address[7:0]``,
+       ``access_write_data[31:0]``, ``access_done``, ``access_error``,
+       ``access_read_data[31:0]``
+     - Holds a request addressed to it until ``access_done``, or answers with
+       ``error`` after 64 cycles
+   * - ``trc_reg_bridge``
+     - ``clk_ring``, ``ring_reset``, ``control_ring``, ``control_request``,
+       ``control_write``, ``control_done``, ``status_request``,
+       ``status_done``, ``status_ring``, ``clk_target``, ``target_reset``,
+       ``control_target``, ``status_target``; parameters ``CONTROL_WIDTH``,
+       ``CONTROL_RESET``, ``STATUS_WIDTH``
+     - Control update with a synchronized stable flag, status read by a
+       four-phase request and acknowledge
+   * - ``trc_fifo_pointers``
+     - ``write_clk``, ``write_reset``, ``write_valid``, ``write_offset[4:0]``,
+       ``write_commit``, ``commit_size[4:0]``, ``write_address[6:0]``,
+       ``write_space``, ``sink_reset``, ``write_rollback``, ``read_clk``,
+       ``read_reset``, ``read_enable``, ``read_address[6:0]``,
+       ``read_count[7:0]``; parameter ``RESERVE``
+     - Commit, published and read pointers of a 128-entry two-clock FIFO,
+       Gray synchronizers, and the clear handshake of a read-side reset
+   * - ``trc_read_buffer``
+     - ``clk``, ``reset``, ``request``, ``read_enable``, ``read_data``,
+       ``out_valid``, ``out_data``, ``out_ready``; parameter ``WIDTH``
+     - Output register and two-entry skid after a FIFO read port
+   * - ``trc_crc32``
+     - ``crc_in[31:0]``, ``data[63:0]``, ``crc_out[31:0]``
+     - One CRC-32 step over a 64-bit word as parity trees
+   * - ``trc_open_order``
+     - ``clk``, ``reset``, ``update_valid``, ``update_source[5:0]``,
+       ``update_append``, ``oldest_valid``, ``oldest_source[5:0]``,
+       ``pending``; parameter ``SOURCES``
+     - Sources with an open message, oldest first
 
 SRAM timing. A read presents ``address`` with ``enable`` 1 and ``write`` 0 in
-cycle t; ``read_data`` is valid in cycle t + 1 only. Its value in a cycle after
-an idle or write cycle is undefined. Reads and writes of one bank never share
-a cycle.
+cycle t, and ``read_data`` is valid in cycle t + 1 only. Its value in a cycle
+after an idle or write cycle is undefined. Reads and writes of one bank never
+share a cycle.
+
+Top-level unit ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``trc_top_clocks``
+     - ``clk_dbg``, ``clk_aon``, ``clk_fab``, ``clk_tp``, ``clk_ring``,
+       ``scan_clk``, ``test_mode``, ``rst_core_n``, ``rst_fab_n``,
+       ``rst_tp_n``, ``rst_ring_n``, ``mux_dbg_enable``, ``mux_aon_enable``,
+       ``mux_dbg_active``, ``mux_aon_active``, ``clk_core``,
+       ``clk_aon_root``, ``clk_fab_root``, ``clk_tp_root``,
+       ``clk_ring_root``, ``core_reset``, ``fab_reset``, ``tp_reset``,
+       ``ring_reset``, ``aon_reset``, ``power_on_reset``,
+       ``core_power_on_reset``
+   * - ``trc_rate_ctrl``
+     - ``clk``, ``reset``, ``rate_target``, ``quiet``,
+       ``mux_dbg_active[4:0]``, ``mux_aon_active[4:0]``, ``switch_request``,
+       ``rate_low``, ``mux_dbg_enable``, ``mux_aon_enable``
+   * - ``trc_rate_seq``
+     - ``clk``, ``power_on_reset``, ``core_reset``, ``switch_request``,
+       ``rate_low``, ``interleaver_idle``, ``bank_idle[3:0]``,
+       ``port_drained[3:0]``, ``hold_request``, ``freeze``, ``quiet``,
+       ``link_rate_low``
+   * - ``trc_bank_ctrl``
+     - ``clk``, ``reset``, the port's ``pw_*``, ``lw_*``, ``dd_*``,
+       ``release_*`` and ``refill_*`` signals, ``start_valid``,
+       ``start_desc[22:0]``, ``start_class[1:0]``, ``read_stall``,
+       ``read_valid``, ``read_data[127:0]``, ``read_last``, ``idle``
+   * - ``trc_interleaver``
+     - ``clk``, ``reset``, ``scan_en``, ``freeze``, ``idle``,
+       ``cq_valid[15:0]``, ``cq_desc[367:0]``, ``cq_pop[3:0]``,
+       ``cq_pop_class[7:0]``, ``cr_valid[3:0]``, ``cr_source[23:0]``,
+       ``cr_overflows[31:0]``, ``cr_losses[31:0]``, ``cr_pop[3:0]``,
+       ``start_valid[3:0]``, ``start_desc[91:0]``, ``start_class[7:0]``,
+       ``read_valid[3:0]``, ``read_data[511:0]``, ``read_last[3:0]``,
+       ``read_stall``, ``bank_idle[3:0]``, ``egress_valid``,
+       ``egress_data[127:0]``, ``egress_last``, ``egress_ready``
+   * - ``trc_framer``
+     - ``clk``, ``reset``, ``sink_trace``, ``flush_idle[15:0]``,
+       ``dropped[15:0]``, ``egress_valid``, ``egress_data[127:0]``,
+       ``egress_last``, ``egress_ready``, and the write side of each FIFO
+       (below) with the prefix ``mem_`` or ``trace_``
+   * - ``trc_trace_fifo``, ``trc_mem_fifo``
+     - ``write_clk``, ``write_reset``, ``write_valid``, ``write_offset``,
+       ``write_data``, ``write_commit``, ``commit_size[4:0]`` (trace only),
+       ``write_space``, ``sink_reset``, ``write_rollback``, ``read_clk``,
+       ``read_reset``, ``read_enable``, ``read_data``, ``read_count[7:0]``
+   * - ``trc_axi_master``
+     - ``clk``, ``reset``, ``buffer_base[31:6]``, ``buffer_size[31:6]``,
+       ``buffer_offset[31:6]``, ``mem_errors[15:0]``, ``read_count[7:0]``,
+       ``read_enable``, ``read_data[127:0]``, and the ``axi_*`` pins
+   * - ``trc_trace_sink``
+     - ``clk``, ``reset``, ``read_count[7:0]``, ``read_enable``,
+       ``read_data[63:0]``, ``tp_data[63:0]``, ``tp_valid``, ``tp_ready``
+   * - ``trc_top_regs``
+     - ``clk_ring``, ``ring_reset``, ``power_on_reset``, ``clk_core``,
+       ``core_reset``, ``clk_aon``, ``aon_reset``, ``clk_fab``,
+       ``fab_reset``, ``ring_in_valid``, ``ring_in[47:0]``,
+       ``ring_out_valid``, ``ring_out[47:0]``, ``rate_target``, ``rate_low``,
+       ``switch_request``, ``sink_trace``, ``flush_idle[15:0]``,
+       ``dropped[31:0]``, ``buf_base[25:0]``, ``buf_size[25:0]``,
+       ``buf_offset[31:0]``, ``mem_errors[31:0]``
+   * - ``trc_port_regs``
+     - ``clk_ring``, ``ring_reset``, ``clk_core``, ``core_reset``,
+       ``port_id[1:0]``, ``ring_in_valid``, ``ring_in[47:0]``,
+       ``ring_out_valid``, ``ring_out[47:0]``, ``report_enable``,
+       ``header_errors[15:0]``, ``free_slots[8:0]``, ``overflows[15:0]``,
+       ``losses[15:0]``
 
 ``trc_port`` pins
 -----------------
 
-``trc_port`` has the parameter ``SOURCES`` (default set in its RTL). The top
+``trc_port`` has the parameter ``SOURCES``, whose RTL default is 16. The top
 instantiates it with no parameter override. ``port_id`` gives its number.
 
 .. list-table::
@@ -186,11 +395,13 @@ instantiates it with no parameter override. ``port_id`` gives its number.
    * - ``hold_request``
      - in
      - 1
-     - From ``trc_rate_seq``: 1 keeps the link held; reset value 1
+     - From ``trc_rate_seq``: 1 keeps the link held and credits counted
    * - ``drained``
      - out
      - 1
-     - Receiver, write buffer, discard queue and credit pipeline are empty
+     - Receiver, context pipeline, write buffer, discard queue and credit
+       pipeline are empty, and no credit waits to be sent while hold is not
+       requested. 0 in reset
    * - ``pw_valid``, ``pw_slot``, ``pw_data``
      - out
      - 1, 8, 128
@@ -222,7 +433,8 @@ instantiates it with no parameter override. ``port_id`` gives its number.
    * - ``refill_valid``, ``refill_class``, ``refill_entry``
      - in
      - 1, 2, 32
-     - Link entry of the head slot of a granted message
+     - Link entry of the head slot of a popped message. ``refill_entry`` is
+       the link bank's output and is valid only while ``refill_valid`` is 1
    * - ``cq_valid``, ``cq_desc``
      - out
      - 4, 4 x 23
@@ -238,13 +450,13 @@ instantiates it with no parameter override. ``port_id`` gives its number.
    * - ``cr_pop``
      - in
      - 1
-     - The offered count report is taken and its counts cleared
+     - The offered count report is taken
 
-Every output of ``trc_port`` is a register, except ``link_credit`` and
-``link_hold`` (registers too) and the scan outputs. Inputs from the top are
-registers in the top, except ``pw_accept``, ``lw_accept`` and ``dd_accept``,
-which the bank controller decodes from its own registers with at most two
-gates.
+Every output of ``trc_port`` is a register, except ``scan_out``, which is tied
+to 0 until the chains are stitched. Inputs from the top are registers in the
+top, with two exceptions. The bank controller decodes ``pw_accept``,
+``lw_accept`` and ``dd_accept`` from its own registers with at most two
+gates, and ``refill_entry`` comes straight from the link bank's output.
 
 Descriptor and link entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,82 +472,204 @@ same queue chain, written when that message is appended.
 Port and bank controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The bank controller grants a bank to a read in every cycle of a walk and to
-  the port's write otherwise. ``pw_accept`` and ``lw_accept`` are therefore 1
-  in each cycle in which that bank has no read.
+- The bank controller gives both banks to a read in every cycle of a message
+  walk. A discard walk takes only the link bank, and a message walk goes
+  first. The port's writes take the remaining cycles, so ``pw_accept`` is 1 in
+  each cycle in which the payload bank is not read, ``lw_accept`` in each
+  cycle in which the link bank is not read, and ``dd_accept`` while no
+  discard walk runs.
 - Flit k of a message is written at its slot by one payload write. Its link
-  write sets ``next_slot`` of slot k - 1 and leaves the rest 0, except that of
-  the head slot, which is written once the second flit arrives.
+  write sets ``next_slot`` of slot k - 1 and leaves the rest 0. The head
+  slot's link write comes with the second flit.
 - A message is appended to its class queue only after every payload and link
   write of its flits has been accepted.
 - Each class queue is two chains used alternately for appends and pops, so
   that a pop never waits for the refill of the chain just popped. The head of
   each chain, and the tail's head slot and second slot, are in flops. An
   append to a non-empty chain writes the link entry of the tail's head slot as
-  ``{tail_second_slot, 1, new_descriptor}``.
-- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head and the
-  write buffer can absorb the flits that arrive during a whole 8-flit read
-  plus the grant latency, counting the read cycles still owed to walks
-  already granted or accepted: free entries at least (R + 8 + 4) / 2 rounded
-  up, where R is the owed read cycles. The grant latency is at most 4 cycles.
-- ``cq_valid[c]`` is also 0 while an append to the chain whose turn it is
-  waits for its link write, so a head read never overtakes an append.
-- An append waits one cycle when its chain is popped in the same cycle.
-- After ``cq_pop``, ``cq_valid`` and ``cq_desc`` show the next head in the
-  following cycle. The bank controller reads the head slot and returns its
-  link entry on ``refill_*``; the port takes the chain's next head from it when
-  the chain had more than one message at the pop.
+  ``{tail_second_slot, 1, new_descriptor}``. The append writes go to the link
+  bank ahead of the buffer's link writes.
+- An append to a chain that holds one message popped in the same cycle makes
+  the new message the chain's head at once, without a link write (case P3 of
+  the Rhodolite-TRC protocol models).
+- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head, no append
+  write to that head's slot waits (case P2), no discard descriptor is ready,
+  and the bank budget allows the walk. The budget counts, in read cycles, the
+  walks granted or accepted and not yet released, the discard descriptor
+  offered now, the message offered in the last cycle, and the larger of this
+  head's length and that of any other message offered now. The sum plus twice
+  the write buffer's entries in use must be at most 12. The derivation is in
+  the Rhodolite-TRC specification, Write buffer and grant condition.
+- The interleaver pops from the ``cq_valid`` of the cycle before, so a pop can
+  meet an append write to the popped head slot that became pending since.
+  The port then takes the next head from that write's data, cancels the write
+  and ignores the pop's refill.
+- After ``cq_pop`` the turn passes to the class's other chain, whose head
+  ``cq_valid`` and ``cq_desc`` show in the following cycle. The popped chain
+  takes its next head from ``refill_entry``, which is valid only in the cycle
+  ``refill_valid`` is 1, and shows no head until then. A chain that held one
+  message ignores the refill.
 - A discard walk frees ``dd_count`` + 1 slots starting at ``dd_head``. The port
-  raises ``dd_valid`` only when every payload and link write of the abandoned
-  message has been accepted, and when its write buffer can absorb the flits
-  that arrive during the walk by the same sum as for ``cq_valid``, with the
-  walk's length in place of 8.
-- The interleaver grants one port at most every other cycle.
-- ``cr_source``, ``cr_overflows`` and ``cr_losses`` hold steady while ``cr_valid``
-  is 1; ``cr_pop`` subtracts the offered counts. A port raises ``cr_valid`` at
-  most once every 16 cycles.
-- ``drained`` stays 0 while restart credits remain to be sent.
+  raises ``dd_valid`` only after every link write queued ahead of the
+  descriptor has been accepted (case P1) and when the bank budget allows the
+  walk's length. A payload write to a slot that is freed and taken again
+  stays ahead of the new owner's write in the buffer.
+- The interleaver grants one port at most every other cycle, and it masks a
+  port's count report in the cycle after its ``cr_pop``.
+- ``cr_source``, ``cr_overflows`` and ``cr_losses`` hold steady while
+  ``cr_valid`` is 1. The port moves the counts out of the source's counters
+  when it offers the report, and lowers ``cr_valid`` in the cycle after
+  ``cr_pop``. The interleaver reads the fields in the cycle of ``cr_pop``, so
+  a port never withdraws or changes an offer. ``CONTROL`` bit 0 stops only new
+  offers.
+- ``drained`` is 0 while restart credits remain to be sent, except while
+  ``hold_request`` is 1, when they are counted like any other credit and none
+  leaves.
 - ``release_valid`` comes once for every slot of every read or discard walk.
+
+Grant and read timing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - G - 1
+     - The port registers ``cq_valid`` and ``cq_desc`` from its state
+   * - G
+     - The interleaver grants
+   * - G + 1
+     - ``cq_pop``, ``cq_pop_class`` or ``cr_pop``, and ``start_valid``,
+       ``start_desc``, ``start_class``, from interleaver registers. The header
+       is built from ``start_desc`` or the port's ``cr_*`` fields
+   * - G + 2
+     - The bank controller reads the head slot in both banks
+   * - G + 3
+     - ``refill_*`` and the ``release_*`` of the head slot reach the port
+   * - G + 4
+     - ``read_valid`` with the first payload flit, from the bank register
+   * - G + 5
+     - Header flit on ``egress_*``
+   * - G + 6
+     - First payload flit on ``egress_*``
+
+After a message of L payload flits the next grant comes in G + L + 1 at the
+earliest, and after a count report in G + 1. The grant latency, from the
+state that ``cq_valid`` reflects to the first read, is 3 cycles and must not
+exceed 4. A ``read_stall`` raised in a cycle pauses all four walks from the
+next cycle on, and no flit is lost.
 
 Bank controller and interleaver
 -------------------------------
+
+The top joins the four ports, banks and the interleaver with flat vectors, in
+which port p of a bus of width w is at ``[p * w +: w]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
+     - Width
      - From
      - Description
-   * - ``start_valid``, ``start_desc``, ``start_class``
+   * - ``start_valid``
+     - 4
      - interleaver
      - Read the message that ``cq_pop`` granted
+   * - ``start_desc``, ``start_class``
+     - 4 x 23, 4 x 2
+     - interleaver
+     - Descriptor and class. Every port's field loads on each message grant,
+       and only the granted port sees ``start_valid``
+   * - ``cq_pop_class``
+     - 4 x 2
+     - interleaver
+     - The same class to every port
    * - ``read_valid``, ``read_data``, ``read_last``
-     - bank controller
+     - 4, 4 x 128, 4
+     - bank controllers
      - A payload flit, registered at the bank
    * - ``read_stall``
+     - 1
      - interleaver
-     - Pause the walk; no flit is lost
-   * - ``idle``
-     - bank controller
-     - No walk in progress and no flit in its pipeline
+     - Pause all four walks from the next cycle
+   * - ``bank_idle``
+     - 4
+     - bank controllers
+     - No walk in progress and no flit, release or refill in the pipeline
 
-The interleaver builds the header flit from the granted descriptor, emits
-``egress_valid``, ``egress_data[127:0]``, ``egress_last`` towards the framer and
-obeys ``egress_ready``. It takes ``freeze`` from ``trc_rate_seq`` and reports
-``idle``.
+The interleaver also takes ``cq_valid``, ``cq_desc``, ``cr_*`` of the four
+ports, ``freeze`` from ``trc_rate_seq`` and ``scan_en`` for its clock gates.
+It builds the header flit from the granted descriptor, emits
+``egress_valid``, ``egress_data[127:0]`` and ``egress_last`` towards the
+framer, and obeys ``egress_ready``, which is a framer register. Its ``idle``
+includes ``bank_idle``.
 
 Framer and FIFOs
 ----------------
 
-``trc_framer`` takes the egress stream, ``sink_trace``, ``flush_idle[15:0]`` and
-writes 64-bit words into ``u_trace_fifo`` or 128-bit flits into
-``u_mem_fifo``. Each FIFO publishes its write pointer to the read side only
-at a whole frame or burst (``commit``), so a core reset drops only the
-uncommitted part. The write pointers are reset by the read side's reset,
-synchronized into the core domain, and not by ``rst_core_n``. So is the
-framer's count of payload flits still owed by the memory message whose
-header is committed; after a core reset the framer first writes that many
-filler flits.
+``trc_framer`` takes the egress stream, ``sink_trace`` and
+``flush_idle[15:0]`` into a two-entry input buffer and writes 64-bit words
+into ``u_trace_fifo`` or 128-bit flits into ``u_mem_fifo``. It returns
+``dropped[15:0]``.
+
+.. list-table:: Write side of each FIFO
+   :header-rows: 1
+
+   * - Signal
+     - Memory
+     - Trace
+     - Description
+   * - ``*_write_valid``, ``*_write_data``
+     - 1, 128
+     - 1, 64
+     - One flit or word
+   * - ``*_write_offset``
+     - 2
+     - 5
+     - Position from the start of the open burst or frame
+   * - ``*_write_commit``
+     - 1
+     - 1
+     - Last write of the burst or frame, which publishes it
+   * - ``trace_commit_size``
+     - fixed at 4 flits
+     - 5
+     - Words in the frame
+   * - ``*_write_space``
+     - 1
+     - 1
+     - At least ``RESERVE`` entries free: 8 flits (two bursts) or 40 words
+       (two frames of up to 20). It lags a commit by two cycles
+   * - ``*_sink_reset``
+     - 1
+     - 1
+     - The read side's reset, passed into the core
+   * - ``*_write_rollback``
+     - 1
+     - 1
+     - A core reset dropped a part that was not committed
+
+- The framer opens a burst or frame only while its FIFO has space. A trace
+  message is tied to its sink by its first word. Each FIFO publishes its
+  write pointer to the read side one step a cycle after a commit, so its Gray
+  code changes in one bit at a time, and a core reset drops only the part
+  not yet committed.
+- After a read-side reset the read side stays clearing for at least 32 of its
+  cycles and until the core has acknowledged the clear, so it resumes about
+  35 cycles after the release.
+- The framer keeps the number of payload flits still owed by the memory
+  message being written, and a copy as of the last committed burst. After a
+  core reset it restores the copy and first writes that many filler flits
+  (``128'd2``). After a sink reset it drops the rest of the message in
+  progress for that sink.
+- ``dropped`` counts partial bursts and frames dropped by a sink reset, and
+  once a cut memory message and once a rolled-back frame after a core reset.
+- On the read side ``trc_read_buffer`` issues reads from registered state
+  only, so ``axi_wready`` and ``tp_ready`` reach only its output registers.
+  ``u_axi`` presents AW for every whole burst that it has not yet announced,
+  and reads the W data of a burst only after its AW is presented.
 
 Rate switch signals
 -------------------
@@ -350,32 +684,40 @@ Rate switch signals
      - ``u_regs`` to ``u_rate_ctrl``
      - ``RATE`` bit 0, synchronized into ``clk_aon``
    * - ``switch_request``
-     - ``u_rate_ctrl`` to ``u_rate_seq``
-     - Level; a switch is in progress. Synchronized into the core. Raised
-       only while ``quiet`` is seen low, so a second switch never starts on
-       the quiet of the first
+     - ``u_rate_ctrl`` to ``u_rate_seq`` and ``u_regs``
+     - Level; a switch is in progress. Raised only while ``quiet`` is seen
+       low (case L3). Synchronized into the core and into ``clk_ring``
    * - ``quiet``
      - ``u_rate_seq`` to ``u_rate_ctrl``
-     - Level; hold and freeze are in force and everything is drained
+     - Level; hold and freeze are in force, and every port has been drained
+       and every bank controller and the interleaver idle for 8 cycles
    * - ``rate_low``
-     - ``u_rate_ctrl`` to ``u_rate_seq``
-     - The selected clock is ``clk_aon``; changes at least two ``clk_aon``
-       cycles before ``switch_request`` falls
+     - ``u_rate_ctrl`` to ``u_rate_seq`` and ``u_regs``
+     - The selected clock is ``clk_aon``. Changes 3 ``clk_aon`` cycles before
+       ``switch_request`` falls. Reset value 1
    * - ``mux_dbg_enable``, ``mux_aon_enable``
      - ``u_rate_ctrl`` to five muxes
      - Enable of each input; after power-on ``aon`` only
    * - ``mux_dbg_active``, ``mux_aon_active``
      - five muxes to ``u_rate_ctrl``
-     - Each input's gate is open
+     - Each input's gate is open. Five bits each, top first, then ports 0
+       to 3
    * - ``hold_request``
      - ``u_rate_seq`` to ports
-     - Reset value 1 at power-on; falls 16 cycles after the freeze ends.
-       The switch state of ``u_rate_seq`` (its ``switch_request``
-       synchronizer, its state and ``quiet``) is reset only at power-on, like
-       the rate controller, so a core reset during a switch cannot restart
-       the links while the clocks change. Each port keeps its own hold until
-       its restart
+     - Reset value 1. Rises when the sequencer sees ``switch_request`` and
+       falls 16 cycles after the freeze ends. A core reset raises it, and
+       outside a switch starts the 16 cycles again from the end of the reset
    * - ``freeze``
      - ``u_rate_seq`` to interleaver
-     - No new grant or count pop. Reset value 1; after a core reset it falls
-       only once no switch is in progress
+     - No new grant or count pop. Rises 18 cycles after ``hold_request``.
+       Reset value 1. After a core reset it falls only once no switch is in
+       progress
+   * - ``link_rate_low``
+     - ``u_rate_seq`` to the pin
+     - Takes ``rate_low`` when the freeze ends. Reset to 1 at power-on only
+
+The switch state of ``u_rate_seq`` (its synchronizers of ``switch_request``
+and ``rate_low``, its state and ``quiet``) is reset only at power-on, like the
+rate controller, so a core reset during a switch cannot restart the links
+while the clocks change (case L4). A core held in reset counts as drained.
+Each port keeps its own hold after a core reset until its restart.

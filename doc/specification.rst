@@ -21,23 +21,29 @@ module names and signals between units in the Rhodolite-TRC microarchitecture.
    * - Level
      - Instances
      - Cells (estimate)
+     - Cells (first synthesis)
      - Routing layers
      - Static IR-drop share
    * - ``trc_port``
      - ``u_port0`` to ``u_port3``
      - 20,000
+     - 21,902 at 16 sources
      - M1 to M5
      - 1.0%
    * - ``trc_top``
      - top
      - 16,000 plus 11 macros
+     - about 17,500 plus 11 macros
      - M1 to M7, power on M8 and M9
      - 2.0%
 
-About 96,000 instances are placed in all. The sizing parameter is ``SOURCES``
-(sources per port, default 32, accepted 16 to 48). It is set after the first
-synthesis to bring ``trc_port`` nearest 20,000 cells, and it moves the port's
-size more than anything else.
+About 96,000 instances were planned in all, and the first synthesis gives
+about 105,000 cells. The sizing parameter is ``SOURCES``, the number of
+sources per port, accepted from 16 to 48. It moves the port's size more than
+anything else and was set after the first synthesis to bring ``trc_port``
+nearest 20,000 cells. The port had 24,245 cells at 32 sources, 22,972 at 24
+and 21,902 at 16 (run record Port sizing from the first synthesis), so the
+RTL default is 16, and the top instantiates the ports without an override.
 
 Clocks and modes
 ----------------
@@ -105,30 +111,32 @@ Port
 
 - The link receiver registers each flit at the pins, checks its source and
   applies the message rules of the Rhodolite-TRC interface specification,
-  Message rules.
+  Message rules. After a core reset it ignores the link until the port has
+  sent its credit restart.
 - The context table holds one entry per source in flops: open flag, class,
-  head, second and last slot, length, sequence and discard state.
-- The slot allocator keeps a 256-bit free bitmap with a find-first-free
-  stage. A flit is admitted on its credit alone, since a credit is a free
-  slot.
+  head, second and last slot, length, sequence and discard state. Above 36
+  sources it also keeps the open messages in age order for rule 7. At the
+  default of 16 sources that logic is not built.
+- The slot allocator keeps a 256-bit free bitmap and a two-stage search that
+  fills a short queue of free slots. A flit is admitted on its credit alone,
+  since a credit is a free slot.
 - Each admitted flit enters the 8-entry write buffer. From there its payload is
   written at its slot in the payload bank, and the link entry of the previous
-  slot of its message is set to point at it. Writes go to the banks only in
-  cycles without a read.
+  slot of its message is set to point at it. A bank takes the port's writes
+  only in cycles in which it is not read.
 - Completed messages are appended to the completion queue of their class. Each
   queue is two chains used alternately and threaded through the link bank, so
   a queue holds as many messages as there are slots while only heads and tails
   are in flops.
 - Abandoned messages become discard descriptors, which the bank controller
-  walks like a read without sending the flits. Their slots and credits return
-  through the normal release path.
-- The credit return sends at most two credits a cycle. During a rate switch
-  it counts credits from 16 cycles after hold rises and sends them after hold
-  falls.
+  walks through the link bank without sending anything. Their slots and
+  credits return through the normal release path.
+- The credit return sends at most two credits a cycle. While the top requests
+  hold it counts credits instead, and sends the count after hold falls.
 - Per-source saturating counters record overflows and losses and offer count
   reports to the interleaver.
 - The ring node holds the port's registers. The port also contains its own
-  clock mux and its reset synchronizers.
+  clock mux, a test mux at its ``clk_ring`` root and its reset synchronizers.
 
 Bank controllers
 ~~~~~~~~~~~~~~~~
@@ -138,11 +146,12 @@ one bank controller (``u_bank0`` to ``u_bank3``) that owns the address mux of
 both. A read walk starts at a message's head slot and follows the
 ``next_slot`` field of each link entry, one slot a cycle, so the link read of
 one cycle gives the address of the next. Reads take priority, and the port's
-writes use every cycle without a read. The read data is registered at the
-bank before it travels to the interleaver. The link entry read at the head
-slot is returned to the port as the refill of its queue chain. Discard walks
-run the same way without sending, and every slot of a read or discard walk is
-released once.
+writes use every cycle in which their bank is not read. A discard walk reads
+only the link bank, so payload writes go on during it. The payload read data
+is registered at the bank before it travels to the interleaver. The link
+entry read at the head slot goes back to the port straight from the link
+bank's output, as the refill of its queue chain. Every slot of a read or
+discard walk is released once.
 
 Interleaver
 ~~~~~~~~~~~
@@ -154,7 +163,8 @@ of about 12 gates between registers. The interleaver emits one 128-bit flit
 per core cycle: a header flit built from the descriptor, then the payload
 flits, or a single count-report flit. A message is never interleaved with
 another. Messages of one source and class leave in the order in which they
-completed, and any other order is free.
+completed, and any other order is free. When the framer holds the stream
+back, the interleaver pauses all four walks together.
 
 Framer and sinks
 ~~~~~~~~~~~~~~~~
@@ -171,8 +181,8 @@ The ``SINK`` register selects the sink at message boundaries.
   pointer is published only at a whole burst. The AXI4 master on ``clk_fab``
   issues AW only for a burst that is whole in the FIFO, then its four W beats,
   into the circular buffer set by ``BUF_BASE`` and ``BUF_SIZE``. A burst that
-  stays part filled for ``FLUSH_IDLE`` core cycles between messages is padded
-  with filler flits.
+  stays part filled for ``FLUSH_IDLE`` core cycles is padded with filler
+  flits, which go in only between messages.
 
 Fabric bus
 ~~~~~~~~~~
@@ -185,9 +195,11 @@ Register ring
 ~~~~~~~~~~~~~
 
 The ring runs on ``clk_ring`` from ``ring_in`` through the top node and
-ports 0 to 3 to ``ring_out``. Each node delays a word by one cycle. Control
-registers live in the ring domain and reach the core through a synchronized
-update. Status reads are a request to the core and an acknowledge.
+ports 0 to 3 to ``ring_out``. Each node forwards a word in one cycle. Control
+registers live in the ring domain and reach the core or the ``clk_fab``
+domain through a synchronized update. Status reads are a request to that
+domain and an acknowledge. ``STATUS`` is the exception and is read from
+synchronizers in the ring domain.
 
 Rate controller
 ~~~~~~~~~~~~~~~
@@ -204,21 +216,26 @@ A write of ``RATE`` starts a switch, whose steps as seen at the pins are given
 in the Rhodolite-TRC interface specification, Rate switch. Inside, it runs as
 follows.
 
-1. ``u_regs`` passes ``RATE`` bit 0 into ``clk_aon`` as ``rate_target``. The
-   rate controller compares it with the selected clock and raises
-   ``switch_request``.
-2. ``u_rate_seq`` raises ``hold_request`` to the four ports, waits 16 core
-   cycles for the links to fall quiet, then raises ``freeze``. The interleaver
-   makes no new grant and pops no count report, and the message in progress
-   finishes.
-3. ``u_rate_seq`` waits until every port reports ``drained`` and every bank
-   controller and the interleaver report ``idle``, then raises ``quiet``.
+1. ``u_regs`` passes ``RATE`` bit 0 into ``clk_aon`` as ``rate_target``. When
+   it differs from the selected clock and ``quiet`` is seen low, the rate
+   controller raises ``switch_request``.
+2. ``u_rate_seq`` raises ``hold_request`` to the four ports and raises
+   ``freeze`` 18 core cycles later. The count covers the 16 cycles in which
+   flits may still reach the pins after ``linkN_hold`` rises, the register in
+   front of ``linkN_hold`` and the pin register. From ``freeze`` on the
+   interleaver makes no new grant and pops no count report, and the message
+   in progress finishes.
+3. ``u_rate_seq`` raises ``quiet`` once every port reports ``drained`` and
+   every bank controller and the interleaver report ``idle`` for 8 cycles in a
+   row. The flags come from registers at different depths of the pipelines, so
+   one cycle of agreement is not enough.
 4. The rate controller drops the old clock's enable at all five muxes and waits
    until all five report that gate closed. It then raises the new clock's
-   enable and waits until all five report it open. Only then does it change
-   ``rate_low`` and lower ``switch_request``.
-5. ``u_rate_seq`` releases the freeze and changes ``link_rate_low``. Sixteen
-   core cycles later ``hold_request`` falls and the counted credits leave.
+   enable and waits until all five report it open. It changes ``rate_low``
+   and lowers ``switch_request`` 3 ``clk_aon`` cycles later.
+5. When ``u_rate_seq`` sees ``switch_request`` fall, it lowers ``quiet`` and
+   ``freeze`` and takes ``link_rate_low`` from ``rate_low``. Sixteen core
+   cycles later ``hold_request`` falls and the counted credits leave.
 
 Nothing passes between the top and a port while the five muxes stop and
 start at different moments, because the freeze spans the whole change. The
@@ -227,6 +244,76 @@ cannot leave a stopped clock.
 
 A switch completes only when the message in progress has entered the selected
 sink's FIFO, so a sink that stays stalled also holds the switch.
+
+The rate controller, the switch state of ``u_rate_seq`` (its synchronizers,
+its state and ``quiet``) and ``link_rate_low`` are reset only at power-on,
+when ``rst_core_n`` and ``rst_ring_n`` are low together. A core reset raises
+``hold_request`` and ``freeze``. Outside a switch it also starts the release
+again, so ``freeze`` falls as soon as the reset ends and ``hold_request``
+16 core cycles later. During a switch the sequence goes on, and a core held in
+reset counts as drained, so a switch can finish during a long core reset.
+After a core reset each port keeps its own hold until it has sent its credit
+restart and the 256 credits that follow.
+
+Protocol model findings
+-----------------------
+
+The credit, hold and ordering rules and the port pipeline were model-checked
+(Rhodolite-TRC protocol models). Each counterexample settled a rule, listed
+here with the document that now carries it. The cases are described in the
+Rhodolite-TRC protocol models, Counterexamples and rule changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+     - Stated in
+   * - L1
+     - From the fall of ``rst_core_n`` until the credit restart has been sent,
+       the port drops every flit without a credit and without a count. The
+       restart is sent no earlier than 16 core cycles after the reset ends.
+     - Rhodolite-TRC interface specification, Credit restart after a core
+       reset
+   * - L2
+     - Rule 7 applies only when every slot belongs to an open message.
+     - Rhodolite-TRC interface specification, Message rules
+   * - L3
+     - The rate controller raises ``switch_request`` only while it sees
+       ``quiet`` low.
+     - Rate switch above
+   * - L4
+     - The switch state of ``u_rate_seq`` is reset only at power-on, and a
+       port keeps its own hold after a core reset until its restart.
+     - Rate switch above
+   * - P1
+     - A discard descriptor is offered only after every link write queued
+       ahead of it has been accepted.
+     - Rhodolite-TRC microarchitecture, Port and bank controller
+   * - P2
+     - ``cq_valid`` of a class is 0 while an append write to the head slot of
+       the chain in turn waits.
+     - Rhodolite-TRC microarchitecture, Port and bank controller
+   * - P3
+     - An append to a chain of one message that is popped in the same cycle
+       must not write the popped head slot.
+     - Rhodolite-TRC microarchitecture, Port and bank controller
+
+The RTL meets three of these rules in its own way.
+
+- P1. The models wait for the payload writes as well. The walk reads only the
+  link bank, and a later payload write to a reused slot stays behind the
+  abandoned one in the write buffer, so the RTL waits for the link writes
+  alone.
+- P2. Besides the rule above, a pop that meets such an append write, because
+  ``cq_valid`` was registered before the write became pending, takes the next
+  head from the write's data and cancels the write.
+- P3. Instead of delaying the append by a cycle, the RTL hands the new message
+  straight to the chain's head.
+
+The models left one choice open, whether credits are counted from the rise of
+hold or from the quiet point. Credits are counted from the rise of
+``linkN_hold`` (Rhodolite-TRC interface specification, Credits and hold).
 
 Crossings and resets
 --------------------
@@ -237,56 +324,58 @@ Crossings and resets
    * - From
      - To
      - Scheme
-     - Constraint
    * - core
      - ``clk_tp``, ``clk_fab``
-     - two-clock FIFOs, Gray pointers, two-stage synchronizers, commit per
-       frame or burst
-     - pointer buses bounded at 800 ps, no hold check
-   * - read side reset
+     - two-clock FIFOs, Gray pointers published one step a cycle, commit per
+       frame or burst, two-stage synchronizers
+   * - ``clk_tp``, ``clk_fab`` resets
      - core
-     - synchronized reset of the FIFO write pointers
-     - bounded at 2 ns
+     - a clear request synchronized into the core, which resets both FIFO
+       pointers and is acknowledged back
    * - ``clk_ring``
-     - core
-     - registers marked unstable 4 ring cycles before each update, stable
-       flag synchronized
-     - data bounded at 5 ns
-   * - core
+     - core, ``clk_fab``
+     - control registers marked unstable 4 ring cycles before each update,
+       stable flag synchronized
+   * - core, ``clk_fab``
      - ``clk_ring``
-     - status captured in one core cycle, acknowledge synchronized
-     - data bounded at 5 ns
+     - status captured in one cycle of its domain, request and acknowledge
+       synchronized
+   * - ``clk_ring``
+     - ``clk_aon``
+     - ``RATE`` bit 0 through a synchronizer
+   * - ``clk_aon``
+     - ``clk_ring``
+     - ``rate_low`` and ``switch_request`` through synchronizers, for
+       ``STATUS``
    * - ``clk_aon`` (rate controller)
      - each mux's ``clk_dbg`` and ``clk_aon`` sides
      - synchronizers inside each clock mux
-     - bounded at 2 ns
    * - mux status, ``quiet``
      - ``clk_aon``
      - synchronizers at the rate controller
-     - bounded at 2 ns
    * - ``switch_request``, ``rate_low``
      - core
      - synchronizers in ``u_rate_seq``
-     - bounded at 2 ns
    * - each reset input
      - its domain
      - asynchronous assert, synchronized release
-     - bounded at 2 ns
 
-Every bound is a ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold`` on the same paths. The 800 ps bound on a Gray pointer
-bus is below the shortest period on either side of the FIFOs (909 ps), so at
-most one bit of the pointer changes within one capture.
+Every crossing is bounded at the shorter of the two periods with
+``set_max_delay -ignore_clock_latency`` and has its hold check removed, as
+given in the Rhodolite-TRC timing constraints, Crossings and asynchronous
+inputs.
 
 All functional registers use a synchronous reset from their domain's reset
 synchronizer, because ASAP7 scan flops have no asynchronous reset. Reset
-synchronizers and mux synchronizers stay out of the scan chains. The FIFO
-write pointers are reset by the read side's reset, synchronized into the
-core, and not by ``rst_core_n``. The rate register, the rate controller and
-the clock selection are reset only while ``rst_core_n`` and ``rst_ring_n`` are
-low together, so a reset of one domain never switches the clock. What each
-reset does at the pins is given in the Rhodolite-TRC interface specification,
-Resets.
+synchronizers and mux synchronizers stay out of the scan chains. The clock mux
+flops are reset asynchronously at power-on, since ``clk_dbg`` may be stopped
+then. Their inputs equal their reset values at that time, so the release needs
+no synchronizer. The FIFO write pointers are reset by the read side's reset,
+synchronized into the core, and not by ``rst_core_n``. The rate register, the
+rate controller, the clock selection and the switch state of ``u_rate_seq``
+are reset only while ``rst_core_n`` and ``rst_ring_n`` are low together, so a
+reset of one domain never switches the clock. What each reset does at the pins
+is given in the Rhodolite-TRC interface specification, Resets.
 
 Scan
 ----
@@ -295,7 +384,8 @@ Scan
 selects shift. The flow's scan insertion crashes on ASAP7, so chains are built
 per level from the placed design by the project's own OpenDB script, in
 placement order inside each chain. Flops are swapped to their scan twins
-(``SDFH``). Scan ports are declared in the RTL of both levels.
+(``SDFH``). Scan ports are declared in the RTL of both levels, and their
+outputs are tied to 0 until the chains are stitched.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +393,7 @@ placement order inside each chain. Flops are swapped to their scan twins
    * - Chain
      - Level
      - Functional clock
-     - Flops (estimate)
+     - Flops (plan)
    * - 0
      - top
      - core
@@ -331,24 +421,50 @@ placement order inside each chain. Flops are swapped to their scan twins
 
 A chain stays inside one functional clock domain, except chain 3, which
 passes from the ring flops to the rate controller through a lock-up latch. The
-rate controller's ``clk_aon`` root therefore also gets a test mux, like
-``clk_fab``, ``clk_tp`` and ``clk_ring`` in the top, and each port has one at
-its own ``clk_ring`` root for chain 5 + 2p. The longest chain shifts in about
-31 us at 100 MHz.
+rate controller's ``clk_aon`` root therefore also gets a test mux
+(``u_test_mux_aon``), like ``clk_fab``, ``clk_tp`` and ``clk_ring`` in the
+top, and each port has one at its own ``clk_ring`` root (``u_ring_test_mux``)
+for chain 5 + 2p. The first synthesis gives 5,010 flops in a port at 16
+sources and 4,649 in the top, against 3,300 and 3,350 planned, so the chains
+are longer than planned. The longest, a port's core chain of about 4,800
+flops, shifts in about 48 us at 100 MHz.
 
 Floorplan
 ---------
 
-The outline is a rectangle about 2:1, wide east-west, with the core about
-318 by 159 um (derived below). Utilization is 58% in the ports and 52% at the
-top, where it counts top cells, SRAM macros and port blocks over the core
-area. Both are fixed at RTL freeze from the measured areas.
+The outline is a rectangle about 2:1, wide east-west. Utilization is 58% in
+the ports and 52% at the top, where it counts top cells, SRAM macros and port
+blocks over the core area. Until RTL freeze the flow sizes each outline from
+the synthesized cell area at these utilizations. RTL freeze has not been
+declared, so the outline is not fixed yet, and it joins the sign-off limits
+only then. The latest placement measured the following, with the ports at
+32 sources (run record Placement of both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - ``trc_port``
+     - 82.944 x 73.170
+     - 85.128 x 75.360
+     - 57.8%, from 3,509.6 um2 of cells
+   * - ``trc_top``
+     - 385.182 x 180.360
+     - 389.544 x 184.704
+     - 51.9%
+
+The plan's first estimates were about 68 by 60 um for a port and 320 by 160 um
+for the top (see Outline below). At the default of 16 sources the port
+synthesizes to 3,072.0 um2 of cells, so the next run will give a smaller port
+and top.
 
 - Port row. ``u_port0`` to ``u_port3`` stand west to east along the north edge
-  of the core, each about 68.6 by 60.4 um, with channels of at most 12 um
-  between them. ``u_port2`` and ``u_port3`` are mirrored about the y axis. The
-  mirrored copies are placed so that their M5 pins fall on the top's M5
-  tracks.
+  of the core, with channels of 12 um between them. ``u_port2`` and
+  ``u_port3`` are mirrored about the y axis. The mirrored copies are placed so
+  that their M5 pins fall on the top's M5 tracks.
 - Port pins. Each port has its link pins on its north edge, under the matching
   top pins. Its bank and queue signals sit at the end of its south edge nearest
   the centre line, and ``clk_dbg`` and ``clk_aon`` at the end of its north edge
@@ -439,9 +555,9 @@ point on the M9 strap under each bump, until the chip's bump map is known.
      -
      - 38 mW
 
-The block draws about 82 mW, or about 117 mA at 0.7 V, over 0.05 mm2. A port
-draws about 8 mW. The workload's activity replaces the cell figure once it
-runs on the netlist.
+The block draws about 82 mW, or about 117 mA at 0.7 V, over about 0.07 mm2.
+A port draws about 8 mW. The workload's activity replaces the cell figure once
+it runs on the netlist.
 
 Clock structure
 ---------------
@@ -453,16 +569,19 @@ Clock structure
      - Instance
      - Drives
    * - top core mux
-     - ``u_clocks`` (``trc_clock_mux``)
+     - ``u_clocks/u_clock_mux`` (``trc_clock_mux``)
      - bank controllers, interleaver, framer, write sides of the FIFOs,
        ``u_rate_seq``, core side of ``u_regs``
    * - port core mux, four
      - ``u_portN/u_clock_mux`` (``trc_clock_mux``)
      - the port's core
-   * - ``clk_fab``, ``clk_tp``, ``clk_ring``, ``clk_aon``
-     - test muxes in ``u_clocks``, and one at the ``clk_ring`` root of each
-       port
-     - sinks, fabric bus, ring nodes, rate controller
+   * - ``clk_aon``, ``clk_fab``, ``clk_tp``, ``clk_ring``
+     - test muxes in ``u_clocks`` (``trc_clock_test_mux``)
+     - rate controller and its side of ``u_regs``, sinks, fabric bus, top ring
+       node
+   * - port ``clk_ring``, four
+     - ``u_portN/u_ring_test_mux`` (``trc_clock_test_mux``)
+     - the port's ring node and registers
 
 Each glitch-free mux gates ``clk_dbg`` and ``clk_aon`` with its own
 latch-based gate, whose enable it synchronizes into that clock, and combines
@@ -485,7 +604,9 @@ Clock gates are placed with their register group, never at the mux root, so
 that the early clock at the gate does not eat its enable setup. Registers that
 switch together share one gate, and a gate never serves two groups, following
 the merge and split of gating instances in "Clock Gating for Low Power Circuit
-Design by Merge and Split Methods", section V.
+Design by Merge and Split Methods", section V. The RTL gates the wide groups
+below through ``trc_clock_gate``. Other registers with an enable are built
+from enable flops.
 
 .. list-table:: Clock-gated register groups
    :header-rows: 1
@@ -493,33 +614,15 @@ Design by Merge and Split Methods", section V.
    * - Unit
      - Group
      - Enable
-   * - ``u_receiver``
-     - flit register, 145 bits
-     - ``link_valid``
    * - ``u_write_buffer``
-     - each of the 8 entries
-     - write of that entry
+     - payload of each of the 8 entries, 128 bits
+     - a flit is copied into that entry
    * - ``u_context``
-     - each source's entry
-     - a flit of that source is handled
-   * - ``u_counters``
-     - counters of eight sources
-     - an event or a report pop for one of them
-   * - ``u_bankN``
-     - read-data register, 128 bits
-     - a read in the previous cycle
+     - each source's class, slots, length and sequence, 35 bits
+     - the write-back of that source's entry
    * - ``u_interleaver``
-     - egress flit register
-     - egress advances
-   * - ``u_framer``
-     - word and burst registers, CRC
-     - a flit or word is accepted
-   * - ``u_axi``
-     - W data register
-     - a beat is taken
-   * - ``u_regs`` and port registers
-     - register bank
-     - a ring write
+     - each of the 5 skid-buffer entries, 129 bits
+     - the stream is backed up into that entry
 
 After placement and before the tree is built, a gate whose loads spread over a
 bounding box above 400 um2 is split. We cut the box across its longer side at
@@ -603,9 +706,10 @@ link entry is not needed.
 At the port target of one flit every two cycles, a message of n flits arrives
 in 2n cycles and needs 2n accesses of each bank. Both banks are therefore busy
 in every cycle, for 1-flit and 8-flit messages alike, and a single idle bank
-cycle is lost throughput. A 7-slot discard walk after an overflow costs 7
-writes and 7 reads of the payload bank over the 16 cycles of its 8 arrivals,
-which is 88%.
+cycle is lost throughput. A discard walk reads only the link bank. A message
+abandoned by overflow holds 7 slots and costs the link bank 6 writes and
+7 reads over the 16 cycles of its 8 arrivals (81%), and the payload bank only
+its 7 writes.
 
 At the egress target the interleaver is the limit. An n-flit message takes
 n + 1 egress flits, so with four loaded ports each port supplies 1,000 / 4 =
@@ -618,65 +722,51 @@ n + 1 egress flits, so with four loaded ports each port supplies 1,000 / 4 =
 Grant pipeline and queue refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The cycles of a grant are listed in the Rhodolite-TRC microarchitecture,
+Grant and read timing. Counted from a grant in cycle G, the port sees
+``cq_pop`` in G + 1, the bank controller reads the head slot in G + 2, and the
+refill reaches the port in G + 3, straight from the link bank's output.
+``cq_valid`` in cycle G is a register that reflects the port's state in
+G - 1, so the grant latency, from that state to the first read of the walk,
+is 3 cycles, within the 4 that the write buffer allows (below).
 
-   * - Cycle
-     - Step
-   * - t
-     - the port computes ``cq_valid`` from its state
-   * - t + 1
-     - the interleaver grants (one cycle of about 12 gates)
-   * - t + 2
-     - ``cq_pop`` and ``start_valid`` arrive, the bank controller reads the
-       head slot
-   * - t + 3
-     - link entry at the SRAM output
-   * - t + 4
-     - ``refill_*`` from the bank register, the port takes the chain's next
-       head
-   * - t + 5
-     - ``cq_valid`` shows the next head of that chain
-
-The grant latency, from the cycle whose state ``cq_valid`` reflects to the
-first read of the walk, is 2 cycles, and it must not exceed 4 (see below).
 With 1-flit messages at the port rate, one class is popped every 2 cycles,
-so each of its two chains is popped every 4 cycles. A chain popped at t + 2
-can be granted again at t + 5 and popped at t + 6, which is just in time. The
-head slot must therefore be read in the cycle in which ``cq_pop`` arrives, and
-``refill_*`` must come two cycles later. The interleaver also grants a port at
-most every other cycle, so that a second grant always sees the first one's
-pop.
+so each of its two chains is popped every 4 cycles. A chain popped in G + 1
+gets its refill in G + 3, shows its next head in ``cq_valid`` from G + 4, and
+can be granted in G + 4 and popped in G + 5, which is just in time. The refill
+therefore cannot pass through a register at the bank. The interleaver also
+grants a port at most every other cycle, so that a second grant always sees
+the first one's pop.
 
 Write buffer and grant condition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While a bank is read, the port's flits wait in the write buffer.
+While a bank is read, the port's flits wait in the write buffer. They arrive
+one every two cycles, so every read cycle that the banks owe brings half an
+entry. The port counts, in read cycles:
 
-- An 8-flit walk reads for 8 cycles, in which 4 flits arrive.
-- A grant latency of up to 4 cycles adds 2 arrivals.
-- One flit may be waiting when the check passes.
-- One entry is spare.
+- the walks of the port that have been granted or accepted and not yet
+  released,
+- the discard descriptor offered in this cycle,
+- the message offered in the last cycle, which the interleaver may pop in this
+  one,
+- the larger of the message being checked and any other message offered in
+  this cycle.
 
-This gives 4 + 2 + 1 + 1 = 8 entries.
+A message is offered (``cq_valid``) only when twice the entries in use plus
+this sum is at most 12. That keeps 2 of the 8 entries free once half an entry
+is set aside for every owed read cycle. The 2 entries take the flits that
+arrive in the 4 cycles between the state that the check sees and the first
+read, so the grant latency must not exceed 4 cycles. A discard descriptor is offered by the same check
+with its own walk length, and no message is offered while a discard
+descriptor is ready. The interleaver never pops a port in two cycles running,
+so the offer of the last cycle and the one of this cycle never both turn into
+pops, and only the larger of the two is counted.
 
-The check counts every walk of the port that has been granted or accepted and
-has not ended, because the interleaver grants ahead of the walk in progress to
-keep the egress busy, and two walks granted two cycles apart run back to back.
-Let R be the read cycles still owed to those walks. ``cq_valid`` is 1 only when
-the free entries are at least (R + 8 + 4) / 2, rounded up, so with no walk
-owed at most 2 flits may wait. ``dd_valid`` uses the same sum with the discard
-walk's own length in place of 8.
-
-Between walks the bank writes one flit a cycle while one arrives every two
-cycles, so the buffer drains by one flit every two cycles and passes through
-every level on the way down. At the longest allowed latency, a grant taken
-at 2 waiting flits reaches its first read 4 cycles later, in which 4 writes
-and 2 arrivals leave the buffer just empty, so the bank never idles. With a
-grant latency of 5 or 6 cycles the bank would idle 1 or 2 cycles per 8-flit
-message, giving 8,000 / 17 = 471 or 8,000 / 18 = 444 flits per 1,000 cycles.
-The check itself keeps the waiting flits and the arrivals still due within the
-8 entries.
+An 8-flit message can therefore be granted only with at most 2 flits waiting
+and no other walk owed. Whether the banks then stay busy in every cycle at the
+port target is measured by the workload run (``port_flits_per_kcycle``, with
+1-flit and 8-flit messages).
 
 Credit return
 ~~~~~~~~~~~~~
@@ -685,9 +775,10 @@ Credits come from two sources. A walk releases at most one slot a cycle, since
 a bank controller runs one walk at a time, and a dropped flit returns one
 credit at most every two cycles, at the link rate. At most two credits
 therefore become due in a cycle, and ``linkN_credit`` sends two a cycle, so
-outside hold nothing waits. A release seen at cycle r is counted at r + 1 and
-leaves on the pin at r + 2, and a dropped flit's credit leaves 3 cycles after
-the flit is registered, against the limit of six.
+outside hold nothing waits. A slot read in cycle r reaches the port as a
+release in r + 1 and its credit is on the pin in r + 4. A dropped flit's
+credit is on the pin 4 cycles after the flit is in the pin register. Both are
+within the limit of six.
 
 After hold falls, the credits counted during hold leave first, at two a cycle.
 The freeze ends 16 cycles before hold falls, and reads in those cycles can
@@ -706,9 +797,11 @@ most 252, so at least 4 of the 256 slots are free or hold completed messages,
 which will be read and freed without any further flit from the link. For
 S = 37 and above 7S reaches 259, so every slot can be held by open messages,
 and the partner has no credit left for the flits that would complete them. The
-port then abandons its oldest open message when it finds no free slot and no
-completed message, which breaks the only deadlock. At the default of 32
-sources the open messages hold at most 224 slots.
+port then abandons its oldest open message once every slot belongs to an open
+message, which breaks the only deadlock. A slot held by a message that is
+being discarded or read is not counted as open, since it will be freed
+anyway. The logic for this rule is generated only above 36 sources. At the
+default of 16 sources the open messages hold at most 112 slots.
 
 Egress and port figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -797,62 +890,30 @@ uncertainty and the budget.
      - ``clk_fab``
      - 500 ps
      - 382 ps
-     - 80 um from each edge to its stage, 140 to 180 ps
+     - about 95 um from each edge to its stage, 170 to 215 ps
 
-The two fabric stages stand 160 um apart and have a whole ``clk_fab`` period
-between them. Hold at FF with 0 ps minimum delay needs buffering on the input
-pins whose registers are clocked late, up to the 5% of the period allowed
-around the mean.
+The two fabric stages stand about 195 um apart and have a whole ``clk_fab``
+period between them. Hold at FF with 0 ps minimum delay needs buffering on the
+input pins whose registers are clocked late, up to the 5% of the period
+allowed around the mean.
 
-Inside the block the registered signals between a port and the top have one
-core period. We split it so that each side can close alone, keeping 30 ps for
-setup uncertainty and 100 ps for the skew across the hierarchy.
-
-.. list-table:: Port pins in the port's constraints
-   :header-rows: 1
-
-   * - Pins
-     - Input or output delay
-     - Port keeps
-     - Top keeps
-   * - links, FULL
-     - 480 ps
-     - 490 ps
-     - 30 ps for its pin buffer and stub
-   * - links, LOW
-     - 1,830 ps
-     - 2,050 ps
-     - 30 ps
-   * - registered inputs from the top
-     - 500 ps
-     - 470 ps
-     - 400 ps
-   * - ``pw_accept``, ``lw_accept``, ``dd_accept``
-     - 600 ps
-     - 370 ps
-     - 500 ps (register, two gates, wire)
-   * - outputs to the top
-     - 600 ps
-     - 370 ps
-     - 500 ps
-   * - ring
-     - 4,000 ps
-     - 5,700 ps
-     - ring wires between nodes
-   * - ``mux_*``, resets
-     - bounded at 2 ns
-     -
-     - synchronized inside the port
-
-The tightest top share is the grant: from a port output to the interleaver's
-grant register it crosses up to 125 um of wire (about 125 ps), 12 gates (about
-265 ps) and a setup of 55 ps, 445 ps against 500. LOW uses the same delays
-with a period four times longer, except the links. In SHIFT every functional
-pin is constrained against ``scan_clk`` with 3,000 ps, as are ``scan_in``,
-``scan_out`` and ``scan_en``.
+The port's pin budgets, which split each core period between the port and the
+top, are derived in the Rhodolite-TRC timing constraints, Port budgets. The
+tightest top share is the grant. From a port output, whose budget outside the
+port is 600 ps with 100 ps of it kept for skew across the hierarchy, to the
+interleaver's grant register it crosses up to 125 um of wire (about 125 ps),
+12 gates (about 265 ps) and a setup of 55 ps, 445 ps against 500. The tightest
+port share runs from the late inputs ``cq_pop``, ``cq_pop_class`` and
+``dd_accept`` through the write-buffer check and the chain update into
+``cq_valid`` and ``dd_valid``. In the first placement these paths have about
+21 gate levels and miss by up to 405 ps (run record Placement of both levels),
+so their next-state logic must be computed ahead from registers, with the late
+inputs only selecting.
 
 Pins against the edges
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The spans below are those of the pin plan on the die of the latest placement.
 
 .. list-table:: Top
    :header-rows: 1
@@ -861,37 +922,37 @@ Pins against the edges
      - Pins
      - Layer and spacing
      - Length needed
-     - Edge length
+     - Span
    * - north
      - 595 (four links of 148, three others)
      - M5, 0.096 um
      - 14.2 um over each port
-     - 68.6 um a port
+     - 85.1 um a port
    * - south
      - 198 (AXI4)
      - M5, 0.096 um
      - 19.0 um
-     - 129 um planned span
+     - 156 um
    * - east
      - ``fab_out`` 288
      - M6, 0.128 um
      - 36.9 um
-     - 60.4 um port row
+     - 81 um
    * - east
      - 67 (``tp_*``, ``clk_tp``)
      - M4, 0.096 um
      - 6.4 um
-     - 57 um planned span
+     - 65 um
    * - west
      - ``fab_in`` 288
      - M6, 0.128 um
      - 36.9 um
-     - 60.4 um port row
+     - 81 um
    * - west
      - 131 (ring 98, resets 4, test 26, clocks 3)
      - M4, 0.096 um
      - 12.6 um
-     - 74 um planned span
+     - 83 um
 
 A link has 145 inputs and 3 outputs. AXI4 has 47 pins on AW, 147 on W and 4 on
 B. The spacing is two tracks of the ASAP7 pitches (M4 and M5 0.048 um, M6
@@ -905,25 +966,25 @@ B. The spacing is two tracks of the ASAP7 pitches (M4 and M5 0.048 um, M6
      - Length needed at 0.096 um
      - Span
    * - north
-     - 150 (links 148, clocks 2)
-     - 14.4 um
-     - 68.6 um
+     - 148 (links) and 2 (clocks)
+     - 14.2 um and 0.2 um
+     - 73.2 um and 6.0 um
    * - south, centre end
      - 362 (bank, queue, count and rate signals)
      - 34.8 um
-     - 43 um
+     - 53.6 um
    * - south, outer end
      - 114 (ring, test, resets, mux controls, ``port_id``)
      - 10.9 um
-     - 22 um
+     - 27.2 um
 
 Outline
 ~~~~~~~
 
-We take an average cell of 0.12 um2, about one scan flop (0.36 um2) in six
-cells with logic cells of about 0.07 um2 (estimate).
+The plan took an average cell of 0.12 um2, about one scan flop (0.36 um2) in
+six cells with logic cells of about 0.07 um2.
 
-.. list-table::
+.. list-table:: First estimate
    :header-rows: 1
 
    * - Item
@@ -967,16 +1028,15 @@ cells with logic cells of about 0.07 um2 (estimate).
      -
      - 50,648 um2, about 318.3 x 159.1 um
 
-The core height takes the port row (60.4 um) and the bank row (84 um) with a
-14.7 um band between them for the turn from the port pins to the banks and the
-clock feed. Its width takes four ports and three 12 um channels (310.4 um)
-with about 4 um to spare on each side. Under each port the two banks and their
-gap take 16.72 + 14 + 8.36 = 39.1 um, which leaves a centre band of about
-71 by 84 um between the banks of ``u_port1`` and ``u_port2``. Each fabric stage
-of 288 flops takes about 105 um2 of its 9.8 by 60 um channel.
-
-These areas are estimates. The measured areas of the synthesized levels
-replace them at RTL freeze, when the outline and utilization are fixed.
+The first synthesis gives larger cells than planned: 0.145 um2 on average in
+the port (3,509.6 um2 for 24,245 cells at 32 sources) and 2,563.2 um2 of top
+cells. With ports of 85.128 by 75.360 um the top core of the latest placement
+is 385.182 by 180.360 um at 51.9%. Its width takes four ports, three 12 um
+channels and 4.32 um at each side. Its height takes the port row, the 84 um
+bank row and the band between them for the turn from the port pins to the
+banks and the clock feed. Under each port the two banks and their gap take
+16.72 + 14.04 + 8.36 = 39.1 um. Each fabric stage of 288 flops takes about
+105 um2 of its 12 um channel.
 
 Pulse floor and duty cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -984,10 +1044,10 @@ Pulse floor and duty cycle
 At 1.0 GHz both phases of ``clk_dbg`` are 500 ps only if no stage distorts
 them, and the two phases always add up to the period. A phase of at least
 500 ps on both sides is therefore met only with zero distortion. At SS an
-``INVx4`` output rises 4.8 ps slower than it falls (28.8 against 24.0 ps at
+inverter output rises slower than it falls (``INVx4``: 28.8 against 24.0 ps at
 20 ps slew and 11.5 fF). In a pair of equal stages with equal loads the second
 undoes the first, so the feed and the mux output stage are built from matched
-pairs. The latch-based gate (``ICGx2``) adds 3.1 ps at SS and 0.3 ps at FF,
+pairs. The latch-based gate adds about 3 ps at SS and well under 1 ps at FF,
 and the combining stage adds about as much, which no pairing removes. We
 expect the shorter phase at each mux output to be 494 to 497 ps at SS and
 within 1 ps of 500 ps at FF (estimate). The project's own timing script reports
