@@ -6,15 +6,23 @@ pipeline that they drive, are checked with two small Murphi models. We run
 them with rumur at the smallest sizes at which requests collide. The message
 model covers the link as seen from the pins, the core reset and the rate
 switch. The pipeline model covers one port and its bank controller cycle by
-cycle. Both were written from the Rhodolite-TRC interface specification (Link
-protocol, Rate switch, Resets) and the Rhodolite-TRC microarchitecture (Port
-and bank controller, Descriptor and link entry, Rate switch signals).
+cycle. Both were first written from the Rhodolite-TRC interface specification
+(Link protocol, Rate switch, Resets) and the Rhodolite-TRC microarchitecture
+(Port and bank controller, Descriptor and link entry, Rate switch signals),
+and found the counterexamples below. The port RTL then settled some of them
+differently, and the models now follow the RTL as built: ``trc_port`` with its
+context table, write buffer, completion queues and discard queue,
+``trc_bank_ctrl``, the grant timing of ``trc_interleaver``, and
+``trc_rate_seq``.
 
 ``protocol/run_models.sh`` installs rumur from the Debian package if it is
 missing, generates and compiles each checker (``cc -O2 -mcx16``), and runs it
-with 2 threads and a limit of five minutes. An error, a violated invariant or
-assertion, a deadlock, a time-out, a missing tool or an unreadable result
-fails the script. Its files go to ``build/protocol``.
+with 2 threads and a limit of five minutes. Its files go to ``build/protocol``,
+or to the folder named by ``PROTOCOL_BUILD``. Besides the runs that must pass,
+it runs each model with one rule of the design taken back out, and such a run
+passes only if the model finds the counterexample of that rule again. An
+unexpected error, a missing or different expected error, a time-out, a missing
+tool or an unreadable result fails the script.
 
 Results
 -------
@@ -26,42 +34,111 @@ Results
      - Sizes
      - States
      - Time
-     - Result
    * - ``link``
      - 2 sources, 2 classes, 5 slots, messages of up to 3 flits
-     - 2,066,861
-     - 129 s
-     - pass
+     - 2,066,726
+     - 126 s
    * - ``link_4_slots``
      - as above with 4 slots, where rule 7 applies
-     - 479,036
-     - 18 s
-     - pass
+     - 479,147
+     - 19 s
    * - ``port_pipeline``
-     - 2 sources, 1 class, 6 slots, write buffer of 3
-     - 101,558
-     - 40 s
-     - pass
+     - 2 sources, 1 class, 6 slots, write buffer of 8
+     - 277,638
+     - 32 s
    * - ``port_pipeline_2_classes``
-     - 2 sources, 2 classes, 5 slots, write buffer of 3
-     - 396,920
+     - 2 sources, 2 classes, 5 slots, write buffer of 8
+     - 968,128
      - 103 s
-     - pass
+   * - ``port_pipeline_4_slots``
+     - 2 sources, 2 classes, 4 slots, where rule 7 applies
+     - 205,440
+     - 17 s
+   * - ``port_pipeline_read_stall``
+     - 2 sources, 1 class, 5 slots, with ``read_stall``
+     - 965,348
+     - 94 s
+   * - ``port_pipeline_budget_4``
+     - as ``port_pipeline`` with a write buffer of 4 and its budget
+     - 402,472
+     - 36 s
 
-These are the figures with every fix below applied. The times are wall
-clock on 2 threads, without translation and compilation.
+Every run passes. The times are wall clock on 2 threads, without translation
+and compilation. The state counts repeat exactly from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule taken out
+     - Error found
+   * - ``link_L1``
+     - the release count after a core reset (a quiet link before hold falls)
+     - credits not conserved
+   * - ``link_L2``
+     - rule 7 only when open messages hold every slot
+     - rule 7 at a size where it cannot be needed
+   * - ``link_L3``
+     - a switch starts only while ``quiet`` is seen low
+     - clocks change while the core runs
+   * - ``link_L4``
+     - a core reset leaves a switch in progress alone
+     - clocks change while the core runs
+   * - ``link_L5``
+     - a port with rule 7 due is not drained (4 slots)
+     - clocks change with a discard pending
+   * - ``port_pipeline_P1``
+     - the fence of a discard descriptor
+     - discard walk follows a link that was never written
+   * - ``port_pipeline_P2``
+     - the bypass of a waiting append write
+     - refill without a descriptor
+   * - ``port_pipeline_P3``
+     - the direct head on append and pop
+     - link write to a free slot
+   * - ``port_pipeline_rule_7``
+     - rule 7 (4 slots)
+     - deadlock
+
+Each of these runs finds its error in a few seconds. It stops at the first
+error, so its state count depends on how the two threads share the search.
 
 Scaling
 -------
 
 The message limit of 8 flits becomes 3, so the third flit without ``end``
 abandons a message and an open message holds at most 2 slots. With 2 sources
-the open messages then hold at most 4 slots. At 5 slots some slot is always
-left to complete a message, which is the case of 36 sources or fewer in the
-design (36 x 7 = 252 < 256). At 4 slots every slot can be held by open
-messages, which is the case of 37 sources or more, and only rule 7 breaks the
-deadlock. The write buffer of 8 entries becomes 3, and a message is offered
-only while 2 of them are free.
+the open messages then hold at most 4 slots. At 5 or 6 slots some slot is
+always left to complete a message, which is the case of 36 sources or fewer in
+the design (36 x 7 = 252 < 256), and rule 7 is not built, as in the design. At
+4 slots every slot can be held by open messages, which is the case of 37
+sources or more, and rule 7 is built and breaks the deadlock.
+
+The write buffer budget does not scale faithfully. A queue head of n slots is
+offered only when busy + D + P + max(P1, n) <= 12 - 2b, where b is the
+buffer occupancy (see Rules as built). The 12 is 2 x 8 - 4, and the 4 is the
+grant latency in cycles, which the model has exactly and which does not shrink
+with the messages. A buffer of 4 entries under the same rule leaves a limit of
+4, so a 3-flit message is offered only with the banks idle and the buffer
+nearly empty. That budget is tight enough to hide P1 and P2 (both the fence
+and the bypass can be removed without an error), so the main runs keep the
+design's 8 entries and limit of 12 with the scaled messages, and every term of
+the budget as the RTL has it. Under that budget the model finds both
+counterexamples. ``port_pipeline_budget_4`` runs the tight budget to show that
+it never stops the port.
+
+For the same reason the runs cannot show a buffer overflow. Every waiting
+entry holds a slot, so 6 slots never fill 8 entries, and with 4 entries the
+model found none either. A run with one source, 8 slots and no budget at all
+did not finish within five minutes. The margin of the 8-entry buffer rests on
+the derivation in the Rhodolite-TRC specification (Write buffer and grant
+condition) and on the workload run of the testbench.
+
+The discard queue has one entry a slot in the model, so it cannot overflow
+there. Under the design's budget it never holds more than 2 descriptors at
+6 slots. Under the limit of 4 it holds more than 3, because walks wait for
+room while starts over open messages keep arriving. The design's 64 entries
+for 256 slots are not checked by these runs.
 
 Message model
 -------------
@@ -78,14 +155,17 @@ The model (``protocol/link.m``) contains the following.
   credits that follow it.
 - The port: context table with the age of each open message, free bitmap,
   one completion queue per class, the discard queue, and rules 2 and 4 to 7
-  of the Link protocol section. Released slots and dropped flits add to a
-  credit count that is sent while ``hold`` is low.
+  of the Link protocol section. Rule 7 is a step of its own after the flit
+  that fills the last slot, as in the context table. Released slots and
+  dropped flits add to a credit count that is sent while ``hold`` is low.
 - The bank controller and interleaver. Reads are granted in strict class
   priority and stop while frozen. A discard descriptor is walked like a read.
 - The core reset, at any time, once per path. It clears the port, the queues,
-  the walk and the counted credits. The port then drops flits and keeps hold
-  until it sends the restart code, which brings the partner's count to the
-  slot count.
+  the walk and the counted credits. Outside a switch it also starts the
+  release count of the rate sequencer again. The port drops flits without a
+  credit and keeps hold until it sends the restart code, which it does once
+  ``hold_request`` is low. The code brings the partner's count to the slot
+  count.
 - The rate switch: the sequencer of ``trc_rate_seq`` (hold, freeze, quiet,
   release), the rate controller, and the synchronized copies of
   ``switch_request`` and ``quiet``, which follow their source after any
@@ -112,7 +192,8 @@ The model leaves out:
 - rule 1, because a header error takes the same credit path as a stray flit,
   and rule 3 with the loss and overflow counts and the count reports;
 - cycle timing, that is, the six-cycle credit bound, two credits a cycle, one
-  flit every two cycles, and the count of 16 cycles;
+  flit every two cycles, and the counts of 16 cycles, which stand as
+  conditions on the link (below);
 - the write buffer and the bank pipeline, which are in the pipeline model (a
   walk frees all slots of its message in one step);
 - the order of messages, because the queues are plain FIFOs here, so order
@@ -123,116 +204,164 @@ We had to decide:
 
 - The link is quiet when the partner has stopped, no flit is in flight and no
   restart code is on the wire. The counts of 16 cycles in the Credits and hold
-  section and the Rate switch section exist to make this true.
+  section and the Rate switch section exist to make this true. The model
+  lowers ``hold_request`` at the end of a release only on a quiet link. After
+  a core reset that count covers hold within 3 cycles of the reset, the
+  partner's stop within 4 more, and one flit in flight.
 - ``hold`` stays high until the restart code has reached the partner, since
   the slot count of credits that follow it takes 128 cycles at two a cycle.
-- Credits are counted from the rise of ``hold``. The Credits and hold section
-  says this, while step 1 of the Rate switch section counts them only from the
-  quiet point. The specification should use one rule.
+- A switch request that the sequencer already sees when a core reset comes is
+  taken up in the first cycle of the reset, as the RUN state of
+  ``trc_rate_seq`` does, so the port never restarts on it. Without this step
+  the model restarts the link in the cycle before the sequencer raises hold.
+- A port with rule 7 due is not drained (case L5 below).
+- Credits are counted from the rise of ``hold``, as the Credits and hold
+  section says.
 
 Pipeline model
 --------------
 
-The model (``protocol/port_pipeline.m``) has one rule, a core cycle of the
-port and its bank controller. Every register takes its next value from the
-values of the current cycle. The rule's parameters are the inputs of the
-cycle: the flit that the partner sends, the free slot chosen, and whether the
-interleaver grants.
+The model (``protocol/port_pipeline.m``) has one procedure, a core cycle of
+the port and its bank controller, in which every register takes its next value
+from the values of the current cycle. Four rules, for cycles with and without
+a flit sent and with and without a flit admitted, supply the inputs of the
+cycle: the flit that the partner sends, the free slot that the judged flit
+takes, whether the interleaver grants, and ``read_stall`` for the next cycle
+(only in ``port_pipeline_read_stall``).
 
-The model contains the receiver register, the context table (open flag,
-class, length, head, second and last slot, age), the free bitmap, the write
-buffer, the discard queue, the two chains of each class (head in flops,
-refill pending, tail head slot and tail second slot), the append and pop
-turns, the append register and its link write, ``cq_valid`` and ``cq_desc``,
-the grant register, and the bank controller with its walk, ``release`` and
-``refill`` registers. The link bank and payload bank hold the real link
-entries and, for each slot, the message and position of the flit written
-there.
+The model contains the judged flit (the judge stage of ``trc_context_table``),
+the context table with the open order and the rule 7 step, the free bitmap,
+the write buffer entries with their payload and link parts, the payload and
+link write ports, the discard queue with a fence for each descriptor, the two
+chains of each class (count, head, tail head slot and second slot, refill
+wait, count of refills to ignore), the append, pop and refill turns,
+``cq_valid``, ``cq_desc``, ``dd_valid``, the budget registers, the
+interleaver's pop register and tick count, and the bank controller with its
+message read, discard walk, ``release`` and ``refill``. The link bank and
+payload bank hold the real link entries and, for each slot, the message and
+position of the flit written there.
 
 The pipeline runs as follows.
 
-- The bank controller serves, in this order, a walk in progress, a new read
-  (``start``, one cycle after the grant), a discard descriptor, and otherwise
-  the port's writes. A walk reads one slot a cycle and follows
-  ``next_slot``. Its first read returns the head slot's link entry as the
-  refill.
-- An admitted flit becomes one buffer entry: the payload write at its slot
-  and the link write of the previous slot. Both are accepted together.
-- The entry with a message's last flit loads the append register when it is
-  accepted, and the append is made in the next cycle. An append to a non-empty
-  chain loads the append link write, which goes to the bank ahead of the
-  buffer's link writes. The next append waits while that write waits.
-- ``release`` and ``refill`` reach the port one cycle after the read.
-- The interleaver may grant in the last cycle of a walk, so walks can follow
-  each other without a gap.
+- A message read takes both banks in each cycle in which it runs. A discard
+  walk reads the link bank in the cycles without a message read, so the two
+  can interleave. Writes take every cycle in which their bank is not read.
+- The interleaver grants from the registered ``cq_valid``, the highest class
+  first. ``cq_pop`` and the start follow in the next cycle, and the read in
+  the cycle after. The next grant waits for the header tick and one tick for
+  each flit of the message. ``read_stall`` stops the ticks, and one cycle
+  later the read.
+- ``dd_accept`` is 1 while no discard walk runs. ``release`` and ``refill``
+  reach the port one cycle after the read, the refill straight from the link
+  bank's output.
+- A buffer entry retires in order once its payload write and its link part
+  have been written. An entry with ``end`` retires together with its queue
+  append, which needs the link write port if its chain is not empty. Appends
+  go to the link write port ahead of link parts.
+- ``cq_valid`` and ``dd_valid`` are registered and obey the budget.
 
 The model checks the following.
 
-- Every walk reads a slot that is in use, belongs to the message walked and,
-  for a read, holds the flit of that message at that position, written
-  before the read. Every link followed has been written.
-- A refill that the port waits for carries a descriptor.
-- Messages are granted in the order in which they completed within their
-  class, and the port pops the message that was granted.
-- A slot is free exactly when no message owns it, and the partner's credits
-  plus the slots in use plus the flit in the receiver equal the slot count.
-- No admitted flit finds the write buffer full, and the discard queue never
-  overflows.
+- A message read reaches only slots of that message, each holding the flit
+  of its position, written before the read. A discard walk reaches only slots
+  of the abandoned message. Every link followed has been written.
+- A link part is written only into a slot of its own message, and an append
+  only into the head slot of a queued message.
+- Every refill that the port takes carries a descriptor, and no refill comes
+  that the port does not expect.
+- The offer does not change between grant and pop, the port pops the message
+  that was granted, and messages are granted in the order in which they
+  completed within their class.
+- A slot is free exactly when no message owns it, the partner's credits plus
+  the slots in use plus the judged flit equal the slot count, and the budget's
+  busy count equals the slots still owed to reads and walks.
+- No admitted flit finds the write buffer full (see Scaling).
 - No state is stuck.
 
 The model leaves out:
 
-- ``read_stall``, because a paused walk leaves the banks to the writes;
 - the rate switch and the core reset, which are in the message model;
-- credit timing, since credits return to the partner in the cycle the slot
-  is freed;
-- the sequence field and the counters;
-- rule 7 at the sizes that are run, because 6 slots and 5 slots are more than
-  two open messages can hold (the counterexample P1 below was found at 4
-  slots, where rule 7 fires);
-- other ports, which show only as cycles in which the interleaver does not
-  grant.
+- credit timing, since credits return in the cycle in which the slot is freed
+  or the flit dropped, which lets the partner send earlier than in the design;
+- the slot allocator's search and its queue of free slots, so any free slot
+  may be taken, also one released in the cycle before;
+- the pin register of the link receiver, rule 1, the sequence field, the
+  counters and the count reports;
+- ``read_stall`` in all runs but ``port_pipeline_read_stall``;
+- other ports, which show only as cycles without a grant or with
+  ``read_stall``;
+- the buffer overflow margin and the depth of the discard queue (see
+  Scaling).
 
 We had to decide:
 
-- The latencies above (grant registered, first read in the cycle after the
-  grant, refill and release one cycle after the read) and the order of the
-  bank's clients.
+- Released slots lose their link entry and payload in the model, so a read of
+  a slot that was not written since is caught. A payload write of an
+  abandoned flit that lands after its slot has been walked leaves the payload
+  undefined, since the new owner's write follows it in order.
 - The allocator may take any free slot. This covers find-first-free.
-- A discard descriptor is offered with as many free buffer entries as it has
-  slots, one arrival for each cycle of its walk at most.
-- Released slots lose their link entry and payload in the model, so a read
-  of a slot that was not written since is caught.
 
-The model did not find the write buffer full, even with a message offered
-with only 1 free entry. At these sizes the slot count limits the flits in
-flight, so the margin of the 8-entry buffer rests on the derivation in the
-specification and on the throughput run of the testbench.
+Rules as built
+--------------
+
+The RTL settles the cases below as follows, and the models check these rules.
+
+- Rule 7 (L2). The context table counts the slots held by open messages. When
+  the count reaches the slot count, it starts rule 7 in a cycle without a
+  judged flit, one or two cycles after the flit that filled the last slot, and
+  abandons its oldest open message in the next. The logic is built only above
+  36 sources.
+- Core reset (L1, L4). From the core reset until the restart code is sent,
+  every flit is dropped without a credit and without a count. The restart is
+  sent once ``hold_request`` is low. A core reset outside a switch raises
+  ``hold_request`` and holds it for 16 cycles after the reset ends. During a
+  switch the sequence goes on.
+- Discard fence (P1). A discard descriptor keeps the number of link parts
+  ahead of it in the write buffer and is offered only when all of them have
+  been written.
+- Bypass of a waiting append write (P2). ``cq_valid`` is registered, so the
+  interleaver can pop a head while the append write into that head's slot
+  still waits at the link write port. The port then takes the chain's next
+  head from the write's descriptor, cancels the write, and ignores the refill
+  of that pop. ``cq_valid`` is also 0 while such a write is seen, but the
+  model passes without that term, so the bypass alone keeps a pop from
+  overtaking an append.
+- Direct head (P3). An append to a chain of one message that is popped in the
+  same cycle makes the new message the chain's head, with no link write, and
+  the refill of that pop is ignored.
+- Budget. A queue head of n slots is offered only when busy + D + P +
+  max(P1, n) <= 12 - 2b. Here busy is the slots granted or taken for a walk
+  and not yet released, D the slots of the discard descriptor offered in this
+  cycle, P the largest message offered in the last cycle, P1 the largest
+  message offered in this cycle (0 in a cycle with a pop), and b the buffer
+  occupancy. A discard descriptor of n slots uses the same bound with P + P1
+  in place of max(P1, n). No message is offered while a discard descriptor is
+  ready. The model passes without that term, which only serves the budget.
 
 Counterexamples and rule changes
 --------------------------------
 
-Each counterexample below was found on the rules as written. The fix is
-applied in the model and must go into the specification, the RTL and the
-testbench. With any one fix removed, the model finds its counterexample
-again.
+Each counterexample below was found on the rules as first written. The table
+gives the rule as the RTL has it, and the run of ``protocol/run_models.sh``
+that takes the rule back out and finds the counterexample again.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Trace in short
-     - Fix
+     - Rule as built
+     - Run
    * - L1, restart on a busy link
      - The partner launches a flit. ``rst_core_n`` pulses, no switch is in
        progress, and the port sends the restart code while the flit is still
        in flight. The flit lands after the restart and takes a slot (or is
        dropped with a credit), so the partner ends with one credit more than
        there are slots.
-     - Every flit that arrives from the fall of ``rst_core_n`` until the
-       restart code has been sent is dropped without a credit and without a
-       count. The restart code is sent only once the link is quiet, no
-       earlier than 16 core cycles after the release.
+     - Flits are dropped without a credit from the core reset until the
+       restart code is sent, and the restart waits for ``hold_request``,
+       which falls 16 cycles after the reset at the earliest.
+     - ``link_L1``
    * - L2, rule 7 at 36 sources or fewer
      - At 5 slots, sources A and B each hold 2 slots. B starts again, so its
        2 slots go to a discard descriptor and the new start takes the fifth
@@ -241,6 +370,7 @@ again.
        sources hold 7 slots each, a 36th restarts over its 7, and 3 slots are
        in a message being read.
      - Rule 7 applies only when every slot belongs to an open message.
+     - ``link_L2``
    * - L3, new switch on an old quiet
      - A switch ends and ``switch_request`` falls. The core releases its
        freeze. A second write of ``RATE`` starts the next switch at once, and
@@ -248,15 +378,64 @@ again.
        closes the clocks while the core runs.
      - The rate controller raises ``switch_request`` only while it sees
        ``quiet`` low.
+     - ``link_L3``
    * - L4, core reset during a switch
      - After ``quiet`` is seen, ``rst_core_n`` pulses. After the release the
        core's copy of ``switch_request`` is at its reset value 0, so the
        sequencer lowers ``hold_request`` and the port sends its restart and
        credits while the clocks change.
-     - The rate sequencer's synchronizer of ``switch_request``, its state
-       and ``quiet`` are reset only at power-on, like the rate controller. A
-       port after a core reset keeps its own hold until its restart, so a
-       reset core is quiet.
+     - The switch state of ``trc_rate_seq`` is reset only at power-on, so a
+       core reset leaves a switch in progress alone, and each port keeps its
+       own hold until its restart.
+     - ``link_L4``
+   * - L5, rule 7 after quiet
+     - At 4 slots the flit that fills the last slot arrives while a switch
+       drains. The sequencer reports quiet before rule 7 has run, and the
+       discard descriptor that rule 7 then makes is pending while the clocks
+       change.
+     - A port with rule 7 due is not drained. The context table starts rule
+       7 at most two cycles after that flit, while the flit's buffer entry or
+       the judge stage still keeps ``drained`` low, and the sequencer gives
+       ``quiet`` only after 8 idle cycles in a row.
+     - ``link_L5``
+   * - P1, discard walk ahead of its writes
+     - At 6 slots, source 1 has two flits, and the link write from its head
+       to its second flit waits while the bank reads a 3-flit message. Its
+       third flit without ``end`` abandons the message (rule 5). Without a
+       fence the descriptor is accepted during the read and walked right
+       after it, and the walk reads the head's link entry before it is
+       written.
+     - Discard fence.
+     - ``port_pipeline_P1``
+   * - P2, read overtakes an append
+     - Chain A holds m1, a 2-flit message, and chain B holds m2. m3
+       completes, and its append to A loads the link write into m1's head
+       slot in the cycle in which ``cq_valid`` for m1 is registered. The
+       interleaver grants m1, and a discard walk holds the link bank, so the
+       write still waits at the pop. Without the bypass the port waits for a
+       refill, the head read returns m1's entry without a descriptor, and m3
+       is lost.
+     - Bypass of a waiting append write.
+     - ``port_pipeline_P2``
+   * - P3, append and pop in one cycle
+     - Chain A holds m1 alone and chain B holds m2. m3 retires in the cycle
+       in which m1 is popped, and its append to A sees one message there. An
+       append that writes m1's head slot, as one to a non-empty chain does,
+       waits behind the read of m1 and lands after m1's slot has been
+       released, and m3 is lost.
+     - Direct head.
+     - ``port_pipeline_P3``
+
+The models first fixed P2 by holding ``cq_valid`` at 0 while an append to the
+chain in turn waited, and P3 by delaying such an append by one cycle. Before
+that, P2 was fixed by making an append wait while the only message of its
+chain was offered. The wait has no bound while the interleaver serves other
+ports, and it stops the write buffer, so it was dropped. The RTL settled both
+cases without a wait, and the model now has the RTL's rules in place of its
+own. The model also first offered a discard descriptor only once every write
+of its flits had been accepted. The walk reads only the link bank, and a later
+payload write to a reused slot stays behind the abandoned one in the write
+buffer, so the RTL waits for the link parts alone, and the model agrees.
 
 For L4 we tried two smaller fixes first, and the model rejected both. With
 the synchronizer reset to 1, a core reset with no switch in progress raises
@@ -267,62 +446,46 @@ after the reset and reports ``quiet`` only while it sees the request, the
 controller has finished with it. The next switch then takes that ``quiet`` as
 its answer while the core runs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Trace in short
-     - Fix
-   * - P1, discard walk ahead of its writes
-     - At 4 slots, the second flit of source 0 makes every slot part of an
-       open message, so rule 7 abandons it while the link write from its head
-       to that flit is still in the write buffer. The discard descriptor is
-       offered in the next cycle, the bank is idle, and the walk reads the
-       head's link entry before it is written. At 6 slots the same happens
-       when a third flit without ``end`` (rule 5) arrives while the bank
-       reads a message and the second flit's link write still waits.
-     - A discard descriptor is offered only after every payload and link
-       write of its flits has been accepted. The port keeps, with each
-       descriptor, the number of buffer entries ahead of it.
-   * - P2, read overtakes an append
-     - Chain A holds m1, chain B holds m2, and m1 is offered. In cycle t the
-       interleaver grants m1 while the append of m3 to A issues its link
-       write to m1's head slot. In cycle t + 1 the walk reads that slot
-       first, because reads have priority, and the port, which now sees two
-       messages in A, waits for a refill that carries no descriptor. m3 is
-       lost and its write later lands on a released slot.
-     - ``cq_valid[c]`` is also 0 while an append to the chain whose turn it is
-       waits in the append register.
-   * - P3, append and pop in one cycle
-     - With the P2 fix alone: A holds m1 and B holds m2. m1 is granted in the
-       cycle in which the append register is loaded with m3. In the pop cycle
-       the append still sees A holding m1 and writes m1's head slot, while the
-       pop empties A. m3 is lost and a later message is offered ahead of it.
-     - An append waits one cycle when its chain is popped in the same cycle,
-       so that it sees the chain as the pop leaves it.
-
-For P2 we first made an append wait while the only message of its chain is
-offered. The model passes with it, but the wait has no bound while the
-interleaver serves other ports, and it stops the write buffer, whose room is
-checked only at the grant. We do not use it.
+L5 was found when rule 7 was made a step of its own. The RTL meets it through
+its timing, and no testbench run can reach it at the default number of
+sources.
 
 Tests
 -----
 
-Each counterexample becomes a testbench case:
+Each case has a testbench run (its ``+test=`` name) that drives it, as far as
+the default number of sources allows, besides its model run.
 
-- L1: a core reset of one cycle while the partner sends at full rate, with a
-  flit launched at the fall. After the restart the partner holds exactly 256
-  credits once the port is idle, and ``FREE_SLOTS`` reads 256.
-- L2: 35 sources with open 7-flit messages, a 36th source restarting over 7
-  open slots, and a message being read. No overflow is counted.
-- L3: two writes of ``RATE`` back to back under traffic, the second during
-  the first switch.
-- L4: a core reset at each step of a switch (after hold, after quiet, with
-  the clocks closed, after the release), under traffic.
-- P1: an over-long message, a new start over an open message, and an
-  abandonment by rule 7, each while the bank is reading and the link writes
-  of the abandoned message are still buffered.
-- P2 and P3: two chains with one message each and a third message that
-  completes while the first is offered, with the grant one cycle before, and
-  in the same cycle as, the append.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Testbench run
+   * - L1
+     - ``reset_core``: a one-cycle core reset that falls while a flit is on
+       the link, and one a cycle after a flit, with partners that stop as
+       late as they may. Once idle, each partner must hold exactly the slot
+       count of credits and ``FREE_SLOTS`` must read it.
+   * - L2
+     - ``review``: every source holds a 7-flit open message, the other slots
+       hold completed messages behind a stalled sink, and one source restarts
+       over its message with the last credit. No overflow may be counted.
+       Rule 7 itself is built only above 36 sources, so the case at full size
+       rests on ``link_4_slots`` and ``port_pipeline_4_slots``.
+   * - L3
+     - ``rate_switch``: a second write of ``RATE`` early in a switch, and one
+       just after ``link_rate_low`` changes
+   * - L4
+     - ``reset_core``: a core reset after hold, while draining, with the
+       clocks changing and after ``link_rate_low`` has changed, and at eight
+       points spread over a switch in each direction
+   * - L5
+     - none, since rule 7 is not built at the default number of sources
+   * - P1
+     - ``review``: an eighth flit without ``end`` and a new start abandon
+       messages while an 8-flit message is read, in several orders
+   * - P2, P3
+     - ``review``: two chains of one class each hold a message, and a third
+       completes 0 to 7 cycles after them while the first is offered, also
+       with the sink stalled and the bank reading. The run does not report
+       whether the bypass and the direct head were hit.

@@ -286,6 +286,12 @@ Rhodolite-TRC protocol models, Counterexamples and rule changes.
      - The switch state of ``u_rate_seq`` is reset only at power-on, and a
        port keeps its own hold after a core reset until its restart.
      - Rate switch above
+   * - L5
+     - A port whose rule 7 is due is not drained, so quiet cannot be reported
+       while its discard is still to come. The RTL starts rule 7 within two
+       cycles, while the flit's buffer entry keeps ``drained`` low, and the
+       sequencer needs 8 idle cycles before quiet.
+     - Rate switch above
    * - P1
      - A discard descriptor is offered only after every link write queued
        ahead of it has been accepted.
@@ -299,12 +305,12 @@ Rhodolite-TRC protocol models, Counterexamples and rule changes.
        must not write the popped head slot.
      - Rhodolite-TRC microarchitecture, Port and bank controller
 
-The RTL meets three of these rules in its own way.
+The RTL meets three of these rules in its own way, and the pipeline model now
+checks them as built.
 
-- P1. The models wait for the payload writes as well. The walk reads only the
-  link bank, and a later payload write to a reused slot stays behind the
-  abandoned one in the write buffer, so the RTL waits for the link writes
-  alone.
+- P1. The walk reads only the link bank, and a later payload write to a
+  reused slot stays behind the abandoned one in the write buffer, so the RTL
+  waits for the link writes alone.
 - P2. Besides the rule above, a pop that meets such an append write, because
   ``cq_valid`` was registered before the write became pending, takes the next
   head from the write's data and cancels the write.

@@ -114,6 +114,11 @@ begin
   return controller = CTRL_REQUEST;
 end;
 
+function switching(): boolean;
+begin
+  return request_seen | sequencer = SEQ_HOLD | sequencer = SEQ_FREEZE | sequencer = SEQ_QUIET;
+end;
+
 function wire_empty(): boolean;
 begin
   return !wire_restart & wire_after = 0;
@@ -354,7 +359,6 @@ ruleset slot: slot_t do
   ==>
   var flit: flit_t;
       source: source_t;
-      oldest: source_t;
   begin
     flit := link;
     source := flit.source;
@@ -382,20 +386,25 @@ ruleset slot: slot_t do
     if flit.last then
       complete(source);
     end;
+  end;
+end;
 
-    -- every slot in an open message
-    if open_slots() = SLOTS then
-      if SOURCES * (MAX_FLITS - 1) < SLOTS then
-        error "oldest open message abandoned at a size where it cannot be needed";
-      end;
-      for other: source_t do
-        if context[other].open then
-          if context[other].age = 0 then oldest := other; end;
-        end;
-      end;
-      abandon(oldest);
+-- Rule 7 is built only above 36 sources. It runs in a cycle of its own, once
+-- the link is silent, which it is because the partner then holds no credit.
+rule "port abandons its oldest open message"
+  !port_reset & !link_valid & open_slots() = SLOTS
+==>
+var oldest: source_t;
+begin
+  if SOURCES * (MAX_FLITS - 1) < SLOTS then
+    error "oldest open message abandoned at a size where it cannot be needed";
+  end;
+  for other: source_t do
+    if context[other].open then
+      if context[other].age = 0 then oldest := other; end;
     end;
   end;
+  abandon(oldest);
 end;
 
 -- BANK CONTROLLER AND INTERLEAVER
@@ -457,8 +466,11 @@ end;
 
 -- CORE RESET
 
--- The rate sequencer and its synchronizers keep their state through a core
--- reset. Cleared, they let the link restart while the clocks change.
+-- The rate sequencer and its synchronizers keep a switch in progress through a
+-- core reset. Cleared, they let the link restart while the clocks change.
+-- Outside a switch the reset starts the sequencer's release count again. A
+-- request already seen is taken up in the first cycle of the reset, before the
+-- port can leave it.
 rule "core reset"
   resets_left > 0 & !port_reset
 ==>
@@ -466,6 +478,11 @@ begin
   resets_left := resets_left - 1;
   port_reset := true;
   restart_pending := true;
+  if request_seen & (sequencer = SEQ_RUN | sequencer = SEQ_RELEASE) then
+    sequencer := SEQ_HOLD;
+  elsif !switching() then
+    sequencer := SEQ_RELEASE;
+  end;
   for slot: slot_t do
     free[slot] := true;
   end;
@@ -492,10 +509,9 @@ begin
   port_reset := false;
 end;
 
--- A flit launched before the partner stopped would land after the restart
--- and be counted twice, so the restart waits for a quiet link.
+-- The restart waits only for hold_request to fall.
 rule "port sends the credit restart"
-  !port_reset & restart_pending & sequencer = SEQ_RUN & link_quiet()
+  !port_reset & restart_pending & sequencer = SEQ_RUN
 ==>
 begin
   restart_pending := false;
@@ -506,7 +522,7 @@ end;
 -- RATE SWITCH, CORE SIDE
 
 rule "sequencer raises hold"
-  sequencer = SEQ_RUN & request_seen
+  (sequencer = SEQ_RUN | sequencer = SEQ_RELEASE) & request_seen
 ==>
 begin
   sequencer := SEQ_HOLD;
@@ -519,8 +535,10 @@ begin
   sequencer := SEQ_FREEZE;
 end;
 
+-- Rule 7 follows the flit that fills the last slot within two cycles, while
+-- the context table is still busy, so a port with rule 7 due is not drained.
 rule "sequencer reports quiet"
-  sequencer = SEQ_FREEZE & !walk.active & discard.count = 0
+  sequencer = SEQ_FREEZE & !walk.active & discard.count = 0 & open_slots() < SLOTS
 ==>
 begin
   sequencer := SEQ_QUIET;
@@ -533,8 +551,11 @@ begin
   sequencer := SEQ_RELEASE;
 end;
 
+-- The release count of 16 cycles outlasts the partner's stop and a flit in
+-- flight, so hold falls only on a quiet link. A flit launched before a core
+-- reset would otherwise land after the restart and be counted twice.
 rule "sequencer lowers hold"
-  sequencer = SEQ_RELEASE
+  sequencer = SEQ_RELEASE & !request_seen & !port_reset & link_quiet()
 ==>
 begin
   sequencer := SEQ_RUN;

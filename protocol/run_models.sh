@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/protocol
+build=${PROTOCOL_BUILD:-$root/build/protocol}
 threads=2
 time_limit=300
 
@@ -20,43 +20,78 @@ done
 
 mkdir -p "$build"
 
-# MODEL LIST
+# RUNS
+# A run is a model with some lines changed. A run with an expected error takes
+# one rule of the design back out, and passes only if the model finds the
+# counterexample of that rule again.
+names=()
+expects=()
+
+add_run() {
+  local model=$1 name=$2 expect=$3 edit=${4:-}
+  if [ -n "$edit" ]; then
+    sed "$edit" "$model" > "$build/$name.m"
+    if cmp -s "$model" "$build/$name.m"; then
+      echo "FAIL: $name: the lines to change were not found in $model" >&2
+      exit 1
+    fi
+  else
+    cp "$model" "$build/$name.m"
+  fi
+  names+=("$name")
+  expects+=("$expect")
+}
+
 if [ $# -eq 0 ]; then
   set -- "$root/protocol/link.m" "$root/protocol/port_pipeline.m"
 fi
 
-variant() {
-  local model=$1 name=$2 edit=$3
-  sed "$edit" "$model" > "$build/$name.m"
-  if cmp -s "$model" "$build/$name.m"; then
-    echo "FAIL: $name: the sizes to change were not found in $model" >&2
-    exit 1
-  fi
-  runs+=("$name")
-}
-
-runs=()
 for model in "$@"; do
   if [ ! -f "$model" ]; then
     echo "FAIL: $model not found" >&2
     exit 1
   fi
-  name=$(basename "$model" .m)
-  cp "$model" "$build/$name.m"
-  runs+=("$name")
-
-  # The message model also runs one slot smaller, where the oldest open
-  # message must be abandoned to avoid a deadlock. The pipeline model also
-  # runs with two classes, which fits in the time limit only with 5 slots.
-  case $name in
-    link) variant "$model" link_4_slots 's/^  SLOTS: 5;/  SLOTS: 4;/' ;;
-    port_pipeline) variant "$model" port_pipeline_2_classes 's/^  SLOTS: 6;/  SLOTS: 5;/; s/^  CLASSES: 1;/  CLASSES: 2;/' ;;
+  case $(basename "$model" .m) in
+    link)
+      add_run "$model" link ""
+      add_run "$model" link_4_slots "" 's/^  SLOTS: 5;/  SLOTS: 4;/'
+      add_run "$model" link_L1 'invariant "credits conserved" failed' \
+        's/^\(  sequencer = SEQ_RELEASE & !request_seen & !port_reset\) & link_quiet()$/\1/'
+      add_run "$model" link_L2 'cannot be needed' \
+        's/^  !port_reset & !link_valid & open_slots() = SLOTS$/  !port_reset \& !link_valid \& free_slots() = 0 \& !completed_waiting()/'
+      add_run "$model" link_L3 'clocks change while the core runs' \
+        's/^\(  controller = CTRL_IDLE & switches_left > 0\) & !quiet_seen$/\1/'
+      add_run "$model" link_L4 'clocks change while the core runs' \
+        's/^  elsif !switching() then$/  elsif true then/'
+      add_run "$model" link_L5 'clocks change with a discard pending' \
+        's/^  SLOTS: 5;/  SLOTS: 4;/; s/^\(  sequencer = SEQ_FREEZE & !walk.active & discard.count = 0\) & open_slots() < SLOTS$/\1/'
+      ;;
+    port_pipeline)
+      add_run "$model" port_pipeline ""
+      add_run "$model" port_pipeline_2_classes "" 's/^  SLOTS: 6;/  SLOTS: 5;/; s/^  CLASSES: 1;/  CLASSES: 2;/'
+      add_run "$model" port_pipeline_4_slots "" 's/^  SLOTS: 6;/  SLOTS: 4;/; s/^  CLASSES: 1;/  CLASSES: 2;/'
+      add_run "$model" port_pipeline_read_stall "" 's/^  SLOTS: 6;/  SLOTS: 5;/; s/^  READ_STALL: 0;/  READ_STALL: 1;/'
+      add_run "$model" port_pipeline_budget_4 "" 's/^  BUFFER: 8; /  BUFFER: 4; /'
+      add_run "$model" port_pipeline_P1 'discard walk follows a link that was never written' \
+        's/^    ready_next := discards\[0\].fence = 0;$/    ready_next := true;/'
+      add_run "$model" port_pipeline_P2 'refill without a descriptor' \
+        's/^        pop_capture := lw.slot = popped_chain.head.head;$/        pop_capture := false;/'
+      add_run "$model" port_pipeline_P3 'link write to a free slot' \
+        's/^        pop_with_append := pop.class = append_class & /        pop_with_append := false \& /'
+      add_run "$model" port_pipeline_rule_7 'deadlock' \
+        's/^  SLOTS: 6;/  SLOTS: 4;/; s/^  inject := oldest_abandon() & /  inject := false \& /'
+      ;;
+    *)
+      add_run "$model" "$(basename "$model" .m)" ""
+      ;;
   esac
 done
 
 # CHECK
 failed=0
-for name in "${runs[@]}"; do
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  expect=${expects[$index]}
   log=$build/$name.log
   rm -f "$build/$name" "$build/$name.c" "$log"
 
@@ -78,15 +113,27 @@ for name in "${runs[@]}"; do
   seconds=$(( $(date +%s) - start ))
 
   states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, [0-9][0-9]* rules fired.*/\1/p' "$log" | tail -n 1)
+  found=$(sed -n '/error trace for the error/{n;n;p;}' "$log" | sed 's/^[[:space:]]*//')
   if [ "$status" -eq 124 ]; then
     echo "FAIL: $name: no result within $time_limit s"
     failed=1
-  elif [ "$status" -ne 0 ] || ! grep -q 'No error found' "$log" || [ -z "$states" ]; then
-    echo "FAIL: $name: exit $status, see $log"
-    sed -n '/error trace for the error/{n;n;p;}' "$log"
+  elif [ -z "$states" ]; then
+    echo "FAIL: $name: exit $status and no state count, see $log"
     failed=1
+  elif [ -z "$expect" ]; then
+    if [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
+      echo "PASS: $name: $states states in $seconds s"
+    else
+      echo "FAIL: $name: exit $status, see $log"
+      echo "  $found"
+      failed=1
+    fi
+  elif [ "$status" -ne 0 ] && [ -n "$found" ] && grep -qF -- "$expect" <<< "$found"; then
+    echo "PASS: $name: found \"$expect\" after $states states in $seconds s"
   else
-    echo "PASS: $name: $states states in $seconds s"
+    echo "FAIL: $name: expected \"$expect\", exit $status, see $log"
+    [ -n "$found" ] && echo "  $found"
+    failed=1
   fi
 done
 
