@@ -36,12 +36,14 @@ module trc_axi_master (
   logic [7:0]  unannounced;
   logic        present;
   logic        address_done;
+  logic        settling;                    // the cycle after an address handshake
+  logic [25:0] burst_address;               // buffer_base + buffer_offset
   logic [25:0] offset_step;                 // buffer_offset + 1
   logic [25:0] last_offset;                 // offset of the buffer's last burst
   logic        offset_wraps;
 
   assign unannounced = read_count - announced;
-  assign present = !axi_awvalid && unannounced >= 8'd4;
+  assign present = !axi_awvalid && !settling && unannounced >= 8'd4;
   assign address_done = axi_awvalid && axi_awready;
 
   // The next offset and its wrap are registered from buffer_offset, so the
@@ -57,9 +59,19 @@ module trc_axi_master (
     offset_wraps <= buffer_offset >= last_offset;
   end
 
-  // awvalid drops for a cycle after each handshake, so that the next address
-  // is added from the updated offset register and not through the wrap
-  // logic. Each burst takes four W beats, so the gap costs no throughput.
+  // awvalid stays low for two cycles after each handshake, so that the next
+  // address is added from the updated offset register and registered before
+  // it is presented. Each burst takes four W beats, so the gap costs no
+  // throughput.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= address_done;
+    end
+    burst_address <= buffer_base + buffer_offset;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_awvalid <= 1'b0;
@@ -78,7 +90,7 @@ module trc_axi_master (
 
   always_ff @(posedge clk) begin
     if (present) begin
-      axi_awaddr <= {buffer_base + buffer_offset, 6'd0};
+      axi_awaddr <= {burst_address, 6'd0};
     end
   end
 
@@ -121,11 +133,17 @@ module trc_axi_master (
 
   assign axi_bready = !reset;
 
+  // The response is registered before it is counted, since the pin leaves
+  // only 400 ps of the clk_fab period.
+  logic response_error;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      response_error <= 1'b0;
       mem_errors <= '0;
     end else begin
-      if (axi_bvalid && axi_bresp != 2'd0 && mem_errors != 16'hFFFF) begin
+      response_error <= axi_bvalid && axi_bresp != 2'd0;
+      if (response_error && mem_errors != 16'hFFFF) begin
         mem_errors <= mem_errors + 16'd1;
       end
     end
