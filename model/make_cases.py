@@ -112,13 +112,14 @@ def case_errors(builder):
     builder.message(2, 12, 0, 8)
 
     # continuation flits with any sequence, and a mix
-    sequence = builder.take_sequence(3, 20)
+    source = model.SOURCES * 5 // 8
+    sequence = builder.take_sequence(3, source)
     message_id = builder.new_id()
     for index in range(6):
-        builder.flit(3, 20, 0, index == 0, index == 5, sequence if index == 0 else index * 7,
+        builder.flit(3, source, 0, index == 0, index == 5, sequence if index == 0 else index * 7,
                      message_id, index)
     for _ in range(30):
-        source = builder.random.randrange(16, 28)
+        source = builder.random.randrange(model.SOURCES // 2, model.SOURCES * 7 // 8)
         builder.message(3, source, builder.random.randrange(4), builder.random.randint(1, 8),
                         skip=1 if builder.random.random() < 0.2 else 0)
 
@@ -136,7 +137,8 @@ def case_interleave(builder):
         for index in range(40):
             builder.message(port, index % model.SOURCES, index % 4, 1)
             if index % 5 == 0:
-                builder.flit(port, 32 + index % 32, 0, 1, 1, 0, builder.new_id(), 0)
+                builder.flit(port, model.SOURCES + index % (model.SOURCE_CODES - model.SOURCES),
+                             0, 1, 1, 0, builder.new_id(), 0)
 
 
 CASES = [("rules", case_rules), ("errors", case_errors), ("interleave", case_interleave)]

@@ -4,7 +4,7 @@ import zlib
 from dataclasses import dataclass, field
 from pathlib import Path
 
-SOURCES = 32
+SOURCES = 16
 SOURCE_CODES = 64
 MAX_FLITS = 8
 PORTS = 4
@@ -328,6 +328,9 @@ def self_test(case_folder):
           failures)
     port = port_after([link_header(40, 0, 1, 1, 0)])
     check(port.header_errors == 1 and not port.completed, "header error", failures)
+    port = port_after([link_header(SOURCES, 0, 1, 1, 0), link_header(SOURCES - 1, 0, 1, 1, 0)])
+    check(port.header_errors == 1 and len(port.completed) == 1, "edge of the source range",
+          failures)
 
     # committed cases against a fresh run of the model
     cases = sorted(Path(case_folder).glob("*.stim.hex"))

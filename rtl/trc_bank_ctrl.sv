@@ -239,16 +239,17 @@ module trc_bank_ctrl (
       if (link_read) begin
         release_slot_q <= link_address;
       end
-      refill_valid_q <= read_cycle & head_read_q;
+      refill_valid_q <= read_cycle & ((read_left_q == 3'd1) | (head_read_q & (read_left_q == 3'd0)));
     end
   end
 
   assign release_valid = release_valid_q;
   assign release_slot = release_slot_q;
 
-  // The head slot's entry is passed on straight from the macro output in the
-  // cycle after its read, so that the port can load the next chain head in
-  // time for a pop two cycles after the last one.
+  // The queue link of a message is in the entry of its last slot but one, or
+  // of its only slot. That entry is passed on straight from the macro output
+  // in the cycle after its read, so that the port can load the next chain
+  // head of a one-flit message in time for a pop two cycles after the last.
   assign refill_valid = refill_valid_q;
   assign refill_class = class_q;
   assign refill_entry = link_read_data;

@@ -28,7 +28,6 @@ module trc_context_table #(
   output logic        push_end,
   output logic [1:0]  push_class,
   output logic [22:0] push_descriptor,
-  output logic [7:0]  push_second,
 
   // Abandoned message
   output logic        discard_valid,
@@ -55,7 +54,6 @@ module trc_context_table #(
   logic       entry_discarding [SOURCES];
   logic [1:0] entry_class [SOURCES];
   logic [7:0] entry_head [SOURCES];
-  logic [7:0] entry_second [SOURCES];
   logic [7:0] entry_last [SOURCES];
   logic [2:0] entry_length [SOURCES];     // flits held minus 1
   logic [5:0] entry_sequence [SOURCES];   // sequence of the last start
@@ -69,7 +67,6 @@ module trc_context_table #(
   logic               write_discarding;
   logic [1:0]         write_class;
   logic [7:0]         write_head;
-  logic [7:0]         write_second;
   logic [7:0]         write_last;
   logic [2:0]         write_length;
   logic [5:0]         write_sequence;
@@ -100,7 +97,6 @@ module trc_context_table #(
 
     logic [1:0] class_field;
     logic [7:0] head_field;
-    logic [7:0] second_field;
     logic [7:0] last_field;
     logic [2:0] length_field;
     logic [5:0] sequence_field;
@@ -108,7 +104,6 @@ module trc_context_table #(
     always_ff @(posedge gated_clk) begin
       class_field <= write_class;
       head_field <= write_head;
-      second_field <= write_second;
       last_field <= write_last;
       length_field <= write_length;
       sequence_field <= write_sequence;
@@ -116,7 +111,6 @@ module trc_context_table #(
 
     assign entry_class[source] = class_field;
     assign entry_head[source] = head_field;
-    assign entry_second[source] = second_field;
     assign entry_last[source] = last_field;
     assign entry_length[source] = length_field;
     assign entry_sequence[source] = sequence_field;
@@ -181,7 +175,6 @@ module trc_context_table #(
   logic       read_discarding;
   logic [1:0] read_class;
   logic [7:0] read_head;
-  logic [7:0] read_second;
   logic [7:0] read_last;
   logic [2:0] read_length;
   logic [5:0] read_sequence;
@@ -196,7 +189,6 @@ module trc_context_table #(
     read_discarding = 1'b0;
     read_class = 2'd0;
     read_head = 8'd0;
-    read_second = 8'd0;
     read_last = 8'd0;
     read_length = 3'd0;
     read_sequence = 6'd0;
@@ -206,7 +198,6 @@ module trc_context_table #(
       read_discarding = write_discarding;
       read_class = write_class;
       read_head = write_head;
-      read_second = write_second;
       read_last = write_last;
       read_length = write_length;
       read_sequence = write_sequence;
@@ -218,7 +209,6 @@ module trc_context_table #(
           read_discarding = entry_discarding[source];
           read_class = entry_class[source];
           read_head = entry_head[source];
-          read_second = entry_second[source];
           read_last = entry_last[source];
           read_length = entry_length[source];
           read_sequence = entry_sequence[source];
@@ -241,7 +231,6 @@ module trc_context_table #(
   logic       r1_discarding;
   logic [1:0] r1_context_class;
   logic [7:0] r1_head;
-  logic [7:0] r1_second;
   logic [7:0] r1_last;
   logic [2:0] r1_length;
   logic [5:0] r1_context_sequence;
@@ -269,7 +258,6 @@ module trc_context_table #(
     r1_discarding <= read_discarding;
     r1_context_class <= read_class;
     r1_head <= read_head;
-    r1_second <= read_second;
     r1_last <= read_last;
     r1_length <= read_length;
     r1_context_sequence <= read_sequence;
@@ -310,7 +298,6 @@ module trc_context_table #(
   logic       new_discarding;
   logic [1:0] new_class;
   logic [7:0] new_head;
-  logic [7:0] new_second;
   logic [7:0] new_last;
   logic [2:0] new_length;
   logic [5:0] new_sequence;
@@ -328,7 +315,6 @@ module trc_context_table #(
     new_class = start_flit ? r1_class : r1_context_class;
     new_sequence = start_flit ? r1_sequence : r1_context_sequence;
     new_head = start_flit ? slot : r1_head;
-    new_second = (start_flit || (extend && r1_length == 3'd0)) ? slot : r1_second;
     new_last = admit ? slot : r1_last;
     if (start_flit) begin
       new_length = 3'd0;
@@ -358,7 +344,6 @@ module trc_context_table #(
     write_discarding <= new_discarding;
     write_class <= new_class;
     write_head <= new_head;
-    write_second <= new_second;
     write_last <= new_last;
     write_length <= new_length;
     write_sequence <= new_sequence;
@@ -375,7 +360,6 @@ module trc_context_table #(
   assign push_end = r1_end;
   assign push_class = new_class;
   assign push_descriptor = {new_sequence, r1_source, new_length, new_head};
-  assign push_second = new_second;
 
   assign discard_valid = abandon;
   assign discard_head = r1_head;

@@ -79,8 +79,10 @@ module trc_credit_return (
     end
   end
 
-  // Credits counted under hold do not keep the port busy
-  assign idle = !release_seen & !drop_seen & (link_credit == 2'd0)
+  // Credits counted under hold do not keep the port busy, and neither does
+  // a port waiting in reset for the end of a switch. The restart itself does,
+  // from the cycle in which it is decided.
+  assign idle = !release_seen & !drop_seen & (link_credit == 2'd0) & !restart
               & ((pending == 9'd0) | hold_request | (state == STATE_WAIT));
 
 endmodule

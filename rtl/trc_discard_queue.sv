@@ -1,27 +1,25 @@
-// Discard descriptors of abandoned messages, waiting for their link writes.
+// Discard descriptors of abandoned messages, waiting for their bank writes.
 module trc_discard_queue (
-  input  logic              clk,
-  input  logic              reset,
-  input  logic              push_valid,
-  input  logic [7:0]        push_head,
-  input  logic [2:0]        push_count,
-  input  logic [3:0]        link_pending,   // link parts still to be written
-  input  logic              link_done,
-  input  logic              dd_accept,
-  input  logic signed [7:0] room,
-  input  logic [3:0]        offered_slots,
-  output logic              dd_valid,
-  output logic [7:0]        dd_head,
-  output logic [2:0]        dd_count,
-  output logic              ready_next,
-  output logic              empty
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       push_valid,
+  input  logic [7:0] push_head,
+  input  logic [2:0] push_count,
+  input  logic [3:0] buffer_count,    // write buffer entries, all ahead of the walk
+  input  logic       retire,
+  input  logic       dd_accept,
+  input  logic       budget,
+  output logic       dd_valid,
+  output logic [7:0] dd_head,
+  output logic [2:0] dd_count,
+  output logic       ready_soon,     // the head is ready now or after one retirement
+  output logic       empty
 );
 
   localparam int DEPTH = 64;
 
   logic [7:0] entry_head [DEPTH];
   logic [2:0] entry_count [DEPTH];
-  logic [3:0] entry_fence [DEPTH];   // older link parts that the walk must wait for
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
   logic [6:0] count;
@@ -42,54 +40,75 @@ module trc_discard_queue (
 
   // FENCES
 
-  // The walk follows the slot links, so every link part written before the
-  // message was abandoned must be in the bank first
-  logic [3:0] entry_fence_next [DEPTH];
+  // The walk follows the slot links and frees the slots, so every payload and
+  // link write of the message must be in the banks first. Each entry counts
+  // the buffer entries present at the abandon, less those retired since. The
+  // retirement is taken from its register to keep the accepts out of the 64
+  // entries.
+  logic [3:0] entry_fence [DEPTH];
+  logic       retired;
 
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (link_done && entry_fence[entry] != 4'd0) begin
-        entry_fence_next[entry] = entry_fence[entry] - 4'd1;
-      end else begin
-        entry_fence_next[entry] = entry_fence[entry];
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired <= 1'b0;
+    end else begin
+      retired <= retire;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (push_valid && write_pointer[5:0] == 6'(entry)) begin
-        entry_head[entry] <= push_head;
-        entry_count[entry] <= push_count;
-        entry_fence[entry] <= link_pending - 4'(link_done);
-      end else begin
-        entry_fence[entry] <= entry_fence_next[entry];
+        entry_fence[entry] <= buffer_count;
+      end else if (retired && entry_fence[entry] != 4'd0) begin
+        entry_fence[entry] <= entry_fence[entry] - 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      entry_head[write_pointer[5:0]] <= push_head;
+      entry_count[write_pointer[5:0]] <= push_count;
     end
   end
 
   // OFFER
 
-  logic [5:0] read_index_next;
-  logic [3:0] walk_slots;
+  // The descriptor registers show the head entry one cycle after it arrives,
+  // and one cycle after a walk is taken
+  logic [5:0] read_index;
+  logic [3:0] head_fence;
+  logic       head_loaded;
+  logic       head_ready;
+  logic       ready_next;
 
-  assign read_index_next = read_pointer[5:0] + 6'(taken);
-  assign ready_next = (count != 7'(taken)) & (entry_fence_next[read_index_next] == 4'd0);
-  assign walk_slots = {1'b0, entry_count[read_index_next]} + 4'd1;
+  assign read_index = read_pointer[5:0];
+  assign head_fence = entry_fence[read_index];
 
-  // No message is offered while a walk is ready, so only last cycle's
-  // message offer can meet this one at the banks
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_loaded <= 1'b0;
+    end else begin
+      head_loaded <= (count != 7'd0) & !taken;
+    end
+  end
+
+  assign head_ready = head_loaded & ((head_fence == 4'd0) | ((head_fence == 4'd1) & retired));
+  assign ready_next = head_ready & !taken;
+  assign ready_soon = head_loaded & (head_fence[3:1] == 3'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dd_valid <= 1'b0;
     end else begin
-      dd_valid <= ready_next & ($signed({3'd0, 5'(offered_slots) + 5'(walk_slots)}) <= room);
+      dd_valid <= ready_next & budget;
     end
   end
 
   always_ff @(posedge clk) begin
-    dd_head <= entry_head[read_index_next];
-    dd_count <= entry_count[read_index_next];
+    dd_head <= entry_head[read_index];
+    dd_count <= entry_count[read_index];
   end
 
   assign empty = count == 7'd0;

@@ -1,6 +1,6 @@
 // Port partition: one debug link reassembled into slots of the top's banks.
 module trc_port #(
-  parameter int SOURCES = 32
+  parameter int SOURCES = 16
 ) (
   input  logic         clk_dbg,
   input  logic         clk_aon,
@@ -154,7 +154,6 @@ module trc_port #(
   logic        push_end;
   logic [1:0]  push_class;
   logic [22:0] push_descriptor;
-  logic [7:0]  push_second;
   logic        discard_valid;
   logic [7:0]  discard_head;
   logic [2:0]  discard_count;
@@ -189,7 +188,6 @@ module trc_port #(
     .push_end           (push_end),
     .push_class         (push_class),
     .push_descriptor    (push_descriptor),
-    .push_second        (push_second),
     .discard_valid      (discard_valid),
     .discard_head       (discard_head),
     .discard_count      (discard_count),
@@ -219,95 +217,110 @@ module trc_port #(
 
   // WRITE BUFFER
 
-  logic        append_fire;
+  logic        chain_write_valid;
+  logic [7:0]  chain_write_slot;
+  logic [31:0] chain_write_data;
+  logic        chain_write_done;
+  logic        lw_free;
+  logic        lw_cancel;
+  logic        lw_chain;
+  logic        link_parts;
+  logic        append_valid;
   logic [1:0]  append_class;
   logic [22:0] append_descriptor;
-  logic [7:0]  append_second;
-  logic        append_write_needed;
-  logic [7:0]  append_write_slot;
-  logic [31:0] append_write_data;
-  logic        lw_append_pending;
-  logic        lw_cancel;
+  logic [7:0]  append_link;
+  logic [7:0]  append_last;
+  logic        append_pending;
+  logic        append_take;
   logic [3:0]  buffer_count;
-  logic [3:0]  link_pending;
-  logic        link_done;
+  logic        retire;
   logic        buffer_empty;
 
   trc_write_buffer u_write_buffer (
-    .clk                 (clk_core),
-    .reset               (core_reset),
-    .scan_en             (scan_en),
-    .capture_next        (link_valid & accepting),
-    .flit_payload        (flit_payload),
-    .push_valid          (push_valid),
-    .push_slot           (push_slot),
-    .push_link_valid     (push_link_valid),
-    .push_link_slot      (push_link_slot),
-    .push_end            (push_end),
-    .push_class          (push_class),
-    .push_descriptor     (push_descriptor),
-    .push_second         (push_second),
-    .pw_valid            (pw_valid),
-    .pw_slot             (pw_slot),
-    .pw_data             (pw_data),
-    .pw_accept           (pw_accept),
-    .lw_valid            (lw_valid),
-    .lw_slot             (lw_slot),
-    .lw_data             (lw_data),
-    .lw_accept           (lw_accept),
-    .append_class        (append_class),
-    .append_descriptor   (append_descriptor),
-    .append_second       (append_second),
-    .append_write_needed (append_write_needed),
-    .append_write_slot   (append_write_slot),
-    .append_write_data   (append_write_data),
-    .append_fire         (append_fire),
-    .lw_append_pending   (lw_append_pending),
-    .lw_cancel           (lw_cancel),
-    .count               (buffer_count),
-    .link_pending        (link_pending),
-    .link_done           (link_done),
-    .empty               (buffer_empty)
+    .clk               (clk_core),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .capture_next      (link_valid & accepting),
+    .flit_payload      (flit_payload),
+    .push_valid        (push_valid),
+    .push_slot         (push_slot),
+    .push_link_valid   (push_link_valid),
+    .push_link_slot    (push_link_slot),
+    .push_end          (push_end),
+    .push_class        (push_class),
+    .push_descriptor   (push_descriptor),
+    .pw_valid          (pw_valid),
+    .pw_slot           (pw_slot),
+    .pw_data           (pw_data),
+    .pw_accept         (pw_accept),
+    .lw_valid          (lw_valid),
+    .lw_slot           (lw_slot),
+    .lw_data           (lw_data),
+    .lw_accept         (lw_accept),
+    .chain_write_valid (chain_write_valid),
+    .chain_write_slot  (chain_write_slot),
+    .chain_write_data  (chain_write_data),
+    .chain_write_done  (chain_write_done),
+    .lw_free           (lw_free),
+    .lw_cancel         (lw_cancel),
+    .lw_chain          (lw_chain),
+    .link_parts        (link_parts),
+    .append_valid      (append_valid),
+    .append_class      (append_class),
+    .append_descriptor (append_descriptor),
+    .append_link       (append_link),
+    .append_last       (append_last),
+    .append_pending    (append_pending),
+    .append_take       (append_take),
+    .count             (buffer_count),
+    .retire            (retire),
+    .empty             (buffer_empty)
   );
 
   // COMPLETION QUEUES
 
-  logic signed [7:0] room;
-  logic [3:0]        offered_slots;
-  logic              discard_ready_next;
+  logic discard_ready;
+  logic discard_budget;
+  logic queues_busy;
 
   logic [8:0] unused_refill_entry;
   assign unused_refill_entry = refill_entry[31:23];
 
   trc_completion_queues u_queues (
-    .clk                 (clk_core),
-    .reset               (core_reset),
-    .append_class        (append_class),
-    .append_descriptor   (append_descriptor),
-    .append_second       (append_second),
-    .append_fire         (append_fire),
-    .append_write_needed (append_write_needed),
-    .append_write_slot   (append_write_slot),
-    .append_write_data   (append_write_data),
-    .lw_append_pending   (lw_append_pending),
-    .lw_slot             (lw_slot),
-    .lw_descriptor       (lw_data[22:0]),
-    .lw_cancel           (lw_cancel),
-    .cq_valid            (cq_valid),
-    .cq_desc             (cq_desc),
-    .cq_pop              (cq_pop),
-    .cq_pop_class        (cq_pop_class),
-    .refill_valid        (refill_valid),
-    .refill_class        (refill_class),
-    .refill_descriptor   (refill_entry[22:0]),
-    .buffer_count        (buffer_count),
-    .dd_valid            (dd_valid),
-    .dd_count            (dd_count),
-    .dd_accept           (dd_accept),
-    .release_valid       (release_valid),
-    .discard_ready_next  (discard_ready_next),
-    .room                (room),
-    .offered_slots       (offered_slots)
+    .clk               (clk_core),
+    .reset             (core_reset),
+    .append_valid      (append_valid),
+    .append_class      (append_class),
+    .append_descriptor (append_descriptor),
+    .append_link       (append_link),
+    .append_last       (append_last),
+    .append_pending    (append_pending),
+    .append_take       (append_take),
+    .chain_write_valid (chain_write_valid),
+    .chain_write_slot  (chain_write_slot),
+    .chain_write_data  (chain_write_data),
+    .chain_write_done  (chain_write_done),
+    .lw_free           (lw_free),
+    .lw_chain          (lw_chain),
+    .lw_accept         (lw_accept),
+    .link_parts        (link_parts),
+    .lw_cancel         (lw_cancel),
+    .cq_valid          (cq_valid),
+    .cq_desc           (cq_desc),
+    .cq_pop            (cq_pop),
+    .cq_pop_class      (cq_pop_class),
+    .refill_valid      (refill_valid),
+    .refill_class      (refill_class),
+    .refill_descriptor (refill_entry[22:0]),
+    .push              (push_valid),
+    .retire            (retire),
+    .release_valid     (release_valid),
+    .dd_valid          (dd_valid),
+    .dd_count          (dd_count),
+    .dd_accept         (dd_accept),
+    .discard_ready     (discard_ready),
+    .discard_budget    (discard_budget),
+    .busy              (queues_busy)
   );
 
   // DISCARD QUEUE
@@ -315,21 +328,20 @@ module trc_port #(
   logic discard_empty;
 
   trc_discard_queue u_discard (
-    .clk           (clk_core),
-    .reset         (core_reset),
-    .push_valid    (discard_valid),
-    .push_head     (discard_head),
-    .push_count    (discard_count),
-    .link_pending  (link_pending),
-    .link_done     (link_done),
-    .dd_accept     (dd_accept),
-    .room          (room),
-    .offered_slots (offered_slots),
-    .dd_valid      (dd_valid),
-    .dd_head       (dd_head),
-    .dd_count      (dd_count),
-    .ready_next    (discard_ready_next),
-    .empty         (discard_empty)
+    .clk          (clk_core),
+    .reset        (core_reset),
+    .push_valid   (discard_valid),
+    .push_head    (discard_head),
+    .push_count   (discard_count),
+    .buffer_count (buffer_count),
+    .retire       (retire),
+    .dd_accept    (dd_accept),
+    .budget       (discard_budget),
+    .dd_valid     (dd_valid),
+    .dd_head      (dd_head),
+    .dd_count     (dd_count),
+    .ready_soon   (discard_ready),
+    .empty        (discard_empty)
   );
 
   // CREDIT RETURN
@@ -401,7 +413,8 @@ module trc_port #(
     if (core_reset) begin
       drained <= 1'b0;
     end else begin
-      drained <= !flit_valid & !context_busy & buffer_empty & discard_empty & !dd_valid & credit_idle;
+      drained <= !flit_valid & !context_busy & buffer_empty & !queues_busy & discard_empty & !dd_valid
+               & credit_idle;
     end
   end
 

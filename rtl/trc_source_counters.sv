@@ -95,6 +95,7 @@ module trc_source_counters #(
   logic       select_blocked;
   logic       offer;
   logic [5:0] next_source;
+  logic [3:0] offer_gap;   // cycles until the next report may be raised
 
   always_comb begin
     select_overflows = 8'd0;
@@ -109,8 +110,19 @@ module trc_source_counters #(
 
   assign select_blocked = (judge_valid & (judge_source == cr_source))
                         | (update_valid & (update_source == cr_source));
-  assign offer = !cr_valid & report_enable & !select_blocked
+  assign offer = !cr_valid & report_enable & !select_blocked & (offer_gap == 4'd0)
                & ((select_overflows != 8'd0) | (select_losses != 8'd0));
+
+  // Reports are raised at most once every 16 cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_gap <= 4'd0;
+    end else if (offer) begin
+      offer_gap <= 4'd15;
+    end else if (offer_gap != 4'd0) begin
+      offer_gap <= offer_gap - 4'd1;
+    end
+  end
   assign next_source = (cr_source == 6'(SOURCES - 1)) ? 6'd0 : cr_source + 6'd1;
 
   always_ff @(posedge clk) begin

@@ -91,6 +91,8 @@ module trc_tb;
   int      core_resets;
   int      flush_idle;
   realtime core_period;
+  realtime hold_rise_time;                // last rise of link 0 hold
+  realtime rate_change_time;              // last change of link_rate_low
 
   function automatic void error(string text);
     errors++;
@@ -288,9 +290,13 @@ module trc_tb;
     if (powered)
       sink_reset_seen();
 
+  always @(posedge link_hold[0])
+    hold_rise_time = $realtime;
+
   always @(link_rate_low)
     if (powered) begin
       rate_changes++;
+      rate_change_time = $realtime;
       if (!rate_change_allowed)
         error($sformatf("link_rate_low changed to %b outside a rate switch", link_rate_low));
     end
@@ -339,6 +345,10 @@ module trc_tb;
   task automatic ring_error(bit write, int node, int address, string name);
     ring_wait(u_ring.post(u_ring.request(write, node, address, 32'h55), u_ring.CHECK_ERROR, 0,
                           name));
+  endtask
+
+  task automatic ring_timeout(int node, int address, string name);
+    ring_wait(u_ring.post(u_ring.request(0, node, address, 0), u_ring.CHECK_TIMEOUT, 0, name));
   endtask
 
   task automatic ring_access(bit write, int node, int address, logic [31:0] data,
@@ -505,6 +515,13 @@ module trc_tb;
       core_cycles(flush_idle + 300);
   endtask
 
+  function automatic bit queues_empty();
+    for (int p = 0; p < PORTS; p++)
+      if (links[p].queue_header.size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit credits_home();
     for (int p = 0; p < PORTS; p++)
       if (links[p].credits != SLOTS)
@@ -642,9 +659,13 @@ module trc_tb;
     core_cycles(1500);
     egress_rate(2048, egress);
     drain(40000, 0);
+    // every port alone keeps up with its link, one flit every two cycles
     for (int p = 0; p < PORTS; p++) begin
       for (int length = 1; length <= 8; length += 7) begin
         port_rate(p, length, 4000, figure);
+        if (figure < 500)
+          error($sformatf("port %0d accepts %0d flits per 1,000 cycles with %0d-flit messages",
+                          p, figure, length));
         if (figure < port_figure)
           port_figure = figure;
       end
@@ -691,15 +712,19 @@ module trc_tb;
         dbg_running = 1;
         core_cycles(20);
       end
-      if (switches == 12) begin
-        // A second write during a switch takes effect when the first ends.
+      if (switches == 12 || switches == 16) begin
+        // Case L3 of the protocol models. A second write during a switch takes effect when the
+        // first ends, so the next switch starts at once. At 12 the write lands early in the first
+        // switch, at 16 just after link_rate_low changes, near the fall of switch_request.
         int changes = rate_changes;
         realtime limit = $realtime + 40000;
         hold_allowed = 1;
         rate_change_allowed = 1;
         ring_write(TOP, TOP_RATE, 32'(!low));
+        while (switches == 16 && rate_changes == changes && $realtime < limit)
+          #1;
         ring_write(TOP, TOP_RATE, 32'(low));
-        if (rate_changes != changes || !link_hold[0])
+        if (switches == 12 && (rate_changes != changes || !link_hold[0]))
           error("the second rate write did not land during the first switch");
         while (rate_changes < changes + 2 || link_rate_low !== low || !links_running()) begin
           if ($realtime > limit) begin
@@ -732,8 +757,9 @@ module trc_tb;
     final_checks();
   endtask
 
-  // Writes RATE and pulses rst_core_n at one step of the switch that follows.
-  task automatic switch_with_reset(bit low, int step);
+  // Writes RATE and pulses rst_core_n at one step of the switch that follows, or at a delay after
+  // the rise of hold.
+  task automatic switch_with_reset(bit low, int step, realtime delay);
     realtime limit;
     int changes = rate_changes;
     hold_allowed = 1;
@@ -745,11 +771,12 @@ module trc_tb;
       0: core_cycles(2);
       1: core_cycles(20);
       2: #(pick(200) + 40);
-      default: begin
+      3: begin
         while (rate_changes == changes)
           #1;
         core_cycles(4);
       end
+      default: #(delay);
     endcase
     rst_core_n = 0;
     #(40 + pick(100));
@@ -786,25 +813,60 @@ module trc_tb;
     end
   endtask
 
+  // Core resets at full load with 8-flit messages that cut a memory message whose header is
+  // already in memory. Every other reset falls while the memory sink is stalled, so that the
+  // framer waits for room between bursts and the cut leaves no partial burst behind. Status
+  // counts restart with the core, so DROPPED must read exactly 1 after each cut, and never more
+  // than 1 after a core reset alone.
+  task automatic cut_message_reset();
+    logic [31:0] dropped;
+    longint cuts;
+    int cut_resets [2] = '{0, 0};
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      bit stalled = attempt % 2;
+      if (cut_resets[stalled] >= 2)
+        continue;
+      cuts = u_scoreboard.truncations;
+      traffic_all(0, 8, 8, 0);
+      u_memory.stall = stalled;
+      core_cycles(200 + pick(20) + 200 * stalled);
+      core_reset(10);
+      u_memory.stall = 0;
+      core_cycles(200);
+      drain(40000, 0);
+      ring_read(TOP, TOP_DROPPED, dropped);
+      if (u_scoreboard.truncations != cuts) begin
+        cut_resets[stalled]++;
+        if (dropped != 1)
+          error($sformatf("DROPPED reads %0d after a core reset that cut a memory message%s",
+                          dropped, stalled ? " behind a stalled sink" : ""));
+      end else if (dropped > 1) begin
+        error($sformatf("DROPPED reads %0d after one core reset", dropped));
+      end
+    end
+    $display("DROPPED checked after %0d cut messages at full rate and %0d behind a stalled sink",
+             cut_resets[0], cut_resets[1]);
+    if (cut_resets[0] == 0 || cut_resets[1] == 0)
+      error("DROPPED is unchecked after a cut at full rate or behind a stalled sink");
+  endtask
+
   task automatic run_reset_core();
     int restarts;
-    logic [47:0] response;
-    bit lost;
+    realtime switch_span [2];
     power_on();
     set_rate(0);
     set_sink(0);
     traffic_all(10, 1, 8, 15);
     core_cycles(1200);
 
-    // mid-traffic reset with a core register read across it
+    // mid-traffic reset, with core status reads at the top and every port timing out across it
     hold_allowed = 1;
     #(pick(10) * 0.1);
     rst_core_n = 0;
     core_cycles(5);
-    ring_access(0, 2, PORT_FREE_SLOTS, 0, response, lost);
-    if (lost || response[42] !== 1'b1)
-      error($sformatf("FREE_SLOTS read during a core reset answered %h (lost %0d), expected an error",
-                      response, lost));
+    ring_timeout(TOP, TOP_DROPPED, "DROPPED during a core reset");
+    for (int p = 0; p < PORTS; p++)
+      ring_timeout(p + 1, PORT_FREE_SLOTS, "FREE_SLOTS during a core reset");
     core_cycles(50);
     if (link_rate_low !== 1'b0)
       error("a core reset alone changed link_rate_low");
@@ -828,24 +890,59 @@ module trc_tb;
     hold_allowed = 0;
     core_cycles(300);
 
-    // a one-cycle pulse that falls while a flit is on the link
-    restarts = restarts_total();
-    hold_allowed = 1;
-    while (link_valid[1] !== 1'b1)
+    // Case L1 of the protocol models. A one-cycle pulse falls at full rate while a flit is on
+    // the link, and then one cycle after a flit. The partners stop as late as they may, so that
+    // flits arrive after the port leaves reset and before its restart. Once the port is idle
+    // after the restart, the partner must hold exactly SLOTS credits and FREE_SLOTS must read
+    // SLOTS.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < PORTS; p++)
+        links[p].stop_late = 1;
+      restarts = restarts_total();
+      hold_allowed = 1;
+      while (link_valid[1] !== 1'b1)
+        @(negedge clk_dbg);
+      repeat (phase)
+        @(negedge clk_dbg);
+      rst_core_n = 0;
       @(negedge clk_dbg);
-    rst_core_n = 0;
-    @(negedge clk_dbg);
-    rst_core_n = 1;
-    wait_restarts(restarts + PORTS);
-    wait_links_running(5000, "a one-cycle core reset");
-    hold_allowed = 0;
-    core_cycles(600);
+      rst_core_n = 1;
+      wait_restarts(restarts + PORTS);
+      wait_links_running(5000, "a one-cycle core reset");
+      hold_allowed = 0;
+      for (int p = 0; p < PORTS; p++)
+        links[p].stop_late = 0;
+      core_cycles(600);
+      drain(40000, 0);
+      check_port_status();
+      traffic_all(0, 1, 8, 15);
+      core_cycles(300);
+    end
 
     // a core reset at each step of a rate switch: after hold, while draining, with the clocks
     // changing and after link_rate_low has changed
     for (int step = 0; step < 4; step++)
-      switch_with_reset(step % 2 == 0, step);
+      switch_with_reset(step % 2 == 0, step, 0);
     core_cycles(300);
+
+    // Case L4 of the protocol models. The reset falls at six points spread over the time from
+    // the rise of hold to the change of link_rate_low that an undisturbed switch takes in that
+    // direction, so that it meets the hold count, the drain, quiet and the closed clocks.
+    set_rate(1);
+    switch_span[1] = rate_change_time - hold_rise_time;
+    core_cycles(100);
+    set_rate(0);
+    switch_span[0] = rate_change_time - hold_rise_time;
+    $display("switch from hold to link_rate_low: %0.1f ns to LOW, %0.1f ns to FULL",
+             switch_span[1], switch_span[0]);
+    for (int point = 0; point < 6; point++) begin
+      switch_with_reset(1, 4, switch_span[1] * (2 * point + 1) / 12.0);
+      switch_with_reset(0, 4, switch_span[0] * (2 * point + 1) / 12.0);
+    end
+    core_cycles(300);
+
+    // DROPPED and a core reset that cuts a memory message
+    cut_message_reset();
 
     // reset in LOW with the debug PLL stopped
     set_rate(1);
@@ -1013,18 +1110,26 @@ module trc_tb;
     play_case("rules", 30);
     play_case("errors", 20);
     play_case("interleave", 0);
+    credit_bound();
 
     // random traffic with every kind of error
     traffic_all(15, 1, 8, 120);
     u_memory.error_bursts = 3;
     core_cycles(1000);
-    // reports of port 1 held back, counted and then sent
-    ring_write(2, PORT_CONTROL, 0);
-    u_scoreboard.block_reports(1, 1, $realtime + 1500 * core_period);
-    core_cycles(2500);
-    u_scoreboard.block_reports(1, 0, 0);
-    ring_write(2, PORT_CONTROL, 1);
-    core_cycles(1000);
+    // reports of two ports held back, counted and then sent while the other two report, so that
+    // every CONTROL write is seen to reach its port
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int p = 1 - pair; p < PORTS; p += 2) begin
+        ring_write(p + 1, PORT_CONTROL, 0);
+        u_scoreboard.block_reports(p, 1, $realtime + 1500 * core_period);
+      end
+      core_cycles(2500);
+      for (int p = 1 - pair; p < PORTS; p += 2) begin
+        u_scoreboard.block_reports(p, 0, 0);
+        ring_write(p + 1, PORT_CONTROL, 1);
+      end
+      core_cycles(1000);
+    end
     start_storm();
 
     // ring error responses
@@ -1046,6 +1151,43 @@ module trc_tb;
     if (errors_read !== 32'(u_memory.errors_answered))
       error($sformatf("MEM_ERRORS reads %0d after %0d error responses", errors_read,
                       u_memory.errors_answered));
+  endtask
+
+  // A credit leaves at most six core cycles after its flit is dropped, while the link runs. Every
+  // port gets only header errors at full rate, so each credit answers the oldest flit still
+  // outstanding. Seen from the partner, the bound is 7 cycles from the edge that takes the flit
+  // into the pin register: the header is checked in the cycle after that edge, and the partner
+  // samples the credit one edge after it leaves.
+  task automatic credit_bound();
+    realtime limit;
+    drain(40000, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].watch_sent.delete();
+      links[p].credit_delay_max = 0;
+      links[p].credits_watched = 0;
+      links[p].credit_limit = 7;
+      links[p].credit_watch = 1;
+      links[p].gap_percent = 0;
+      for (int i = 0; i < 64; i++)
+        queue_flit(p, make_header(SOURCES + i % (SOURCE_CODES - SOURCES), i % 4, i % 2, i % 5 == 0,
+                                  i), 32'h4800_0000 + i, 0);
+    end
+    limit = $realtime + 20000;
+    while (!credits_home() || !queues_empty()) begin
+      if ($realtime > limit) begin
+        error("credits of dropped flits did not come home");
+        break;
+      end
+      #10;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].credit_watch = 0;
+      $display("port %0d: %0d credits of dropped flits, the latest %0d cycles after its flit",
+               p, links[p].credits_watched, links[p].credit_delay_max);
+      if (links[p].credits_watched != 64 || links[p].watch_sent.size() != 0)
+        error($sformatf("port %0d returned %0d credits for 64 dropped flits", p,
+                        links[p].credits_watched));
+    end
   endtask
 
   // Ports 0 and 1 send only start flits, each abandoning the open message of its source, while
@@ -1148,13 +1290,157 @@ module trc_tb;
     end
   endtask
 
+  // Case P1 of the protocol models. An 8-flit message completes, and at once an overlong message
+  // and a message under a new start are abandoned, a few cycles after their last flits, so that
+  // the bank is reading while their link writes may still wait in the write buffer. One-flit
+  // messages before them move the abandonment across the read. Each round first passes four
+  // interleaved messages through the low slots, so that a link entry read before its write
+  // lands points the walk at a wrong slot.
+  task automatic abandon_during_read();
+    for (int round = 0; round < 16; round++) begin
+      int first = 4 * (round % (SOURCES / 4));
+      int id = 32'h5800_0000 + 16 * round;
+      int sequence_number [4];
+      for (int s = 0; s < 4; s++)
+        sequence_number[s] = int'(u_scoreboard.expected_sequence[2][(first + 4 + s) % SOURCES]);
+      for (int i = 0; i < MAX_FLITS; i++)
+        for (int s = 0; s < 4; s++)
+          queue_flit(2, make_header((first + 4 + s) % SOURCES, 3, i == 0, i == MAX_FLITS - 1,
+                                    sequence_number[s]), id + 8 + s, i);
+      links[2].gap_percent = 0;
+      while (links[2].queue_header.size() != 0)
+        core_cycles(10);
+      core_cycles(60);
+      for (int s = 0; s < 4; s++)
+        sequence_number[s] = int'(u_scoreboard.expected_sequence[2][first + s]);
+      for (int i = 0; i < 6; i++)
+        queue_flit(2, make_header(first, 0, i == 0, 0, sequence_number[0]), id, i);
+      for (int i = 0; i < 8; i++)
+        queue_flit(2, make_header(first + 2, 1, i == 0, i == 7, sequence_number[2]), id + 2, i);
+      for (int i = 0; i < (round / 2) % 4; i++)
+        queue_flit(2, make_header(first + 3, 2, 1, 1, sequence_number[3] + i), id + 4 + i, 0);
+      for (int order = 0; order < 2; order++) begin
+        if ((order == 0) == (round % 2 == 0)) begin
+          // a seventh and an eighth flit without end
+          queue_flit(2, make_header(first, 0, 0, 0, sequence_number[0]), id, 6);
+          queue_flit(2, make_header(first, 0, 0, 0, sequence_number[0]), id, 7);
+        end else begin
+          // two flits, then a one-flit message under a new start
+          queue_flit(2, make_header(first + 1, 3, 1, 0, sequence_number[1]), id + 1, 0);
+          queue_flit(2, make_header(first + 1, 3, 0, 0, sequence_number[1]), id + 1, 1);
+          queue_flit(2, make_header(first + 1, 3, 1, 1, sequence_number[1] + 1), id + 3, 0);
+        end
+      end
+      links[2].gap_percent = 0;
+      while (links[2].queue_header.size() != 0)
+        core_cycles(10);
+      core_cycles(60);
+    end
+    drain(40000, 0);
+  endtask
+
+  // Cases P2 and P3 of the protocol models with the bank busy. Behind a stalled memory sink,
+  // port 3 holds one-flit messages of class 1 in both chains and an 8-flit message of class 0.
+  // Once the sink moves, the 8-flit message is read first and the first chain's head can be
+  // granted as that read ends. A third message of class 1 comes 0 to 11 cycles after the sink
+  // moves, so that in some rounds its append and the link write to the head of the first chain
+  // wait for that read, and meet the grant and the pop.
+  task automatic append_during_read();
+    for (int round = 0; round < 12; round++) begin
+      int first = 4 * (round % (SOURCES / 4));
+      int id = 32'h3800_0000 + 8 * round;
+      int sequence_number [4];
+      for (int s = 0; s < 4; s++)
+        sequence_number[s] = int'(u_scoreboard.expected_sequence[3][first + s]);
+      u_memory.stall = 1;
+      for (int p = 0; p < 3; p++)
+        traffic(p, 0, 8, 8, 0, SOURCES, 3, 0);
+      core_cycles(200);
+      for (int p = 0; p < 3; p++)
+        links[p].mode = 2;
+      for (int s = 0; s < 2; s++)
+        queue_flit(3, make_header(first + s, 1, 1, 1, sequence_number[s]), id + s, 0);
+      for (int i = 0; i < MAX_FLITS; i++)
+        queue_flit(3, make_header(first + 3, 0, i == 0, i == MAX_FLITS - 1, sequence_number[3]),
+                   id + 3, i);
+      links[3].gap_percent = 0;
+      while (links[3].queue_header.size() != 0)
+        core_cycles(1);
+      core_cycles(20);
+      u_memory.stall = 0;
+      core_cycles(round);
+      queue_flit(3, make_header(first + 2, 1, 1, 1, sequence_number[2]), id + 2, 0);
+      core_cycles(60);
+      stop_traffic();
+    end
+    drain(40000, 0);
+  endtask
+
+  // Case L2 of the protocol models, as far as SOURCES allows. At full size the case takes 36
+  // sources, whose open messages hold every slot but those of a message being read. Here the
+  // slots that the open messages cannot hold are filled with completed messages behind a stalled
+  // memory sink. Every source then holds a 7-flit open message, and one restarts over it with the
+  // last credit. No overflow may be counted, and every message must leave once the sink moves.
+  task automatic full_port_restart();
+    int reserve = SOURCES * (MAX_FLITS - 1) + 1;
+    int sequence_number [SOURCES];
+    int id = 32'h6800_0000;
+    int source = 0;
+    int length;
+    logic [31:0] overflows;
+    realtime limit = $realtime + 40000;
+    ring_read(1, PORT_OVERFLOWS, overflows);
+    u_memory.stall = 1;
+    links[0].gap_percent = 0;
+    core_cycles(60);
+    while (links[0].credits > reserve) begin
+      if ($realtime > limit) begin
+        error($sformatf("port 0 keeps %0d credits behind a stalled sink", links[0].credits));
+        break;
+      end
+      length = links[0].credits - reserve;
+      if (length > MAX_FLITS)
+        length = MAX_FLITS;
+      for (int i = 0; i < length; i++)
+        queue_flit(0, make_header(source, source % 4, i == 0, i == length - 1,
+                                  u_scoreboard.expected_sequence[0][source]), id, i);
+      id++;
+      source = (source + 1) % SOURCES;
+      while (links[0].queue_header.size() != 0)
+        core_cycles(1);
+      core_cycles(60);
+    end
+    if (links[0].credits != reserve)
+      error($sformatf("port 0 holds %0d credits, %0d wanted", links[0].credits, reserve));
+    for (int s = 0; s < SOURCES; s++)
+      sequence_number[s] = int'(u_scoreboard.expected_sequence[0][s]);
+    for (int i = 0; i < MAX_FLITS - 1; i++)
+      for (int s = 0; s < SOURCES; s++)
+        queue_flit(0, make_header(s, 2, i == 0, 0, sequence_number[s]), id + s, i);
+    queue_flit(0, make_header(0, 3, 1, 0, sequence_number[0] + 1), id + SOURCES, 0);
+    while (links[0].queue_header.size() != 0)
+      core_cycles(1);
+    core_cycles(200);
+    ring_expect(1, PORT_OVERFLOWS, overflows, "OVERFLOWS with every slot in use");
+    $display("every slot of port 0 in use: %0d completed messages behind the sink, %0d credits",
+             id - 32'h6800_0000, links[0].credits);
+    if (links[0].credits > MAX_FLITS - 1)
+      error($sformatf("port 0 has %0d credits with every slot in use", links[0].credits));
+    u_memory.stall = 0;
+    for (int s = 1; s < SOURCES; s++)
+      queue_flit(0, make_header(s, 2, 0, 1, sequence_number[s]), id + s, MAX_FLITS - 1);
+    queue_flit(0, make_header(0, 3, 0, 1, sequence_number[0] + 1), id + SOURCES, 1);
+    drain(40000, 0);
+    ring_expect(1, PORT_OVERFLOWS, overflows, "OVERFLOWS after the restart with every slot in use");
+  endtask
+
   task automatic run_review();
     int overflow_total;
     power_on();
     set_rate(0);
     set_sink(0);
 
-    // 32 sources interleaved flit by flit with 8-flit messages
+    // every source interleaved flit by flit with 8-flit messages
     traffic(1, 0, 8, 8, 0, SOURCES, -1, 0);
     links[1].round_robin = 1;
     core_cycles(2500);
@@ -1165,8 +1451,8 @@ module trc_tb;
     core_cycles(1200);
     drain(40000, 0);
 
-    // 48 sources interleaved; the upper 16 are header errors at the default SOURCES
-    traffic(2, 0, 8, 8, 0, 48, -1, 0);
+    // every source code interleaved, so the codes from SOURCES up are header errors
+    traffic(2, 0, 8, 8, 0, SOURCE_CODES, -1, 0);
     links[2].round_robin = 1;
     core_cycles(1500);
     drain(40000, 0);
@@ -1190,9 +1476,9 @@ module trc_tb;
       error($sformatf("%0d overflows reported for %0d overlong messages", overflow_total,
                       SOURCES));
 
-    // discard walks during an 8-flit read
+    // Case P1 of the protocol models: discard walks during an 8-flit read
     for (int round = 0; round < 8; round++) begin
-      int first = 1 + 4 * (round % 6);
+      int first = 1 + 4 * (round % ((SOURCES - 1) / 4));
       int id = 32'h5000_0000 + 16 * round;
       int sequence_number [4];
       for (int s = 0; s < 4; s++)
@@ -1214,14 +1500,18 @@ module trc_tb;
       core_cycles(60);
     end
     drain(40000, 0);
+    abandon_during_read();
+    full_port_restart();
 
-    // Two messages of one class wait in the two chains of port 3, and a third completes while
-    // the first is offered, some cycles after it, with other ports keeping the egress busy.
+    // Cases P2 and P3 of the protocol models. Two messages of one class wait in the two chains of
+    // port 3, and a third completes while the first is offered, 0 to 7 cycles after them, so
+    // that the grant comes one cycle before the append in some rounds and in the same cycle in
+    // others. Other ports keep the egress busy.
     traffic(0, 30, 1, 8, 0, SOURCES, -1, 0);
     traffic(1, 30, 1, 8, 0, SOURCES, -1, 0);
     links[3].gap_percent = 0;
     for (int round = 0; round < 24; round++) begin
-      int first = 8 + 3 * (round % 8);
+      int first = 3 * (round % (SOURCES / 3));
       for (int s = first; s < first + 2; s++)
         queue_flit(3, make_header(s, 1, 1, 1, u_scoreboard.expected_sequence[3][s]),
                    32'h3000_0000 + 4 * round + s - first, 0);
@@ -1233,6 +1523,7 @@ module trc_tb;
       core_cycles(24);
     end
     drain(40000, 0);
+    append_during_read();
 
     // a short FLUSH_IDLE while the memory FIFO is full in the middle of a message
     set_flush_idle(16);
@@ -1342,6 +1633,7 @@ module trc_tb;
 
     // a 64-byte buffer, set while the memory side is in reset
     rst_fab_n = 0;
+    ring_timeout(TOP, TOP_BUF_OFFSET, "BUF_OFFSET during a fabric reset");
     ring_write(TOP, TOP_BUF_BASE, 32'h00004000);
     ring_write(TOP, TOP_BUF_SIZE, 32'h0);
     u_memory.buffer_base = 32'h00004000;

@@ -180,6 +180,22 @@ module trc_tb_link_partner
     return generate_flit(header, payload);
   endfunction
 
+  // CREDIT BOUND
+  function automatic void watch_credit();
+    longint delay;
+    if (control.watch_sent.size() == 0) begin
+      error("credit with no flit outstanding during the credit bound check");
+      return;
+    end
+    delay = control.cycle - control.watch_sent.pop_front();
+    control.credits_watched++;
+    if (delay > control.credit_delay_max)
+      control.credit_delay_max = int'(delay);
+    if (delay > control.credit_limit)
+      error($sformatf("credit %0d cycles after its flit reached the pins, the bound is %0d",
+                      delay, control.credit_limit));
+  endfunction
+
   // LINK SIDE
   task automatic tick(bit on_aon);
     logic [1:0] credit = link_credit;
@@ -227,6 +243,8 @@ module trc_tb_link_partner
       control.credits_received += int'(credit);
       if (control.credits > SLOTS)
         error($sformatf("%0d credits held, more than the slots", control.credits));
+      if (control.credit_watch)
+        repeat (int'(credit)) watch_credit();
     end else if (rst_core_n === 1'b1 && control.restarted && credit !== 2'd0) begin
       error($sformatf("credit is %b", credit));
     end
@@ -247,7 +265,8 @@ module trc_tb_link_partner
         hold_seen = 1;
         hold_rise = 1;
         hold_ticks = 0;
-        stop_latency = pick(control.stop_latency_max + 1);
+        stop_latency = control.stop_late ? control.stop_latency_max :
+                       pick(control.stop_latency_max + 1);
         if (control.hold_probe && stop_latency < 2)
           stop_latency = 2;
         probe_pending = control.hold_probe;
@@ -279,6 +298,9 @@ module trc_tb_link_partner
       send = next_flit(probe_pending, header, payload);
     if (send && hold_seen && header[9])
       control.hold_end_flits++;
+    // The port samples the flit at the next rising edge.
+    if (send && control.credit_watch)
+      control.watch_sent.push_back(control.cycle + 1);
     if (send && probe_pending) begin
       control.hold_probes++;
       probe_pending = 0;

@@ -5,7 +5,7 @@ package trc_tb_pkg;
 
   // SIZES
   localparam int PORTS = 4;
-  localparam int SOURCES = 32;            // default SOURCES of trc_port
+  localparam int SOURCES = 16;            // default SOURCES of trc_port
   localparam int SOURCE_CODES = 64;       // values of the 6-bit source field
   localparam int SLOTS = 256;
   localparam int MAX_FLITS = 8;
@@ -156,6 +156,7 @@ package trc_tb_pkg;
     bit round_robin;
     int error_permille;
     int stop_latency_max;
+    bit stop_late;                        // always stop stop_latency_max cycles after hold
     bit hold_probe;
     // directed flits
     logic [15:0] queue_header[$];
@@ -172,6 +173,12 @@ package trc_tb_pkg;
     bit busy;                             // open messages or queued flits
     int hold_end_flits;
     int hold_probes;
+    // credit bound check
+    bit credit_watch;                     // every credit answers the oldest flit sent
+    int credit_limit;                     // cycles from the flit at the pins to its credit
+    longint watch_sent[$];
+    int credit_delay_max;
+    int credits_watched;
 
     function new();
       mode = 0;
@@ -185,6 +192,7 @@ package trc_tb_pkg;
       round_robin = 0;
       error_permille = 0;
       stop_latency_max = 3;
+      stop_late = 0;
       hold_probe = 0;
       cycle = 0;
       flits_sent = 0;
@@ -197,6 +205,10 @@ package trc_tb_pkg;
       busy = 0;
       hold_end_flits = 0;
       hold_probes = 0;
+      credit_watch = 0;
+      credit_limit = 0;
+      credit_delay_max = 0;
+      credits_watched = 0;
     endfunction
   endclass
 

@@ -13,12 +13,15 @@ module trc_tb_ring_host
 );
 
   localparam int TIMEOUT = 400;
+  localparam int PASS_CYCLES = 5;         // a word for no node, through all five nodes
+  localparam int ANSWER_WAIT = 64;        // ring cycles before a status read times out
 
   // How a request is judged
   localparam int CHECK_NONE = 0;          // the caller judges the response
   localparam int CHECK_DONE = 1;          // answered without an error
   localparam int CHECK_VALUE = 2;         // answered without an error and with the expected data
   localparam int CHECK_ERROR = 3;         // answered with the error flag
+  localparam int CHECK_TIMEOUT = 4;       // a read that times out, with the error flag and data 0
 
   // REQUESTS
   logic [47:0] request_word [longint];
@@ -28,6 +31,7 @@ module trc_tb_ring_host
   bit          request_now [longint];
   logic [47:0] response_word [longint];
   bit          response_lost [longint];
+  int          response_cycles [longint]; // from the request edge to the response
   longint      issued;
   longint      completed;
 
@@ -66,7 +70,7 @@ module trc_tb_ring_host
   // A word that does not come back within the timeout is reported as lost. With now set, the
   // word is driven at once rather than after the next edge.
   task automatic transfer(logic [47:0] word, bit now, output logic [47:0] response,
-                          output bit lost);
+                          output bit lost, output int cycles);
     int waited = 0;
     if (!now) begin
       @(posedge clk_ring);
@@ -88,6 +92,7 @@ module trc_tb_ring_host
     waiting = 0;
     lost = !arrived;
     response = arrived_word;
+    cycles = waited;
   endtask
 
   function automatic void judge(longint ticket);
@@ -116,6 +121,16 @@ module trc_tb_ring_host
         error($sformatf("%s answered %h without the error flag", name, response));
       return;
     end
+    // The addressed node waits 64 ring cycles for the acknowledge before it answers, and the
+    // answer then still passes the nodes behind it.
+    if (check == CHECK_TIMEOUT) begin
+      if (response[42] !== 1'b1 || response[31:0] !== 32'd0)
+        error($sformatf("%s answered %h, expected the error flag and data 0", name, response));
+      if (response_cycles[ticket] < ANSWER_WAIT + PASS_CYCLES)
+        error($sformatf("%s timed out after %0d ring cycles, at least %0d expected", name,
+                        response_cycles[ticket], ANSWER_WAIT + PASS_CYCLES));
+      return;
+    end
     if (response[42] !== 1'b0)
       error($sformatf("%s answered %h with the error flag", name, response));
     else if (word[46] && response[31:0] !== word[31:0])
@@ -129,6 +144,7 @@ module trc_tb_ring_host
   initial begin
     logic [47:0] response;
     bit lost;
+    int cycles;
     waiting = 0;
     arrived = 0;
     arrived_word = '0;
@@ -140,9 +156,10 @@ module trc_tb_ring_host
     ring_in = '0;
     forever begin
       wait (issued > completed);
-      transfer(request_word[completed], request_now[completed], response, lost);
+      transfer(request_word[completed], request_now[completed], response, lost, cycles);
       response_word[completed] = response;
       response_lost[completed] = lost;
+      response_cycles[completed] = cycles;
       judge(completed);
       completed++;
     end
