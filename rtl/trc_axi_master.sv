@@ -36,14 +36,17 @@ module trc_axi_master (
   logic [7:0]  unannounced;
   logic        present;
   logic        address_done;
-  logic        settling;                    // the cycle after an address handshake
+  logic [1:0]  settling;                    // the two cycles after an address handshake
+  logic [13:0] address_low;                 // low half of the sum, with its carry
+  logic [12:0] base_high;
+  logic [12:0] offset_high;
   logic [25:0] burst_address;               // buffer_base + buffer_offset
   logic [25:0] offset_step;                 // buffer_offset + 1
   logic [25:0] last_offset;                 // offset of the buffer's last burst
   logic        offset_wraps;
 
   assign unannounced = read_count - announced;
-  assign present = !axi_awvalid && !settling && unannounced >= 8'd4;
+  assign present = !axi_awvalid && settling == 2'd0 && unannounced >= 8'd4;
   assign address_done = axi_awvalid && axi_awready;
 
   // The next offset and its wrap are registered from buffer_offset, so the
@@ -59,17 +62,20 @@ module trc_axi_master (
     offset_wraps <= buffer_offset >= last_offset;
   end
 
-  // awvalid stays low for two cycles after each handshake, so that the next
-  // address is added from the updated offset register and registered before
-  // it is presented. Each burst takes four W beats, so the gap costs no
-  // throughput.
+  // The burst address is added in two halves over two cycles, and awvalid
+  // stays low for those two cycles after each handshake, so the next address
+  // comes from the updated offset. An address every four cycles keeps up with
+  // the four W beats of each burst.
   always_ff @(posedge clk) begin
     if (reset) begin
-      settling <= 1'b0;
+      settling <= 2'd0;
     end else begin
-      settling <= address_done;
+      settling <= {settling[0], address_done};
     end
-    burst_address <= buffer_base + buffer_offset;
+    address_low <= {1'b0, buffer_base[18:6]} + {1'b0, buffer_offset[18:6]};
+    base_high <= buffer_base[31:19];
+    offset_high <= buffer_offset[31:19];
+    burst_address <= {base_high + offset_high + 13'(address_low[13]), address_low[12:0]};
   end
 
   always_ff @(posedge clk) begin
