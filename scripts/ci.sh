@@ -32,7 +32,7 @@ signoff_step() {
 }
 
 # FUNCTION
-signoff_step top_function signoff/trc_top.toml --only lock,design,bench
+signoff_step top_function signoff/trc_top.toml --only lock,design,bench,mutants
 signoff_step port_function signoff/trc_port.toml --only lock,design,bench
 step model_cases python3 model/trc_model.py --self-test tests/cases
 

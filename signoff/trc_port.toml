@@ -216,3 +216,15 @@ output_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# MACROS OF THE BENCH
+# The port is tested where it stands, so the bench holds the top's SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
