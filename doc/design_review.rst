@@ -274,10 +274,9 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        last. Each port offers a count report every 2 cycles, the reports fill
        every egress cycle ahead of all messages, and ports 2 and 3 stop.
      - minor
-     - Open. The planned spacing of 16 cycles is not built. A port offers its
-       next report 3 cycles after the last was taken at the earliest, so two
-       such ports fill at most two grants in three and the other ports keep
-       moving. Three or more such ports can still take every grant.
+     - Fixed in the RTL: a port raises a count report at most once every 16
+       cycles (``trc_source_counters``), so four such ports take at most one
+       grant in four.
      - ``errors`` (ports 0 and 1 only)
    * - T12
      - After a rate switch, reads in the 16 cycles before hold falls count 16
