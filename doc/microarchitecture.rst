@@ -465,9 +465,12 @@ A descriptor is 23 bits: ``{sequence[5:0], source[5:0], length_minus_1[2:0],
 head_slot[7:0]}`` from bit 22 down to 0.
 
 A link entry is 32 bits: ``{next_slot[7:0], descriptor_valid, descriptor[22:0]}``
-from bit 31 down to 0. ``next_slot`` is the next slot of the same message. In
-the head slot of a queued message, ``descriptor`` is the next message of the
-same queue chain, written when that message is appended.
+from bit 31 down to 0. ``next_slot`` is the next slot of the same message. The
+entry that closes a message is that of its last slot but one (its only slot
+for a one-flit message): its ``next_slot`` is the last slot, and its
+``descriptor`` is the next message of the same queue chain, written when that
+message is appended. A message whose closing entry has no successor yet has
+it written as ``{last_slot, 0, 0}`` before it is offered.
 
 Port and bank controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,43 +482,49 @@ Port and bank controller
   cycle in which the link bank is not read, and ``dd_accept`` while no
   discard walk runs.
 - Flit k of a message is written at its slot by one payload write. Its link
-  write sets ``next_slot`` of slot k - 1 and leaves the rest 0. The head
-  slot's link write comes with the second flit.
+  write sets ``next_slot`` of slot k - 1 and leaves the rest 0, except the
+  closing entry, which is written once, by the next append or alone before
+  the offer. Every flit therefore costs at most one link write.
 - A message is appended to its class queue only after every payload and link
   write of its flits has been accepted.
 - Each class queue is two chains used alternately for appends and pops, so
   that a pop never waits for the refill of the chain just popped. The head of
-  each chain, and the tail's head slot and second slot, are in flops. An
-  append to a non-empty chain writes the link entry of the tail's head slot as
-  ``{tail_second_slot, 1, new_descriptor}``. The append writes go to the link
-  bank ahead of the buffer's link writes.
-- An append to a chain that holds one message popped in the same cycle makes
-  the new message the chain's head at once, without a link write (case P3 of
-  the Rhodolite-TRC protocol models).
-- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head, no append
-  write to that head's slot waits (case P2), no discard descriptor is ready,
-  and the bank budget allows the walk. The budget counts, in read cycles, the
-  walks granted or accepted and not yet released, the discard descriptor
-  offered now, the message offered in the last cycle, and the larger of this
-  head's length and that of any other message offered now. The sum plus twice
-  the write buffer's entries in use must be at most 12. The derivation is in
-  the Rhodolite-TRC specification, Write buffer and grant condition.
+  each chain, and the tail's closing slot and last slot, are in flops. An
+  append to a non-empty chain writes the tail's closing entry as
+  ``{tail_last_slot, 1, new_descriptor}``. Closing writes take the link port
+  only when no link part of the buffer waits.
+- An append waits one cycle whenever the port is popped, so that it sees its
+  chain as the pop leaves it (case P3 of the Rhodolite-TRC protocol models).
+- ``cq_valid[c]`` is 1 when the chain whose turn it is has a head whose
+  closing entry is written and not waiting at the link port (case P2, tracked
+  by chain and depth), no discard descriptor is ready, and the bank budget
+  allows the walk. The budget keeps one running total of twice the buffered
+  flits plus the read cycles owed to walks granted or accepted and not yet
+  released; a pop or an accepted discard is added one cycle late, and no
+  offer is made in that cycle. A walk of n slots is offered while the total
+  plus n is at most 12. The derivation is in the Rhodolite-TRC
+  specification, Write buffer and grant condition.
+- Next states are formed from registers for every outcome of the late inputs
+  (``cq_pop``, ``cq_pop_class``, ``dd_accept``, the accepts, ``refill_*``,
+  ``release_*``), which only select in the last gates.
 - The interleaver pops from the ``cq_valid`` of the cycle before, so a pop can
   meet an append write to the popped head slot that became pending since.
-  The port then takes the next head from that write's data, cancels the write
+  The port then takes the next head from that write's data, drops the write
   and ignores the pop's refill.
 - After ``cq_pop`` the turn passes to the class's other chain, whose head
   ``cq_valid`` and ``cq_desc`` show in the following cycle. The popped chain
-  takes its next head from ``refill_entry``, which is valid only in the cycle
-  ``refill_valid`` is 1, and shows no head until then. A chain that held one
+  takes its next head from ``refill_entry``, the closing entry's read, which
+  is valid only in the cycle ``refill_valid`` is 1 (after the read of the last
+  slot but one), and shows no head until then. A chain that held one
   message ignores the refill.
 - A discard walk frees ``dd_count`` + 1 slots starting at ``dd_head``. The port
-  raises ``dd_valid`` only after every link write queued ahead of the
-  descriptor has been accepted (case P1) and when the bank budget allows the
-  walk's length. A payload write to a slot that is freed and taken again
+  raises ``dd_valid`` only after every write buffer entry ahead of the
+  descriptor has retired (case P1) and when the bank budget allows the walk's
+  length. After a taken descriptor the next is offered one cycle later. A payload write to a slot that is freed and taken again
   stays ahead of the new owner's write in the buffer.
 - The interleaver grants one port at most every other cycle, and it masks a
   port's count report in the cycle after its ``cr_pop``.
+- A port raises ``cr_valid`` at most once every 16 cycles.
 - ``cr_source``, ``cr_overflows`` and ``cr_losses`` hold steady while
   ``cr_valid`` is 1. The port moves the counts out of the source's counters
   when it offers the report, and lowers ``cr_valid`` in the cycle after

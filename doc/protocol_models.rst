@@ -1,6 +1,14 @@
 Rhodolite-TRC protocol models
 =============================
 
+.. note::
+
+   The port pipeline model follows the RTL up to the change that moved a
+   queued message's link from its head slot to its closing entry (the last
+   slot but one), which brought the link writes to one per flit. That change
+   was checked by the top-level testbench at 16 sources, not yet by this
+   model; the model must be brought to it and run again.
+
 The credit, hold and ordering rules of the debug links, and the reassembly
 pipeline that they drive, are checked with two small Murphi models. We run
 them with rumur at the smallest sizes at which requests collide. The message
