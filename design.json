@@ -46,7 +46,7 @@
     {"port": "clk_fab", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "clk_tp", "period_ns": 1.6, "target_ns": 1.6},
     {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -79,7 +79,8 @@
       "+test=errors",
       "+test=review",
       "+test=trace",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

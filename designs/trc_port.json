@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -101,7 +101,8 @@
       "+test=errors",
       "+test=review",
       "+test=trace",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ],
     "instance": "dut.u_port0"
   },

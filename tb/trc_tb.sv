@@ -25,6 +25,7 @@ module trc_tb;
 
   localparam int ERROR_LIMIT = 40;
   localparam int FLUSH_IDLE_DEFAULT = 256;
+  localparam realtime SCAN_PERIOD = 10.0;
 
   // RUN SETTINGS
   string   test;
@@ -45,6 +46,20 @@ module trc_tb;
   logic rst_tp_n;
   logic rst_ring_n;
   bit   dbg_running;
+  bit   scan_running;
+
+  // Bench units follow scan_clk while test_mode is 1, as every clock root does
+  logic partner_dbg_clk;
+  logic partner_aon_clk;
+  logic fab_clk;
+  logic tp_clk;
+  logic ring_clk;
+
+  assign partner_dbg_clk = test_mode ? scan_clk : clk_dbg;
+  assign partner_aon_clk = test_mode ? scan_clk : clk_aon;
+  assign fab_clk = test_mode ? scan_clk : clk_fab;
+  assign tp_clk = test_mode ? scan_clk : clk_tp;
+  assign ring_clk = test_mode ? scan_clk : clk_ring;
 
   // DUT PINS
   logic         link_valid [PORTS];
@@ -173,8 +188,8 @@ module trc_tb;
   // BENCH UNITS
   for (genvar p = 0; p < PORTS; p++) begin : gen_link
     trc_tb_link_partner #(.PORT(p)) u_partner (
-      .clk_dbg       (clk_dbg),
-      .clk_aon       (clk_aon),
+      .clk_dbg       (partner_dbg_clk),
+      .clk_aon       (partner_aon_clk),
       .link_rate_low (link_rate_low),
       .rst_core_n    (rst_core_n),
       .link_valid    (link_valid[p]),
@@ -186,7 +201,7 @@ module trc_tb;
   end
 
   trc_tb_axi_memory u_memory (
-    .clk_fab     (clk_fab),
+    .clk_fab     (fab_clk),
     .rst_fab_n   (rst_fab_n),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -205,7 +220,7 @@ module trc_tb;
   );
 
   trc_tb_trace_receiver u_trace (
-    .clk_tp   (clk_tp),
+    .clk_tp   (tp_clk),
     .rst_tp_n (rst_tp_n),
     .tp_data  (tp_data),
     .tp_valid (tp_valid),
@@ -213,7 +228,7 @@ module trc_tb;
   );
 
   trc_tb_ring_host u_ring (
-    .clk_ring       (clk_ring),
+    .clk_ring       (ring_clk),
     .rst_ring_n     (rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in        (ring_in),
@@ -239,11 +254,12 @@ module trc_tb;
     forever #2.0 clk_aon = !clk_aon;
   end
 
+  // In test mode no root takes clk_dbg, clk_fab or clk_tp, so they are held low there
   initial begin
     clk_fab = 0;
     #0.07;
     forever begin
-      #0.454 clk_fab = 1;
+      #0.454 clk_fab = !scan_running;
       #0.455 clk_fab = 0;
     end
   end
@@ -251,7 +267,7 @@ module trc_tb;
   initial begin
     clk_tp = 0;
     #0.31;
-    forever #0.8 clk_tp = !clk_tp;
+    forever #0.8 clk_tp = !clk_tp && !scan_running;
   end
 
   initial begin
@@ -260,17 +276,27 @@ module trc_tb;
     forever #5.0 clk_ring = !clk_ring;
   end
 
+  // scan_clk toggles only in the test mode run
+  initial begin
+    scan_clk = 0;
+    #0.41;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = scan_running ? !scan_clk : 1'b0;
+    end
+  end
+
   // FABRIC BUS
   logic [287:0] fab_history [2];
   int           fab_edges;
 
-  always @(posedge clk_fab) begin
+  always @(posedge fab_clk) begin
     if (fab_edges >= 3 && fab_out !== fab_history[1])
       error($sformatf("fab_out %h, expected %h", fab_out, fab_history[1]));
     fab_history[1] = fab_history[0];
     fab_history[0] = fab_in;
     fab_edges++;
-    @(negedge clk_fab);
+    @(negedge fab_clk);
     for (int i = 0; i < 9; i++)
       fab_in[32*i +: 32] = random_next(random_state);
   end
@@ -363,7 +389,9 @@ module trc_tb;
   // COMMON STEPS
   task automatic core_cycles(int count);
     repeat (count) begin
-      if (link_rate_low === 1'b1)
+      if (test_mode === 1'b1)
+        @(posedge scan_clk);
+      else if (link_rate_low === 1'b1)
         @(posedge clk_aon);
       else
         @(posedge clk_dbg);
@@ -405,7 +433,7 @@ module trc_tb;
     powered = 1;
     hold_allowed = 0;
     rate_change_allowed = 0;
-    core_period = link_rate_low ? 4.0 : dbg_period;
+    core_period = test_mode ? SCAN_PERIOD : link_rate_low ? 4.0 : dbg_period;
   endtask
 
   // Writes RATE and waits until every link runs at the new rate.
@@ -1031,6 +1059,17 @@ module trc_tb;
     core_cycles(100);
     u_trace.stall = 0;
     core_cycles(1200);
+    // While the framer writes 8-flit messages into a FIFO with room. Each pulse falls at a
+    // different time after the last release, while the emptied FIFO fills, so that a message in
+    // progress is cut and its rest must be dropped before the next frame.
+    traffic_all(0, 8, 8, 0);
+    core_cycles(300);
+    sink_reset_pulse(0, 2);
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(90 + 23 * i);
+      sink_reset_pulse(0, 2);
+    end
+    core_cycles(600);
     final_checks();
     check_dropped();
   endtask
@@ -1131,6 +1170,7 @@ module trc_tb;
       core_cycles(1000);
     end
     start_storm();
+    saturated_losses();
 
     // ring error responses
     for (int i = 0; i < 3; i++) begin
@@ -1188,6 +1228,46 @@ module trc_tb;
         error($sformatf("port %0d returned %0d credits for 64 dropped flits", p,
                         links[p].credits_watched));
     end
+  endtask
+
+  // Counts of a source saturate at 255 between two reports. With the reports of port 1 held
+  // back, one source sends 132 start flits, each abandoning the open message and each with a
+  // sequence gap, and the report that follows must carry 255 losses. The last flit also ends its
+  // message, so that no slot stays open.
+  task automatic saturated_losses();
+    int source = 5;
+    int sequence_number;
+    int losses_before;
+    int losses;
+    int overflows_reported;
+    int losses_reported;
+    drain(40000, 0);
+    ring_write(2, PORT_CONTROL, 0);
+    core_cycles(50);
+    u_scoreboard.block_reports(1, 1, $realtime);
+    losses_before = u_scoreboard.loss_events[1][source];
+    overflows_reported = u_scoreboard.overflow_reported[1][source];
+    losses_reported = u_scoreboard.loss_reported[1][source];
+    sequence_number = int'(u_scoreboard.expected_sequence[1][source]) + 1;
+    for (int i = 0; i < 132; i++) begin
+      queue_flit(1, make_header(source, i % 4, 1, i == 131, sequence_number), 32'h4A00_0000 + i,
+                 0);
+      sequence_number += 2;
+    end
+    links[1].gap_percent = 0;
+    while (links[1].queue_header.size() != 0)
+      core_cycles(10);
+    core_cycles(50);
+    losses = u_scoreboard.loss_events[1][source] - losses_before;
+    u_scoreboard.saturate_losses(1, source, losses);
+    u_scoreboard.block_reports(1, 0, 0);
+    ring_write(2, PORT_CONTROL, 1);
+    drain(40000, 0);
+    if (u_scoreboard.overflow_reported[1][source] != overflows_reported ||
+        u_scoreboard.loss_reported[1][source] - losses_reported != 255)
+      error($sformatf("port 1 source %0d reported %0d overflows and %0d losses after %0d losses",
+                      source, u_scoreboard.overflow_reported[1][source] - overflows_reported,
+                      u_scoreboard.loss_reported[1][source] - losses_reported, losses));
   endtask
 
   // Ports 0 and 1 send only start flits, each abandoning the open message of its source, while
@@ -1661,6 +1741,42 @@ module trc_tb;
     $display("ring: %0d accesses", u_ring.completed);
   endtask
 
+  // With test_mode at 1 every domain runs on scan_clk and rst_core_n reaches the core without a
+  // synchronizer, so a core reset can cover a single core edge. Two such resets fall on edges
+  // with a flit on every link, and those flits must be ignored like any flit from the first core
+  // edge of a reset to the restart.
+  task automatic run_test_mode();
+    int restarts;
+    int waited;
+    power_on();
+    set_sink(0);
+    set_flush_idle(16);
+    traffic_all(0, 1, 8, 0);
+    core_cycles(200);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      restarts = restarts_total();
+      hold_allowed = 1;
+      waited = 0;
+      do begin
+        @(negedge scan_clk);
+        #1;
+        waited++;
+      end while ({link_valid[0], link_valid[1], link_valid[2], link_valid[3]} !== 4'hF &&
+                 waited < 200);
+      if ({link_valid[0], link_valid[1], link_valid[2], link_valid[3]} !== 4'hF)
+        error("no core edge with a flit on every link");
+      rst_core_n = 0;
+      @(negedge scan_clk);
+      #1;
+      rst_core_n = 1;
+      wait_restarts(restarts + PORTS);
+      wait_links_running(5000, "a one-edge core reset in test mode");
+      hold_allowed = 0;
+      core_cycles(100);
+    end
+    final_checks();
+  endtask
+
   // SERVICES
   // The larger steps run in processes of their own and are called through a request count, so
   // that each call site stays small in the compiled bench.
@@ -1978,6 +2094,14 @@ module trc_tb;
     end
   end
 
+  initial begin
+    wait (run_started);
+    if (test == "test_mode") begin
+      run_test_mode();
+      run_finished = 1;
+    end
+  end
+
   task automatic report();
     $display("run %s seed %0d: %0d flits sent, %0d messages completed, %0d to memory, %0d to trace",
              test, seed, u_scoreboard.flits_seen, u_scoreboard.messages_completed,
@@ -2018,8 +2142,6 @@ module trc_tb;
     rst_fab_n = 0;
     rst_tp_n = 0;
     rst_ring_n = 0;
-    scan_clk = 0;
-    test_mode = 0;
     scan_en = 0;
     scan_in = '0;
     fab_in = '0;
@@ -2029,6 +2151,9 @@ module trc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", dbg_period))
       dbg_period = 1.0;
+    scan_running = test == "test_mode";
+    test_mode = scan_running;
+    dbg_running = !scan_running;
     random_state = random_seed(seed, 1);
     limit = (test == "workload") ? 150000 : 80000;
     fork
@@ -2041,7 +2166,7 @@ module trc_tb;
     $display("run %s, seed %0d, clk_dbg period %0.3f ns", test, seed, dbg_period);
     case (test)
       "workload", "rate_switch", "reset_core", "reset_fab", "reset_tp", "reset_ring", "errors",
-      "review", "trace", "ring": begin
+      "review", "trace", "ring", "test_mode": begin
         run_started = 1;
         wait (run_finished);
       end

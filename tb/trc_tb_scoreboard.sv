@@ -296,6 +296,14 @@ module trc_tb_scoreboard
                       sink_selected));
   endfunction
 
+  // Losses of a source beyond 255 between two reports are never reported.
+  function automatic void saturate_losses(int port, int source, int losses);
+    if (losses > 255) begin
+      loss_events[port][source] -= losses - 255;
+      loss_certain[port][source] -= losses - 255;
+    end
+  endfunction
+
   function automatic void block_reports(int port, bit blocked, realtime from);
     reports_blocked[port] = blocked;
     reports_blocked_from[port] = from;
