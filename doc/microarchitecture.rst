@@ -483,8 +483,10 @@ Port and bank controller
   discard walk runs.
 - Flit k of a message is written at its slot by one payload write. Its link
   write sets ``next_slot`` of slot k - 1 and leaves the rest 0, except the
-  closing entry, which is written once, by the next append or alone before
-  the offer. Every flit therefore costs at most one link write.
+  closing entry. That entry is written at most twice: alone before the offer
+  when the message is the only one in its chain, and again, with the same slot
+  link and now the descriptor, by the next append. Every flit therefore costs
+  at most one link write, and a message at most one more.
 - A message is appended to its class queue only after every payload and link
   write of its flits has been accepted.
 - Each class queue is two chains used alternately for appends and pops, so

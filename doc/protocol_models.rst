@@ -1,14 +1,6 @@
 Rhodolite-TRC protocol models
 =============================
 
-.. note::
-
-   The port pipeline model follows the RTL up to the change that moved a
-   queued message's link from its head slot to its closing entry (the last
-   slot but one), which brought the link writes to one per flit. That change
-   was checked by the top-level testbench at 16 sources, not yet by this
-   model; the model must be brought to it and run again.
-
 The credit, hold and ordering rules of the debug links, and the reassembly
 pipeline that they drive, are checked with two small Murphi models. We run
 them with rumur at the smallest sizes at which requests collide. The message
@@ -21,7 +13,9 @@ and found the counterexamples below. The port RTL then settled some of them
 differently, and the models now follow the RTL as built: ``trc_port`` with its
 context table, write buffer, completion queues and discard queue,
 ``trc_bank_ctrl``, the grant timing of ``trc_interleaver``, and
-``trc_rate_seq``.
+``trc_rate_seq``. In the pipeline model a queued message's link to the next
+message of its chain is in its closing entry, the link entry of its last slot
+but one, as in the RTL.
 
 ``protocol/run_models.sh`` installs rumur from the Debian package if it is
 missing, generates and compiles each checker (``cc -O2 -mcx16``), and runs it
@@ -30,10 +24,16 @@ or to the folder named by ``PROTOCOL_BUILD``. Besides the runs that must pass,
 it runs each model with one rule of the design taken back out, and such a run
 passes only if the model finds the counterexample of that rule again. An
 unexpected error, a missing or different expected error, a time-out, a missing
-tool or an unreadable result fails the script.
+tool or an unreadable result fails the script. The pipeline model also has
+``cover`` statements on the rarer paths, and rumur reports a cover that is
+never reached as an error, so such a run fails too.
 
 Results
 -------
+
+The figures below are from one run of ``protocol/run_models.sh`` over both
+models, after the pipeline model was brought to the closing-entry link, with
+``PROTOCOL_BUILD`` set to ``build/protocol3``.
 
 .. list-table::
    :header-rows: 1
@@ -45,34 +45,36 @@ Results
    * - ``link``
      - 2 sources, 2 classes, 5 slots, messages of up to 3 flits
      - 2,066,726
-     - 126 s
+     - 123 s
    * - ``link_4_slots``
      - as above with 4 slots, where rule 7 applies
      - 479,147
      - 19 s
    * - ``port_pipeline``
      - 2 sources, 1 class, 6 slots, write buffer of 8
-     - 277,638
-     - 32 s
+     - 487,752
+     - 54 s
    * - ``port_pipeline_2_classes``
      - 2 sources, 2 classes, 5 slots, write buffer of 8
-     - 968,128
-     - 103 s
+     - 2,087,024
+     - 208 s
    * - ``port_pipeline_4_slots``
      - 2 sources, 2 classes, 4 slots, where rule 7 applies
-     - 205,440
-     - 17 s
+     - 397,484
+     - 29 s
    * - ``port_pipeline_read_stall``
      - 2 sources, 1 class, 5 slots, with ``read_stall``
-     - 965,348
-     - 94 s
+     - 1,958,816
+     - 181 s
    * - ``port_pipeline_budget_4``
      - as ``port_pipeline`` with a write buffer of 4 and its budget
-     - 402,472
-     - 36 s
+     - 453,794
+     - 37 s
 
 Every run passes. The times are wall clock on 2 threads, without translation
-and compilation. The state counts repeat exactly from run to run.
+and compilation, and the whole script took 15 minutes with them. The longest
+run, ``port_pipeline_2_classes``, uses 208 s of its 300 s limit. The state
+counts repeat exactly from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -95,21 +97,19 @@ and compilation. The state counts repeat exactly from run to run.
    * - ``link_L5``
      - a port with rule 7 due is not drained (4 slots)
      - clocks change with a discard pending
-   * - ``port_pipeline_P1``
-     - the fence of a discard descriptor
-     - discard walk follows a link that was never written
-   * - ``port_pipeline_P2``
-     - the bypass of a waiting append write
-     - refill without a descriptor
    * - ``port_pipeline_P3``
-     - the direct head on append and pop
+     - an append waits while the port is popped
      - link write to a free slot
+   * - ``port_pipeline_P4``
+     - a lone head is not offered while its closing entry is open
+     - read follows a link that was never written
    * - ``port_pipeline_rule_7``
      - rule 7 (4 slots)
      - deadlock
 
-Each of these runs finds its error in a few seconds. It stops at the first
-error, so its state count depends on how the two threads share the search.
+Each of these runs finds its error within 16 seconds. It stops at the
+first error, so its state count depends on how the two threads share the
+search.
 
 Scaling
 -------
@@ -122,31 +122,34 @@ the design (36 x 7 = 252 < 256), and rule 7 is not built, as in the design. At
 4 slots every slot can be held by open messages, which is the case of 37
 sources or more, and rule 7 is built and breaks the deadlock.
 
-The write buffer budget does not scale faithfully. A queue head of n slots is
-offered only when busy + D + P + max(P1, n) <= 12 - 2b, where b is the
-buffer occupancy (see Rules as built). The 12 is 2 x 8 - 4, and the 4 is the
-grant latency in cycles, which the model has exactly and which does not shrink
-with the messages. A buffer of 4 entries under the same rule leaves a limit of
-4, so a 3-flit message is offered only with the banks idle and the buffer
-nearly empty. That budget is tight enough to hide P1 and P2 (both the fence
-and the bypass can be removed without an error), so the main runs keep the
-design's 8 entries and limit of 12 with the scaled messages, and every term of
-the budget as the RTL has it. Under that budget the model finds both
-counterexamples. ``port_pipeline_budget_4`` runs the tight budget to show that
-it never stops the port.
+The write buffer budget does not scale faithfully. A walk of n slots is
+offered only while load + n <= 12, where the load is twice the buffered flits
+plus the read cycles owed (see Rules as built). The 12 is 2 x 8 - 4, and the 4
+is the grant latency in cycles, which the model has exactly and which does not
+shrink with the messages. A buffer of 4 entries under the same rule leaves a
+limit of 4, so a 3-flit message is offered only with the banks idle and the
+buffer nearly empty. The main runs therefore keep the design's 8 entries and
+limit of 12 with the scaled messages, and every term of the budget as the RTL
+has it. ``port_pipeline_budget_4`` runs the tight budget to show that it never
+stops the port.
 
 For the same reason the runs cannot show a buffer overflow. Every waiting
 entry holds a slot, so 6 slots never fill 8 entries, and with 4 entries the
-model found none either. A run with one source, 8 slots and no budget at all
-did not finish within five minutes. The margin of the 8-entry buffer rests on
-the derivation in the Rhodolite-TRC specification (Write buffer and grant
+model found none either. The margin of the 8-entry buffer rests on the
+derivation in the Rhodolite-TRC specification (Write buffer and grant
 condition) and on the workload run of the testbench.
 
-The discard queue has one entry a slot in the model, so it cannot overflow
-there. Under the design's budget it never holds more than 2 descriptors at
-6 slots. Under the limit of 4 it holds more than 3, because walks wait for
-room while starts over open messages keep arriving. The design's 64 entries
-for 256 slots are not checked by these runs.
+Walks are short at this scale, since a discard walk covers at most 2 slots.
+A pop that meets its head's queue write still waiting at the link port,
+behind a read or a walk, is not reached (a cover on it was never hit at 6
+slots). For that reason the
+discard fence (P1) and the bypass of a waiting queue write (P2) can each be
+taken out without an error at these sizes, and both rest on the rules below
+and on the testbench. With either taken out at 7 slots, the checker explored
+more than 1.2 million states in five minutes without an error and without
+finishing. The discard queue has one entry a slot in the model, so
+it cannot overflow there, and the design's 64 entries for 256 slots are not
+checked by these runs.
 
 Message model
 -------------
@@ -239,15 +242,18 @@ takes, whether the interleaver grants, and ``read_stall`` for the next cycle
 
 The model contains the judged flit (the judge stage of ``trc_context_table``),
 the context table with the open order and the rule 7 step, the free bitmap,
-the write buffer entries with their payload and link parts, the payload and
-link write ports, the discard queue with a fence for each descriptor, the two
-chains of each class (count, head, tail head slot and second slot, refill
-wait, count of refills to ignore), the append, pop and refill turns,
-``cq_valid``, ``cq_desc``, ``dd_valid``, the budget registers, the
-interleaver's pop register and tick count, and the bank controller with its
-message read, discard walk, ``release`` and ``refill``. The link bank and
-payload bank hold the real link entries and, for each slot, the message and
-position of the flit written there.
+the write buffer entries with their payload and link parts, the append
+register and its spare, the payload and link write ports, the tracking of the
+queue write at the link port (chain and depth), the discard queue with a fence
+for each descriptor and the registered retirement, the two chains of each
+class (count, head, the tail's closing slot and last slot, whether the tail's
+closing entry is still open, refill wait, count of refills to ignore), the
+append, pop and refill turns, ``cq_valid``, ``cq_desc``, ``dd_valid``, the
+budget's load and the slots granted in the last cycle, the interleaver's pop
+register and tick count, and the bank controller with its message read,
+discard walk, ``release`` and ``refill``. The link bank and payload bank hold
+the real link entries and, for each slot, the message and position of the
+flit written there.
 
 The pipeline runs as follows.
 
@@ -260,12 +266,19 @@ The pipeline runs as follows.
   each flit of the message. ``read_stall`` stops the ticks, and one cycle
   later the read.
 - ``dd_accept`` is 1 while no discard walk runs. ``release`` and ``refill``
-  reach the port one cycle after the read, the refill straight from the link
-  bank's output.
+  reach the port one cycle after the read. The refill comes straight from the
+  link bank's output after the read of the closing entry, which is the last
+  slot but one, or the only slot of a one-flit message.
 - A buffer entry retires in order once its payload write and its link part
-  have been written. An entry with ``end`` retires together with its queue
-  append, which needs the link write port if its chain is not empty. Appends
-  go to the link write port ahead of link parts.
+  have been written. The last flit of a message has no link part. It retires
+  into the append register, or into the spare behind it, where it waits for
+  its append.
+- An append is taken in a cycle without a pop. To an empty chain it makes the
+  message the head. To any other chain it writes the tail's closing entry as
+  ``{tail_last_slot, 1, descriptor}``. A chain that holds one message whose
+  closing entry is still open gets it written alone as ``{last_slot, 0, 0}``
+  once no link part waits and no append to that chain is waiting. Queue
+  writes go to the link write port ahead of link parts.
 - ``cq_valid`` and ``dd_valid`` are registered and obey the budget.
 
 The model checks the following.
@@ -273,18 +286,28 @@ The model checks the following.
 - A message read reaches only slots of that message, each holding the flit
   of its position, written before the read. A discard walk reaches only slots
   of the abandoned message. Every link followed has been written.
-- A link part is written only into a slot of its own message, and an append
-  only into the head slot of a queued message.
-- Every refill that the port takes carries a descriptor, and no refill comes
-  that the port does not expect.
+- A link part is written only into an unwritten entry of a slot of its own
+  message. A queue write goes only into a slot of the chain's tail message,
+  never changes the slot link already in the entry, and carries a descriptor
+  at most once.
+- Every payload write lands in a slot of its own message, so no write of an
+  abandoned flit follows its walk.
+- Every refill that the port takes carries a descriptor, no refill comes that
+  the port does not expect, and a chain is never popped and refilled in one
+  cycle.
 - The offer does not change between grant and pop, the port pops the message
   that was granted, and messages are granted in the order in which they
   completed within their class.
-- A slot is free exactly when no message owns it, the partner's credits plus
-  the slots in use plus the judged flit equal the slot count, and the budget's
-  busy count equals the slots still owed to reads and walks.
+- A slot is free exactly when no message owns it, and the partner's credits
+  plus the slots in use plus the judged flit equal the slot count.
+- The budget's load plus the slots granted in the last cycle equals twice the
+  buffered flits plus the slots still owed to reads and walks.
 - No admitted flit finds the write buffer full (see Scaling).
 - No state is stuck.
+- These paths are reached: a closing entry written alone, a closing entry
+  written again by an append, a pop that meets its head's queue write in the
+  cycle in which the write is accepted, a chain head refilled, and a discard
+  walk taken.
 
 The model leaves out:
 
@@ -298,16 +321,19 @@ The model leaves out:
 - ``read_stall`` in all runs but ``port_pipeline_read_stall``;
 - other ports, which show only as cycles without a grant or with
   ``read_stall``;
+- a queue write still waiting at the link port when its head is popped, and
+  with it the dropped write (``lw_cancel``), which these sizes do not reach
+  (see Scaling);
 - the buffer overflow margin and the depth of the discard queue (see
   Scaling).
 
 We had to decide:
 
 - Released slots lose their link entry and payload in the model, so a read of
-  a slot that was not written since is caught. A payload write of an
-  abandoned flit that lands after its slot has been walked leaves the payload
-  undefined, since the new owner's write follows it in order.
+  a slot that was not written since is caught.
 - The allocator may take any free slot. This covers find-first-free.
+- The closing entry of a one-flit message is its only slot, and its slot link
+  points at itself. No read follows it.
 
 Rules as built
 --------------
@@ -324,27 +350,36 @@ The RTL settles the cases below as follows, and the models check these rules.
   sent once ``hold_request`` is low. A core reset outside a switch raises
   ``hold_request`` and holds it for 16 cycles after the reset ends. During a
   switch the sequence goes on.
-- Discard fence (P1). A discard descriptor keeps the number of link parts
-  ahead of it in the write buffer and is offered only when all of them have
-  been written.
-- Bypass of a waiting append write (P2). ``cq_valid`` is registered, so the
-  interleaver can pop a head while the append write into that head's slot
-  still waits at the link write port. The port then takes the chain's next
-  head from the write's descriptor, cancels the write, and ignores the refill
-  of that pop. ``cq_valid`` is also 0 while such a write is seen, but the
-  model passes without that term, so the bypass alone keeps a pop from
-  overtaking an append.
-- Direct head (P3). An append to a chain of one message that is popped in the
-  same cycle makes the new message the chain's head, with no link write, and
-  the refill of that pop is ignored.
-- Budget. A queue head of n slots is offered only when busy + D + P +
-  max(P1, n) <= 12 - 2b. Here busy is the slots granted or taken for a walk
-  and not yet released, D the slots of the discard descriptor offered in this
-  cycle, P the largest message offered in the last cycle, P1 the largest
-  message offered in this cycle (0 in a cycle with a pop), and b the buffer
-  occupancy. A discard descriptor of n slots uses the same bound with P + P1
-  in place of max(P1, n). No message is offered while a discard descriptor is
-  ready. The model passes without that term, which only serves the budget.
+- Discard fence (P1). A discard descriptor keeps the number of write buffer
+  entries present when its message was abandoned, less those retired since,
+  counted from the registered retirement. It is offered only when all of them
+  have retired, so every payload and link write of the message is in the
+  banks. The descriptor registers show a new head one cycle after it arrives
+  or after a walk is taken, and message offers are held from the cycle in
+  which the head has one retirement left.
+- Bypass of a waiting queue write (P2). The port tracks the queue write at its
+  link port by chain and by the number of messages ahead of the one whose
+  closing entry it writes. A head whose closing entry is being written is not
+  offered. Because ``cq_valid`` is registered, a pop can still meet such a
+  write loaded in the cycle before. The port then takes the chain's next head
+  from the write's descriptor, drops the write if it still waits, and ignores
+  the refill of that pop. The model passes without the block on the offer,
+  because the bypass alone keeps such a pop correct.
+- Append after a pop (P3). An append waits one cycle whenever the port is
+  popped, so that it sees its chain as the pop leaves it.
+- Closing entry before the offer (P4). A chain that holds one message whose
+  closing entry is open does not offer it. The entry is written alone, and a
+  later append writes it again with the same slot link and the next message's
+  descriptor, so a closing entry is written at most twice.
+- Budget. The port keeps one running load, twice the buffered flits plus the
+  read cycles owed to walks granted or accepted and not yet released. A pop or
+  an accepted discard enters the load one cycle late, and no offer is made in
+  that cycle. A walk of n slots is offered while load + n <= 12. A message is
+  offered alone only if every message offered now also fits, and after a pop
+  its length is added to that of the popped message. A discard descriptor
+  must fit together with every message offered now, or with the popped one.
+  No message is offered while a discard descriptor is offered or will be
+  ready within one retirement.
 
 Counterexamples and rule changes
 --------------------------------
@@ -414,36 +449,43 @@ that takes the rule back out and finds the counterexample again.
        after it, and the walk reads the head's link entry before it is
        written.
      - Discard fence.
-     - ``port_pipeline_P1``
+     - none, not found again at these sizes (see Scaling)
    * - P2, read overtakes an append
-     - Chain A holds m1, a 2-flit message, and chain B holds m2. m3
-       completes, and its append to A loads the link write into m1's head
-       slot in the cycle in which ``cq_valid`` for m1 is registered. The
-       interleaver grants m1, and a discard walk holds the link bank, so the
-       write still waits at the pop. Without the bypass the port waits for a
-       refill, the head read returns m1's entry without a descriptor, and m3
-       is lost.
-     - Bypass of a waiting append write.
-     - ``port_pipeline_P2``
+     - Chain A holds m1 and chain B holds m2. m3 completes, and its append
+       to A loads the write of m1's queue link in the cycle in which
+       ``cq_valid`` for m1 is registered. The interleaver grants m1, and a
+       discard walk holds the link bank, so the write still waits at the pop.
+       Without the bypass the port waits for a refill, the read returns m1's
+       entry without a descriptor, and m3 is lost.
+     - Bypass of a waiting queue write.
+     - none, not found again at these sizes (see Scaling)
    * - P3, append and pop in one cycle
-     - Chain A holds m1 alone and chain B holds m2. m3 retires in the cycle
-       in which m1 is popped, and its append to A sees one message there. An
-       append that writes m1's head slot, as one to a non-empty chain does,
-       waits behind the read of m1 and lands after m1's slot has been
+     - Chain A holds m1 alone, a one-flit message, and chain B holds m2. m1
+       is popped in the cycle in which m3's append to A is taken. The append
+       sees one message in A and loads the write of m1's closing entry. The
+       write waits behind the read of m1 and lands after m1's slot has been
        released, and m3 is lost.
-     - Direct head.
+     - Append after a pop.
      - ``port_pipeline_P3``
+   * - P4, closing entry open at the offer
+     - A message of two or three flits completes alone in its chain. Its last
+       flit leaves the link to the last slot to the closing entry, which has
+       not been written yet when the head is offered. The read of the last
+       slot but one finds no link to the last slot.
+     - Closing entry before the offer.
+     - ``port_pipeline_P4``
 
 The models first fixed P2 by holding ``cq_valid`` at 0 while an append to the
 chain in turn waited, and P3 by delaying such an append by one cycle. Before
 that, P2 was fixed by making an append wait while the only message of its
 chain was offered. The wait has no bound while the interleaver serves other
-ports, and it stops the write buffer, so it was dropped. The RTL settled both
-cases without a wait, and the model now has the RTL's rules in place of its
-own. The model also first offered a discard descriptor only once every write
-of its flits had been accepted. The walk reads only the link bank, and a later
-payload write to a reused slot stays behind the abandoned one in the write
-buffer, so the RTL waits for the link parts alone, and the model agrees.
+ports, and it stops the write buffer, so it was dropped. The RTL first settled
+P3 with a direct head, which made an append to a chain of one message popped
+in the same cycle the chain's head at once. When the queue link moved from the
+head slot to the closing entry, the RTL took the one-cycle wait on every pop
+instead, and the model follows it. The model also first offered a discard
+descriptor only once every link part ahead of it had been written. The RTL now
+waits for every buffer entry ahead of it to retire, and the model agrees.
 
 For L4 we tried two smaller fixes first, and the model rejected both. With
 the synchronizer reset to 1, a core reset with no switch in progress raises
@@ -496,4 +538,8 @@ the default number of sources allows, besides its model run.
      - ``review``: two chains of one class each hold a message, and a third
        completes 0 to 7 cycles after them while the first is offered, also
        with the sink stalled and the bank reading. The run does not report
-       whether the bypass and the direct head were hit.
+       whether the bypass and the append wait were hit.
+   * - P4
+     - none yet. The case to add: a message of two to eight flits completes
+       alone in its chain while link parts of other messages wait at the link
+       port, with the sink idle, and its payload is checked.

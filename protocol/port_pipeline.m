@@ -15,8 +15,7 @@ type
   credit_t: 0..SLOTS;
   length_t: 0..MAX_FLITS;
   buffer_count_t: 0..BUFFER;
-  fence_t: 0..BUFFER+1;
-  budget_t: -64..64;
+  load_t: 0..63;
   port_state_t: enum {WAITING, ISSUED, WRITTEN};
 
   descriptor_t: record
@@ -44,7 +43,6 @@ type
     class: class_t;
     count: length_t;
     head: slot_t;
-    second: slot_t;
     tail: slot_t;                -- last slot
     age: 0..SOURCES-1;
   end;
@@ -54,34 +52,54 @@ type
     message: slot_t;             -- head slot of the flit's message
     index: length_t;
     payload: port_state_t;
-    link: boolean;               -- sets next_slot of the previous slot
-    link_slot: slot_t;
+    linked: boolean;             -- not the first flit of its message
+    link_slot: slot_t;           -- previous slot of the message
+    link: boolean;               -- a link part, which the last flit leaves to its closing entry
     link_state: port_state_t;
     last: boolean;
     class: class_t;
     descriptor: descriptor_t;
-    second: slot_t;
+  end;
+
+  append_t: record
+    class: class_t;
+    descriptor: descriptor_t;
+    closing: slot_t;             -- last slot but one, or the only slot
+    last: slot_t;
+    pending: boolean;            -- closing entry still to be written
   end;
 
   link_write_t: record
     valid: boolean;
-    append: boolean;
+    chain: boolean;              -- a closing entry, from an append or alone
+    message: slot_t;             -- owner of the slot written, for the checks
     slot: slot_t;
     entry: link_entry_t;
+  end;
+
+  chain_write_t: record
+    pending: boolean;
+    class: class_t;
+    chain: chain_t;
+    depth: credit_t;             -- messages ahead of the one whose entry is written
+    has_descriptor: boolean;
+    descriptor: descriptor_t;
   end;
 
   discard_t: record
     head: slot_t;
     count: length_t;
-    fence: fence_t;              -- older link parts still to be written
+    fence: buffer_count_t;       -- older buffer entries still to retire
   end;
 
   chain_state_t: record
     count: credit_t;
     head_valid: boolean;
     head: descriptor_t;
-    tail_head: slot_t;
-    tail_second: slot_t;
+    tail_closing: slot_t;
+    tail_last: slot_t;
+    tail_message: slot_t;        -- head slot of the tail, for the checks
+    tail_pending: boolean;
     refill_wait: boolean;
     refill_skip: 0..3;
   end;
@@ -144,9 +162,14 @@ var
   free: array [slot_t] of boolean;
   buffer: array [0..BUFFER-1] of entry_t;
   buffer_count: buffer_count_t;
+  appends: array [0..1] of append_t;   -- append register and its spare
+  append_count: 0..2;
   lw: link_write_t;
+  chain_write: chain_write_t;
   discards: array [0..SLOTS-1] of discard_t;
   discard_count: 0..SLOTS;
+  head_loaded: boolean;          -- the discard descriptor registers show the head entry
+  retired: boolean;              -- a buffer entry retired in the previous cycle
   dd_valid: boolean;
   chain: array [class_t] of array [chain_t] of chain_state_t;
   append_turn: array [class_t] of chain_t;
@@ -154,8 +177,8 @@ var
   refill_turn: array [class_t] of chain_t;
   cq_valid: array [class_t] of boolean;
   cq_desc: array [class_t] of descriptor_t;
-  busy: credit_t;                -- slots granted or taken for a walk, not yet released
-  pop_reserve: length_t;         -- largest offer of the previous cycle
+  load: load_t;                  -- twice the buffered flits and the read cycles owed
+  pending_slots: 0..2*MAX_FLITS; -- reads granted in the previous cycle
 
   -- INTERLEAVER
   pop: pop_t;                    -- cq_pop at the port, start_valid at the bank controller
@@ -227,17 +250,23 @@ begin
   return a.source = b.source & a.length = b.length & a.head = b.head;
 end;
 
--- Link parts still queued or at the link write port
-function link_pending(): fence_t;
-var total: fence_t;
+-- Budget of the banks: a walk of n more slots fits while the load plus n stays
+-- within twice the buffer entries less the grant latency
+function fits(slots: 0..3*MAX_FLITS): boolean;
 begin
-  total := 0;
+  return load + slots <= 2 * BUFFER - LATENCY;
+end;
+
+function link_parts_waiting(): boolean;
+begin
   for e := 0 to BUFFER - 1 do
     if e < buffer_count then
-      if buffer[e].link & buffer[e].link_state != WRITTEN then total := total + 1; end;
+      if buffer[e].link then
+        if buffer[e].link_state = WAITING then return true; end;
+      end;
     end;
   end;
-  return total;
+  return false;
 end;
 
 procedure close(source: source_t);
@@ -255,7 +284,7 @@ begin
   context[source].open := false;
 end;
 
-procedure abandon(source: source_t; fence: fence_t);
+procedure abandon(source: source_t; fence: buffer_count_t);
 begin
   assert discard_count < SLOTS "discard queue overflow";
   undefine discards[discard_count];
@@ -274,15 +303,18 @@ procedure cycle(send: boolean; source: source_t; start: boolean; last: boolean; 
                 slot: slot_t; offer: boolean; stall_next: boolean);
 var old_chain: array [class_t] of array [chain_t] of chain_state_t;
     old_lw: link_write_t;
+    old_write: chain_write_t;
+    old_pop_turn: array [class_t] of chain_t;
+    old_refill_turn: array [class_t] of chain_t;
     open_before: credit_t;
-    offered: length_t;
+    count_before: buffer_count_t;
+    discards_before: 0..SLOTS;
     tick_base: length_t;
-    room: budget_t;
-    new_busy: budget_t;
     read_cycle: boolean;
     discard_cycle: boolean;
     pw_accept: boolean;
     lw_accept: boolean;
+    lw_free: boolean;
     dd_taken: boolean;
     read_slot: slot_t;
     new_read: read_t;
@@ -290,29 +322,43 @@ var old_chain: array [class_t] of array [chain_t] of chain_state_t;
     new_release: release_t;
     new_refill: refill_t;
     new_pop: pop_t;
-    new_lw: link_write_t;
-    pw_valid: boolean;
-    lw_part_done: boolean;
-    lw_free: boolean;
-    pop_capture: boolean;
-    pop_with_append: boolean;
-    head_done: boolean;
-    is_last: boolean;
-    retire: boolean;
-    append_fire: boolean;
-    append_load: boolean;
-    append_write_needed: boolean;
+    hold: boolean;
+    new_pending: 0..2*MAX_FLITS;
+    new_load: 0..80;
+    offered_fits: boolean;
+    discard_budget: boolean;
+    fence_head: buffer_count_t;
+    head_ready: boolean;
+    ready_next: boolean;
+    ready_soon: boolean;
+    capture: boolean;
+    append_valid: boolean;
     append_class: class_t;
     append_chain: chain_t;
+    append_nonempty: boolean;
+    append_write: boolean;
+    append_ready: boolean;
+    append_take: boolean;
+    close_any: boolean;
+    close_class: class_t;
+    close_chain: chain_t;
+    close_write: boolean;
+    chain_write_valid: boolean;
+    chain_write_done: boolean;
     appended: boolean;
+    direct: boolean;
     popped: boolean;
     refilled: boolean;
     skipped: boolean;
+    used: boolean;
+    blocked: boolean;
+    head_fits: boolean;
+    refill_fits: boolean;
+    turn: chain_t;
+    head_done: boolean;
+    retire: boolean;
+    pushed: boolean;
     found: boolean;
-    fence: fence_t;
-    ready_next: boolean;
-    largest: length_t;
-    writing: boolean;
     flit: flit_t;
     oldest: source_t;
     class_granted: class_t;
@@ -321,7 +367,12 @@ var old_chain: array [class_t] of array [chain_t] of chain_state_t;
 begin
   old_chain := chain;
   old_lw := lw;
+  old_write := chain_write;
+  old_pop_turn := pop_turn;
+  old_refill_turn := refill_turn;
   open_before := open_slots();
+  count_before := buffer_count;
+  discards_before := discard_count;
   undefine new_release;
   new_release.valid := false;
   undefine new_refill;
@@ -331,25 +382,7 @@ begin
   new_read := read;
   new_discard_walk := discard_walk;
   order_update := false;
-  append_class := 0;
-  append_chain := 0;
-
-  -- BUDGET, from the registers of this cycle
-  offered := 0;
-  if !pop.valid then
-    for c: class_t do
-      if cq_valid[c] then
-        if cq_desc[c].length > offered then offered := cq_desc[c].length; end;
-      end;
-    end;
-  end;
-  dd_taken := dd_valid & !discard_walk.active;
-  room := 2 * BUFFER - LATENCY - 2 * buffer_count - busy - pop_reserve;
-  if dd_valid then room := room - discards[0].count; end;
-  new_busy := busy;
-  if pop.valid then new_busy := new_busy + pop.descriptor.length; end;
-  if dd_taken then new_busy := new_busy + discards[0].count; end;
-  if release.valid then new_busy := new_busy - 1; end;
+  pushed := false;
 
   -- INTERLEAVER: strict priority between classes
   if offer then
@@ -386,6 +419,7 @@ begin
   discard_cycle := discard_walk.active & !read_cycle;
   pw_accept := !read_cycle;
   lw_accept := !read_cycle & !discard_cycle;
+  dd_taken := dd_valid & !discard_walk.active;
 
   if read_cycle then
     read_slot := read.slot;
@@ -394,7 +428,9 @@ begin
     assert !isundefined(payload_bank[read_slot].index) "flit read before it was written";
     assert payload_bank[read_slot].message = read.descriptor.head &
            payload_bank[read_slot].index = read.position + 1 "wrong flit read";
-    if read.position = 0 then
+
+    -- The closing entry carries the queue link
+    if read.position + 2 = read.descriptor.length | read.descriptor.length = 1 then
       new_refill.valid := true;
       new_refill.class := read.class;
       new_refill.entry := link_bank[read_slot];
@@ -433,6 +469,7 @@ begin
     new_read.slot := pop.descriptor.head;
     new_read.position := 0;
   end;
+  cover dd_taken "discard walk taken";
   if dd_taken then
     new_discard_walk.active := true;
     new_discard_walk.head := discards[0].head;
@@ -442,167 +479,233 @@ begin
   end;
 
   -- BANK WRITES
-  pw_valid := false;
   for e := 0 to BUFFER - 1 do
     if e < buffer_count then
-      if buffer[e].payload = ISSUED then
-        pw_valid := true;
-        if pw_accept then
-          buffer[e].payload := WRITTEN;
-          if !free[buffer[e].slot] & owner[buffer[e].slot] = buffer[e].message then
-            payload_bank[buffer[e].slot].message := buffer[e].message;
-            payload_bank[buffer[e].slot].index := buffer[e].index;
-          else
-            -- The flit's message was abandoned and walked, and its slot may be
-            -- taken again. The new flit's own write follows in order.
-            undefine payload_bank[buffer[e].slot];
-          end;
-        end;
+      if buffer[e].payload = ISSUED & pw_accept then
+        buffer[e].payload := WRITTEN;
+        assert !free[buffer[e].slot] & owner[buffer[e].slot] = buffer[e].message
+               "payload written to a slot of another message";
+        payload_bank[buffer[e].slot].message := buffer[e].message;
+        payload_bank[buffer[e].slot].index := buffer[e].index;
       end;
     end;
   end;
 
-  lw_part_done := false;
   if lw.valid & lw_accept then
     assert !free[lw.slot] "link write to a free slot";
-    if lw.append then
-      assert owner[lw.slot] = lw.slot "append written to a slot that is not a queued head";
-      link_bank[lw.slot].descriptor := lw.entry.descriptor;
-      link_bank[lw.slot].valid := true;
-      link_bank[lw.slot].next := lw.entry.next;
+    assert owner[lw.slot] = lw.message "link written to a slot of another message";
+    if lw.chain then
+      -- A lone message's closing entry may be written alone and then again
+      -- by the next append, with the same slot link
+      if !isundefined(link_bank[lw.slot].next) then
+        assert link_bank[lw.slot].next = lw.entry.next "closing entry changes its slot link";
+        assert !link_bank[lw.slot].valid "closing entry written twice with a descriptor";
+        cover true "closing entry written again by an append";
+      end;
+      link_bank[lw.slot] := lw.entry;
     else
-      lw_part_done := true;
+      assert isundefined(link_bank[lw.slot].next) "link part written over a written entry";
       for e := 0 to BUFFER - 1 do
         if e < buffer_count then
           if buffer[e].link then
             if buffer[e].link_state = ISSUED then
-              assert owner[lw.slot] = buffer[e].message "link written to a slot of another message";
               buffer[e].link_state := WRITTEN;
             end;
           end;
         end;
       end;
-      undefine link_bank[lw.slot];
-      link_bank[lw.slot].next := lw.entry.next;
-      link_bank[lw.slot].valid := false;
+      link_bank[lw.slot] := lw.entry;
     end;
   end;
+  lw_free := !lw.valid | lw_accept;
 
-  -- PORT: pop, and the bypass of a waiting append write
-  pop_capture := false;
+  -- PORT: retirement of the buffer head, blocked for a last flit while the
+  -- append register and its spare are both full
+  retire := false;
+  if buffer_count > 0 then
+    head_done := buffer[0].payload = WRITTEN & (!buffer[0].link | buffer[0].link_state = WRITTEN);
+    retire := head_done & !(buffer[0].last & append_count = 2);
+  end;
+
+  -- PORT: append, closing write and the bypass of a waiting queue write
+  capture := false;
   if pop.valid then
     assert !isundefined(cq_desc[pop.class].head) "the offer changed between grant and pop";
     assert same(cq_desc[pop.class], pop.descriptor) "the offer changed between grant and pop";
-    alias popped_chain: old_chain[pop.class][pop_turn[pop.class]] do
-      assert popped_chain.head_valid "pop of an empty chain head";
-      assert same(popped_chain.head, pop.descriptor) "pop of another message";
-      if lw.valid & lw.append & popped_chain.count > 1 then
-        pop_capture := lw.slot = popped_chain.head.head;
-      end;
+    if old_write.pending then
+      capture := old_write.has_descriptor & old_write.depth = 0 &
+                 old_write.class = pop.class & old_write.chain = pop_turn[pop.class];
     end;
   end;
-  lw_free := !lw.valid | lw_accept | pop_capture;
 
-  -- PORT: retirement of the buffer head
-  head_done := false;
-  is_last := false;
-  append_write_needed := false;
-  pop_with_append := false;
-  if buffer_count > 0 then
-    head_done := buffer[0].payload = WRITTEN & (!buffer[0].link | buffer[0].link_state = WRITTEN);
-    is_last := buffer[0].last;
-    if is_last then
-      append_class := buffer[0].class;
-      append_chain := append_turn[append_class];
-      if pop.valid then
-        pop_with_append := pop.class = append_class & pop_turn[append_class] = append_chain &
-                           old_chain[append_class][append_chain].count = 1;
+  append_valid := append_count > 0;
+  append_nonempty := false;
+  append_class := 0;
+  append_chain := 0;
+  if append_valid then
+    append_class := appends[0].class;
+    append_chain := append_turn[append_class];
+    append_nonempty := old_chain[append_class][append_chain].count != 0;
+  end;
+  append_write := append_valid & append_nonempty;
+
+  -- An append waits while the port is popped, so that it sees its chain as
+  -- the pop leaves it
+  append_ready := append_valid & !pop.valid;
+
+  close_any := false;
+  close_class := 0;
+  close_chain := 0;
+  for c: class_t do
+    for k: chain_t do
+      if !close_any & old_chain[c][k].count = 1 then
+        if old_chain[c][k].tail_pending & !(append_valid & append_class = c & append_chain = k) then
+          close_any := true;
+          close_class := c;
+          close_chain := k;
+        end;
       end;
-      append_write_needed := old_chain[append_class][append_chain].count != 0 & !pop_with_append;
     end;
   end;
-  retire := head_done & (!is_last | !append_write_needed | lw_free);
-  append_fire := retire & is_last;
-  append_load := append_fire & append_write_needed;
+
+  close_write := close_any & !link_parts_waiting() & !append_write;
+  chain_write_valid := (append_write & append_ready) | close_write;
+  cover close_write & lw_free "closing entry written alone";
+  cover capture & lw_free "pop meets its head's queue write as it is written";
+  chain_write_done := chain_write_valid & lw_free;
+  append_take := append_ready & (!append_nonempty | chain_write_done);
 
   -- PORT: chain update
   for c: class_t do
     for k: chain_t do
       alias old: old_chain[c][k]; target: chain[c][k] do
-        appended := append_fire & append_class = c & append_turn[c] = k;
+        appended := append_ready & append_class = c & append_chain = k &
+                    (old.count = 0 | lw_free);
+        direct := appended & old.count = 0;
         popped := pop.valid & pop.class = c & pop_turn[c] = k;
         refilled := refill.valid & refill.class = c & refill_turn[c] = k;
         skipped := refilled & old.refill_skip != 0;
+        used := refilled & old.refill_skip = 0 & old.refill_wait;
+        assert !(refilled & old.refill_skip = 0 & !old.refill_wait) "refill that no chain waits for";
+        assert !(popped & used) "pop and refill of one chain in one cycle";
 
-        target.count := old.count + (appended ? 1 : 0) - (popped ? 1 : 0);
-        target.refill_skip := old.refill_skip - (skipped ? 1 : 0);
-
-        if popped then
-          if old.count = 1 then
-            -- an append in the same cycle becomes the head at once
-            target.head_valid := appended;
-            if appended then
-              target.head := buffer[0].descriptor;
-            else
-              undefine target.head;
-            end;
-            assert target.refill_skip < 3 "refill skip count overflow";
-            target.refill_skip := target.refill_skip + 1;
-          elsif pop_capture then
-            assert lw.entry.valid "captured append write without a descriptor";
-            target.head := lw.entry.descriptor;
-            assert target.refill_skip < 3 "refill skip count overflow";
-            target.refill_skip := target.refill_skip + 1;
-          else
-            target.head_valid := false;
-            undefine target.head;
-            target.refill_wait := true;
-          end;
-        elsif appended & old.count = 0 then
-          target.head_valid := true;
-          target.head := buffer[0].descriptor;
+        if appended then
+          target.count := old.count + 1;
+        elsif popped then
+          target.count := old.count - 1;
         end;
 
-        if refilled & !skipped then
-          assert old.refill_wait "refill that no chain waits for";
+        if popped & (old.count = 1 | capture) then
+          if !skipped then
+            assert old.refill_skip < 3 "refill skip count overflow";
+            target.refill_skip := old.refill_skip + 1;
+          end;
+        elsif skipped then
+          target.refill_skip := old.refill_skip - 1;
+        end;
+
+        if used then
           assert !isundefined(refill.entry.valid) "refill without a descriptor";
           assert refill.entry.valid "refill without a descriptor";
+          cover true "chain head refilled";
           target.head_valid := true;
           target.head := refill.entry.descriptor;
           target.refill_wait := false;
+        elsif popped then
+          assert old.head_valid "pop of an empty chain head";
+          assert same(old.head, pop.descriptor) "pop of another message";
+          target.head_valid := capture;
+          target.refill_wait := old.count != 1 & !capture;
+          if capture then
+            target.head := old_write.descriptor;
+          else
+            undefine target.head;
+          end;
+        elsif direct then
+          target.head_valid := true;
+          target.head := appends[0].descriptor;
         end;
 
         if appended then
-          target.tail_head := buffer[0].descriptor.head;
-          target.tail_second := buffer[0].second;
+          target.tail_closing := appends[0].closing;
+          target.tail_last := appends[0].last;
+          target.tail_message := appends[0].descriptor.head;
+          target.tail_pending := appends[0].pending;
+        elsif close_write & chain_write_done & close_class = c & close_chain = k then
+          target.tail_pending := false;
         end;
         if target.count = 0 then
-          undefine target.tail_head;
-          undefine target.tail_second;
+          undefine target.tail_closing;
+          undefine target.tail_last;
+          undefine target.tail_message;
+          undefine target.tail_pending;
         end;
       end;
     end;
   end;
 
+  -- PORT: queue write at the link port
+  if chain_write_done then
+    undefine chain_write;
+    chain_write.pending := true;
+    chain_write.has_descriptor := append_write;
+    if append_write then
+      chain_write.class := append_class;
+      chain_write.chain := append_chain;
+      chain_write.depth := old_chain[append_class][append_chain].count - 1;
+      chain_write.descriptor := appends[0].descriptor;
+    else
+      chain_write.class := close_class;
+      chain_write.chain := close_chain;
+      chain_write.depth := 0;
+    end;
+  elsif capture | (old_lw.valid & old_lw.chain & lw_accept) then
+    undefine chain_write;
+    chain_write.pending := false;
+  elsif old_write.pending & pop.valid then
+    if pop.class = old_write.class & old_pop_turn[pop.class] = old_write.chain &
+       old_write.depth != 0 then
+      chain_write.depth := old_write.depth - 1;
+    end;
+  end;
+
   for c: class_t do
-    if append_fire & append_class = c then append_turn[c] := 1 - append_turn[c]; end;
+    if append_take & append_class = c then append_turn[c] := 1 - append_turn[c]; end;
     if pop.valid & pop.class = c then pop_turn[c] := 1 - pop_turn[c]; end;
     if refill.valid & refill.class = c then refill_turn[c] := 1 - refill_turn[c]; end;
   end;
 
-  -- PORT: link write port, appends ahead of link parts
-  new_lw := lw;
-  if append_load then
-    undefine new_lw;
-    new_lw.valid := true;
-    new_lw.append := true;
-    new_lw.slot := old_chain[append_class][append_chain].tail_head;
-    new_lw.entry.next := old_chain[append_class][append_chain].tail_second;
-    new_lw.entry.valid := true;
-    new_lw.entry.descriptor := buffer[0].descriptor;
-  elsif lw_free then
-    undefine new_lw;
-    new_lw.valid := false;
+  -- PORT: link write port, queue writes ahead of link parts. A write that a
+  -- pop captured only empties the port.
+  if !lw_free then
+    if capture then
+      assert lw.chain "captured write is not a queue write";
+      undefine lw;
+      lw.valid := false;
+    end;
+  elsif chain_write_valid then
+    undefine lw;
+    lw.valid := true;
+    lw.chain := true;
+    if append_write then
+      alias tail: old_chain[append_class][append_chain] do
+        lw.message := tail.tail_message;
+        lw.slot := tail.tail_closing;
+        lw.entry.next := tail.tail_last;
+        lw.entry.valid := true;
+        lw.entry.descriptor := appends[0].descriptor;
+      end;
+    else
+      alias tail: old_chain[close_class][close_chain] do
+        lw.message := tail.tail_message;
+        lw.slot := tail.tail_closing;
+        lw.entry.next := tail.tail_last;
+        lw.entry.valid := false;
+      end;
+    end;
+  else
+    undefine lw;
+    lw.valid := false;
     found := false;
     for e := 0 to BUFFER - 1 do
       if e < buffer_count & !found then
@@ -610,21 +713,26 @@ begin
           if buffer[e].link_state = WAITING then
             found := true;
             buffer[e].link_state := ISSUED;
-            new_lw.valid := true;
-            new_lw.append := false;
-            new_lw.slot := buffer[e].link_slot;
-            new_lw.entry.next := buffer[e].slot;
-            new_lw.entry.valid := false;
+            lw.valid := true;
+            lw.chain := false;
+            lw.message := buffer[e].message;
+            lw.slot := buffer[e].link_slot;
+            lw.entry.next := buffer[e].slot;
+            lw.entry.valid := false;
           end;
         end;
       end;
     end;
   end;
-  lw := new_lw;
 
   -- PORT: payload write port
-  if !pw_valid | pw_accept then
-    found := false;
+  found := false;
+  for e := 0 to BUFFER - 1 do
+    if e < buffer_count then
+      if buffer[e].payload = ISSUED then found := true; end;
+    end;
+  end;
+  if !found then
     for e := 0 to BUFFER - 1 do
       if e < buffer_count & !found then
         if buffer[e].payload = WAITING then
@@ -635,8 +743,26 @@ begin
     end;
   end;
 
-  -- PORT: buffer head retired
+  -- PORT: append register and spare
+  if append_take then
+    appends[0] := appends[1];
+    undefine appends[1];
+    append_count := append_count - 1;
+  end;
   if retire then
+    if buffer[0].last then
+      undefine appends[append_count];
+      appends[append_count].class := buffer[0].class;
+      appends[append_count].descriptor := buffer[0].descriptor;
+      appends[append_count].last := buffer[0].slot;
+      appends[append_count].pending := buffer[0].linked;
+      if buffer[0].linked then
+        appends[append_count].closing := buffer[0].link_slot;
+      else
+        appends[append_count].closing := buffer[0].slot;
+      end;
+      append_count := append_count + 1;
+    end;
     for e := 0 to BUFFER - 2 do
       buffer[e] := buffer[e + 1];
     end;
@@ -644,7 +770,40 @@ begin
     buffer_count := buffer_count - 1;
   end;
 
-  -- PORT: discard queue
+  -- PORT: discard queue. A descriptor waits until every buffer entry present
+  -- at the abandon has retired, counted from the registered retirement.
+  fence_head := 0;
+  if discard_count > 0 then fence_head := discards[0].fence; end;
+  head_ready := head_loaded & (fence_head = 0 | (fence_head = 1 & retired));
+  ready_next := head_ready & !dd_taken;
+  ready_soon := head_loaded & fence_head <= 1;
+  hold := pending_slots != 0;
+
+  new_pending := 0;
+  if pop.valid then new_pending := pop.descriptor.length; end;
+  if dd_taken then new_pending := new_pending + discards[0].count; end;
+
+  offered_fits := true;
+  for c: class_t do
+    if cq_valid[c] then
+      if !fits(cq_desc[c].length) then offered_fits := false; end;
+    end;
+  end;
+  discard_budget := false;
+  if ready_next then
+    if pop.valid then
+      discard_budget := fits(discards[0].count + cq_desc[pop.class].length);
+    else
+      discard_budget := fits(discards[0].count);
+      for c: class_t do
+        if cq_valid[c] then
+          if !fits(discards[0].count + cq_desc[c].length) then discard_budget := false; end;
+        end;
+      end;
+    end;
+    discard_budget := discard_budget & !hold;
+  end;
+
   if dd_taken then
     for i := 0 to SLOTS - 2 do
       discards[i] := discards[i + 1];
@@ -652,18 +811,13 @@ begin
     undefine discards[SLOTS - 1];
     discard_count := discard_count - 1;
   end;
-  if lw_part_done then
+  if retired then
     for i := 0 to SLOTS - 1 do
       if i < discard_count then
         if discards[i].fence > 0 then discards[i].fence := discards[i].fence - 1; end;
       end;
     end;
   end;
-  ready_next := false;
-  if discard_count > 0 then
-    ready_next := discards[0].fence = 0;
-  end;
-  fence := link_pending();
 
   -- PORT: slot released by the bank controller
   if release.valid then
@@ -682,20 +836,20 @@ begin
         if context[other].age = 0 then oldest := other; end;
       end;
     end;
-    abandon(oldest, fence);
+    abandon(oldest, count_before);
     order_update := true;
   elsif arrival_valid then
     flit := arrival;
     alias owned: context[flit.source] do
       if flit.start & owned.open then
-        abandon(flit.source, fence);
+        abandon(flit.source, count_before);
         order_update := true;
       end;
 
       if !admits(flit) then
         partner_credits := partner_credits + 1;
         if owned.open then
-          abandon(flit.source, fence);
+          abandon(flit.source, count_before);
           order_update := true;
         end;
       else
@@ -704,7 +858,6 @@ begin
           owned.class := flit.class;
           owned.count := 0;
           owned.head := slot;
-          owned.second := slot;
           if oldest_abandon() then
             owned.age := open_messages() - 1;
           end;
@@ -720,13 +873,13 @@ begin
         entry.message := owned.head;
         entry.index := flit.index;
         entry.payload := WAITING;
-        entry.link := owned.count > 0;
-        if entry.link then
+        entry.linked := owned.count > 0;
+        if entry.linked then
           entry.link_slot := owned.tail;
-          entry.link_state := WAITING;
         end;
-        if owned.count = 1 then
-          owned.second := slot;
+        entry.link := entry.linked & !flit.last;
+        if entry.link then
+          entry.link_state := WAITING;
         end;
         owned.tail := slot;
         owned.count := owned.count + 1;
@@ -736,7 +889,6 @@ begin
           entry.descriptor.source := flit.source;
           entry.descriptor.length := owned.count;
           entry.descriptor.head := owned.head;
-          entry.second := owned.second;
           assert completed[owned.class].count < SLOTS "too many completed messages";
           completed[owned.class].entries[completed[owned.class].count] := entry.descriptor;
           completed[owned.class].count := completed[owned.class].count + 1;
@@ -746,6 +898,7 @@ begin
         assert buffer_count < BUFFER "admitted flit lost: write buffer full";
         buffer[buffer_count] := entry;
         buffer_count := buffer_count + 1;
+        pushed := true;
 
         if flit.last then
           close(flit.source);
@@ -754,30 +907,62 @@ begin
     end;
   end;
 
-  -- PORT: offers for the next cycle
+  -- PORT: offers for the next cycle. After a pop a class offers its other
+  -- chain, and a refill that arrives now is offered straight away.
   for c: class_t do
-    alias head_chain: chain[c][pop_turn[c]] do
-      if head_chain.head_valid then
-        writing := false;
-        if old_lw.valid & old_lw.append then
-          writing := old_lw.slot = head_chain.head.head;
+    turn := old_pop_turn[c];
+    if pop.valid & pop.class = c then turn := 1 - turn; end;
+    alias head_chain: old_chain[c][turn] do
+      blocked := old_write.pending & old_write.class = c & old_write.chain = turn &
+                 old_write.depth = 0;
+      if head_chain.count = 1 then
+        if head_chain.tail_pending then blocked := true; end;
+      end;
+
+      head_fits := false;
+      if head_chain.head_valid & !blocked then
+        if pop.valid then
+          head_fits := fits(head_chain.head.length + pop.descriptor.length);
+        else
+          head_fits := fits(head_chain.head.length) & offered_fits;
         end;
-        largest := head_chain.head.length;
-        if offered > largest then largest := offered; end;
-        cq_valid[c] := !writing & !ready_next & largest <= room;
+      end;
+
+      used := false;
+      refill_fits := false;
+      if refill.valid & refill.class = c & old_refill_turn[c] = turn then
+        if head_chain.refill_skip = 0 & head_chain.refill_wait then
+          used := true;
+          if !blocked then
+            if pop.valid then
+              refill_fits := fits(refill.entry.descriptor.length + pop.descriptor.length);
+            else
+              refill_fits := fits(refill.entry.descriptor.length) & offered_fits;
+            end;
+          end;
+        end;
+      end;
+
+      cq_valid[c] := !hold & !dd_valid & !ready_soon & (head_fits | refill_fits);
+      if used then
+        cq_desc[c] := refill.entry.descriptor;
+      elsif head_chain.head_valid then
         cq_desc[c] := head_chain.head;
       else
-        cq_valid[c] := false;
         undefine cq_desc[c];
       end;
     end;
   end;
-  dd_valid := false;
-  if ready_next then
-    dd_valid := offered + discards[0].count <= room;
-  end;
 
   -- REGISTERS
+  new_load := load + pending_slots + (pushed ? 2 : 0);
+  new_load := new_load - (retire ? 2 : 0) - (release.valid ? 1 : 0);
+  assert new_load <= 40 "budget load out of range";
+  load := new_load;
+  pending_slots := new_pending;
+  dd_valid := ready_next & discard_budget;
+  head_loaded := discards_before != 0 & !dd_taken;
+  retired := retire;
   run := !stall;
   stall := stall_next;
   pop := new_pop;
@@ -785,8 +970,6 @@ begin
   discard_walk := new_discard_walk;
   release := new_release;
   refill := new_refill;
-  busy := new_busy;
-  pop_reserve := offered;
   inject := oldest_abandon() & !inject & !arrival_valid & !order_pending & open_before = SLOTS;
   order_pending := oldest_abandon() & order_update;
 
@@ -897,10 +1080,16 @@ begin
   end;
   undefine buffer;
   buffer_count := 0;
+  undefine appends;
+  append_count := 0;
   undefine lw;
   lw.valid := false;
+  undefine chain_write;
+  chain_write.pending := false;
   undefine discards;
   discard_count := 0;
+  head_loaded := false;
+  retired := false;
   dd_valid := false;
   undefine chain;
   for c: class_t do
@@ -916,8 +1105,8 @@ begin
     cq_valid[c] := false;
   end;
   undefine cq_desc;
-  busy := 0;
-  pop_reserve := 0;
+  load := 0;
+  pending_slots := 0;
 
   undefine pop;
   pop.valid := false;
@@ -952,7 +1141,9 @@ invariant "slot owned once or free"
 invariant "credits conserved"
   partner_credits + slots_in_use() + (arrival_valid ? 1 : 0) = SLOTS;
 
-invariant "granted slots counted"
-  busy = (read.active ? read.descriptor.length - read.position : 0) +
-         (discard_walk.active ? discard_walk.count - discard_walk.position : 0) +
-         (release.valid ? 1 : 0);
+invariant "budget load counted"
+  load + pending_slots =
+    2 * buffer_count +
+    (read.active ? read.descriptor.length - read.position : 0) +
+    (discard_walk.active ? discard_walk.count - discard_walk.position : 0) +
+    (release.valid ? 1 : 0);

@@ -72,12 +72,10 @@ for model in "$@"; do
       add_run "$model" port_pipeline_4_slots "" 's/^  SLOTS: 6;/  SLOTS: 4;/; s/^  CLASSES: 1;/  CLASSES: 2;/'
       add_run "$model" port_pipeline_read_stall "" 's/^  SLOTS: 6;/  SLOTS: 5;/; s/^  READ_STALL: 0;/  READ_STALL: 1;/'
       add_run "$model" port_pipeline_budget_4 "" 's/^  BUFFER: 8; /  BUFFER: 4; /'
-      add_run "$model" port_pipeline_P1 'discard walk follows a link that was never written' \
-        's/^    ready_next := discards\[0\].fence = 0;$/    ready_next := true;/'
-      add_run "$model" port_pipeline_P2 'refill without a descriptor' \
-        's/^        pop_capture := lw.slot = popped_chain.head.head;$/        pop_capture := false;/'
       add_run "$model" port_pipeline_P3 'link write to a free slot' \
-        's/^        pop_with_append := pop.class = append_class & /        pop_with_append := false \& /'
+        's/^  append_ready := append_valid \& !pop.valid;$/  append_ready := append_valid;/'
+      add_run "$model" port_pipeline_P4 'read follows a link that was never written' \
+        's/^        if head_chain.tail_pending then blocked := true; end;$/        if false then blocked := true; end;/'
       add_run "$model" port_pipeline_rule_7 'deadlock' \
         's/^  SLOTS: 6;/  SLOTS: 4;/; s/^  inject := oldest_abandon() & /  inject := false \& /'
       ;;
@@ -88,6 +86,8 @@ for model in "$@"; do
 done
 
 # CHECK
+# rumur counts a cover that is never reached as an error, so it fails a run
+# that must pass.
 failed=0
 for index in "${!names[@]}"; do
   name=${names[$index]}

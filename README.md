@@ -58,9 +58,9 @@ Open items
   Each needs a better test.
 - The port's 64-entry discard queue has no overflow guard, and its depth has
   no derivation yet.
-- The port pipeline model still checks the earlier placement of a queued
-  message's link (its head slot); the RTL now keeps it in the message's
-  closing entry, checked so far by the testbench alone.
+- The port pipeline model does not reach a pop that meets a waiting queue
+  write, so the discard fence and the bypass of a waiting queue write rest on
+  the testbench alone.
 - The clock mux pulse floor of 500 ps equals the half period of clk_dbg, so
   any duty-cycle distortion breaks it; it has only been checked in zero-delay
   simulation.
