@@ -25,7 +25,10 @@ run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "faile
 .PHONY: all FORCE port-synth port-floorplan port-pdn port-global port-place port-views \
 	top-synth top-floorplan top-pdn top-global top-place \
 	ci-flow check-floorplan check-floorplan-selftest check-constraints-selftest \
-	check-supply-selftest selftest test model
+	check-supply-selftest selftest test model handoff signoff own-checks \
+	port-cts port-grt port-route port-final top-cts top-grt top-route top-final \
+	own-checks-selftest own-utilization own-slvt-share own-scan-shift \
+	four-state switch-test four-state-selftest switch-test-selftest
 
 all: top-place
 
@@ -34,13 +37,26 @@ FORCE:
 # A step that fails leaves no target behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
+KLAYOUT ?= klayout
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(sram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+# The top reads the finished port as a block, its LEF for the DEF and its GDS for the merge.
+lef_list = $(subst $(space),$(comma),$(CELL_LEFS) $(if $(filter trc_top,$(1)),$(abspath build/trc_port/trc_port.lef)))
+gds_list = $(subst $(space),$(comma),$(CELL_GDS) $(if $(filter trc_top,$(1)),$(abspath build/trc_port/6_final.gds)))
+
 # LEVEL STAGES
-# $(1) level, $(2) short name, $(3) extra floorplan inputs, $(4) extra placement inputs
+# $(1) level, $(2) short name, $(3) extra floorplan inputs, $(4) extra placement inputs,
+# $(5) extra stream inputs
 define level_rules
 
 build/$(1)/synth.stamp: FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(RTL) flow/synth.tcl flow/cell_report.py flow/platform.tcl \
-		flow/$(1).tcl value:SOURCES=$(SOURCES)
+		settings:flow/$(1).tcl:SYNTHESIS value:SOURCES=$(SOURCES)
 
 build/$(1)/1_synth.v: build/$(1)/synth.stamp
 	@echo "synth $(1)"
@@ -49,7 +65,7 @@ build/$(1)/1_synth.v: build/$(1)/synth.stamp
 	@cat build/$(1)/reports/synth_cells.txt
 
 build/$(1)/floorplan.stamp: build/$(1)/1_synth.v $(3) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_SCRIPTS) $(COMMON) flow/$(1).tcl
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) $(FLOORPLAN_SCRIPTS) $(COMMON) settings:flow/$(1).tcl:FLOORPLAN
 
 build/$(1)/2_floorplan.odb: build/$(1)/floorplan.stamp
 	@echo "floorplan $(1)"
@@ -60,31 +76,112 @@ build/$(1)/2_floorplan.odb: build/$(1)/floorplan.stamp
 	@cat build/$(1)/reports/floorplan.txt
 
 build/$(1)/pdn.stamp: build/$(1)/2_floorplan.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/pdn.tcl flow/check_supply.tcl $(COMMON) flow/$(1).tcl
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/pdn.tcl flow/check_supply.tcl $(COMMON) settings:flow/$(1).tcl:PDN
 
 build/$(1)/3_pdn.odb: build/$(1)/pdn.stamp
 	@echo "pdn $(1)"
 	@$$(call run,build/$(1)/logs/3_pdn.log,LEVEL=$(1) $(OR) flow/pdn.tcl)
 
-build/$(1)/global.stamp: build/$(1)/3_pdn.odb sdc/$(1).full.sdc $(4) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/global_place.tcl $(COMMON) flow/$(1).tcl
+build/$(1)/swap.stamp: build/$(1)/3_pdn.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/scan.py flow/settings.py settings:flow/$(1).tcl:SCAN
 
-build/$(1)/4_1_global.odb: build/$(1)/global.stamp
+build/$(1)/3_scan.odb: build/$(1)/swap.stamp
+	@echo "scan flops $(1)"
+	@$$(call run,build/$(1)/logs/3_scan.log,$(ORPY) -threads 1 flow/scan.py swap $(1) \
+		build/$(1)/3_pdn.odb build/$(1)/3_scan.odb build/$(1)/reports/scan_swap.txt)
+
+build/$(1)/global.stamp: build/$(1)/3_scan.odb sdc/$(1).full.sdc $(4) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/global_place.tcl $(COMMON) settings:flow/$(1).tcl:PLACEMENT
+
+build/$(1)/4_1_placed.odb: build/$(1)/global.stamp
 	@echo "global placement $(1)"
 	@$$(call run,build/$(1)/logs/4_1_global.log,LEVEL=$(1) $(OR) flow/global_place.tcl)
 
-build/$(1)/place.stamp: build/$(1)/4_1_global.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/detail_place.tcl $(COMMON) flow/$(1).tcl
+# Chains are stitched in placement order right after global placement, so that every later
+# timing step sees driven scan inputs.
+build/$(1)/stitch.stamp: build/$(1)/4_1_placed.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/scan.py flow/settings.py settings:flow/$(1).tcl:PLACEMENT
+
+build/$(1)/4_1_global.odb: build/$(1)/stitch.stamp
+	@echo "scan chains $(1)"
+	@$$(call run,build/$(1)/logs/4_1_stitch.log,$(ORPY) -threads 1 flow/scan.py stitch $(1) \
+		build/$(1)/4_1_placed.odb build/$(1)/4_1_global.odb build/$(1)/reports/scan_chains.txt)
+	@cat build/$(1)/reports/scan_chains.txt
+
+build/$(1)/split.stamp: build/$(1)/4_1_global.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/split_clock_gates.py flow/settings.py settings:flow/$(1).tcl:PLACEMENT
+
+build/$(1)/4_1_split.odb: build/$(1)/split.stamp
+	@echo "clock gate splitting $(1)"
+	@$$(call run,build/$(1)/logs/4_1_split.log,$(ORPY) flow/split_clock_gates.py $(1) \
+		build/$(1)/4_1_global.odb build/$(1)/4_1_split.odb build/$(1)/reports/gate_split.txt)
+	@grep -h "^summary" build/$(1)/reports/gate_split.txt
+
+build/$(1)/place.stamp: build/$(1)/4_1_split.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/detail_place.tcl $(COMMON) settings:flow/$(1).tcl:PLACEMENT
 
 build/$(1)/4_place.odb: build/$(1)/place.stamp
 	@echo "detailed placement $(1)"
 	@$$(call run,build/$(1)/logs/4_2_place.log,LEVEL=$(1) $(OR) flow/detail_place.tcl)
+
+build/$(1)/cts.stamp: build/$(1)/4_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
+
+build/$(1)/5_1_cts.odb: build/$(1)/cts.stamp
+	@echo "clock tree $(1)"
+	@$$(call run,build/$(1)/logs/5_1_cts.log,LEVEL=$(1) $(OR) flow/cts.tcl)
+
+build/$(1)/shift_repair.stamp: build/$(1)/5_1_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/mode_repair.tcl sdc/$(1).shift.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
+
+build/$(1)/5_cts.odb: build/$(1)/shift_repair.stamp
+	@echo "shift-mode hold repair $(1)"
+	@$$(call run,build/$(1)/logs/5_1_shift_repair.log,LEVEL=$(1) MODE=shift $(OR) flow/mode_repair.tcl)
+
+build/$(1)/grt.stamp: build/$(1)/5_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/global_route.tcl sdc/$(1).full.sdc $(COMMON) settings:flow/$(1).tcl:ROUTING
+
+build/$(1)/5_2_grt.odb: build/$(1)/grt.stamp
+	@echo "global route $(1)"
+	@$$(call run,build/$(1)/logs/5_2_grt.log,LEVEL=$(1) $(OR) flow/global_route.tcl)
+
+build/$(1)/route.stamp: build/$(1)/5_2_grt.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/detail_route.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
+
+build/$(1)/5_3_route.odb: build/$(1)/route.stamp
+	@echo "detailed route $(1)"
+	@$$(call run,build/$(1)/logs/5_3_route.log,LEVEL=$(1) $(OR) flow/detail_route.tcl)
+
+build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
+
+build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
+	@echo "timing ECO $(1)"
+	@$$(call run,build/$(1)/logs/5_4_eco.log,LEVEL=$(1) $(OR) flow/eco.tcl)
+
+build/$(1)/finish.stamp: build/$(1)/5_4_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/finish.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
+
+build/$(1)/6_final.odb: build/$(1)/finish.stamp
+	@echo "fill and extraction $(1)"
+	@$$(call run,build/$(1)/logs/6_final.log,LEVEL=$(1) $(OR) flow/finish.tcl)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
+	@echo "stream $(1)"
+	@$$(call run,build/$(1)/logs/6_stream.log,$(KLAYOUT) -zz -r flow/stream.py \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd design=$(1) \
+		-rd def_file=build/$(1)/6_final.def -rd lefs=$$(call lef_list,$(1)) \
+		-rd gds_files=$$(call gds_list,$(1)) -rd out=$$@)
 
 $(2)-synth: build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb
 $(2)-pdn: build/$(1)/3_pdn.odb
 $(2)-global: build/$(1)/4_1_global.odb
 $(2)-place: build/$(1)/4_place.odb $(foreach mode,$(MODES),build/$(1)/reports/4_place.$(mode).timing)
+$(2)-cts: build/$(1)/5_cts.odb
+$(2)-grt: build/$(1)/5_2_grt.odb
+$(2)-route: build/$(1)/5_3_route.odb
+$(2)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
 endef
 
 # Timing of a stage's database in one mode, slow corner for setup and fast corner for hold.
@@ -107,28 +204,45 @@ endef
 PORT_VIEWS := build/trc_port/trc_port.lef \
 	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/trc_port/trc_port.$(mode).$(corner).lib))
 
-$(eval $(call level_rules,trc_port,port,,))
-$(eval $(call level_rules,trc_top,top,build/trc_port/trc_port.lef,$(PORT_VIEWS)))
+$(eval $(call level_rules,trc_port,port,,,))
+$(eval $(call level_rules,trc_top,top,build/trc_port/trc_port.lef,$(PORT_VIEWS),build/trc_port/6_final.gds))
 $(foreach stage,4_1_global 4_place,$(foreach mode,$(MODES),\
 	$(eval $(call timing_rules,trc_port,$(stage),$(mode),))\
 	$(eval $(call timing_rules,trc_top,$(stage),$(mode),$(PORT_VIEWS)))))
 
-# PORT ABSTRACT
-# The top reads the placed port as a LEF and as a timing model for each mode and corner.
-build/trc_port/views.stamp: build/trc_port/4_place.odb $(foreach mode,$(MODES),sdc/trc_port.$(mode).sdc) \
+# ABSTRACTS
+# The top reads the finished port as a LEF and as a timing model for each mode and corner. The
+# top's own views are written the same way for the hand-off.
+define view_rules
+build/$(1)/views.stamp: build/$(1)/6_final.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) \
 		flow/views.tcl $(COMMON) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^)
 
-build/trc_port/trc_port.lef: build/trc_port/views.stamp
-	@echo "abstract trc_port"
-	@$(call run,build/trc_port/logs/view.lef.log,LEVEL=trc_port VIEW=lef $(OR) flow/views.tcl)
+build/$(1)/$(1).lef: build/$(1)/views.stamp
+	@echo "abstract $(1)"
+	@$$(call run,build/$(1)/logs/view.lef.log,LEVEL=$(1) VIEW=lef $(OR) flow/views.tcl)
 
-build/trc_port/trc_port.%.lib: build/trc_port/views.stamp
-	@echo "timing model trc_port $*"
-	@$(call run,build/trc_port/logs/view.$*.log,LEVEL=trc_port VIEW=lib \
-		MODE=$(firstword $(subst ., ,$*)) CORNER=$(lastword $(subst ., ,$*)) $(OR) flow/views.tcl)
+build/$(1)/$(1).%.lib: build/$(1)/views.stamp
+	@echo "timing model $(1) $$*"
+	@$$(call run,build/$(1)/logs/view.$$*.log,LEVEL=$(1) VIEW=lib \
+		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
 
-port-views: $(PORT_VIEWS)
+build/$(1)/$(1).latency.%: build/$(1)/views.stamp
+	@echo "clock latency $(1) $$*"
+	@$$(call run,build/$(1)/logs/view.latency.$$*.log,LEVEL=$(1) VIEW=latency \
+		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
+endef
+
+$(foreach level,trc_port trc_top,$(eval $(call view_rules,$(level))))
+
+TOP_VIEWS := build/trc_top/trc_top.lef \
+	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/trc_top/trc_top.$(mode).$(corner).lib))
+PORT_LATENCY := $(foreach mode,$(MODES),build/trc_port/trc_port.latency.$(mode).SS)
+
+port-views: $(PORT_VIEWS) $(PORT_LATENCY)
+
+# The top's clock feed reads the port's latency.
+build/trc_top/cts.stamp: $(PORT_LATENCY) flow/clock_feed.tcl
 
 # CHECKS
 # CI takes the port through global placement and stops on an unconstrained endpoint, a constraint
@@ -170,7 +284,8 @@ check-supply-selftest:
 	@$(call expect_failure,check_supply,LEVEL=trc_port CASE=build/selftest/trc_port_supply.odb \
 		$(OR) tests/cases/check_supply_case.tcl,unconnected supply)
 
-selftest: check-floorplan-selftest check-constraints-selftest check-supply-selftest
+selftest: check-floorplan-selftest check-constraints-selftest check-supply-selftest own-checks-selftest \
+	four-state-selftest switch-test-selftest
 
 # Everything that CI runs, with a count of passed and failed steps at the end.
 test:
@@ -179,3 +294,104 @@ test:
 # PROTOCOL MODELS
 model:
 	bash protocol/run_models.sh
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models, netlist, parasitics and the constraints of each mode, per level.
+HANDOFF := build/handoff
+
+handoff: port-final port-views top-final $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/trc_port $(HANDOFF)/trc_top
+	for level in trc_port trc_top; do \
+		cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		for mode in $(MODES); do cp sdc/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+	cp $(PORT_VIEWS) $(HANDOFF)/trc_port/
+	cp $(TOP_VIEWS) $(HANDOFF)/trc_top/
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Rebuilds every level to GDS, then runs the sign-off command and the project's own scripts.
+signoff:
+	bash scripts/signoff.sh
+
+# OWN CHECKS
+# Flat timing across both levels, core clock skew and insertion, mux phases, utilization and SLVT
+# share, on the final netlists and parasitics, one mode and corner a session.
+STA := sta -no_init -no_splash -threads 2 -exit
+OR2 := $(OPENROAD) -exit -no_init -no_splash -threads 2
+ORPY2 := $(OPENROAD) -python -exit -no_splash -threads 2
+OWN_DIR := build/own_checks
+FLAT_INPUTS ?=
+OWN_PORT_DB ?= build/trc_port/6_final.odb
+OWN_TOP_DB ?= build/trc_top/6_final.odb
+FLAT_SESSIONS := $(foreach mode,$(MODES),$(mode).SS $(mode).FF)
+CLOCK_SESSIONS := full.SS full.FF low.SS low.FF
+session = MODE=$(word 1,$(subst ., ,$(1))) CORNER=$(word 2,$(subst ., ,$(1)))
+
+own-flat-timing-%: FORCE
+	@$(call run,$(OWN_DIR)/flat_timing.$*.log,$(FLAT_INPUTS) $(call session,$*) $(STA) scripts/flat_timing.tcl)
+	@tail -1 $(OWN_DIR)/flat_timing.$*.log
+
+own-clock-report-%: FORCE
+	@$(call run,$(OWN_DIR)/clock_report.$*.log,$(FLAT_INPUTS) $(call session,$*) $(STA) scripts/clock_report.tcl)
+	@tail -1 $(OWN_DIR)/clock_report.$*.log
+
+own-mux-phases-%: FORCE
+	@$(call run,$(OWN_DIR)/mux_phases.$*.log,$(FLAT_INPUTS) $(call session,$*) $(STA) scripts/mux_phases.tcl)
+	@tail -1 $(OWN_DIR)/mux_phases.$*.log
+
+own-utilization: FORCE
+	@$(call run,$(OWN_DIR)/utilization.log,$(ORPY2) scripts/utilization.py --port $(OWN_PORT_DB) --top $(OWN_TOP_DB))
+	@tail -1 $(OWN_DIR)/utilization.log
+
+own-slvt-share: FORCE
+	@$(call run,$(OWN_DIR)/slvt_share.log,$(ORPY2) scripts/slvt_share.py --port $(OWN_PORT_DB) --top $(OWN_TOP_DB))
+	@tail -1 $(OWN_DIR)/slvt_share.log
+
+own-scan-shift: FORCE
+	@$(call run,$(OWN_DIR)/scan_shift.trc_port.log,bash scripts/scan_shift.sh trc_port build/trc_port/6_final.odb \
+		build/trc_port/reports/scan_chains.txt $(OWN_DIR)/scan_shift_port)
+	@tail -1 $(OWN_DIR)/scan_shift.trc_port.log
+	@$(call run,$(OWN_DIR)/scan_shift.trc_top.log,bash scripts/scan_shift.sh trc_top build/trc_top/6_final.odb \
+		build/trc_top/reports/scan_chains.txt $(OWN_DIR)/scan_shift_top)
+	@tail -1 $(OWN_DIR)/scan_shift.trc_top.log
+
+own-checks: $(foreach session,$(FLAT_SESSIONS),own-flat-timing-$(session)) \
+	$(foreach session,$(CLOCK_SESSIONS),own-clock-report-$(session) own-mux-phases-$(session)) \
+	own-utilization own-slvt-share own-scan-shift four-state switch-test
+
+FLAT_CASE := TOP_NETLIST=tests/cases/flat_case_top.v PORT_NETLIST=tests/cases/flat_case_port.v \
+	TOP_SPEF=tests/cases/flat_case_top.spef PORT_SPEF=tests/cases/flat_case_port.spef \
+	TOP_SDC=tests/cases/flat_case_top.full.sdc PORT_SDC=tests/cases/flat_case_port.full.sdc \
+	MODE=full CORNER=SS
+
+own-checks-selftest: build/trc_port/4_1_global.odb
+	@$(call expect_failure,flat_timing,$(FLAT_CASE) $(STA) scripts/flat_timing.tcl,FAIL flat timing full SS)
+	@$(call expect_failure,clock_report,$(FLAT_CASE) $(STA) scripts/clock_report.tcl,registers outside the insertion window)
+	@$(call expect_failure,mux_phases,$(FLAT_CASE) $(STA) scripts/mux_phases.tcl,FAIL mux phases full SS)
+	@$(call run,build/selftest/slvt_port_case.log,LEVEL=trc_port CASE=tests/cases/slvt_port.def \
+		TARGET=build/selftest/slvt_port.odb $(OR2) tests/cases/read_case.tcl)
+	@$(call run,build/selftest/blockless_top_case.log,LEVEL=trc_top CASE=tests/cases/blockless_top.def \
+		TARGET=build/selftest/blockless_top.odb $(OR2) tests/cases/read_case.tcl)
+	@$(call expect_failure,slvt_share,$(ORPY2) scripts/slvt_share.py --port build/selftest/slvt_port.odb \
+		--top build/selftest/blockless_top.odb,FAIL SLVT share)
+	@$(call expect_failure,utilization,$(ORPY2) scripts/utilization.py --port build/selftest/slvt_port.odb \
+		--top build/selftest/blockless_top.odb,the top holds 0 port blocks)
+	@$(call expect_failure,scan_shift,bash scripts/scan_shift.sh trc_port build/trc_port/4_1_global.odb \
+		build/trc_port/reports/scan_chains.txt build/selftest/scan_shift tests/cases/scan_shift_bypass.txt,SCAN SHIFT FAIL trc_port)
+
+# FOUR-STATE AND SWITCH TESTS
+four-state:
+	bash scripts/four_state.sh
+
+switch-test:
+	bash scripts/switch_test.sh all
+
+four-state-selftest:
+	@$(call expect_failure,four_state,bash scripts/four_state.sh tests/cases/four_state_forced_x.sv,X/Z on link2_hold)
+
+switch-test-selftest:
+	@$(call expect_failure,switch_test,bash scripts/switch_test.sh rtl --case tests/cases/switch_test_short_pulse.sv,PULSES FAIL)

@@ -120,7 +120,7 @@ helper). Minimum input and output delays are 0.
      - 500
      - 500
    * - ``scan_in``, ``scan_out``
-     - core
+     - the clock of the chain's flops
      - 500
      - 2000
 
@@ -167,10 +167,16 @@ the core period, so the ``low`` figures are four times the ``full`` ones.
      - 5000
      - 5000
      - Registered on both sides, half the ring period.
-   * - ``port_id``, ``scan_in``, ``scan_out``
+   * - ``port_id``
+     - 500 against ``clk_ring``
+     - 2000
+     - Tied at the top. The ring node decodes it, so it is timed on the ring
+       clock, which keeps the core's clock latency out of that path.
+   * - ``scan_in``, ``scan_out``
      - 500
      - 2000
-     - Tied or unused in these modes, half the period.
+     - Unused in these modes, half the period, each on the clock of its
+       chain (core for chain 0, ``clk_ring`` for chain 1).
    * - ``mux_*_enable``, ``mux_*_active``
      - 600 against ``clk_aon``
      - 600
@@ -271,10 +277,11 @@ nothing, and then fails on any of these:
 - A ``set_max_delay`` covers no path.
 - A path between two different clocks is timed without a bound.
 
-Until the scan chains are stitched, the ports tie their scan outputs low, so
-the top's ``scan_out`` pins of chains 4 to 11 are driven by pins without a
-timing arc. Those endpoints alone are allowed while the level's settings plan
-no chains, as in the sign-off tool's early run.
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, so in the shift mode the registers behind the gates would go untimed.
+The flow's own steps therefore hold the gates' test enable pins at 0 in that
+mode, which leaves the clock arrival unchanged. The sign-off run reads the
+SDC as it is.
 
 Each check is run once on a bad constraint file kept with the test cases, and
 must fail there.

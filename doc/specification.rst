@@ -388,10 +388,18 @@ Scan
 
 ``test_mode`` selects ``scan_clk`` at every clock root and ``scan_en``
 selects shift. The flow's scan insertion crashes on ASAP7, so chains are built
-per level from the placed design by the project's own OpenDB script, in
-placement order inside each chain. Flops are swapped to their scan twins
-(``SDFH``). Scan ports are declared in the RTL of both levels, and their
-outputs are tied to 0 until the chains are stitched.
+per level by the project's own OpenDB script. Before global placement every
+eligible flop is swapped to its scan twin (``SDFH``, same drive and threshold
+voltage), with ``SE`` on ``scan_en``. Right after global placement the chains
+are stitched in nearest-neighbour order from ``scan_in``, and the scan
+outputs, tied to 0 in the RTL, are driven by the last flop of each chain.
+Scan ports are declared in the RTL of both levels.
+
+Reset synchronizers, the clock mux flops (asynchronous reset) and every
+synchronizer stay out of the chains. ``SDFH`` has only ``QN``, so each stage
+inverts, and a chain of odd length delivers its pattern inverted. Each flop's
+chain follows from its clock, traced back through buffers and clock gates to
+its test mux.
 
 .. list-table::
    :header-rows: 1
@@ -400,40 +408,47 @@ outputs are tied to 0 until the chains are stitched.
      - Level
      - Functional clock
      - Flops (plan)
+     - Flops (first stitch)
    * - 0
      - top
      - core
      - 1,900
+     - 2,909
    * - 1
      - top
      - ``clk_fab``
      - 900
+     - 1,298
    * - 2
      - top
      - ``clk_tp``
      - 150
+     - 233
    * - 3
      - top
      - ``clk_ring``, then ``clk_aon`` (rate controller)
      - 400
+     - 179 + 12
    * - 4 + 2p
      - port p
      - core
      - 3,100
+     - 4,900
    * - 5 + 2p
      - port p
      - ``clk_ring``
      - 200
+     - 104
 
 A chain stays inside one functional clock domain, except chain 3, which
-passes from the ring flops to the rate controller through a lock-up latch. The
-rate controller's ``clk_aon`` root therefore also gets a test mux
-(``u_test_mux_aon``), like ``clk_fab``, ``clk_tp`` and ``clk_ring`` in the
-top, and each port has one at its own ``clk_ring`` root (``u_ring_test_mux``)
-for chain 5 + 2p. The first synthesis gives 5,010 flops in a port at 16
-sources and 4,649 in the top, against 3,300 and 3,350 planned, so the chains
-are longer than planned. The longest, a port's core chain of about 4,800
-flops, shifts in about 48 us at 100 MHz.
+passes from the ring flops to the rate controller through a lock-up latch
+(``scan_lockup_3_1``, a ``DLLx1`` clocked by the last ring flop's clock, so it
+holds the bit through the high phase). The rate controller's ``clk_aon`` root
+therefore also gets a test mux (``u_test_mux_aon``), like ``clk_fab``,
+``clk_tp`` and ``clk_ring`` in the top, and each port has one at its own
+``clk_ring`` root (``u_ring_test_mux``) for chain 5 + 2p. The first stitch
+leaves 16 flops of a port and 136 of the top out of the chains. The longest
+chain, a port's core chain of 4,900 flops, shifts in 49 us at 100 MHz.
 
 Floorplan
 ---------
@@ -638,6 +653,28 @@ Clock Gate Splitting Algorithm for Clock Tree Synthesis", sections II and III.
 A part of 400 um2 keeps the gated subtree under about 60 ps (estimate), which
 the enable's setup can afford at 1.0 GHz. If a gate enable still fails after
 the tree, its group is split again and the tree rebuilt.
+
+In the first split, each of the eight write-buffer payload gates of a port
+(128 loads over 830 to 930 um2) became three gates, and each of the five
+interleaver skid-buffer gates (129 loads over about 2,260 um2) became five.
+The 16 context gates (27 loads, 160 to 290 um2) stay whole. A port then has 42
+gates and the top 27, and no part spans more than 382 um2.
+
+The tree builder sees only the registers below each root. The insertion delay
+is then made up by delay chains of ``BUFx2`` cells, sized at the slow corner
+from the mean clock arrival at the registers:
+
+- At the top, each root (core mux, ``clk_aon``, ``clk_fab``, ``clk_tp`` and
+  ``clk_ring``) gets a chain between its mux output and its tree, up to a
+  mean arrival of 600 ps. All roots take ``scan_clk`` in the shift mode, so
+  equal latencies keep the paths between domains free of hold repair there.
+- In a port, the ``clk_ring`` root is delayed to the core's mean arrival, for
+  the same reason.
+- The port's clock pins are left out of the top's tree. Each is fed from its
+  top pin by a chain whose arrival at the port pin is the insertion delay less
+  the port's own latency, which the port's flow writes from its extracted
+  layout. ``scan_clk`` follows ``clk_dbg``, and ``clk_ring`` follows the top's
+  ring registers.
 
 Targets
 -------

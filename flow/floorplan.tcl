@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
       set sram_height [expr {max($sram_height, $height)}]
     }
   } else {
+    # Flops count at the size of their scan twins, which replace them before placement.
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+      set width [expr {[$twin getWidth] / double($dbu)}]
+      set height [expr {[$twin getHeight] / double($dbu)}]
+    }
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }

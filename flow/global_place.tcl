@@ -1,10 +1,10 @@
 source flow/common.tcl
 
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/3_scan.odb
 read_timing SS
-read_mode_sdc full
+read_flow_sdc full
 set_wire_parasitics
-set_dont_use $dont_use_cells
+set_repair_cells
 
 # GLOBAL PLACEMENT
 # Timing-driven at the slow corner in the full mode, whose core clock is the fastest.
@@ -13,4 +13,4 @@ global_placement -timing_driven \
   -pad_left $place_padding \
   -pad_right $place_padding
 
-write_db $build_dir/4_1_global.odb
+write_db $build_dir/4_1_placed.odb

@@ -43,3 +43,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
+
+# PHYSICAL CELLS
+set filler_cells {}
+foreach size {10 6 4 2 1} {
+  lappend filler_cells DECAPx${size}_ASAP7_75t_L
+}
+lappend filler_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+set physical_cells [list $tap_cell {*}$filler_cells]

@@ -9,7 +9,7 @@ if {[info exists ::env(SDC_FILE)]} {
   read_sdc $::env(SDC_FILE)
   strict_sdc_done
 } else {
-  read_mode_sdc $mode
+  read_flow_sdc $mode
 }
 set_wire_parasitics
 estimate_parasitics -placement
@@ -28,11 +28,7 @@ check_setup -verbose
 set findings [sta::redirect_string_end]
 puts $report "check_setup:\n$findings"
 set failures {}
-# Until the chains are stitched, a scan output driven by a port block's untimed scan pin is the
-# only finding allowed, as in the sign-off tool's early run.
 set section ""
-set allowed {}
-set allowed_sections {}
 set findings_by_section {}
 foreach line [split $findings \n] {
   if {[regexp {^Warning: (.*)$} $line -> section]} {
@@ -40,21 +36,12 @@ foreach line [split $findings \n] {
     continue
   }
   set name [string trim $line]
-  if {$name eq ""} continue
-  if {$scan_chains == 0 && [string match *unconstrained* $section] && [string match scan_out* $name]} {
-    lappend allowed $name
-    dict set allowed_sections $section 1
-  } else {
+  if {$name ne ""} {
     dict lappend findings_by_section $section $name
   }
 }
 dict for {section names} $findings_by_section {
-  if {[llength $names] || ![dict exists $allowed_sections $section]} {
-    lappend failures "check_setup is not clean: $section (such as [lrange $names 0 2])"
-  }
-}
-if {[llength $allowed]} {
-  puts $report "allowed before scan stitching, undriven scan outputs: $allowed"
+  lappend failures "check_setup is not clean: $section (such as [lrange $names 0 2])"
 }
 
 # Every max-delay exception must cover at least one path.

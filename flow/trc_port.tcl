@@ -26,9 +26,29 @@ set pin_plan {
 # PDN
 set supply_pin_layer M5
 
+# SCAN
+set scan_chains 2
+
 # PLACEMENT
 set place_density 0.70
 set place_padding 1
+set clock_root_sites {
+  u_clock_mux. clk_dbg
+  u_ring_test_mux. clk_ring
+}
 
-# SCAN
-set scan_chains 0
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 10
+set root_delays {
+  u_ring_test_mux.u_output_nand/Y clk_ring clk_dbg
+}
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20
+
+# ROUTING
+set route_adjustment 0.25
+set eco_hold_margin 5

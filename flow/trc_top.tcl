@@ -38,9 +38,37 @@ set wide_pin_layer M6
 # PDN
 set supply_pin_layer M9
 
+# SCAN
+set scan_chains 12
+
 # PLACEMENT
 set place_density 0.62
 set place_padding 1
+set clock_root_sites {
+  u_clocks.u_clock_mux. clk_dbg
+  u_clocks.u_test_mux_aon. clk_aon
+  u_clocks.u_test_mux_fab. clk_fab
+  u_clocks.u_test_mux_tp. clk_tp
+  u_clocks.u_test_mux_ring. clk_ring
+}
 
-# SCAN
-set scan_chains 0
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 10
+set root_delays {
+  u_clocks.u_clock_mux.u_test_mux.u_output_nand/Y clk_dbg 600
+  u_clocks.u_test_mux_aon.u_output_nand/Y clk_aon 600
+  u_clocks.u_test_mux_fab.u_output_nand/Y clk_fab 600
+  u_clocks.u_test_mux_tp.u_output_nand/Y clk_tp 600
+  u_clocks.u_test_mux_ring.u_output_nand/Y clk_ring 600
+}
+set core_insertion 600
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20
+
+# ROUTING
+set route_adjustment 0.25
+set eco_hold_margin 5

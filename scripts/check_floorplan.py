@@ -1,6 +1,7 @@
 import fnmatch
 import os
 import pathlib
+import re
 import sys
 import tomllib
 
@@ -8,6 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+import scan  # noqa: E402
 import settings  # noqa: E402
 
 LEVEL = os.environ["LEVEL"]
@@ -169,40 +171,145 @@ if not supply_pins:
 print(f"routing layers: top {top_layer}, {supply_pins} supply pin shapes on {supply_layer}")
 
 # SCAN CHAINS
-# Each planned chain runs from scan_in[i] through the scan inputs of its flops to scan_out[i].
-planned = int(CONFIG["scan_chains"])
-scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDF")]
-if planned == 0:
-    if scan_flops:
-        fail(f"{len(scan_flops)} scan flops, but the settings plan no chains yet")
-    print("scan chains: none planned at this stage of the flow")
-else:
-    def next_in_chain(net):
-        for iterm in net.getITerms():
-            if iterm.getMTerm().getName() == "SI":
-                return iterm.getInst()
-        return None
+# Each chain of the plan runs from scan_in[i] through the scan inputs of its flops to scan_out[i],
+# in one domain or across the planned crossing through a lock-up latch, with no synchronizer.
+# A hardened block's chains pass through its own scan pins.
+def loads_through_buffers(net):
+    """Returns the inputs that a net reaches, directly or through buffers and inverters."""
+    reached = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if scan.kind(inst) in ("buffer", "inverter"):
+                output = next(term for term in inst.getITerms() if term.isOutputSignal())
+                if output.getNet() is not None:
+                    pending.append(output.getNet())
+            else:
+                reached.append(iterm)
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                reached.append(bterm)
+    return reached
 
+
+def chain_elements(index):
+    """Follows chain index from scan_in[index] and returns its elements, or None if it breaks."""
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    elements = []
+    while net is not None and len(elements) <= len(scan_flops) + 1:
+        reached = loads_through_buffers(net)
+        ends = [item for item in reached
+                if isinstance(item, odb.dbBTerm) and item.getName().startswith("scan_out[")]
+        steps = [item for item in reached if isinstance(item, odb.dbITerm)
+                 and (item.getMTerm().getName() == "SI"
+                      or (item.getInst().getMaster().getName() == scan.LOCKUP_MASTER
+                          and item.getMTerm().getName() == "D"))]
+        if ends:
+            return elements if ends[0].getName() == f"scan_out[{index}]" and not steps else None
+        if len(steps) != 1:
+            return None
+        inst = steps[0].getInst()
+        elements.append(inst)
+        net = (inst.findITerm("QN") or inst.findITerm("Q")).getNet()
+    return None
+
+
+scan_flops = [inst for inst in cells if scan.SCAN_FLOP.match(inst.getMaster().getName())]
+plan = scan.CHAINS[LEVEL]
+blocks = sorted((inst for inst in macros if inst.getMaster().getName() in scan.BLOCK_CHAINS),
+                key=lambda inst: [int(part) if part.isdigit() else part
+                                  for part in re.split(r"(\d+)", inst.getName())])
+if not scan_flops:
+    fail("no scan flops: the database has not been through scan insertion and stitching")
+else:
+    scan_en = block.findBTerm("scan_en")
+    enable_nets = scan.buffered_nets(scan_en.getNet()) if scan_en is not None and scan_en.getNet() else {}
+    undriven = 0
+    for inst in scan_flops:
+        enable = inst.findITerm("SE").getNet()
+        if enable is None or enable.getName() not in enable_nets:
+            fail(f"scan flop {inst.getName()} has SE off the scan_en port")
+            break
+    for inst in scan_flops:
+        net = inst.findITerm("SI").getNet()
+        if net is None or (scan.driver(net) is None and scan.input_port(net) is None):
+            undriven += 1
+    if undriven:
+        fail(f"{undriven} scan flops have an undriven SI")
+
+    # CHAIN COUNT
+    chains = len(plan) + sum(scan.BLOCK_CHAINS[inst.getMaster().getName()] for inst in blocks)
+    if int(CONFIG["scan_chains"]) != chains:
+        fail(f"the settings plan {CONFIG['scan_chains']} scan chains, the specification {chains}")
+    for name in ("scan_in", "scan_out"):
+        width = sum(1 for bterm in block.getBTerms() if re.match(rf"^{name}\[\d+\]$", bterm.getName()))
+        if width != chains:
+            fail(f"{width} {name} pins, {chains} chains planned")
+
+    # OWN CHAINS
+    names = {scan.register_name(inst) for inst in instances}
+    tracer = scan.ClockTracer(block)
     lengths = []
-    for index in range(planned):
-        source = block.findBTerm(f"scan_in[{index}]")
-        sink = block.findBTerm(f"scan_out[{index}]")
-        if source is None or sink is None:
+    chained = 0
+    for index, domains in enumerate(plan):
+        if block.findBTerm(f"scan_in[{index}]") is None or block.findBTerm(f"scan_out[{index}]") is None:
             fail(f"chain {index} has no scan_in or scan_out pin")
             continue
-        flop = next_in_chain(source.getNet())
-        length = 0
-        while flop is not None and length <= len(scan_flops):
-            length += 1
-            output = next(iterm for iterm in flop.getITerms() if iterm.getMTerm().getName() == "QN")
-            if output.getNet() == sink.getNet():
-                break
-            flop = next_in_chain(output.getNet())
-        else:
-            fail(f"chain {index} does not reach scan_out[{index}]")
-        lengths.append(length)
-    if sum(lengths) != len(scan_flops):
-        fail(f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
+        elements = chain_elements(index)
+        if elements is None:
+            fail(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] alone")
+            continue
+        segments = [[]]
+        for inst in elements:
+            if inst.getMaster().getName() == scan.LOCKUP_MASTER:
+                # The latch must hold through the high phase of the domain that it leaves.
+                clock = inst.findITerm("CLK").getNet()
+                try:
+                    source = tracer.domain(clock)[0] if clock is not None else None
+                except scan.ScanError as error:
+                    source = None
+                    fail(f"chain {index}: {inst.getName()}: {error}")
+                if not segments[-1] or source != segments[-1][-1]:
+                    fail(f"lock-up latch {inst.getName()} of chain {index} is not on the clock before it")
+                segments.append([])
+                continue
+            if scan.is_synchronizer(inst, names):
+                fail(f"chain {index} holds the synchronizer flop {inst.getName()}")
+            try:
+                domain, _ = tracer.domain(inst.findITerm("CLK").getNet())
+            except scan.ScanError as error:
+                fail(f"chain {index}: {inst.getName()}: {error}")
+                continue
+            if not segments[-1] or segments[-1][-1] != domain:
+                segments[-1].append(domain)
+        found = [segment[0] if len(segment) == 1 else "/".join(segment) for segment in segments]
+        if found != domains:
+            fail(f"chain {index} runs through {found}, {domains} planned")
+        flops = sum(1 for inst in elements if inst.getMaster().getName() != scan.LOCKUP_MASTER)
+        chained += flops
+        lengths.append(flops)
+    if chained != len(scan_flops):
+        fail(f"chains hold {chained} of {len(scan_flops)} scan flops")
+
+    # CHAINS THROUGH BLOCKS
+    index = len(plan)
+    for inst in blocks:
+        for chain in range(scan.BLOCK_CHAINS[inst.getMaster().getName()]):
+            source = block.findBTerm(f"scan_in[{index}]")
+            sink = block.findBTerm(f"scan_out[{index}]")
+            block_in = inst.findITerm(f"scan_in[{chain}]")
+            block_out = inst.findITerm(f"scan_out[{chain}]")
+            if None in (source, sink, block_in, block_out) or block_out.getNet() is None:
+                fail(f"chain {index} has no pins at the top or at {inst.getName()}")
+            elif block_in not in loads_through_buffers(source.getNet()) \
+                    or sink not in loads_through_buffers(block_out.getNet()):
+                fail(f"chain {index} does not run through {inst.getName()} chain {chain}")
+            lengths.append(f"{inst.getName()}/{chain}")
+            index += 1
     print(f"scan chains: {lengths}")
 
 if failures:

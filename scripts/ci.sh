@@ -3,26 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/      /'
-  fi
-}
+LOG_DIR=build/ci
+source scripts/steps.sh
 
 # A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL; FAIL and ERROR exit non-zero.
 signoff_step() {
@@ -45,6 +27,4 @@ step own_check_selftests make selftest
 signoff_step port_early signoff/trc_port.toml --early build/trc_port/4_1_global.odb
 signoff_step top_early signoff/trc_top.toml --early build/trc_top/1_synth.v
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

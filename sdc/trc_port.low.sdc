@@ -57,19 +57,27 @@ set_input_delay {*}$core -min 0 $accept_inputs
 set_output_delay {*}$core -max 2400 $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
 
-# PORT NUMBER AND SCAN PINS
-# The port number is tied at the top and the chains do not shift, so core budgets cover them.
-set_input_delay {*}$core -max 2000 [get_ports {port_id* scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {port_id* scan_in*}]
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
 # RING
 set ring [at_mean_arrival clk_ring]
 set_input_delay {*}$ring -max 5000 [get_ports {ring_in_valid ring_in*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in*}]
 set_output_delay {*}$ring -max 5000 [get_ports {ring_out_valid ring_out*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out*}]
+# The port number is tied at the top. The ring node decodes it, so it is timed on the ring clock.
+set_input_delay {*}$ring -max 2000 [get_ports port_id*]
+set_input_delay {*}$ring -min 0 [get_ports port_id*]
+
+# SCAN PINS
+# The chains do not shift in this mode, but the scan inputs stay timed. Chain 0 is the core's and
+# chain 1 the ring's, so each pin is timed on its chain's clock.
+set_input_delay {*}$core -max 2000 [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core -max 2000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # CLOCK MUX CONTROL
 # The rate controller at the top launches the enables on clk_aon and takes 600 ps of their path.

@@ -50,13 +50,6 @@ set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 450 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# SCAN PINS
-# The chains do not shift in this mode, so their pins are timed as core pins.
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
 # AXI4 MEMORY SINK AND FABRIC BUS
 set fab [at_mean_arrival clk_fab]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
@@ -87,6 +80,35 @@ set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# SCAN PINS
+# The chains do not shift in this mode, but the scan inputs stay timed. Each pin is timed on the
+# clock of its chain's flops, so no chain pin becomes a crossing. Chains 4 + 2p and 5 + 2p run
+# through port p's core and ring.
+set aon [at_mean_arrival clk_aon]
+set scan_core_inputs [get_ports {scan_in[0] scan_in[4] scan_in[6] scan_in[8] scan_in[10]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[4] scan_out[6] scan_out[8] scan_out[10]}]
+set scan_ring_inputs [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11]}]
+set scan_ring_outputs [get_ports {scan_out[5] scan_out[7] scan_out[9] scan_out[11]}]
+set_input_delay {*}$core -max 500 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 500 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$fab -max 500 [get_ports {scan_in[1]}]
+set_input_delay {*}$fab -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$fab -max 500 [get_ports {scan_out[1]}]
+set_output_delay {*}$fab -min 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$trace -max 500 [get_ports {scan_in[2]}]
+set_input_delay {*}$trace -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$trace -max 500 [get_ports {scan_out[2]}]
+set_output_delay {*}$trace -min 0 [get_ports {scan_out[2]}]
+set_input_delay {*}$ring -max 500 $scan_ring_inputs
+set_input_delay {*}$ring -min 0 $scan_ring_inputs
+set_output_delay {*}$ring -max 500 $scan_ring_outputs
+set_output_delay {*}$ring -min 0 $scan_ring_outputs
+# Chain 3 ends on the rate controller's flops.
+set_output_delay {*}$aon -max 500 [get_ports {scan_out[3]}]
+set_output_delay {*}$aon -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
 set_input_delay {*}$core -max 0 [get_ports rst_core_n]

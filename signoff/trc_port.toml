@@ -228,3 +228,12 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# SCAN
+# Chains are stitched by the flow after global placement, so the scan outputs are new drivers in
+# the layout and functional checks hold the scan enable at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement by the project's own script"

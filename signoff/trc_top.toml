@@ -102,3 +102,17 @@ name = "fab_*"
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# SCAN
+# Chains are stitched by the flow after global placement, so the scan outputs are new drivers in
+# the layout and functional checks hold the scan enable at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "scan chains are stitched after global placement by the project's own script"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3_1"]
+reason = "lock-up latch of chain 3 between the clk_ring and clk_aon flops"

@@ -1,0 +1,131 @@
+source flow/common.tcl
+
+read_db $build_dir/4_place.odb
+read_timing {SS FF}
+read_flow_sdc full
+set_wire_parasitics
+set_repair_cells
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their
+# controllers. Their clock pins are taken off the clock nets here and joined to the register tree's
+# leaf nets after it is built.
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# PORT CLOCK PINS
+# The ports' clock pins are fed by delay chains of their own after the tree is built, so the tree
+# builder does not see them.
+set port_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk_dbg clk_aon clk_ring scan_clk}} continue
+    lappend port_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "port clock pins taken off the tree: [llength $port_clocks]"
+
+# CLOCK TREE
+# Clock buffers are LVT, like the flops. Clock wires are estimated on M5, where the tree's trunks run.
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# SRAM CLOCK PINS BACK
+# Each SRAM joins the nearest leaf net of the tree that grew from its old clock net, so it is
+# clocked with the registers around it.
+proc is_register {iterm} {
+  return [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[[$load getInst] getMaster] getName]
+    if {[is_register $load]} {
+      incr registers
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of $root_name for [$inst getName]"
+  }
+  $iterm connect $best
+  puts "[$inst getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# TIMING AFTER THE TREE
+# Port budgets now count from the registers' mean clock arrival, so the constraints are read again,
+# once the clock feed has set that arrival.
+set ::clock_tree_built 1
+source flow/clock_feed.tcl
+read_flow_sdc full
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# REPAIR
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build_dir/5_1_cts.odb

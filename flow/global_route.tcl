@@ -1,0 +1,37 @@
+source flow/common.tcl
+
+read_db $build_dir/5_cts.odb
+read_timing {SS FF}
+set ::clock_tree_built 1
+read_flow_sdc full
+set_wire_parasitics
+set_repair_cells
+
+# ROUTING RESOURCES
+# Every layer keeps a quarter of its tracks for the detailed router's own detours.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -verbose
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/5_2_grt.odb

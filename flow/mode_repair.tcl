@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+read_db $build_dir/5_1_cts.odb
+read_timing {SS FF}
+set ::clock_tree_built 1
+read_flow_sdc $::env(MODE)
+set_wire_parasitics
+set_repair_cells
+estimate_parasitics -placement
+
+# HOLD IN THE SHIFT MODE
+# Every root takes scan_clk here, through the test muxes, so paths between the domains are timed
+# on one clock.
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build_dir/5_cts.odb
