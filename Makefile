@@ -28,7 +28,7 @@ run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "faile
 	check-supply-selftest selftest test model handoff signoff own-checks \
 	port-cts port-grt port-route port-final top-cts top-grt top-route top-final \
 	own-checks-selftest own-utilization own-slvt-share own-scan-shift \
-	four-state switch-test four-state-selftest switch-test-selftest
+	four-state switch-test four-state-selftest switch-test-selftest bench-covers
 
 all: top-place
 
@@ -395,3 +395,9 @@ four-state-selftest:
 
 switch-test-selftest:
 	@$(call expect_failure,switch_test,bash scripts/switch_test.sh rtl --case tests/cases/switch_test_short_pulse.sv,PULSES FAIL)
+
+# PIPELINE CASE COVERS
+# The review run with covers bound into the ports, which show that its directed cases reach the
+# pipeline situations that the port pipeline model found.
+bench-covers:
+	bash scripts/bench_covers.sh

@@ -95,9 +95,8 @@ testbench run (its ``+test=`` name) or the run record that covers it.
      - Fixed in the specification and the RTL. Rate register, rate controller
        and clock selection reset to ``clk_aon`` only while ``rst_core_n`` and
        ``rst_ring_n`` are low together.
-     - ``reset_core`` (core reset in LOW with ``clk_dbg`` stopped). The
-       four-state Icarus run is not in place, because Icarus does not read
-       ``trc_crc32``.
+     - ``reset_core`` (core reset in LOW with ``clk_dbg`` stopped), and the
+       four-state Icarus run (every control output known after reset)
    * - R9
      - The 500 ps floor equals the ``clk_dbg`` half period. Three buffer stages
        with 4 to 6 ps of rise and fall mismatch give a 487 ps low phase.
@@ -380,3 +379,12 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        by a cycle. The appended message becomes the chain's head at once,
        without a link write.
      - ``review`` (as P2)
+   * - P4
+     - A message of two or three flits completes alone in its chain, and its
+       head is offered before the closing entry that links its slots is
+       written. The read of the last slot but one finds no link.
+     - serious
+     - Fixed in the RTL: a lone message's closing entry is written before
+       the message is offered.
+     - ``review`` (lone messages behind a read and a discard walk), with the
+       cover build of ``make bench-covers``

@@ -537,9 +537,14 @@ the default number of sources allows, besides its model run.
    * - P2, P3
      - ``review``: two chains of one class each hold a message, and a third
        completes 0 to 7 cycles after them while the first is offered, also
-       with the sink stalled and the bank reading. The run does not report
-       whether the bypass and the append wait were hit.
+       with the sink stalled and the bank reading, and (port 2) behind a
+       discard walk of 3 to 7 slots. ``make bench-covers`` binds covers into
+       the ports and fails the run unless a pop meets its queue write held by
+       such a walk.
    * - P4
-     - none yet. The case to add: a message of two to eight flits completes
-       alone in its chain while link parts of other messages wait at the link
-       port, with the sink idle, and its payload is checked.
+     - ``review`` (port 1): 28 messages of 2 to 8 flits complete alone in
+       their chain while an 8-flit read and a discard walk hold the link bank
+       and link parts of other messages wait; each must reach memory intact.
+       The cover build counts the lone heads held with their closing entry
+       open. Lengths 2 to 5 reach that window; 6 to 8 are held earlier by
+       the bank budget.

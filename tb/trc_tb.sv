@@ -108,6 +108,7 @@ module trc_tb;
   realtime core_period;
   realtime hold_rise_time;                // last rise of link 0 hold
   realtime rate_change_time;              // last change of link_rate_low
+  string   directed_case;                 // protocol model case being driven
 
   function automatic void error(string text);
     errors++;
@@ -1456,6 +1457,86 @@ module trc_tb;
     drain(40000, 0);
   endtask
 
+  // Case P4 of the protocol models with the sink idle. On port 1 an 8-flit message of class 0 is
+  // read while a new start abandons an open message of 3 or 4 slots, so that the discard walk
+  // follows the read on the link bank. The last flit of a class 1 message of 2 to 8 flits comes
+  // just after, alone in its chain, and the link parts of a class 2 message behind it wait for
+  // the walk. Its head must not be offered until its closing entry is written, and every message
+  // of the case must reach memory.
+  task automatic closing_entry_open();
+    int ids [$];
+    for (int round = 0; round < 28; round++) begin
+      int length = 2 + round / 4;
+      int walk = 3 + (round / 2) % 2;
+      int spacing = round % 2;
+      int id = 32'h7100_0000 + 16 * round;
+      int sequence_number [4];
+      int index = 0;
+      for (int s = 0; s < 4; s++)
+        sequence_number[s] = int'(u_scoreboard.expected_sequence[1][s]);
+      for (int i = 0; i < walk; i++)
+        queue_flit(1, make_header(0, 3, i == 0, 0, sequence_number[0]), id, i);
+      for (int i = 0; i < length - 1; i++)
+        queue_flit(1, make_header(1, 1, i == 0, 0, sequence_number[1]), id + 1, i);
+      for (int i = 0; i < MAX_FLITS; i++)
+        queue_flit(1, make_header(2, 0, i == 0, i == MAX_FLITS - 1, sequence_number[2]), id + 2,
+                   i);
+      for (int i = 0; i < 2; i++)
+        queue_flit(1, make_header(3, 2, i == 0, 0, sequence_number[3]), id + 3, index++);
+      queue_flit(1, make_header(0, 3, 1, 1, sequence_number[0] + 1), id + 4, 0);
+      for (int i = 0; i < spacing; i++)
+        queue_flit(1, make_header(3, 2, 0, 0, sequence_number[3]), id + 3, index++);
+      queue_flit(1, make_header(1, 1, 0, 1, sequence_number[1]), id + 1, length - 1);
+      for (; index < MAX_FLITS; index++)
+        queue_flit(1, make_header(3, 2, 0, index == MAX_FLITS - 1, sequence_number[3]), id + 3,
+                   index);
+      ids.push_back(id + 1);
+      links[1].gap_percent = 0;
+      while (links[1].queue_header.size() != 0)
+        core_cycles(1);
+      core_cycles(40);
+    end
+    drain(40000, 0);
+    foreach (ids[i])
+      if (!u_scoreboard.matched_keys.exists(u_scoreboard.message_key(1, ids[i])))
+        error($sformatf("port 1 message %0d completed alone in its chain and never left", ids[i]));
+  endtask
+
+  // Case P2 of the protocol models behind a discard walk. Behind a stalled memory sink, port 2
+  // holds one-flit messages of class 1 in both chains and an open message of 3 to 7 slots. The
+  // sink moves, and 0 to 7 cycles later a new start abandons the open message while a third
+  // message of class 1 completes. In some rounds the walk holds the link bank while the append
+  // that writes the first head's closing entry waits, and the grant of that lone head meets it.
+  task automatic bypass_behind_walk();
+    for (int round = 0; round < 40; round++) begin
+      int delay = round % 8;
+      int walk = 3 + (round / 8) % 5;
+      int id = 32'h7300_0000 + 16 * round;
+      int sequence_number [4];
+      for (int s = 0; s < 4; s++)
+        sequence_number[s] = int'(u_scoreboard.expected_sequence[2][4 + s]);
+      u_memory.stall = 1;
+      traffic(0, 0, 8, 8, 0, SOURCES, 3, 0);
+      core_cycles(200);
+      links[0].mode = 2;
+      queue_flit(2, make_header(4, 1, 1, 1, sequence_number[0]), id, 0);
+      queue_flit(2, make_header(5, 1, 1, 1, sequence_number[1]), id + 1, 0);
+      for (int i = 0; i < walk; i++)
+        queue_flit(2, make_header(6, 2, i == 0, 0, sequence_number[2]), id + 2, i);
+      links[2].gap_percent = 0;
+      while (links[2].queue_header.size() != 0)
+        core_cycles(1);
+      core_cycles(20);
+      u_memory.stall = 0;
+      core_cycles(delay);
+      queue_flit(2, make_header(6, 2, 1, 1, sequence_number[2] + 1), id + 3, 0);
+      queue_flit(2, make_header(7, 1, 1, 1, sequence_number[3]), id + 4, 0);
+      core_cycles(60);
+      stop_traffic();
+    end
+    drain(40000, 0);
+  endtask
+
   // Case L2 of the protocol models, as far as SOURCES allows. At full size the case takes 36
   // sources, whose open messages hold every slot but those of a message being read. Here the
   // slots that the open messages cannot hold are filled with completed messages behind a stalled
@@ -1604,6 +1685,13 @@ module trc_tb;
     end
     drain(40000, 0);
     append_during_read();
+
+    // cases P4 and P2 of the protocol models against the bank walks
+    directed_case = "P4";
+    closing_entry_open();
+    directed_case = "P2 walk";
+    bypass_behind_walk();
+    directed_case = "";
 
     // a short FLUSH_IDLE while the memory FIFO is full in the middle of a message
     set_flush_idle(16);
@@ -2134,6 +2222,7 @@ module trc_tb;
     core_resets = 0;
     flush_idle = FLUSH_IDLE_DEFAULT;
     core_period = 4.0;
+    directed_case = "";
     dbg_running = 1;
     fab_edges = 0;
     fab_history[0] = '0;
