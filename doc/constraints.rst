@@ -277,11 +277,12 @@ nothing, and then fails on any of these:
 - A ``set_max_delay`` covers no path.
 - A path between two different clocks is timed without a bound.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so in the shift mode the registers behind the gates would go untimed.
-The flow's own steps therefore hold the gates' test enable pins at 0 in that
-mode, which leaves the clock arrival unchanged. The sign-off run reads the
-SDC as it is.
+The flow's own steps read each mode's SDC with ``scan_en`` as an input of
+the mode's core clock (delay 0, no hold check) instead of a constant. Repair
+skips constant nets, so only then is the enable's net of about 5,000 scan
+flops buffered. OpenSTA also passes no clock edge through a clock gate whose
+test enable is held at 1, which would leave the gated registers untimed in
+the shift mode. The sign-off run reads the SDC as it is.
 
 Each check is run once on a bad constraint file kept with the test cases, and
 must fail there.

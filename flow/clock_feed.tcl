@@ -62,6 +62,43 @@ proc remove_chain {name count} {
   }
 }
 
+# The mean arrival at the registers that a root's tree reaches, at the slow corner. The clock
+# mux's own flops sit ahead of the root and are left out.
+proc tree_mean {clock root_net} {
+  set sinks {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} continue
+    if {![dict exists $corners SS]} continue
+    set total [expr {$total + [dict get $corners SS]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock below [$root_net getName]"
+  }
+  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -72,19 +109,23 @@ estimate_parasitics -placement
 # ROOT DELAYS
 # Each chain sits between a root mux output and the tree that the builder grew from it. A target
 # is either in ps or the mean arrival of another clock's registers.
-foreach {root_pin clock target} $root_delays {
+set root_nets {}
+foreach {clock root_pin} $clock_roots {
+  dict set root_nets $clock [[$block findITerm $root_pin] getNet]
+}
+foreach {clock target} $root_delays {
   if {![string is double $target]} {
-    set target [mean_clock_arrival $target SS]
+    set target [tree_mean $target [dict get $root_nets $target]]
   }
-  set name [string map {. _ / _} $root_pin]_delay
-  set root_net [[$block findITerm $root_pin] getNet]
+  set name ${clock}_root_delay
+  set root_net [dict get $root_nets $clock]
   set root_loads {}
   foreach load [$root_net getITerms] {
     if {[$load isInputSignal]} {
       lappend root_loads $load
     }
   }
-  set bare [mean_clock_arrival $clock SS]
+  set bare [tree_mean $clock $root_net]
   set from [centre [[[$root_net getFirstOutput] getInst] getBBox]]
   set to [centre [[[lindex $root_loads 0] getInst] getBBox]]
   set step $delay_step
@@ -94,7 +135,7 @@ foreach {root_pin clock target} $root_delays {
     set count [expr {max(0, int(round(($target - $bare) / $step)))}]
     delay_chain $name $root_net $root_loads $count $from $to
     estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock SS]
+    set mean [tree_mean $clock $root_net]
     if {$count > 0} {
       set step [expr {max(5.0, ($mean - $bare) / $count)}]
     }
@@ -114,36 +155,67 @@ if {![llength $port_clocks]} {
 }
 set full_latency [read_latency full]
 set low_latency [read_latency low]
-set ring_target [expr {[mean_clock_arrival clk_ring SS] - [dict get $full_latency clk_ring]}]
+# The ports follow the top's own registers where the top's tree alone is longer than the target,
+# since skew across the hierarchy is the harder limit.
+set core_mean [expr {max($core_insertion, [tree_mean clk_dbg [dict get $root_nets clk_dbg]])}]
 set targets [dict create \
-  clk_dbg [expr {$core_insertion - [dict get $full_latency clk_dbg]}] \
-  clk_aon [expr {$core_insertion - [dict get $low_latency clk_aon]}] \
-  scan_clk [expr {$core_insertion - [dict get $full_latency clk_dbg]}] \
-  clk_ring $ring_target]
+  clk_dbg [expr {$core_mean - [dict get $full_latency clk_dbg]}] \
+  clk_aon [expr {$core_mean - [dict get $low_latency clk_aon]}] \
+  clk_ring [expr {[tree_mean clk_ring [dict get $root_nets clk_ring]] - [dict get $full_latency clk_ring]}]]
+set dbu [$block getDbUnitsPerMicron]
+
+# The scan clock is stopped in the full mode, so its chain is not measured. It takes the length of
+# the same port's clk_dbg chain, whose path through the two muxes it shares.
+set ordered {}
 foreach entry $port_clocks {
+  if {[[[lindex $entry 0] getMTerm] getName] eq "scan_clk"} {
+    lappend ordered $entry
+  } else {
+    set ordered [linsert $ordered 0 $entry]
+  }
+}
+set dbg_counts {}
+foreach entry $ordered {
   lassign $entry iterm net_name
   set inst [$iterm getInst]
   set pin_name [[$iterm getMTerm] getName]
   set pin_path [$inst getName]/$pin_name
   set name [$inst getName]_${pin_name}_feed
   set source [$block findNet $net_name]
-  set target [dict get $targets $pin_name]
-  set from [centre [[$block findBTerm $net_name] getBBox]]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL"} {
+    set from [centre [[$driver getInst] getBBox]]
+  } else {
+    set from [centre [[lindex [$source getBTerms] 0] getBBox]]
+  }
   set to [centre [$iterm getBBox]]
+  if {$pin_name eq "scan_clk"} {
+    set count [dict get $dbg_counts [$inst getName]]
+    delay_chain $name $source [list $iterm] $count $from $to
+    puts [format "%s: %d delay buffers, as for clk_dbg" $pin_path $count]
+    continue
+  }
+  set target [dict get $targets $pin_name]
   $iterm connect $source
   estimate_parasitics -placement
   set bare [pin_arrival $pin_path]
   set step $delay_step
   set count 0
+  # A long feed gets one buffer every repeater_distance at least, even where it then arrives late.
+  set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
+  set least [expr {int($distance / $repeater_distance)}]
   foreach attempt {1 2} {
     remove_chain $name $count
-    set count [expr {max(0, int(round(($target - $bare) / $step)))}]
+    set count [expr {max($least, int(round(($target - $bare) / $step)))}]
     delay_chain $name $source [list $iterm] $count $from $to
     estimate_parasitics -placement
     set arrival [pin_arrival $pin_path]
     if {$count > 0} {
       set step [expr {max(5.0, ($arrival - $bare) / $count)}]
     }
+  }
+  if {$pin_name eq "clk_dbg"} {
+    dict set dbg_counts [$inst getName] $count
   }
   puts [format "%s: target %.1f ps, %d delay buffers, arrival %.1f ps" $pin_path $target $count $arrival]
 }

@@ -48,16 +48,17 @@ proc read_mode_sdc {mode} {
   strict_sdc_done
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would
-# leave the gated registers untimed in the shift mode. The flow's own steps therefore hold the
-# gates' test enables at 0 there, which leaves the clock arrival unchanged. The sign-off run reads
-# the constraints as they are.
+# The flow's own steps see the scan enable as a signal of the mode's core clock instead of a
+# constant. Its net is then buffered like any other, which repair skips on a constant net, and the
+# registers behind clock gates stay timed in the shift mode, where OpenSTA passes no clock edge
+# through a gate whose test enable is held at 1. The enable changes only while the clocks wait,
+# so it gets no hold repair. The sign-off run reads the constraints as they are.
 proc read_flow_sdc {mode} {
   read_mode_sdc $mode
-  if {$mode eq "shift"} {
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  }
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  set_input_delay 0 -clock [dict get {full clk_dbg low clk_aon shift scan_clk} $mode] $enable
+  set_false_path -hold -from $enable
 }
 
 # The kit's hold buffers (HB*) are barred with the other weak cells, but they give the most hold

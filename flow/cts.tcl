@@ -37,10 +37,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "port clock pins taken off the tree: [llength $port_clocks]"
 
+# CLOCK NETS
+# The tree builder gets the root nets below the test muxes and the gated nets only. The clock mux
+# synchronizers sit on the feed nets, which are left out, so that they are not delayed to the
+# core's latency by the builder's latency balancing.
+set clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *u_output_nand [$inst getName]]} {
+    set pin Y
+  } elseif {[string match ICG* $master] && ![string match *u_clock_mux.* [$inst getName]]} {
+    set pin GCLK
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL"} {
+    lappend clock_nets [$net getName]
+  }
+}
+puts "clock nets for the tree builder: [llength $clock_nets]"
+
 # CLOCK TREE
-# Clock buffers are LVT, like the flops. Clock wires are estimated on M5, where the tree's trunks run.
-repair_clock_inverters
+# Clock buffers are LVT, like the flops. Clock wires are estimated on M5, where the tree's trunks
+# run. Latency balancing is left to the root delay chains below.
 clock_tree_synthesis \
+  -clk_nets [join $clock_nets " "] \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
   -sink_clustering_enable \
@@ -48,6 +70,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels \
   -dont_use_dummy_load \
+  -delay_buffer_derate 0 \
   -repair_clock_nets
 
 # SRAM CLOCK PINS BACK
@@ -104,23 +127,29 @@ foreach entry $macro_clocks {
   puts "[$inst getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
+# CLOCK NET REPAIR
+# Long clock wires get their repeaters before the delay chains are sized, so the chains see the
+# final latency of each tree.
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
 # TIMING AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again,
 # once the clock feed has set that arrival.
 set ::clock_tree_built 1
 source flow/clock_feed.tcl
+detailed_placement
 read_flow_sdc full
 estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_skew -hold
 
 # REPAIR
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
-estimate_parasitics -placement
-repair_clock_nets
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A hold repair that runs out of buffers leaves its misses to the reports and the ECO.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

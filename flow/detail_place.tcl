@@ -4,7 +4,7 @@ read_db $build_dir/4_1_split.odb
 read_timing SS
 read_flow_sdc full
 set_wire_parasitics
-set_repair_cells
+set_dont_use $dont_use_cells
 
 # CLOCK ROOTS AT THEIR PINS
 # The clock muxes and test muxes are moved next to their clock pins before legalization, so the
@@ -12,20 +12,42 @@ set_repair_cells
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach {prefix pin_name} $clock_root_sites {
+set dbu [$block getDbUnitsPerMicron]
+foreach site $clock_root_sites {
+  lassign $site prefix pin_name offset_x offset_y
   set box [[$block findBTerm $pin_name] getBBox]
-  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
-  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
-  set moved 0
+  set x [expr {([$box xMin] + [$box xMax]) / 2 + int([expr {$offset_x + 0}] * $dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + int([expr {$offset_y + 0}] * $dbu)}]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+  set moved {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] != 0} continue
     $inst setLocation $x $y
-    incr moved
+    lappend moved $inst
   }
-  if {!$moved} {
+  if {![llength $moved]} {
     error "no instance of $prefix to place at $pin_name"
   }
-  puts "$moved cells of $prefix placed at $pin_name"
+
+  # Gates that synthesis placed between the mux's own cells, such as the inverter ahead of a
+  # clock gate's enable, follow them. They are found on the small nets of the moved cells.
+  set glue 0
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[lsearch -exact $moved $neighbour] >= 0} continue
+        if {[regexp {^(DFF|SDF|ICG|DLL|DHL|TAP)} [[$neighbour getMaster] getName]]} continue
+        $neighbour setLocation $x $y
+        lappend moved $neighbour
+        incr glue
+      }
+    }
+  }
+  puts "[llength $moved] cells of $prefix placed at $pin_name, $glue of them gates between its cells"
 }
 
 # PORT BUFFERS

@@ -20,7 +20,10 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A hold repair that runs out of buffers leaves its misses to the reports and the ECO.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement

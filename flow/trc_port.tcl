@@ -30,11 +30,12 @@ set supply_pin_layer M5
 set scan_chains 2
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.63
 set place_padding 1
+# Clock roots placed at their pins: instance prefix, pin, offset from the pin (um).
 set clock_root_sites {
-  u_clock_mux. clk_dbg
-  u_ring_test_mux. clk_ring
+  {u_clock_mux. clk_dbg 0 0}
+  {u_ring_test_mux. clk_ring 0 0}
 }
 
 # CLOCK TREE
@@ -42,9 +43,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set hold_margin 10
+set hold_margin 5
+set clock_roots {
+  clk_dbg u_clock_mux.u_test_mux.u_output_nand/Y
+  clk_ring u_ring_test_mux.u_output_nand/Y
+}
 set root_delays {
-  u_ring_test_mux.u_output_nand/Y clk_ring clk_dbg
+  clk_ring clk_dbg
 }
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20

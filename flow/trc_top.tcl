@@ -44,30 +44,42 @@ set scan_chains 12
 # PLACEMENT
 set place_density 0.62
 set place_padding 1
+# Clock roots placed at their pins: instance prefix, pin, offset from the pin (um). The core mux
+# and the clk_aon test mux sit in the channel between the middle ports, below their pins, since
+# the rows above the port row are taken by the link pin buffers.
 set clock_root_sites {
-  u_clocks.u_clock_mux. clk_dbg
-  u_clocks.u_test_mux_aon. clk_aon
-  u_clocks.u_test_mux_fab. clk_fab
-  u_clocks.u_test_mux_tp. clk_tp
-  u_clocks.u_test_mux_ring. clk_ring
+  {u_clocks.u_clock_mux. clk_dbg 10 -14}
+  {u_clocks.u_test_mux_aon. clk_aon 0 -14}
+  {u_clocks.u_test_mux_fab. clk_fab 0 0}
+  {u_clocks.u_test_mux_tp. clk_tp 0 0}
+  {u_clocks.u_test_mux_ring. clk_ring 0 0}
 }
 
 # CLOCK TREE
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# The top's trees span the die, so their buffers are SLVT, which are about a fifth faster.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set hold_margin 10
+set hold_margin 5
+set clock_roots {
+  clk_dbg u_clocks.u_clock_mux.u_test_mux.u_output_nand/Y
+  clk_aon u_clocks.u_test_mux_aon.u_output_nand/Y
+  clk_fab u_clocks.u_test_mux_fab.u_output_nand/Y
+  clk_tp u_clocks.u_test_mux_tp.u_output_nand/Y
+  clk_ring u_clocks.u_test_mux_ring.u_output_nand/Y
+}
 set root_delays {
-  u_clocks.u_clock_mux.u_test_mux.u_output_nand/Y clk_dbg 600
-  u_clocks.u_test_mux_aon.u_output_nand/Y clk_aon 600
-  u_clocks.u_test_mux_fab.u_output_nand/Y clk_fab 600
-  u_clocks.u_test_mux_tp.u_output_nand/Y clk_tp 600
-  u_clocks.u_test_mux_ring.u_output_nand/Y clk_ring 600
+  clk_dbg 600
+  clk_aon 600
+  clk_fab 600
+  clk_tp 600
+  clk_ring 600
 }
 set core_insertion 600
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20
+set repeater_distance 80
 
 # ROUTING
 set route_adjustment 0.25

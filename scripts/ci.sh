@@ -14,8 +14,10 @@ signoff_step() {
 }
 
 # FUNCTION
-signoff_step top_function signoff/trc_top.toml --only lock,design,bench,mutants
-signoff_step port_function signoff/trc_port.toml --only lock,design,bench
+# The top's mutants take the longest, so they run beside the flow.
+background_step top_function signoff run signoff/trc_top.toml --only lock,design,bench,coverage,mutants \
+  -j 4 --out build/signoff-ci/top_function
+signoff_step port_function signoff/trc_port.toml --only lock,design,bench,coverage
 step model_cases python3 model/trc_model.py --self-test tests/cases
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -27,4 +29,5 @@ step own_check_selftests make selftest
 signoff_step port_early signoff/trc_port.toml --early build/trc_port/4_1_global.odb
 signoff_step top_early signoff/trc_top.toml --early build/trc_top/1_synth.v
 
+collect_steps
 finish_steps

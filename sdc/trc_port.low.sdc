@@ -98,10 +98,12 @@ set_max_delay -ignore_clock_latency -to $mux_outputs 1000
 set_false_path -hold -to $mux_outputs
 
 # RESETS
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# Reset pins are asynchronous. Their delay counts from the clock edge at the pin, not from the
+# registers' mean arrival, so that the tree's latency does not eat the bound below.
+set_input_delay -clock clk_aon -max 0 [get_ports rst_core_n]
+set_input_delay -clock clk_aon -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring -max 0 [get_ports rst_ring_n]
+set_input_delay -clock clk_ring -min 0 [get_ports rst_ring_n]
 # Reset assertion is asynchronous and release is synchronized. It also reaches the clk_dbg
 # flops of the clock mux, so one clk_dbg period bounds it.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 1000

@@ -88,8 +88,10 @@ set_max_delay -ignore_clock_latency -to $mux_outputs 1000
 set_false_path -hold -to $mux_outputs
 
 # RESETS
-set_input_delay {*}$scan -max 0 [get_ports {rst_core_n rst_ring_n}]
-set_input_delay {*}$scan -min 0 [get_ports {rst_core_n rst_ring_n}]
+# Reset pins are asynchronous. Their delay counts from the clock edge at the pin, not from the
+# registers' mean arrival, so that the tree's latency does not eat the bound below.
+set_input_delay -clock scan_clk -max 0 [get_ports {rst_core_n rst_ring_n}]
+set_input_delay -clock scan_clk -min 0 [get_ports {rst_core_n rst_ring_n}]
 # The reset synchronizers pass the pins straight through in test mode, and the pins are held
 # while the chains shift, so one scan period bounds them.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 10000

@@ -111,14 +111,16 @@ set_output_delay {*}$aon -max 2000 [get_ports {scan_out[3]}]
 set_output_delay {*}$aon -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$fab -max 0 [get_ports rst_fab_n]
-set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
-set_input_delay {*}$trace -max 0 [get_ports rst_tp_n]
-set_input_delay {*}$trace -min 0 [get_ports rst_tp_n]
-set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# Reset pins are asynchronous. Their delay counts from the clock edge at the pin, not from the
+# registers' mean arrival, so that the tree's latency does not eat the bound below.
+set_input_delay -clock clk_aon -max 0 [get_ports rst_core_n]
+set_input_delay -clock clk_aon -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fab -max 0 [get_ports rst_fab_n]
+set_input_delay -clock clk_fab -min 0 [get_ports rst_fab_n]
+set_input_delay -clock clk_tp -max 0 [get_ports rst_tp_n]
+set_input_delay -clock clk_tp -min 0 [get_ports rst_tp_n]
+set_input_delay -clock clk_ring -max 0 [get_ports rst_ring_n]
+set_input_delay -clock clk_ring -min 0 [get_ports rst_ring_n]
 # Core and ring resets are asserted asynchronously and released through synchronizers. Both also
 # form the power-on reset, which reaches clk_dbg registers, so one clk_dbg period bounds them.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 1000

@@ -96,8 +96,10 @@ set_output_delay {*}$scan -max 5000 $ring_outputs
 set_output_delay {*}$scan -min 0 $ring_outputs
 
 # RESETS
-set_input_delay {*}$scan -max 0 [get_ports rst_*]
-set_input_delay {*}$scan -min 0 [get_ports rst_*]
+# Reset pins are asynchronous. Their delay counts from the clock edge at the pin, not from the
+# registers' mean arrival, so that the tree's latency does not eat the bound below.
+set_input_delay -clock scan_clk -max 0 [get_ports rst_*]
+set_input_delay -clock scan_clk -min 0 [get_ports rst_*]
 # The reset synchronizers pass the pins straight through in test mode, and the pins are held
 # while the chains shift, so one scan period bounds them.
 set_max_delay -ignore_clock_latency -from [get_ports rst_*] 10000
