@@ -146,10 +146,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -skip_last_gasp -repair_tns 100
-# A hold repair that runs out of buffers leaves its misses to the reports and the ECO.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

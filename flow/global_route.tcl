@@ -20,10 +20,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
-# A hold repair that runs out of buffers leaves its misses to the reports and the ECO.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
