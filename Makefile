@@ -152,14 +152,7 @@ build/$(1)/5_3_route.odb: build/$(1)/route.stamp
 	@echo "detailed route $(1)"
 	@$$(call run,build/$(1)/logs/5_3_route.log,LEVEL=$(1) $(OR) flow/detail_route.tcl)
 
-build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
-
-build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
-	@echo "timing ECO $(1)"
-	@$$(call run,build/$(1)/logs/5_4_eco.log,LEVEL=$(1) $(OR) flow/eco.tcl)
-
-build/$(1)/finish.stamp: build/$(1)/5_4_eco.odb FORCE
+build/$(1)/finish.stamp: build/$(1)/5_3_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/finish.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
 
 build/$(1)/6_final.odb: build/$(1)/finish.stamp
@@ -173,6 +166,15 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 		-rd def_file=build/$(1)/6_final.def -rd lefs=$$(call lef_list,$(1)) \
 		-rd gds_files=$$(call gds_list,$(1)) -rd out=$$@)
 
+# The timing ECO on the routed database. Its incremental detailed route diverged on the port
+# (run record Scan, clock tree and routing of the port), so the final database does not take it.
+build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ECO
+
+build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
+	@echo "timing ECO $(1)"
+	@$$(call run,build/$(1)/logs/5_4_eco.log,LEVEL=$(1) $(OR) flow/eco.tcl)
+
 $(2)-synth: build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb
 $(2)-pdn: build/$(1)/3_pdn.odb
@@ -182,6 +184,7 @@ $(2)-cts: build/$(1)/5_cts.odb
 $(2)-grt: build/$(1)/5_2_grt.odb
 $(2)-route: build/$(1)/5_3_route.odb
 $(2)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
+$(2)-eco: build/$(1)/5_4_eco.odb
 endef
 
 # Timing of a stage's database in one mode, slow corner for setup and fast corner for hold.
@@ -204,10 +207,15 @@ endef
 PORT_VIEWS := build/trc_port/trc_port.lef \
 	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/trc_port/trc_port.$(mode).$(corner).lib))
 
-$(eval $(call level_rules,trc_port,port,,,))
+# With PORT_RELEASED=1 the port's views, GDS and latency are taken as released files and the top
+# is built on them without checking the port's own stages, as a top team would take a delivered
+# block.
+PORT_LEVELS := $(if $(PORT_RELEASED),,trc_port)
+
+$(if $(PORT_LEVELS),$(eval $(call level_rules,trc_port,port,,,)))
 $(eval $(call level_rules,trc_top,top,build/trc_port/trc_port.lef,$(PORT_VIEWS),build/trc_port/6_final.gds))
 $(foreach stage,4_1_global 4_place,$(foreach mode,$(MODES),\
-	$(eval $(call timing_rules,trc_port,$(stage),$(mode),))\
+	$(if $(PORT_LEVELS),$(eval $(call timing_rules,trc_port,$(stage),$(mode),)))\
 	$(eval $(call timing_rules,trc_top,$(stage),$(mode),$(PORT_VIEWS)))))
 
 # ABSTRACTS
@@ -233,7 +241,7 @@ build/$(1)/$(1).latency.%: build/$(1)/views.stamp
 		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
 endef
 
-$(foreach level,trc_port trc_top,$(eval $(call view_rules,$(level))))
+$(foreach level,$(PORT_LEVELS) trc_top,$(eval $(call view_rules,$(level))))
 
 TOP_VIEWS := build/trc_top/trc_top.lef \
 	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/trc_top/trc_top.$(mode).$(corner).lib))

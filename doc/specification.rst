@@ -671,10 +671,18 @@ from the mean clock arrival at the registers:
 - In a port, the ``clk_ring`` root is delayed to the core's mean arrival, for
   the same reason.
 - The port's clock pins are left out of the top's tree. Each is fed from its
-  top pin by a chain whose arrival at the port pin is the insertion delay less
-  the port's own latency, which the port's flow writes from its extracted
-  layout. ``scan_clk`` follows ``clk_dbg``, and ``clk_ring`` follows the top's
-  ring registers.
+  top pin by a chain whose arrival at the port pin is the top's core mean
+  arrival (600 ps, or more where the top's tree alone is longer) less the
+  port's own latency, which the port's flow writes from its extracted layout.
+  ``scan_clk`` takes the chain length of the same port's ``clk_dbg``, and
+  ``clk_ring`` follows the top's ring registers. A feed longer than 80 um gets
+  a buffer every 80 um even where it then arrives late, which only the ring
+  feeds of the far ports do.
+- The tree builder is given only the root nets below the test muxes and the
+  gated nets. Its own latency balancing would otherwise delay the clock mux
+  synchronizers, which sit on the feed nets, to the core's latency.
+- The top's clock buffers are SLVT, because its trees span the die. The
+  port's are LVT, like the flops.
 
 Targets
 -------

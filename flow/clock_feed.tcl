@@ -36,7 +36,7 @@ proc delay_chain {name source_net loads count from to} {
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {($index + 1.0) / ($count + 1.0)}]
     set inst [odb::dbInst_create $block $master ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_net_$index]
     $net setSigType CLOCK
     [$inst findITerm A] connect $previous
     [$inst findITerm Y] connect $net
@@ -58,7 +58,7 @@ proc remove_chain {name count} {
     odb::dbInst_destroy [$block findInst ${name}_$index]
   }
   for {set index 0} {$index < $count} {incr index} {
-    odb::dbNet_destroy [$block findNet ${name}_$index]
+    odb::dbNet_destroy [$block findNet ${name}_net_$index]
   }
 }
 

@@ -57,3 +57,5 @@ set delay_step 20
 # ROUTING
 set route_adjustment 0.25
 set eco_hold_margin 5
+# ECO
+set eco_hold_buffer HB1xp67_ASAP7_75t_L

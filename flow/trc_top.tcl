@@ -61,7 +61,9 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set hold_margin 5
+# Extracted hold at FF came out up to 24 ps below the flow's estimate in the port, so the top
+# repairs with a wider margin.
+set hold_margin 15
 set clock_roots {
   clk_dbg u_clocks.u_clock_mux.u_test_mux.u_output_nand/Y
   clk_aon u_clocks.u_test_mux_aon.u_output_nand/Y
@@ -84,3 +86,5 @@ set repeater_distance 80
 # ROUTING
 set route_adjustment 0.25
 set eco_hold_margin 5
+# ECO
+set eco_hold_buffer HB1xp67_ASAP7_75t_L
