@@ -37,10 +37,8 @@ so timing through the banks and FIFOs is an estimate.
 Placement
 ---------
 
-The block is a rectangle about 2:1, wide east-west. The latest placement
-gives a die of 389.544 by 184.704 um with the ports at 32 sources, and the
-ports' default of 16 sources will make it smaller. The outline is fixed at RTL
-freeze, which has not been declared, and the LEF of the hand-off carries it.
+The block is a rectangle about 2:1, wide east-west, with a die of 389.304
+by 186.048 um, fixed at RTL freeze. The LEF of the hand-off carries it.
 The block must be placed unrotated, because its pins face its neighbours.
 
 .. list-table::

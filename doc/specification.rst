@@ -454,33 +454,34 @@ Floorplan
 ---------
 
 The outline is a rectangle about 2:1, wide east-west. Utilization is 58% in
-the ports and 52% at the top, where it counts top cells, SRAM macros and port
-blocks over the core area. Until RTL freeze the flow sizes each outline from
-the synthesized cell area at these utilizations. RTL freeze has not been
-declared, so the outline is not fixed yet, and it joins the sign-off limits
-only then. The latest placement measured the following, with the ports at
-32 sources (run record Placement of both levels).
+the ports and 52% at the top. It counts the synthesized cells, each flop at
+the area of its scan twin, plus SRAM macros and port blocks, over the core
+area. Buffers, clock trees and hold repair come on top of it.
+
+RTL freeze is declared at commit ``a2b615c``. At that RTL the outlines are the
+following, and they join the sign-off limits from here on.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Cells counted
      - Core (um)
      - Die (um)
-     - Utilization
+     - Die area (um2)
    * - ``trc_port``
-     - 82.944 x 73.170
-     - 85.128 x 75.360
-     - 57.8%, from 3,509.6 um2 of cells
+     - 3,502.4 um2 (22,760 cells, 5,020 flops)
+     - 82.890 x 72.900
+     - 85.080 x 75.072
+     - 6,387.1
    * - ``trc_top``
-     - 385.182 x 180.360
-     - 389.544 x 184.704
-     - 51.9%
+     - 2,956.3 um2 of cells, 33,413.6 um2 of SRAMs and ports
+     - 384.966 x 181.710
+     - 389.304 x 186.048
+     - 72,429.1
 
-The plan's first estimates were about 68 by 60 um for a port and 320 by 160 um
-for the top (see Outline below). At the default of 16 sources the port
-synthesizes to 3,072.0 um2 of cells, so the next run will give a smaller port
-and top.
+The routed port measures 3,740.7 um2 of cells, 62.4% of its core, in the
+sign-off run on the layout of commit ``b885874``.
 
 - Port row. ``u_port0`` to ``u_port3`` stand west to east along the north edge
   of the core, with channels of 12 um between them. ``u_port2`` and

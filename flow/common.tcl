@@ -53,12 +53,18 @@ proc read_mode_sdc {mode} {
 # registers behind clock gates stay timed in the shift mode, where OpenSTA passes no clock edge
 # through a gate whose test enable is held at 1. The enable changes only while the clocks wait,
 # so it gets no hold repair. The sign-off run reads the constraints as they are.
-proc read_flow_sdc {mode} {
+# The repair steps also free the stopped scan clock of the functional modes, so that its long net
+# to the test muxes and the port pins gets an input buffer and repeaters before the shift mode's
+# hold repair sees it. Reports leave it stopped, since it has no delay in those modes.
+proc read_flow_sdc {mode {repair 1}} {
   read_mode_sdc $mode
   set enable [get_ports scan_en]
   unset_case_analysis $enable
   set_input_delay 0 -clock [dict get {full clk_dbg low clk_aon shift scan_clk} $mode] $enable
   set_false_path -hold -from $enable
+  if {$repair && $mode ne "shift"} {
+    unset_case_analysis [get_ports scan_clk]
+  }
 }
 
 # The kit's hold buffers (HB*) are barred with the other weak cells, but they give the most hold

@@ -40,6 +40,7 @@ foreach site $clock_root_sites {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {[lsearch -exact $moved $neighbour] >= 0} continue
+        if {[[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] in {FIRM LOCKED COVER}} continue
         if {[regexp {^(DFF|SDF|ICG|DLL|DHL|TAP)} [[$neighbour getMaster] getName]]} continue
         $neighbour setLocation $x $y
         lappend moved $neighbour

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_db $build_dir/5_1_cts.odb
-read_timing {SS FF}
+read_timing {SS FF} $::env(MODE)
 set ::clock_tree_built 1
 read_flow_sdc $::env(MODE)
 set_wire_parasitics

@@ -9,7 +9,7 @@ if {[info exists ::env(SDC_FILE)]} {
   read_sdc $::env(SDC_FILE)
   strict_sdc_done
 } else {
-  read_flow_sdc $mode
+  read_flow_sdc $mode 0
 }
 set_wire_parasitics
 estimate_parasitics -placement
