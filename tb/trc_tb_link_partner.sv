@@ -47,6 +47,7 @@ module trc_tb_link_partner
   bit  previous_end;
   bit  probe_pending;                     // a probe flit is still due in this hold window
   bit  running_on_aon;
+  bit  pins_defined;                      // hold and credit have shown their reset values
 
   function automatic void error(string text);
     trc_tb.error($sformatf("link %0d: %s", PORT, text));
@@ -213,79 +214,91 @@ module trc_tb_link_partner
       restart_pending = 0;
       hold_from_reset = 1;
       release_ticks = 0;
+      if (hold === 1'b1 && credit === 2'd0)
+        pins_defined = 1;
       if (trc_tb.powered && reset_ticks > 3 && (hold !== 1'b1 || credit !== 2'd0))
         error($sformatf("hold %b credit %b during core reset", hold, credit));
     end else begin
+      if (!pins_defined) begin
+        error("core reset ended before hold and credit took their reset values");
+        pins_defined = 1;
+      end
       reset_ticks = 0;
       release_ticks++;
     end
 
-    // credits
-    if (credit === 2'd3) begin
-      if (hold !== 1'b1)
-        error("credit restart while hold is low");
-      if (restart_pending)
-        error("second credit restart without a core reset");
-      if (trc_tb.powered && release_ticks < 16)
-        error($sformatf("credit restart %0d cycles after the core reset ended", release_ticks));
-      trc_tb.u_scoreboard.restart_seen(PORT);
-      control.credits = 0;
-      control.restarted = 1;
-      control.restarts++;
-      restart_pending = 1;
-      restart_ticks = 0;
-      for (int s = 0; s < SOURCE_CODES; s++)
-        open[s] = 0;
-    end else if (credit === 2'd1 || credit === 2'd2) begin
-      if (!control.restarted)
-        error("credit before any credit restart");
-      control.credits += int'(credit);
-      control.credits_received += int'(credit);
-      if (control.credits > SLOTS)
-        error($sformatf("%0d credits held, more than the slots", control.credits));
-      if (control.credit_watch)
-        repeat (int'(credit)) watch_credit();
-    end else if (rst_core_n === 1'b1 && control.restarted && credit !== 2'd0) begin
-      error($sformatf("credit is %b", credit));
-    end
-    // Credits of a rate switch are counted while hold is high and sent after it falls.
-    if (hold === 1'b1 && hold_seen && !hold_from_reset && hold_ticks > 18 &&
-        (credit === 2'd1 || credit === 2'd2))
-      error($sformatf("credit sent %0d cycles into a rate switch hold", hold_ticks));
-    if (restart_pending) begin
-      restart_ticks++;
-      if (restart_ticks == RESTART_TICKS && control.credits != SLOTS)
-        error($sformatf("%0d credits %0d cycles after the restart", control.credits,
-                        RESTART_TICKS));
-    end
+    // At power-on the port's link flops keep their power-up values until its first core edge,
+    // which comes only once the clock mux has opened. From that edge on, while rst_core_n is low,
+    // hold is 1 and credit 0, so credit and hold are judged from the first cycle that shows them.
+    // A later core reset finds the pins already defined.
+    if (pins_defined) begin
+      // credits
+      if (credit === 2'd3) begin
+        if (hold !== 1'b1)
+          error("credit restart while hold is low");
+        if (restart_pending)
+          error("second credit restart without a core reset");
+        if (trc_tb.powered && release_ticks < 16)
+          error($sformatf("credit restart %0d cycles after the core reset ended", release_ticks));
+        trc_tb.u_scoreboard.restart_seen(PORT);
+        control.credits = 0;
+        control.restarted = 1;
+        control.restarts++;
+        restart_pending = 1;
+        restart_ticks = 0;
+        for (int s = 0; s < SOURCE_CODES; s++)
+          open[s] = 0;
+      end else if (credit === 2'd1 || credit === 2'd2) begin
+        if (!control.restarted)
+          error("credit before any credit restart");
+        control.credits += int'(credit);
+        control.credits_received += int'(credit);
+        if (control.credits > SLOTS)
+          error($sformatf("%0d credits held, more than the slots", control.credits));
+        if (control.credit_watch)
+          repeat (int'(credit)) watch_credit();
+      end else if (rst_core_n === 1'b1 && control.restarted && credit !== 2'd0) begin
+        error($sformatf("credit is %b", credit));
+      end
+      // Credits of a rate switch are counted while hold is high and sent after it falls.
+      if (hold === 1'b1 && hold_seen && !hold_from_reset && hold_ticks > 18 &&
+          (credit === 2'd1 || credit === 2'd2))
+        error($sformatf("credit sent %0d cycles into a rate switch hold", hold_ticks));
+      if (restart_pending) begin
+        restart_ticks++;
+        if (restart_ticks == RESTART_TICKS && control.credits != SLOTS)
+          error($sformatf("%0d credits %0d cycles after the restart", control.credits,
+                          RESTART_TICKS));
+      end
 
-    // hold
-    if (hold === 1'b1) begin
-      if (!hold_seen) begin
-        hold_seen = 1;
-        hold_rise = 1;
-        hold_ticks = 0;
-        stop_latency = control.stop_late ? control.stop_latency_max :
-                       pick(control.stop_latency_max + 1);
-        if (control.hold_probe && stop_latency < 2)
-          stop_latency = 2;
-        probe_pending = control.hold_probe;
-        if (previous_end)
-          control.hold_end_flits++;
-      end else begin
-        hold_ticks++;
+      // hold
+      if (hold === 1'b1) begin
+        if (!hold_seen) begin
+          hold_seen = 1;
+          hold_rise = 1;
+          hold_ticks = 0;
+          stop_latency = control.stop_late ? control.stop_latency_max :
+                         pick(control.stop_latency_max + 1);
+          if (control.hold_probe && stop_latency < 2)
+            stop_latency = 2;
+          probe_pending = control.hold_probe;
+          if (previous_end)
+            control.hold_end_flits++;
+        end else begin
+          hold_ticks++;
+        end
+      end else if (hold === 1'b0) begin
+        if (hold_seen && restart_pending) begin
+          if (control.credits != SLOTS)
+            error($sformatf("hold fell after a restart with %0d credits", control.credits));
+          restart_pending = 0;
+        end
+        if (hold_seen)
+          hold_from_reset = 0;
+        hold_seen = 0;
+      end else if (control.restarted) begin
+        error("hold is unknown");
       end
-    end else if (hold === 1'b0) begin
-      if (hold_seen && restart_pending) begin
-        if (control.credits != SLOTS)
-          error($sformatf("hold fell after a restart with %0d credits", control.credits));
-        restart_pending = 0;
-      end
-      if (hold_seen)
-        hold_from_reset = 0;
-      hold_seen = 0;
-    end else if (control.restarted) begin
-      error("hold is unknown");
     end
     control.hold = hold_seen;
 
@@ -359,6 +372,7 @@ module trc_tb_link_partner
     release_ticks = 0;
     previous_end = 0;
     probe_pending = 0;
+    pins_defined = 0;
     forever begin
       // The partner runs on the clock that link_rate_low names, and drives on its falling edge.
       running_on_aon = link_rate_low === 1'b1;
