@@ -78,7 +78,11 @@ if CASE:
 
 # NETLIST
 OUT.mkdir(parents=True, exist_ok=True)
-design.evalTclString(f"write_verilog {OUT / 'netlist.v'}")
+# Fillers, decaps and taps have no signal pins and are left out of the netlist.
+physical = sorted({inst.getMaster().getName() for inst in block.getInsts()
+                   if not inst.getMaster().isBlock()
+                   and all(term.getSigType() in ("POWER", "GROUND") for term in inst.getMaster().getMTerms())})
+design.evalTclString(f"write_verilog -remove_cells {{{' '.join(physical)}}} {OUT / 'netlist.v'}")
 
 # STUBS
 # SRAMs and hardened blocks are black boxes here. Their outputs are held at 0, except that a
@@ -88,7 +92,7 @@ stubs = []
 masters = {inst.getMaster().getName(): inst.getMaster() for inst in block.getInsts()}
 for name, master in sorted(masters.items()):
     terms = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
-    if master.isBlock() or not terms:
+    if master.isBlock():
         buses = collections.OrderedDict()
         for term in terms:
             match = re.match(r"^(.*)\[(\d+)\]$", term.getName())

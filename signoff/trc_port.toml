@@ -237,3 +237,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement by the project's own script"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["mux_dbg_enable", "mux_aon_enable"]
+to = ["u_clock_mux.dbg_sync_first", "u_clock_mux.aon_sync_first"]
+reason = "clock mux enables from the rate controller enter the two-flop synchronizer on each side of the clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_bridge.stable", "u_regs.u_core_bridge.read_request", "u_regs.u_core_bridge.read_acknowledge"]
+reason = "stable flag and four-phase request and acknowledge of the ring register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.report_enable_ring"]
+to = ["u_regs.u_core_bridge.control_target"]
+reason = "held control register, copied into the core only while the synchronized stable flag of the register bridge is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core_bridge.status_captured"]
+to = ["u_regs.u_node.ring_out"]
+reason = "status word held while the register bridge acknowledges, taken by the ring node only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous assert into the reset synchronizers. Both pins low together also clear the clock mux flops, whose inputs hold their reset values while the rate controller is in power-on reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.dbg_open"]
+to = ["mux_dbg_active"]
+reason = "debug-side open flag of the clock mux leaves through the pin to a two-flop synchronizer on clk_aon in the rate controller, which lies outside the port and is checked at the top level"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["refill_entry[23]", "refill_entry[24]", "refill_entry[25]", "refill_entry[26]", "refill_entry[27]", "refill_entry[28]", "refill_entry[29]", "refill_entry[30]", "refill_entry[31]"]
+reason = "a refill needs only the descriptor of the link entry, because the bank controller follows next_slot itself and the port knows from its own chain count whether a successor exists"

@@ -116,3 +116,112 @@ reason = "scan chains are stitched after global placement by the project's own s
 what = "latch"
 names = ["scan_lockup_3_1"]
 reason = "lock-up latch of chain 3 between the clk_ring and clk_aon flops"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "bursts are 64-byte aligned, four beats of 16 bytes, INCR and full strobes, so these fields are tied"
+
+# CROSSINGS
+# Rate switch
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_ctrl.mux_dbg_enable"]
+to = ["u_clocks.u_clock_mux.dbg_sync_first"]
+reason = "debug-side enable of the rate controller into the two-flop synchronizer of the top's clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_clock_mux.dbg_open", "u_port*.mux_dbg_active"]
+to = ["u_rate_ctrl.g_active_sync[*].u_dbg_sync.first_stage"]
+reason = "debug-side open flags of the five clock muxes into the rate controller's two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_seq.quiet", "u_rate_ctrl.switch_request", "u_rate_ctrl.rate_low", "u_regs.rate_register"]
+reason = "rate switch handshake and the RATE register, each a level into a two-flop synchronizer of the receiving domain"
+
+# Ring register bridges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_bridge.stable", "u_regs.u_core_bridge.read_request", "u_regs.u_core_bridge.read_acknowledge", "u_regs.u_fab_bridge.stable", "u_regs.u_fab_bridge.read_request", "u_regs.u_fab_bridge.read_acknowledge"]
+reason = "stable flag and four-phase request and acknowledge of the ring register bridges, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.sink_register", "u_regs.flush_idle_register"]
+to = ["u_regs.u_core_bridge.control_target"]
+reason = "held SINK and FLUSH_IDLE registers, copied into the core only while the synchronized stable flag of the bridge is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.buf_base_register", "u_regs.buf_size_register"]
+to = ["u_regs.u_fab_bridge.control_target"]
+reason = "held BUF_BASE and BUF_SIZE registers, copied into clk_fab only while the synchronized stable flag of the bridge is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core_bridge.status_captured", "u_regs.u_fab_bridge.status_captured"]
+to = ["u_regs.u_node.ring_out"]
+reason = "status words held while a bridge acknowledges, taken by the ring node only after the synchronized acknowledge"
+
+# Two-clock FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trace_fifo.u_pointers.clearing", "u_trace_fifo.u_pointers.sink_cleared", "u_mem_fifo.u_pointers.clearing", "u_mem_fifo.u_pointers.sink_cleared"]
+reason = "clear request of a FIFO's read-side reset and its echo from the core side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trace_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_gray"]
+gated_by = ["u_trace_fifo.u_pointers.clearing", "u_mem_fifo.u_pointers.clearing"]
+reason = "Gray write pointers, published one step a cycle and held at zero on the read side while it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trace_fifo.u_pointers.read_gray", "u_trace_fifo.u_pointers.read_pointer[7]", "u_mem_fifo.u_pointers.read_gray"]
+gated_by = ["u_trace_fifo.u_pointers.u_clear_sync.second_stage", "u_mem_fifo.u_pointers.u_clear_sync.second_stage"]
+reason = "Gray read pointers, cleared by the synchronized sink reset. The top bit of a Gray pointer equals the binary one, so synthesis keeps one flop for both in the trace FIFO"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_port*.rst_core_n", "u_port*.rst_ring_n"]
+reason = "reset pins of the ports, which reach only the reset synchronizers and the clock mux power-on inside each port and are checked at the port level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n", "rst_fab_n", "rst_tp_n"]
+reason = "asynchronous assert into the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_reset_aon.second_stage_n"]
+to = ["u_clocks.u_clock_mux.dbg_sync_first", "u_clocks.u_clock_mux.dbg_sync_second", "u_clocks.u_clock_mux.dbg_open"]
+reason = "power-on reset of clk_aon clears the debug side of the top's clock mux asynchronously, and its release is harmless because the rate controller holds the debug enable at 0 until a switch"
+
+# Port partitions
+[[crossing]]
+scheme = "other"
+from = ["u_rate_ctrl.mux_dbg_enable"]
+to = ["u_port*.mux_dbg_enable"]
+reason = "debug-side enable into the two-flop synchronizer of each port's clock mux, which lies inside the port and is checked at the port level"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.cq_valid", "u_port*.cq_desc", "u_port*.cr_valid", "u_port*.cr_source", "u_port*.cr_overflows", "u_port*.cr_losses", "u_port*.pw_valid", "u_port*.pw_slot", "u_port*.pw_data", "u_port*.lw_valid", "u_port*.lw_slot", "u_port*.lw_data", "u_port*.dd_valid", "u_port*.dd_head", "u_port*.dd_count", "u_port*.drained"]
+reason = "synchronous core path: the port's registers sit behind its own clock mux, which its timing model shows as clk_dbg, and the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bank*", "u_interleaver.pop_message_q", "u_interleaver.grant_class_q", "u_interleaver.pop_report_q", "u_rate_seq.hold_request"]
+to = ["u_port*.release_valid", "u_port*.release_slot", "u_port*.refill_valid", "u_port*.refill_class", "u_port*.refill_entry", "u_port*.pw_accept", "u_port*.lw_accept", "u_port*.dd_accept", "u_port*.cq_pop", "u_port*.cq_pop_class", "u_port*.cr_pop", "u_port*.hold_request"]
+reason = "synchronous core path: the port's registers sit behind its own clock mux, which its timing model shows as clk_dbg, and the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
+
+[[crossing]]
+scheme = "other"
+modes = ["low"]
+from = ["link*_valid", "link*_header", "link*_payload", "scan_in", "u_port*.link_credit", "u_port*.link_hold", "u_port*.scan_out"]
+reason = "the top is timed with the port's full-mode model in every mode, which names clk_dbg, while in low the port's core runs on clk_aon like the link and core scan pins"
