@@ -307,7 +307,7 @@ model:
 # GDS, abstract, timing models, netlist, parasitics and the constraints of each mode, per level.
 HANDOFF := build/handoff
 
-handoff: port-final port-views top-final $(TOP_VIEWS)
+handoff: build/trc_port/6_final.gds $(PORT_VIEWS) top-final $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/trc_port $(HANDOFF)/trc_top
 	for level in trc_port trc_top; do \

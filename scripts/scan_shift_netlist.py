@@ -32,7 +32,7 @@ def loads_through_buffers(net):
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
-        if iterm.getInst().getMaster().getName().startswith("BUF"):
+        if iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
             output = iterm.getInst().findITerm("Y").getNet()
             loads += loads_through_buffers(output) if output is not None else []
         else:
