@@ -86,3 +86,80 @@ router's count; a dash means the run did not reach that stage.
      - \-
      - 2,610.2 plus macros and ports
      - Placement of both levels
+   * - P4
+     - ``d30d2d1``
+     - ``trc_port``
+     - clock tree
+     - -506.7
+     - -46,100
+     - +10.1
+     - \-
+     - \-
+     - scan not yet swapped
+     - Scan, clock tree and routing of the port
+   * - P5
+     - ``d30d2d1``
+     - ``trc_port``
+     - clock tree (legalization failed)
+     - \-
+     - \-
+     - +10.0
+     - \-
+     - \-
+     - 2,428 hold buffers
+     - Scan, clock tree and routing of the port
+   * - P6
+     - ``d30d2d1``
+     - ``trc_port``
+     - global route
+     - +0.4
+     - 0
+     - +10.1
+     - 0
+     - \-
+     - ``scan_en`` unbuffered
+     - Scan, clock tree and routing of the port
+   * - P7
+     - ``d30d2d1``
+     - ``trc_port``
+     - global route (did not converge)
+     - \-
+     - \-
+     - \-
+     - over 150 iterations
+     - \-
+     - north band at 87%
+     - Scan, clock tree and routing of the port
+   * - P8
+     - ``a2b615c``, flow ``b885874``
+     - ``trc_port``
+     - GDS, sign-off
+     - -4.3 (sign-off)
+     - -34
+     - +2.4 (sign-off, all modes)
+     - 0
+     - 0
+     - 3,740.7
+     - Scan, clock tree and routing of the port
+   * - T4
+     - ``a2b615c``, flow ``abb7727``
+     - ``trc_top``
+     - global route
+     - -136.9
+     - -3,345
+     - +13.4
+     - 0
+     - \-
+     - 8,500 hold buffers before setup repair
+     - Clock tree and routing of the top
+   * - T5
+     - ``a2b615c``, flow ``ddfafc9``
+     - ``trc_top``
+     - GDS, sign-off
+     - -154.9 (sign-off); -211.5 flat
+     - -42,600
+     - -63.6 (SS), -28.1 (FF)
+     - 0
+     - 0
+     - 4,032.4 plus macros and ports
+     - Clock tree and routing of the top

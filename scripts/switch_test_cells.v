@@ -39,3 +39,25 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
       enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// SCAN FLOPS AND LOCK-UP LATCH
+// The final netlists carry the scan twins of the flops and the lock-up latch of chain 3.
+module SDFHx1_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= !(SE ? SI : D);
+endmodule
+
+module SDFHx2_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= !(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= !(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= !(SE ? SI : D);
+endmodule
+
+module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(D or CLK) if (!CLK) Q = D;
+endmodule
