@@ -105,8 +105,9 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        at its clock pins, and the shortest phase reported at SS and FF. Only
        zero distortion meets the floor, so the residue of the gate and
        combining stage (about 3 to 6 ps at SS) stays a listed miss.
-     - ``rate_switch`` on RTL and netlist, clock phase report (not run yet,
-       no clock tree)
+     - switch test on RTL and the final netlists (20 switches, phases of
+       500 ps in zero-delay simulation), and the mux phase report after
+       routing, which misses: 471.9 ps high at SS
    * - R10
      - With the trace sink, one port at full rate needs about 560 egress
        flits per 1,000 cycles against about 300, so the port figure depends
@@ -259,7 +260,8 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        ``u_ring_test_mux`` in each port). The lock-up latch where chain 3
        passes from the ring flops to the rate controller is open until the
        chains are stitched.
-     - scan shift simulation, not run yet (chains not stitched)
+     - scan shift simulation on both routed levels (all 14 chains pass,
+       chain 3 through its lock-up latch)
    * - T10
      - ``rst_fab_n`` pulses alone after an AW handshake and two W beats. The
        master forgets the burst, and the slave waits for two beats that never
