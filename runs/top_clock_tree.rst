@@ -84,9 +84,15 @@ scripts on both final netlists gave the following.
    * - hold, ``full`` at SS / FF
      - -63.6 / -28.1 ps (link inputs into the ports)
      - sign-off
-   * - setup, ``low`` at SS
-     - -1,590 ps on the ports' scan pins, which the full-mode port view
-       times on the wrong clock
+   * - setup, ``low`` / ``shift`` at SS
+     - -1,590 / -4,888 ps on the ports' scan pins, which the full-mode port
+       view times on the wrong clock
+     - sign-off
+   * - hold, ``shift`` at SS
+     - -153 ps (``tp_ready`` into the trace sink)
+     - sign-off
+   * - IR drop, VDD / VSS
+     - 5.06% / 3.47%
      - sign-off
    * - flat setup / hold, ``full`` at SS
      - -211.5 / -61.4 ps

@@ -29,8 +29,8 @@ Targets and results
 |---|---|---|---|
 | Setup at SS, FULL | >= 0 | port -4.3 ps (11 endpoints); top -154.9 ps (623 endpoints, port outputs into the banks); flat -211.5 ps | port sign-off, P8; top sign-off, T5 |
 | Setup at SS, LOW | >= 0 | port -199 ps (2 endpoints, mux enable into its synchronizer); top -1,590 ps (the full-mode port view in the low mode; see below) | P8, T5 |
-| Setup at SS, SHIFT | >= 0 | port +145 ps; top met, but on the port's full-mode model (see below) | P8, T5 |
-| Hold at SS and FF, every mode | >= 0 | port +2.4 ps; top -63.6 ps at SS, -28.1 ps at FF (link inputs into the ports); flat -61.4 ps at SS | P8, T5 |
+| Setup at SS, SHIFT | >= 0 | port +145 ps; top -4,888 ps on the ports' scan pins, timed by the port's full-mode model (see below) | P8, T5 |
+| Hold at SS and FF, every mode | >= 0 | port +2.4 ps; top -63.6 ps at SS and -28.1 ps at FF in full (link inputs into the ports), -153 ps at SS in shift (tp_ready); flat -61.4 ps at SS in full | P8, T5 |
 | Core skew | 80 ps in a port, 100 ps across | in a port 32.7 ps; across the hierarchy 253.2 ps (top core mean 511 ps against ports at 657 to 681 ps, extracted) | T5, own clock report |
 | Core insertion delay | 600 ps | top core 451 to 584 ps, port cores 648 to 704 ps at SS, extracted | T5, own clock report |
 | SLVT share | <= 35% | 5.5% of the design (port 4.6%, top 8.6%) | own SLVT script |
