@@ -91,8 +91,12 @@ that fails, with its figure and cause. The main ones:
 - The port pipeline model does not reach a pop that meets a waiting queue
   write, so the discard fence and the bypass of a waiting queue write rest on
   the testbench and its cover build.
-- `make signoff` has not yet been run from a clean checkout; the layouts here
-  were built stage by stage, and the top on the port's released views.
+- `make signoff` has not yet been run from a clean checkout. The layouts here
+  were built stage by stage, the top on the port's released views, and the
+  port's layout predates three flow changes that a clean build takes: the
+  scan clock freed in repair, the shift repair reading each mode's models,
+  and the clock mux glue move skipping fixed blocks. Its routed result will
+  therefore differ.
 
 Building
 --------
