@@ -85,12 +85,13 @@ scripts on both final netlists gave the following.
      - -63.6 / -28.1 ps (link inputs into the ports)
      - sign-off
    * - setup, ``low`` / ``shift`` at SS
-     - -1,590 / -4,888 ps on the ports' scan pins, which the full-mode port
-       view times on the wrong clock
-     - sign-off
-   * - hold, ``shift`` at SS
-     - -153 ps (``tp_ready`` into the trace sink)
-     - sign-off
+     - -104.8 ps (``fab_in``) / met, with each mode's port model; the full
+       run, which read the full-mode model in every mode, gave -1,590 and
+       -4,888 ps on the ports' scan pins
+     - sign-off, ``--only corners,sdc,slack`` with corners by mode
+   * - hold, ``low`` / ``shift`` at SS
+     - -85.2 / -282.4 ps (link inputs into the ports)
+     - the same run
    * - IR drop, VDD / VSS
      - 5.06% / 3.47%
      - sign-off

@@ -84,7 +84,8 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # SCAN PINS
 # The chains do not shift in this mode, but the scan inputs stay timed. Each pin is timed on the
 # clock of its chain's flops, so no chain pin becomes a crossing. Chains 4 + 2p and 5 + 2p run
-# through port p's core and ring.
+# through port p's core and ring. The fabric and trace chains keep half of their own clock's
+# period, which the low mode does not stretch.
 set aon [at_mean_arrival clk_aon]
 set scan_core_inputs [get_ports {scan_in[0] scan_in[4] scan_in[6] scan_in[8] scan_in[10]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[4] scan_out[6] scan_out[8] scan_out[10]}]
@@ -94,13 +95,13 @@ set_input_delay {*}$core -max 2000 $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
 set_output_delay {*}$core -max 2000 $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$fab -max 2000 [get_ports {scan_in[1]}]
+set_input_delay {*}$fab -max 450 [get_ports {scan_in[1]}]
 set_input_delay {*}$fab -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$fab -max 2000 [get_ports {scan_out[1]}]
+set_output_delay {*}$fab -max 450 [get_ports {scan_out[1]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[1]}]
-set_input_delay {*}$trace -max 2000 [get_ports {scan_in[2]}]
+set_input_delay {*}$trace -max 800 [get_ports {scan_in[2]}]
 set_input_delay {*}$trace -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$trace -max 2000 [get_ports {scan_out[2]}]
+set_output_delay {*}$trace -max 800 [get_ports {scan_out[2]}]
 set_output_delay {*}$trace -min 0 [get_ports {scan_out[2]}]
 set_input_delay {*}$ring -max 2000 $scan_ring_inputs
 set_input_delay {*}$ring -min 0 $scan_ring_inputs

@@ -28,9 +28,9 @@ Targets and results
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Setup at SS, FULL | >= 0 | port -4.3 ps (11 endpoints); top -154.9 ps (623 endpoints, port outputs into the banks); flat -211.5 ps | port sign-off, P8; top sign-off, T5 |
-| Setup at SS, LOW | >= 0 | port -199 ps (2 endpoints, mux enable into its synchronizer); top -1,590 ps (the full-mode port view in the low mode; see below) | P8, T5 |
-| Setup at SS, SHIFT | >= 0 | port +145 ps; top -4,888 ps on the ports' scan pins, timed by the port's full-mode model (see below) | P8, T5 |
-| Hold at SS and FF, every mode | >= 0 | port +2.4 ps; top -63.6 ps at SS and -28.1 ps at FF in full (link inputs into the ports), -153 ps at SS in shift (tp_ready); flat -61.4 ps at SS in full | P8, T5 |
+| Setup at SS, LOW | >= 0 | port -199 ps (2 endpoints, mux enable into its synchronizer); top -104.8 ps (3 endpoints, fab_in) | P8, T5 (low corners) |
+| Setup at SS, SHIFT | >= 0 | port +145 ps; top met | P8, T5 (shift corners) |
+| Hold at SS and FF, every mode | >= 0 | port +2.4 ps; top -63.6 ps at SS and -28.1 ps at FF in full, -85.2 ps in low (link inputs into the ports), -282.4 ps in shift; flat -61.4 ps at SS in full | P8, T5 |
 | Core skew | 80 ps in a port, 100 ps across | in a port 32.7 ps; across the hierarchy 253.2 ps (top core mean 511 ps against ports at 657 to 681 ps, extracted) | T5, own clock report |
 | Core insertion delay | 600 ps | top core 451 to 584 ps, port cores 648 to 704 ps at SS, extracted | T5, own clock report |
 | SLVT share | <= 35% | 5.5% of the design (port 4.6%, top 8.6%) | own SLVT script |
@@ -63,11 +63,12 @@ that fails, with its figure and cause. The main ones:
   SS). The timing ECO on the routed database is scripted (`make port-eco`,
   `make top-eco`) but its incremental detailed route diverged on the port, so
   no ECO is in the final databases.
-- The top's sign-off reads the port's full-mode timing model in every mode,
-  because a macro's views are chosen by corner; the low and shift figures at
-  the top are therefore not meaningful. Corners of their own for those modes
-  are the next step; the project's flat timing covers them meanwhile and
-  misses too.
+- A macro's views are chosen by corner, so the top's sign-off configuration
+  gives the low and shift modes corners of their own (the kit's SS and FF
+  libraries with the port's model of that mode). The top's low and shift
+  figures above come from a timing-only run with those corners
+  (`--only corners,sdc,slack`); the full run before it read the port's
+  full-mode model in every mode.
 - The shift mode's scan feeds copy the clk_dbg feeds, while the port's scan
   path is 130 ps shorter; the shift hold repair then loaded functional paths.
 - A single tie-high net spans the top (4.9 ns slope on 72 pins), and 50 clock
