@@ -262,9 +262,10 @@ would count them into every arc, and the derates are taken out, because the
 top derates the model. A model that keeps both mux legs would serve every
 mode, but its arcs from the unused clock then meet the top's registers as
 bounded crossings that fail by most of a period, so we keep one model a mode.
-Models written before the port's clock tree is built carry its unbuffered
-clock network, so top-level hold and the port's clock latency at placement
-are estimates.
+The port's models are written from its routed and extracted layout. The
+sign-off tool picks a macro's views by corner, so the top's configuration
+gives the low and shift modes corners of their own, which read the kit's SS
+and FF libraries and the port's model of that mode.
 
 Checks in the flow
 ------------------
