@@ -25,7 +25,7 @@ run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "faile
 .PHONY: all FORCE port-synth port-floorplan port-pdn port-global port-place port-views \
 	top-synth top-floorplan top-pdn top-global top-place \
 	ci-flow check-floorplan check-floorplan-selftest check-constraints-selftest \
-	check-supply-selftest selftest test model handoff signoff own-checks \
+	check-supply-selftest selftest test model port-release handoff signoff own-checks \
 	port-cts port-grt port-route port-final top-cts top-grt top-route top-final \
 	own-checks-selftest own-utilization own-slvt-share own-scan-shift \
 	four-state switch-test four-state-selftest switch-test-selftest bench-covers
@@ -76,7 +76,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/floorplan.stamp
 	@cat build/$(1)/reports/floorplan.txt
 
 build/$(1)/pdn.stamp: build/$(1)/2_floorplan.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/pdn.tcl flow/check_supply.tcl $(COMMON) settings:flow/$(1).tcl:PDN
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/pdn.tcl flow/pdn_$(1).tcl flow/check_supply.tcl $(COMMON) settings:flow/$(1).tcl:PDN
 
 build/$(1)/3_pdn.odb: build/$(1)/pdn.stamp
 	@echo "pdn $(1)"
@@ -125,7 +125,7 @@ build/$(1)/4_place.odb: build/$(1)/place.stamp
 	@$$(call run,build/$(1)/logs/4_2_place.log,LEVEL=$(1) $(OR) flow/detail_place.tcl)
 
 build/$(1)/cts.stamp: build/$(1)/4_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl flow/clock_feed.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
 
 build/$(1)/5_1_cts.odb: build/$(1)/cts.stamp
 	@echo "clock tree $(1)"
@@ -250,7 +250,7 @@ PORT_LATENCY := $(foreach mode,$(MODES),build/trc_port/trc_port.latency.$(mode).
 port-views: $(PORT_VIEWS) $(PORT_LATENCY)
 
 # The top's clock feed reads the port's latency.
-build/trc_top/cts.stamp: $(PORT_LATENCY) flow/clock_feed.tcl
+build/trc_top/cts.stamp: $(PORT_LATENCY)
 
 # CHECKS
 # CI takes the port through global placement and stops on an unconstrained endpoint, a constraint
@@ -307,7 +307,9 @@ model:
 # GDS, abstract, timing models, netlist, parasitics and the constraints of each mode, per level.
 HANDOFF := build/handoff
 
-handoff: build/trc_port/6_final.gds $(PORT_VIEWS) top-final $(TOP_VIEWS)
+port-release: build/trc_port/6_final.gds $(PORT_VIEWS) $(PORT_LATENCY)
+
+handoff: port-release top-final $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/trc_port $(HANDOFF)/trc_top
 	for level in trc_port trc_top; do \

@@ -96,6 +96,7 @@ proc tree_mean {clock root_net} {
   if {!$count} {
     error "no register of $clock below [$root_net getName]"
   }
+  set ::tree_count $count
   return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
 }
 
@@ -130,15 +131,14 @@ foreach {clock target} $root_delays {
   set to [centre [[[lindex $root_loads 0] getInst] getBBox]]
   set step $delay_step
   set count 0
-  foreach attempt {1 2} {
+  foreach attempt {1 2 3 4} {
     remove_chain $name $count
     set count [expr {max(0, int(round(($target - $bare) / $step)))}]
     delay_chain $name $root_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
-    if {$count > 0} {
-      set step [expr {max(5.0, ($mean - $bare) / $count)}]
-    }
+    if {!$count || abs($mean - $target) < $delay_step / 2.0} break
+    set step [expr {max(5.0, ($mean - $bare) / $count)}]
   }
   puts [format "%s root: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
     $clock $target $count $bare $mean]
@@ -146,9 +146,9 @@ foreach {clock target} $root_delays {
 
 # PORT FEEDS
 # Each port clock pin is fed from its top pin through a chain that brings the pin's arrival to
-# the insertion delay less the port's own latency. The scan clock follows clk_dbg, whose path
-# through the two muxes it shares, and the ring clock follows the top's ring registers. The chain
-# is built once from the nominal step and once more from the step that it measured.
+# the insertion delay less the port's own latency. The scan clock follows the top's registers in
+# the shift mode, and the ring clock follows the top's ring registers. The chain
+# is built from the nominal step and rebuilt from the step that it measured, up to four times.
 
 if {![llength $port_clocks]} {
   return
@@ -164,24 +164,48 @@ set targets [dict create \
   clk_ring [expr {[tree_mean clk_ring [dict get $root_nets clk_ring]] - [dict get $full_latency clk_ring]}]]
 set dbu [$block getDbUnitsPerMicron]
 
-# The scan clock is stopped in the full mode, so its chain is not measured. It takes the length of
-# the same port's clk_dbg chain, whose path through the two muxes it shares.
-set ordered {}
-foreach entry $port_clocks {
-  if {[[[lindex $entry 0] getMTerm] getName] eq "scan_clk"} {
-    lappend ordered $entry
-  } else {
-    set ordered [linsert $ordered 0 $entry]
+# SHIFT TARGET
+# In the shift mode every root takes scan_clk at its test mux, so a root's registers move by the
+# difference between the scan clock's and the functional clock's arrival at that mux. A probe clock
+# on the stopped scan_clk pin gives the first. The ports' scan pins follow the registers' mean over
+# all roots, weighted by their number.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+set shift_total 0.0
+set shift_count 0
+foreach {clock root_pin} $clock_roots {
+  regsub {\.u_output_nand\.Y$} [string map {/ .} $root_pin] {} mux
+  set offset [expr {[pin_arrival $mux.u_scan_nand/A] - [pin_arrival $mux.u_functional_nand/A]}]
+  set mean [tree_mean $clock [dict get $root_nets $clock]]
+  set shift_total [expr {$shift_total + ($mean + $offset) * $::tree_count}]
+  incr shift_count $::tree_count
+  puts [format "%s root: %.1f ps later in the shift mode" $clock $offset]
+}
+set shift_mean [expr {$shift_total / $shift_count}]
+puts [format "shift mode register mean: %.1f ps" $shift_mean]
+set shift_latency [read_latency shift]
+
+# The scan clock's own net winds past every test mux on its way east, so the ports' scan feeds
+# start at the pin's input buffer instead.
+set scan_source ""
+foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set master [[[$load getInst] getMaster] getName]
+  if {[$load isInputSignal] && [string match BUF* $master]} {
+    set scan_source [[[$load getInst] findITerm Y] getNet]
   }
 }
-set dbg_counts {}
-foreach entry $ordered {
+
+foreach entry $port_clocks {
   lassign $entry iterm net_name
   set inst [$iterm getInst]
   set pin_name [[$iterm getMTerm] getName]
   set pin_path [$inst getName]/$pin_name
   set name [$inst getName]_${pin_name}_feed
   set source [$block findNet $net_name]
+  if {$pin_name eq "scan_clk" && $scan_source ne ""} {
+    set source $scan_source
+  }
   set driver [$source getFirstOutput]
   if {$driver ne "NULL"} {
     set from [centre [[$driver getInst] getBBox]]
@@ -190,12 +214,10 @@ foreach entry $ordered {
   }
   set to [centre [$iterm getBBox]]
   if {$pin_name eq "scan_clk"} {
-    set count [dict get $dbg_counts [$inst getName]]
-    delay_chain $name $source [list $iterm] $count $from $to
-    puts [format "%s: %d delay buffers, as for clk_dbg" $pin_path $count]
-    continue
+    set target [expr {$shift_mean - [dict get $shift_latency scan_clk]}]
+  } else {
+    set target [dict get $targets $pin_name]
   }
-  set target [dict get $targets $pin_name]
   $iterm connect $source
   estimate_parasitics -placement
   set bare [pin_arrival $pin_path]
@@ -204,18 +226,15 @@ foreach entry $ordered {
   # A long feed gets one buffer every repeater_distance at least, even where it then arrives late.
   set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
   set least [expr {int($distance / $repeater_distance)}]
-  foreach attempt {1 2} {
+  foreach attempt {1 2 3 4} {
     remove_chain $name $count
     set count [expr {max($least, int(round(($target - $bare) / $step)))}]
     delay_chain $name $source [list $iterm] $count $from $to
     estimate_parasitics -placement
     set arrival [pin_arrival $pin_path]
-    if {$count > 0} {
-      set step [expr {max(5.0, ($arrival - $bare) / $count)}]
-    }
-  }
-  if {$pin_name eq "clk_dbg"} {
-    dict set dbg_counts [$inst getName] $count
+    if {!$count || abs($arrival - $target) < $delay_step / 2.0} break
+    set step [expr {max(5.0, ($arrival - $bare) / $count)}]
   }
   puts [format "%s: target %.1f ps, %d delay buffers, arrival %.1f ps" $pin_path $target $count $arrival]
 }
+delete_clock [get_clocks scan_probe]

@@ -103,6 +103,7 @@ proc leaf_nets {net} {
 }
 
 set block [ord::get_db_block]
+set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   set inst [$iterm getInst]
@@ -123,8 +124,35 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "no leaf net of $root_name for [$inst getName]"
   }
-  $iterm connect $best
-  puts "[$inst getName]/[[$iterm getMTerm] getName] on [$best getName]"
+
+  # A macro's clock pin is heavy and far from the leaf's registers, so it gets a leaf buffer of its
+  # own, beside the pin and driven from the leaf buffer's input net.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    $iterm connect $best
+    puts "[$inst getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    continue
+  }
+  set leaf_input [[$leaf_buffer findITerm A] getNet]
+  set name macro_clock_[incr macro_leaves]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_input
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set pin_box [$iterm getBBox]
+  set step [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set buffer_x [expr {[$box xMin] - $step}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $step}]
+  }
+  $buffer setLocation $buffer_x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
+  puts "[$inst getName]/[[$iterm getMTerm] getName] on ${name}_buffer beside [$leaf_buffer getName]"
 }
 
 # CLOCK NET REPAIR
@@ -145,7 +173,7 @@ read_flow_sdc full
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

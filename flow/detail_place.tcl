@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [expr {2 * [$block getDbUnitsPerMicron]}]
 set dbu [$block getDbUnitsPerMicron]
+set site_prefixes {}
+foreach site $clock_root_sites {
+  lappend site_prefixes [lindex $site 0]
+}
+set root_cells {}
 foreach site $clock_root_sites {
   lassign $site prefix pin_name offset_x offset_y
   set box [[$block findBTerm $pin_name] getBBox]
@@ -37,9 +42,17 @@ foreach site $clock_root_sites {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4} continue
+      if {[llength [$net getBTerms]]} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {[lsearch -exact $moved $neighbour] >= 0} continue
+        set owned 0
+        foreach other_prefix $site_prefixes {
+          if {[string first $other_prefix [$neighbour getName]] == 0} {
+            set owned 1
+          }
+        }
+        if {$owned} continue
         if {[[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] in {FIRM LOCKED COVER}} continue
         if {[regexp {^(DFF|SDF|ICG|DLL|DHL|TAP)} [[$neighbour getMaster] getName]]} continue
         $neighbour setLocation $x $y
@@ -49,6 +62,13 @@ foreach site $clock_root_sites {
     }
   }
   puts "[llength $moved] cells of $prefix placed at $pin_name, $glue of them gates between its cells"
+  lappend root_cells {*}$moved
+}
+
+# TIE CELLS
+# Synthesis shares one tie cell of each kind across the level, so each load gets its own beside it.
+foreach tie [list $tie_high $tie_low] {
+  repair_tie_fanout -separation 1 [join $tie /]
 }
 
 # PORT BUFFERS
@@ -63,5 +83,11 @@ set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The clock roots are held where they stand. Later steps would otherwise pull the test mux's
+# output gate towards the tree's sinks, which left a clock net of 120 um on a NAND2x1.
+foreach inst $root_cells {
+  $inst setPlacementStatus FIRM
+}
 
 write_db $build_dir/4_place.odb

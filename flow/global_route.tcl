@@ -19,7 +19,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding

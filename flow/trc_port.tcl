@@ -44,6 +44,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 5
+# Setup came out up to 5 ps worse extracted than the flow's estimate in the port.
+set setup_margin 10
 set clock_roots {
   clk_dbg u_clock_mux.u_test_mux.u_output_nand/Y
   clk_ring u_ring_test_mux.u_output_nand/Y

@@ -64,6 +64,8 @@ set cts_cluster_diameter 40
 # Extracted hold at FF came out up to 24 ps below the flow's estimate in the port, so the top
 # repairs with a wider margin.
 set hold_margin 15
+# Setup came out up to 5 ps worse extracted than the flow's estimate in the port.
+set setup_margin 10
 set clock_roots {
   clk_dbg u_clocks.u_clock_mux.u_test_mux.u_output_nand/Y
   clk_aon u_clocks.u_test_mux_aon.u_output_nand/Y

@@ -5,27 +5,42 @@ cd "$(dirname "$0")/.."
 LOG_DIR=build/signoff-logs
 source scripts/steps.sh
 
-# BUILD
-# Nothing can be judged without the layouts, so a failed build stops here.
-step build make handoff || true
-if [ "$failed" -ne 0 ]; then
-  echo "the build failed"
-  exit 1
+# SIGN-OFF COMMAND
+# Only SIGNOFF PASS counts here. OPEN exits 0 but leaves the level unsigned. SIGNOFF_RECORD=1 renews
+# runs/signoff.csv from this run.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
 fi
 
-# SIGN-OFF COMMAND
-# Only SIGNOFF PASS counts here. OPEN exits 0 but leaves the level unsigned.
 signoff_verdict() {
-  signoff run "$1" -j 8
+  signoff run "$1" -j "$2" "${record[@]}"
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "build/signoff/$(basename "$1" .toml)/report.json"
 }
 
-# The port is judged whole before the top, whose levels check reads the port's report.
-step port_signoff signoff_verdict signoff/trc_port.toml
-step top_signoff signoff_verdict signoff/trc_top.toml
+# PORT
+# Nothing can be judged without the layouts, so a failed build stops here. The port is judged
+# while the top is built on its views.
+step port_build make port-release
+if [ "$failed" -ne 0 ]; then
+  echo "the port's build failed"
+  exit 1
+fi
+background_step port_signoff signoff_verdict signoff/trc_port.toml 6
 
-# OWN SCRIPTS
-step own_checks make own-checks
+# TOP
+step top_build make handoff
+collect_steps
+if [[ " ${failures[*]:-} " == *" top_build "* ]]; then
+  echo "the top's build failed"
+  finish_steps
+  exit 1
+fi
+
+# The top's levels check reads the port's report, so the top is judged after the port.
+background_step top_signoff signoff_verdict signoff/trc_top.toml 8
+step own_checks make -j 3 own-checks
+collect_steps
 
 finish_steps

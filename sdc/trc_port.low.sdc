@@ -81,13 +81,16 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # CLOCK MUX CONTROL
 # The rate controller at the top launches the enables on clk_aon and takes 600 ps of their path.
-set aon [at_mean_arrival clk_aon]
+# The delays count from the clk_aon edge at the pin, as for the resets, because the bound below
+# covers the data path alone. OpenSTA adds a reference pin's latency to an input's arrival even
+# under -ignore_clock_latency, and in this mode the core's tree would take most of the port's
+# 400 ps.
 set mux_inputs [get_ports {mux_dbg_enable mux_aon_enable}]
 set mux_outputs [get_ports {mux_dbg_active mux_aon_active}]
-set_input_delay {*}$aon -max 600 $mux_inputs
-set_input_delay {*}$aon -min 0 $mux_inputs
-set_output_delay {*}$aon -max 600 $mux_outputs
-set_output_delay {*}$aon -min 0 $mux_outputs
+set_input_delay -clock clk_aon -max 600 $mux_inputs
+set_input_delay -clock clk_aon -min 0 $mux_inputs
+set_output_delay -clock clk_aon -max 600 $mux_outputs
+set_output_delay -clock clk_aon -min 0 $mux_outputs
 # The enables enter synchronizers on both mux inputs, so one clk_dbg period bounds them.
 set_max_delay -ignore_clock_latency -from $mux_inputs 1000
 # Synchronized inputs have no hold requirement.

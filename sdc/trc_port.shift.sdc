@@ -69,15 +69,14 @@ set_output_delay {*}$scan -min 0 [get_ports {ring_out_valid ring_out*}]
 
 # CLOCK MUX CONTROL
 # At the top the rate controller shifts on scan_clk too, but the mux synchronizers stay on the
-# functional clocks. The pins are timed on clk_aon as in the functional modes, so the scan tree's
-# latency does not eat the synchronizer bound below.
-set aon [at_mean_arrival clk_aon]
+# functional clocks. The pins are timed from the clk_aon edge at the pin as in the functional
+# modes, so no clock tree's latency eats the synchronizer bound below.
 set mux_inputs [get_ports {mux_dbg_enable mux_aon_enable}]
 set mux_outputs [get_ports {mux_dbg_active mux_aon_active}]
-set_input_delay {*}$aon -max 600 $mux_inputs
-set_input_delay {*}$aon -min 0 $mux_inputs
-set_output_delay {*}$aon -max 600 $mux_outputs
-set_output_delay {*}$aon -min 0 $mux_outputs
+set_input_delay -clock clk_aon -max 600 $mux_inputs
+set_input_delay -clock clk_aon -min 0 $mux_inputs
+set_output_delay -clock clk_aon -max 600 $mux_outputs
+set_output_delay -clock clk_aon -min 0 $mux_outputs
 # The enables enter synchronizers on both mux inputs, so one clk_dbg period bounds them.
 set_max_delay -ignore_clock_latency -from $mux_inputs 1000
 # Synchronized inputs have no hold requirement.
