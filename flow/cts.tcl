@@ -174,7 +174,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
