@@ -178,10 +178,15 @@ the core period, so the ``low`` figures are four times the ``full`` ones.
      - Unused in these modes, half the period, each on the clock of its
        chain (core for chain 0, ``clk_ring`` for chain 1).
    * - ``mux_*_enable``, ``mux_*_active``
-     - 600 against ``clk_aon``
+     - 600 from the ``clk_aon`` edge at the pin
      - 600
      - The rate controller's part. The whole path is bounded by one
-       ``clk_dbg`` period (below), which leaves the port 400 ps.
+       ``clk_dbg`` period (below), which leaves the port 400 ps. Like the
+       resets, these pins count from the edge at the pin in every mode,
+       because the bound covers the data path alone and OpenSTA adds a
+       reference register's latency to an input even under
+       ``-ignore_clock_latency``. From the mean arrival, the core's tree in
+       the ``low`` mode left the port less than nothing.
 
 Crossings and asynchronous inputs
 ---------------------------------
