@@ -125,7 +125,7 @@ build/$(1)/4_place.odb: build/$(1)/place.stamp
 	@$$(call run,build/$(1)/logs/4_2_place.log,LEVEL=$(1) $(OR) flow/detail_place.tcl)
 
 build/$(1)/cts.stamp: build/$(1)/4_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl flow/clock_feed.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl flow/root_delays.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
 
 build/$(1)/5_1_cts.odb: build/$(1)/cts.stamp
 	@echo "clock tree $(1)"
@@ -249,8 +249,8 @@ PORT_LATENCY := $(foreach mode,$(MODES),build/trc_port/trc_port.latency.$(mode).
 
 port-views: $(PORT_VIEWS) $(PORT_LATENCY)
 
-# The top's clock feed reads the port's latency.
-build/trc_top/cts.stamp: $(PORT_LATENCY)
+# The top's clock feeds read the port's latency.
+build/trc_top/cts.stamp: $(PORT_LATENCY) flow/port_feeds.tcl
 
 # CHECKS
 # CI takes the port through global placement and stops on an unconstrained endpoint, a constraint

@@ -167,7 +167,10 @@ repair_clock_nets
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again,
 # once the clock feed has set that arrival.
 set ::clock_tree_built 1
-source flow/clock_feed.tcl
+source flow/root_delays.tcl
+if {[llength $port_clocks]} {
+  source flow/port_feeds.tcl
+}
 detailed_placement
 read_flow_sdc full
 estimate_parasitics -placement

@@ -1,0 +1,107 @@
+# PORT FEEDS
+# Each port clock pin is fed from its top pin through a chain that brings the pin's arrival to
+# the insertion delay less the port's own latency. The scan clock follows the top's registers in
+# the shift mode, and the ring clock follows the top's ring registers. The chain
+# is built from the nominal step and rebuilt from the step that it measured, up to four times.
+
+proc read_latency {mode} {
+  set latency {}
+  set file [open build/trc_port/trc_port.latency.$mode.SS]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set latency {*}$line
+    }
+  }
+  close $file
+  return $latency
+}
+
+set full_latency [read_latency full]
+set low_latency [read_latency low]
+# The ports follow the top's own registers where the top's tree alone is longer than the target,
+# since skew across the hierarchy is the harder limit.
+set core_mean [expr {max($core_insertion, [tree_mean clk_dbg [dict get $root_nets clk_dbg]])}]
+set targets [dict create \
+  clk_dbg [expr {$core_mean - [dict get $full_latency clk_dbg]}] \
+  clk_aon [expr {$core_mean - [dict get $low_latency clk_aon]}] \
+  clk_ring [expr {[tree_mean clk_ring [dict get $root_nets clk_ring]] - [dict get $full_latency clk_ring]}]]
+set dbu [$block getDbUnitsPerMicron]
+
+# SHIFT TARGET
+# In the shift mode every root takes scan_clk at its test mux, so a root's registers move by the
+# difference between the scan clock's and the functional clock's arrival at that mux. A probe clock
+# on the stopped scan_clk pin gives the first. The ports' scan pins follow the registers' mean over
+# all roots, weighted by their number.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+set shift_total 0.0
+set shift_count 0
+foreach {clock root_pin} $clock_roots {
+  regsub {\.u_output_nand\.Y$} [string map {/ .} $root_pin] {} mux
+  set offset [expr {[pin_arrival $mux.u_scan_nand/A] - [pin_arrival $mux.u_functional_nand/A]}]
+  set mean [tree_mean $clock [dict get $root_nets $clock]]
+  set shift_total [expr {$shift_total + ($mean + $offset) * $::tree_count}]
+  incr shift_count $::tree_count
+  puts [format "%s root: %.1f ps later in the shift mode" $clock $offset]
+}
+set shift_mean [expr {$shift_total / $shift_count}]
+puts [format "shift mode register mean: %.1f ps" $shift_mean]
+set shift_latency [read_latency shift]
+
+# The scan clock's own net winds past every test mux on its way east, so the ports' scan feeds
+# start at the pin's input buffer instead.
+set scan_source ""
+foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set master [[[$load getInst] getMaster] getName]
+  if {[$load isInputSignal] && [string match BUF* $master]} {
+    set scan_source [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
+foreach entry $port_clocks {
+  lassign $entry iterm net_name
+  set inst [$iterm getInst]
+  set pin_name [[$iterm getMTerm] getName]
+  set pin_path [$inst getName]/$pin_name
+  set name [$inst getName]_${pin_name}_feed
+  set source [$block findNet $net_name]
+  if {$pin_name eq "scan_clk" && $scan_source ne ""} {
+    set source $scan_source
+  }
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL"} {
+    set from [centre [[$driver getInst] getBBox]]
+  } else {
+    set from [centre [[lindex [$source getBTerms] 0] getBBox]]
+  }
+  set to [centre [$iterm getBBox]]
+  if {$pin_name eq "scan_clk"} {
+    set target [expr {$shift_mean - [dict get $shift_latency scan_clk]}]
+  } else {
+    set target [dict get $targets $pin_name]
+  }
+  # A long feed gets one buffer every repeater_distance at least, even where it then arrives late.
+  # The delay buffers are counted from that repeated line.
+  set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
+  set least [expr {int($distance / $repeater_distance)}]
+  set count $least
+  delay_chain $name $source [list $iterm] $count $from $to
+  estimate_parasitics -placement
+  set bare [pin_arrival $pin_path]
+  set arrival $bare
+  set step $delay_step
+  foreach attempt {1 2 3 4} {
+    if {$arrival >= $target - $delay_step / 2.0 && ($count == $least || $arrival < $target + $delay_step / 2.0)} break
+    remove_chain $name $count
+    set count [expr {$least + max(0, int(round(($target - $bare) / $step)))}]
+    delay_chain $name $source [list $iterm] $count $from $to
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin_path]
+    if {$count > $least} {
+      set step [expr {max(5.0, ($arrival - $bare) / ($count - $least))}]
+    }
+  }
+  puts [format "%s: target %.1f ps, %d delay buffers, arrival %.1f ps" $pin_path $target $count $arrival]
+}
+delete_clock [get_clocks scan_probe]

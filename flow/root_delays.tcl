@@ -1,0 +1,133 @@
+# ROOT DELAYS
+# Every tree gets a delay chain at its root that brings its registers' mean arrival to the core's
+# target, so that the domains stay within the skew target of each other in the shift mode, where
+# every root takes scan_clk. At the top, port_feeds.tcl then gives each port clock pin a chain of
+# its own. All of it is counted at the slow corner.
+
+proc pin_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "$pin has no clock arrival"
+  }
+  return $arrival
+}
+
+# A chain of delay buffers, from the driver of a net to the given loads, placed on a line between
+# two points and legalized later.
+proc delay_chain {name source_net loads count from to} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set previous $source_net
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $net
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $inst setPlacementStatus PLACED
+    set previous $net
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $previous
+  }
+}
+
+proc remove_chain {name count} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_destroy [$block findInst ${name}_$index]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbNet_destroy [$block findNet ${name}_net_$index]
+  }
+}
+
+# The mean arrival at the registers that a root's tree reaches, at the slow corner. The clock
+# mux's own flops sit ahead of the root and are left out.
+proc tree_mean {clock root_net} {
+  set sinks {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} continue
+    if {![dict exists $corners SS]} continue
+    set total [expr {$total + [dict get $corners SS]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock below [$root_net getName]"
+  }
+  set ::tree_count $count
+  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# CHAINS AT THE ROOTS
+# Each chain sits between a root mux output and the tree that the builder grew from it. A target
+# is either in ps or the mean arrival of another clock's registers.
+set root_nets {}
+foreach {clock root_pin} $clock_roots {
+  dict set root_nets $clock [[$block findITerm $root_pin] getNet]
+}
+foreach {clock target} $root_delays {
+  if {![string is double $target]} {
+    set target [tree_mean $target [dict get $root_nets $target]]
+  }
+  set name ${clock}_root_delay
+  set root_net [dict get $root_nets $clock]
+  set root_loads {}
+  foreach load [$root_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend root_loads $load
+    }
+  }
+  set bare [tree_mean $clock $root_net]
+  set from [centre [[[$root_net getFirstOutput] getInst] getBBox]]
+  set to [centre [[[lindex $root_loads 0] getInst] getBBox]]
+  set step $delay_step
+  set count 0
+  foreach attempt {1 2 3 4} {
+    remove_chain $name $count
+    set count [expr {max(0, int(round(($target - $bare) / $step)))}]
+    delay_chain $name $root_net $root_loads $count $from $to
+    estimate_parasitics -placement
+    set mean [tree_mean $clock $root_net]
+    if {!$count || abs($mean - $target) < $delay_step / 2.0} break
+    set step [expr {max(5.0, ($mean - $bare) / $count)}]
+  }
+  puts [format "%s root: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
+    $clock $target $count $bare $mean]
+}
