@@ -21,10 +21,11 @@ set macro_halo 1.08
 set sram_gap 14.04
 set bank_channel 10.8
 
-# Link pins are set above the port pins that they feed, so their spans cover the port row.
+# Link pins are set above the port pins that they feed, so their spans cover the port row. The
+# ports' scan pins join them, since from the west edge the far port's chain missed its budget.
 set pin_plan {
   {north 0.46 0.54 {clk_dbg clk_aon link_rate_low}}
-  {north 0.01 0.99 {link*_*}}
+  {north 0.01 0.99 {link*_* scan_in?[4-9]? scan_in?1[01]? scan_out?[4-9]? scan_out?1[01]?}}
   {south 0.30 0.70 {axi_*}}
   {east 0.05 0.40 {tp_* clk_tp}}
   {east 0.55 0.99 {fab_out*}}
