@@ -541,9 +541,14 @@ Power grid
 
 - Port. M1 and M2 rails on the cell rows and M5 straps (0.12 um wide, about
   3 um pitch) across the whole block. The M5 straps are the port's supply pins.
-- Top. M1 and M2 rails, M6 and M7 straps at 10.8 um pitch over the whole core,
-  and an M8 and M9 mesh at 21.6 um pitch fed from the bumps. The M6 straps land
-  on the ports' M5 straps.
+- Top. M1 and M2 rails, M5 straps at 5.4 um pitch, and M6 and M7 straps at
+  10.8 um pitch over the whole core. Extra M6 straps halve the M6 pitch over the
+  SRAM row, and M7 straps at 5.4 um pitch lie over each SRAM. M8 straps (2.0 um
+  wide at 6.0 um pitch) and M9 straps (8.0 um wide at 21.6 um pitch) carry no
+  signals and are fed from the bumps. The M9 straps are the top's supply pins.
+  The M6 straps land on the ports' M5 straps, and the grid keeps a halo of
+  1.0 um on the north side of each port so that the M5 straps reach the first
+  row above it.
 - SRAMs. Their supply pins are M4 rails. M5 straps over each macro join them to
   the M6 straps.
 
@@ -551,7 +556,11 @@ The static IR-drop limit of 3% per rail is shared out as 1.0% inside a port
 and 2.0% in the top grid down to the port's pins and the SRAM pins, since the
 drop inside a port adds to the drop of the top grid at its pins. We assume one
 bump per rail every 50 um in both directions over the block, with one source
-point on the M9 strap under each bump, until the chip's bump map is known.
+point on the M9 strap under each bump, until the chip's bump map is known. The
+first VDD bump is 25 um from the die's lower-left corner in x and y, and the
+VSS bumps are offset from the VDD bumps by half a pitch in x. Because each bump
+feeds a single point, the current of the SRAM row spreads along M8 and M9 from
+the bump columns, and the M8 and M9 widths are set for this.
 
 .. list-table:: Power (estimates)
    :header-rows: 1
