@@ -474,31 +474,12 @@ module trc_completion_queues (
 
   // CHECKS
 
-  // The checks wait for the first reset, because from a random start the
-  // reset synchronizer can read released before the reset has reached it.
-  // The flag sits only in the assertions, which synthesis drops. In the if
-  // condition it would leave a gate that is removed later, yet renumbers the
-  // netlist's generated names and so changes the mapping.
-`ifndef SYNTHESIS
-  logic checks_armed;
-
-  initial checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`else
-  localparam bit checks_armed = 1'b1;
-`endif
-
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!checks_armed || !(cq_pop && !head_valid[{cq_pop_class, pop_turn[cq_pop_class]}]));
-      assert (!checks_armed || load <= 6'd40);
+      assert (!(cq_pop && !head_valid[{cq_pop_class, pop_turn[cq_pop_class]}]));
+      assert (load <= 6'd40);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        assert (!checks_armed || !(popped[chain] && refill_used[chain]));
+        assert (!(popped[chain] && refill_used[chain]));
       end
     end
   end

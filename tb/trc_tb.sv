@@ -418,6 +418,15 @@ module trc_tb;
   endtask
 
   task automatic power_on_step();
+    // At time zero the pins rise and fall again 10 ps later, before the first clock edge, so the
+    // asynchronous resets act from any initial register state.
+    if ($realtime == 0) begin
+      rst_core_n = 1;
+      rst_fab_n = 1;
+      rst_tp_n = 1;
+      rst_ring_n = 1;
+      #0.01;
+    end
     rst_core_n = 0;
     rst_fab_n = 0;
     rst_tp_n = 0;
