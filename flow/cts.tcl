@@ -37,6 +37,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "port clock pins taken off the tree: [llength $port_clocks]"
 
+# ROOT BUFFERS
+# A test mux's output gate is a NAND2x1 beside its clock pin. Driving the wire to the tree's root
+# buffer, it gave a 330 ps slope, and the estimate made that net 125 ps slower than extraction,
+# which set the port feeds late. Where the settings ask for it, a strong buffer beside the gate
+# drives the root net instead.
+set block [ord::get_db_block]
+if {[info exists root_buffer]} {
+  foreach inst [$block getInsts] {
+    if {![string match *u_output_nand [$inst getName]]} continue
+    set gate_net [[$inst findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] \
+      [string range [$inst getName] 0 end-[string length u_output_nand]]u_root_buffer]
+    set root_net [odb::dbNet_create $block [$gate_net getName]_buffered]
+    $root_net setSigType CLOCK
+    foreach load [$gate_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $root_net
+      }
+    }
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $root_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 # CLOCK NETS
 # The tree builder gets the root nets below the test muxes and the gated nets only. The clock mux
 # synchronizers sit on the feed nets, which are left out, so that they are not delayed to the
@@ -44,7 +73,8 @@ puts "port clock pins taken off the tree: [llength $port_clocks]"
 set clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match *u_output_nand [$inst getName]]} {
+  if {[string match *u_root_buffer [$inst getName]] || \
+      ([string match *u_output_nand [$inst getName]] && ![info exists root_buffer])} {
     set pin Y
   } elseif {[string match ICG* $master] && ![string match *u_clock_mux.* [$inst getName]]} {
     set pin GCLK

@@ -72,6 +72,13 @@ foreach tie [list $tie_high $tie_low] {
 }
 
 # PORT BUFFERS
+# Inputs held constant by case analysis get no buffer and no repair. Those listed in the settings
+# are freed for this session, so their long nets are buffered like any other.
+if {[info exists free_inputs]} {
+  foreach name $free_inputs {
+    unset_case_analysis [get_ports $name]
+  }
+}
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR

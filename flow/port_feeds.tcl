@@ -32,18 +32,62 @@ set dbu [$block getDbUnitsPerMicron]
 # difference between the scan clock's and the functional clock's arrival at that mux. A probe clock
 # on the stopped scan_clk pin gives the first. The ports' scan pins follow the registers' mean over
 # all roots, weighted by their number.
+proc shift_arrivals {} {
+  global clock_roots root_nets
+  set arrivals {}
+  foreach {clock root_pin} $clock_roots {
+    regsub {\.u_output_nand\.Y$} [string map {/ .} $root_pin] {} mux
+    set offset [expr {[pin_arrival $mux.u_scan_nand/A] - [pin_arrival $mux.u_functional_nand/A]}]
+    set mean [tree_mean $clock [dict get $root_nets $clock]]
+    dict set arrivals $clock [list $mux [expr {$mean + $offset}] $::tree_count]
+    puts [format "%s root: %.1f ps later in the shift mode" $clock $offset]
+  }
+  return $arrivals
+}
+
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 estimate_parasitics -placement
+set arrivals [shift_arrivals]
+
+# SCAN LEGS
+# The scan clock reaches the test muxes at different times, the east one last, so each earlier
+# scan leg gets a delay chain beside its mux. Every root then shifts within a step of the latest,
+# and paths between the roots need no hold repair in the shift mode.
+set latest 0.0
+dict for {clock entry} $arrivals {
+  set latest [expr {max($latest, [lindex $entry 1])}]
+}
+dict for {clock entry} $arrivals {
+  lassign $entry mux arrival
+  set leg_pin $mux.u_scan_nand/A
+  set leg [$block findITerm $leg_pin]
+  set source [$leg getNet]
+  set base [pin_arrival $leg_pin]
+  set goal [expr {$base + $latest - $arrival}]
+  if {$goal - $base < $delay_step / 2.0} continue
+  set at [centre [[$block findInst $mux.u_scan_nand] getBBox]]
+  set name ${clock}_scan_leg
+  set count 0
+  set step $delay_step
+  foreach attempt {1 2 3 4} {
+    remove_chain $name $count
+    set count [expr {max(0, int(round(($goal - $base) / $step)))}]
+    delay_chain $name $source [list $leg] $count $at $at
+    estimate_parasitics -placement
+    set now [pin_arrival $leg_pin]
+    if {!$count || abs($now - $goal) < $delay_step / 2.0} break
+    set step [expr {max(5.0, ($now - $base) / $count)}]
+  }
+  puts [format "%s scan leg: %d delay buffers, %.1f ps later" $clock $count [expr {$now - $base}]]
+}
+
 set shift_total 0.0
 set shift_count 0
-foreach {clock root_pin} $clock_roots {
-  regsub {\.u_output_nand\.Y$} [string map {/ .} $root_pin] {} mux
-  set offset [expr {[pin_arrival $mux.u_scan_nand/A] - [pin_arrival $mux.u_functional_nand/A]}]
-  set mean [tree_mean $clock [dict get $root_nets $clock]]
-  set shift_total [expr {$shift_total + ($mean + $offset) * $::tree_count}]
-  incr shift_count $::tree_count
-  puts [format "%s root: %.1f ps later in the shift mode" $clock $offset]
+dict for {clock entry} [shift_arrivals] {
+  lassign $entry mux arrival count
+  set shift_total [expr {$shift_total + $arrival * $count}]
+  incr shift_count $count
 }
 set shift_mean [expr {$shift_total / $shift_count}]
 puts [format "shift mode register mean: %.1f ps" $shift_mean]

@@ -44,6 +44,9 @@ set scan_chains 12
 
 # PLACEMENT
 set place_density 0.62
+# The test mode pin runs from the west edge to every test mux and port, and stayed unbuffered
+# under its case analysis (2.5 ns slope at the east test mux).
+set free_inputs {test_mode}
 set place_padding 1
 # Clock roots placed at their pins: instance prefix, pin, offset from the pin (um). The core mux
 # and the clk_aon test mux sit in the channel between the middle ports, below their pins, since
@@ -60,6 +63,7 @@ set clock_root_sites {
 # The top's trees span the die, so their buffers are SLVT, which are about a fifth faster.
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
+set root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 # Extracted hold at FF came out up to 24 ps below the flow's estimate in the port, so the top

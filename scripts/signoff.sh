@@ -40,7 +40,7 @@ fi
 
 # The top's levels check reads the port's report, so the top is judged after the port.
 background_step top_signoff signoff_verdict signoff/trc_top.toml 8
-step own_checks make -j 3 own-checks
+step own_checks make -k -j 3 own-checks
 collect_steps
 
 finish_steps
