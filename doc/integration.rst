@@ -63,9 +63,8 @@ The block must be placed unrotated, because its pins face its neighbours.
 
 The pins of links 2 and 3 follow the mirrored ports under them, so their bit
 order runs east to west. The pin order file of the hand-off gives every pin's
-position. M8 over the block is filled by the power grid, and chip routes may
-cross the block on M9 in the 4 um gaps between its strap pairs. M1 to M7 over
-the block belong to the block.
+position. M8 and M9 over the block are filled by the power grid, so chip
+routes do not cross the block. M1 to M7 over the block belong to the block.
 
 Clocks
 ------

@@ -544,7 +544,7 @@ Power grid
 - Top. M1 and M2 rails, M5 straps at 5.4 um pitch, and M6 and M7 straps at
   10.8 um pitch over the whole core. Extra M6 straps halve the M6 pitch over the
   SRAM row, and M7 straps at 5.4 um pitch lie over each SRAM. M8 straps (2.0 um
-  wide at 6.0 um pitch) and M9 straps (8.0 um wide at 21.6 um pitch) carry no
+  wide at 6.0 um pitch) and M9 straps (2.0 um wide at 6.0 um pitch) carry no
   signals and are fed from the bumps. The M9 straps are the top's supply pins.
   The M6 straps land on the ports' M5 straps, and the grid keeps a halo of
   1.0 um on the north side of each port so that the M5 straps reach the first

@@ -10,10 +10,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 # Each bump feeds a single point on M9, so the SRAM row's current spreads from a few bumps
-# along M8 and M9. Neither layer carries signals, so M8 is filled at its maximum width of
-# 2.0 um with the 1.0 um wide-metal spacing, and the M9 straps are 8 um wide on their pitch.
+# along M8 and M9. Neither layer carries signals, so both are filled with straps at their
+# maximum width of 2.0 um and the 1.0 um wide-metal spacing.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
