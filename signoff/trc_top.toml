@@ -9,8 +9,8 @@ gds = "build/trc_top/6_final.gds"
 
 # Bump feed points of the Rhodolite-TRC specification, Power grid, written by scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 17.160, 25.000], ["M9", 81.960, 25.000], ["M9", 125.160, 25.000], ["M9", 168.360, 25.000], ["M9", 233.160, 25.000], ["M9", 276.360, 25.000], ["M9", 319.560, 25.000], ["M9", 384.360, 25.000], ["M9", 17.160, 75.000], ["M9", 81.960, 75.000], ["M9", 125.160, 75.000], ["M9", 168.360, 75.000], ["M9", 233.160, 75.000], ["M9", 276.360, 75.000], ["M9", 319.560, 75.000], ["M9", 384.360, 75.000], ["M9", 17.160, 125.000], ["M9", 81.960, 125.000], ["M9", 125.160, 125.000], ["M9", 168.360, 125.000], ["M9", 233.160, 125.000], ["M9", 276.360, 125.000], ["M9", 319.560, 125.000], ["M9", 384.360, 125.000], ["M9", 17.160, 175.000], ["M9", 81.960, 175.000], ["M9", 125.160, 175.000], ["M9", 168.360, 175.000], ["M9", 233.160, 175.000], ["M9", 276.360, 175.000], ["M9", 319.560, 175.000], ["M9", 384.360, 175.000]]
-sources.VSS = [["M9", 50.760, 25.000], ["M9", 93.960, 25.000], ["M9", 158.760, 25.000], ["M9", 201.960, 25.000], ["M9", 245.160, 25.000], ["M9", 309.960, 25.000], ["M9", 353.160, 25.000], ["M9", 50.760, 75.000], ["M9", 93.960, 75.000], ["M9", 158.760, 75.000], ["M9", 201.960, 75.000], ["M9", 245.160, 75.000], ["M9", 309.960, 75.000], ["M9", 353.160, 75.000], ["M9", 50.760, 125.000], ["M9", 93.960, 125.000], ["M9", 158.760, 125.000], ["M9", 201.960, 125.000], ["M9", 245.160, 125.000], ["M9", 309.960, 125.000], ["M9", 353.160, 125.000], ["M9", 50.760, 175.000], ["M9", 93.960, 175.000], ["M9", 158.760, 175.000], ["M9", 201.960, 175.000], ["M9", 245.160, 175.000], ["M9", 309.960, 175.000], ["M9", 353.160, 175.000]]
+sources.VDD = [["M9", 22.560, 25.000], ["M9", 76.560, 25.000], ["M9", 124.560, 25.000], ["M9", 172.560, 25.000], ["M9", 226.560, 25.000], ["M9", 274.560, 25.000], ["M9", 322.560, 25.000], ["M9", 376.560, 25.000], ["M9", 22.560, 75.000], ["M9", 76.560, 75.000], ["M9", 124.560, 75.000], ["M9", 172.560, 75.000], ["M9", 226.560, 75.000], ["M9", 274.560, 75.000], ["M9", 322.560, 75.000], ["M9", 376.560, 75.000], ["M9", 22.560, 125.000], ["M9", 76.560, 125.000], ["M9", 124.560, 125.000], ["M9", 172.560, 125.000], ["M9", 226.560, 125.000], ["M9", 274.560, 125.000], ["M9", 322.560, 125.000], ["M9", 376.560, 125.000], ["M9", 22.560, 175.000], ["M9", 76.560, 175.000], ["M9", 124.560, 175.000], ["M9", 172.560, 175.000], ["M9", 226.560, 175.000], ["M9", 274.560, 175.000], ["M9", 322.560, 175.000], ["M9", 376.560, 175.000]]
+sources.VSS = [["M9", 49.560, 25.000], ["M9", 97.560, 25.000], ["M9", 151.560, 25.000], ["M9", 199.560, 25.000], ["M9", 247.560, 25.000], ["M9", 301.560, 25.000], ["M9", 349.560, 25.000], ["M9", 49.560, 75.000], ["M9", 97.560, 75.000], ["M9", 151.560, 75.000], ["M9", 199.560, 75.000], ["M9", 247.560, 75.000], ["M9", 301.560, 75.000], ["M9", 349.560, 75.000], ["M9", 49.560, 125.000], ["M9", 97.560, 125.000], ["M9", 151.560, 125.000], ["M9", 199.560, 125.000], ["M9", 247.560, 125.000], ["M9", 301.560, 125.000], ["M9", 349.560, 125.000], ["M9", 49.560, 175.000], ["M9", 97.560, 175.000], ["M9", 151.560, 175.000], ["M9", 199.560, 175.000], ["M9", 247.560, 175.000], ["M9", 301.560, 175.000], ["M9", 349.560, 175.000]]
 
 [[mode]]
 name = "full"
