@@ -110,3 +110,71 @@ P8: routed
      - +5.0 ps
      - 68
      - 0
+
+P9: rebuilt from a clean checkout
+---------------------------------
+
+``make signoff`` rebuilt the port from a clean clone of commit ``e578fff``
+with the flow changes that P8 predates (scan clock freed in repair, the shift
+repair reading its mode's models) and these:
+
+- The clock mux's cells are FIRM once legalized. In P8 the tree step had
+  pulled the test mux's output gate from the clock pin at (79, 74) to the
+  core's centre at (42, 37), so its NAND2x1 drove the feed from the pin over
+  45 um, and the glue step had moved the scan NAND to the ``clk_ring`` pin,
+  because the two test muxes share the scan clock's net.
+- The mux enables count from the ``clk_aon`` edge at the pin in every mode
+  (low-mode setup on the P8 layout: -199 ps before, +145 ps after).
+- Tie cells are split per load (12 TIEHI, 10 TIELO), and repair keeps 10 ps
+  of setup margin, in hold repair too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Hold WNS
+     - Hold buffers
+     - Overflow
+   * - clock tree, ``full``
+     - +10.2 ps
+     - +4.2 ps
+     - 105
+     -
+   * - hold repair, ``shift``
+     - +140.5 ps (``shift``)
+     - +4.5 ps
+     - 25
+     -
+   * - global route
+     - +10.2 ps
+     - +5.0 ps
+     - 75
+     - 0
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations after 7 passes
+
+The port's latency in ``full`` is 397.8 ps to the core (435.6 in P8), and the
+scan clock's is 414.3 ps, since the scan NAND now sits with the mux.
+
+Sign-off on this layout (``signoff run`` with ``--record``) passed 22 checks,
+among them DRC, LVS, routing, equivalence, gate-level simulation (22 of 22),
+power (7.54 mW), IR (0.12%) and clocks. Setup is met in every mode (+3.6 ps
+at SS in ``full``), and the ``port_buffers`` item passes. It failed on:
+
+- ``design``: the simulation-only arming flag of the completion queue checks
+  sat behind ``ifndef SYNTHESIS``, which the check counts as code that one
+  tool reads and another does not. The flag is gone and the testbench drives
+  an edge on the reset pins at time zero instead; ``design``, ``rtl``,
+  ``equiv`` and ``gatesim`` pass on that RTL against this netlist (run with
+  ``--only``).
+- Hold in ``shift``: -14.8 ps at SS on 42 endpoints (-13.6 ps at FF), ring
+  paths from ``status_captured`` to ``ring_out`` and from ``ring_in`` to
+  ``held_data``. The shift repair left +4.5 ps on the flow's estimate, so the
+  extracted hold of these paths is 20 ps worse than estimated. The next port
+  build needs a wider margin in the shift repair; no ECO was taken.
+- Pending rows that no longer fail (setup in ``full``, the scan clock's port
+  buffer, record), since removed.

@@ -163,3 +163,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 4,032.4 plus macros and ports
      - Clock tree and routing of the top
+   * - P9
+     - ``e578fff``, clean build
+     - ``trc_port``
+     - GDS, sign-off
+     - +3.6 (sign-off)
+     - 0
+     - -14.8 (sign-off, ``shift`` at SS); met in ``full`` and ``low``
+     - 0
+     - 0
+     - 3,722.3
+     - Scan, clock tree and routing of the port
+   * - T6
+     - ``e578fff``, clean build
+     - ``trc_top``
+     - GDS, sign-off
+     - -139.7 (sign-off); -168.0 flat
+     - \-
+     - -56.4 (SS), -23.0 (FF) in ``full``; -337.0 in ``shift``
+     - 0
+     - 0
+     - 3,994.2 plus macros and ports
+     - Clock tree and routing of the top

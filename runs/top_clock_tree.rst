@@ -125,3 +125,84 @@ insertion delay of both levels miss. The feeds and root delays have to be
 sized on extracted parasitics (after routing, as an ECO on the chains) or on a
 calibrated clock wire model. The tie cells must be one per load, and the top
 must read each mode's port model in sign-off.
+
+T6: clean build, root cells held, per-load ties, bump-fed grid
+--------------------------------------------------------------
+
+``make signoff`` built the top from the same clean clone (commit ``e578fff``)
+on the views of P9. Against T5 it has the clock roots FIRM after legalization,
+a leaf buffer of its own beside each SRAM clock pin, tie cells per load (243
+TIEHI, 21 TIELO), root delay and feed chains iterated to within 10 ps of their
+targets, the ports' scan feeds sized for the shift mode from a probe clock on
+``scan_clk``, the ports' scan pins on the north edge above the ports, hold
+repair that keeps 10 ps of setup slack, and the new grid fed at the bump points
+(see the power grid record).
+
+The flow's own figures were clean up to the shift repair::
+
+    clock tree, full     setup +10.7 ps, hold +9.6 ps (2,389 hold endpoints repaired)
+    shift repair         hold -403.8 ps before, 3,827 hold buffers
+    global route         setup -21.2 ps, hold +0.5 ps, overflow 0
+    detailed route       0 violations after 7 passes
+
+Sign-off passed 22 checks, among them LVS, routing, equivalence, gate-level
+simulation (22 of 22 with the reset edge at time zero), coverage, mutants,
+power (128.7 mW) and IR (1.63% on VDD, 1.66% on VSS at the bump points). It
+failed on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - DRC
+     - 35 markers of M9.W.5
+     - the 8 um M9 straps exceed the layer's 2.0 um maximum width
+   * - setup, ``full`` at SS
+     - -139.7 ps, 350 endpoints
+     - port outputs (``pw_data``) into the payload SRAMs' ``wd_in``
+   * - hold, ``full`` at SS / FF
+     - -56.4 / -23.0 ps, 5 endpoints
+     - link inputs into the ports
+   * - setup, ``low`` at SS
+     - -90.0 ps, 7 endpoints
+     - ``scan_in[2]`` into the trace FIFO's chain
+   * - hold, ``low`` at SS / FF
+     - -64.5 / -30.8 ps, 99 endpoints
+     - link inputs into the ports
+   * - hold, ``shift`` at SS / FF
+     - -337.0 / -208.6 ps, 442 endpoints
+     - ``tp_ready`` into the trace sink, on the ``clk_tp`` root
+   * - electrical slew
+     - 36 pins at SS, the worst 2.5 ns
+     - the ``test_mode`` net to the east test mux, unbuffered under case
+       analysis
+   * - clock slew at TT
+     - 92 ps on 31 pins (limit 60)
+     - a level-4 net of the ``clk_ring`` tree driving 24 registers
+   * - levels
+     - the port's report
+     - P9 was judged before the RTL change of its checks
+
+The own clock report shows the cause of the functional misses::
+
+    group      registers       min      mean       max      skew   limit
+    top           2957     438.7     497.6     534.6      95.9       -
+    u_port0       4906     636.0     644.2     666.3      30.3    80.0
+    all          22581     438.7     617.0     666.3     227.6     100
+
+The flow put the top's core at 624 ps and fed the ports to match, which they
+do (620 to 644 ps extracted). The top's core came out at 498 ps. The test
+mux's NAND2x1 drives the wire to the tree's root buffer, with a slope of
+330 ps extracted and 535 ps estimated, and that one stage holds most of the
+125 ps. In the shift mode the scan clock reaches the east test mux 462 ps
+after ``clk_tp`` reaches it, and the other muxes 40 to 247 ps later, so the
+shift repair put 3,827 hold buffers on paths between the roots, which then
+cost setup in ``full``.
+
+T7 changes three things for the top only: a BUFx12 beside each test mux drives
+the root net, each earlier scan leg gets a delay chain so that every root
+shifts within 30 ps of the latest (checked on the flow's estimate), and the
+``test_mode`` net is freed of its case analysis for the port buffers and
+repair. The M9 straps are 2.0 um wide on a 6.0 um pitch.

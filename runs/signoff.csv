@@ -1,0 +1,31 @@
+name,figure,value
+trc_port,bench_egress_flits_per_kcycle,1000
+trc_port,bench_port_flits_per_kcycle,500
+trc_port,cell_area_um2,3722.33
+trc_port,core_area_um2,6042.68
+trc_port,die_area_um2,6387.13
+trc_port,excepted_endpoints,2496
+trc_port,exceptions,42
+trc_port,hold_slack_ns,-0.014804
+trc_port,max_delays_ns,15
+trc_port,period_ns,1
+trc_port,power_mw,7.54228
+trc_port,setup_slack_ns,0.003637
+trc_port,synth_cells,22760
+trc_port,timed_endpoints,31326
+trc_port,wire_length_um,126521
+trc_top,bench_egress_flits_per_kcycle,1000
+trc_top,bench_port_flits_per_kcycle,500
+trc_top,cell_area_um2,3994.19
+trc_top,core_area_um2,69952.2
+trc_top,die_area_um2,72429.2
+trc_top,excepted_endpoints,2834
+trc_top,exceptions,77
+trc_top,hold_slack_ns,-0.337017
+trc_top,max_delays_ns,17.509
+trc_top,period_ns,1
+trc_top,power_mw,128.742
+trc_top,setup_slack_ns,-0.13968
+trc_top,synth_cells,17776
+trc_top,timed_endpoints,35862
+trc_top,wire_length_um,476961
