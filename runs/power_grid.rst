@@ -67,5 +67,21 @@ filled at its maximum width (2.0 um on a 6.0 um pitch) and the M9 straps are
      - 1.63%
      - 1.66%
 
-Not checked in this analysis: DRC of the new straps and vias, current density
-and the routing cost of the denser M5 straps, which the rebuilt top shows.
+The last row was judged by sign-off in T6: 1.63% on VDD and 1.66% on VSS, but
+the deck found 35 markers of M9.W.5, since M9 may be at most 2.0 um wide::
+
+    fail rule/M9.W.5: 35 of 'Max. width of M9 : 2000nm' at (201.96, 93.02) in trc_top ...
+
+T7 therefore fills M9 like M8, with 2.0 um straps on a 6.0 um pitch (33% of the
+layer a net against 37%), and the bump points were written again for those
+straps. DRC is clean, and the drop misses::
+
+    drop/VDD  2.3659 % (at most 2), 16.6 mV at u_mem_fifo.u_ram_low.u_macro (205.762, 19.104)
+    drop/VSS  2.1793 % (at most 2), 15.3 mV at u_trace_fifo.u_ram.u_macro (382.936, 18.72)
+
+The analysis above predicted 1.86% and 2.15% for this grid over the T5
+placement. The worst points are the FIFO SRAMs of the bottom row, which draw
+about 14 mA each and lie between bump rows. With both top layers at their
+maximum width, what is left is more vias from M7 down over the SRAM row, or
+bumps placed over the SRAMs, which the chip's bump map would have to allow.
+Current density was not checked.

@@ -185,3 +185,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,994.2 plus macros and ports
      - Clock tree and routing of the top
+   * - T7
+     - ``83e9a01``, on the views of P9
+     - ``trc_top``
+     - GDS, sign-off
+     - -36.8 (sign-off); -46.8 flat
+     - \-
+     - -2.5 (SS) in ``full``; -57.7 in ``shift``; +6.4 / +1.1 flat in ``full``
+     - 0
+     - 0
+     - 3,871.3 plus macros and ports
+     - Clock tree and routing of the top

@@ -16,16 +16,16 @@ trc_port,timed_endpoints,31326
 trc_port,wire_length_um,126521
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
-trc_top,cell_area_um2,3994.19
+trc_top,cell_area_um2,3871.31
 trc_top,core_area_um2,69952.2
 trc_top,die_area_um2,72429.2
 trc_top,excepted_endpoints,2834
 trc_top,exceptions,77
-trc_top,hold_slack_ns,-0.337017
+trc_top,hold_slack_ns,-0.057672
 trc_top,max_delays_ns,17.509
 trc_top,period_ns,1
-trc_top,power_mw,128.742
-trc_top,setup_slack_ns,-0.13968
+trc_top,power_mw,128.311
+trc_top,setup_slack_ns,-0.036837
 trc_top,synth_cells,17776
 trc_top,timed_endpoints,35862
-trc_top,wire_length_um,476961
+trc_top,wire_length_um,469805

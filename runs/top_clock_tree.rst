@@ -206,3 +206,75 @@ the root net, each earlier scan leg gets a delay chain so that every root
 shifts within 30 ps of the latest (checked on the flow's estimate), and the
 ``test_mode`` net is freed of its case analysis for the port buffers and
 repair. The M9 straps are 2.0 um wide on a 6.0 um pitch.
+
+T7: root buffers and balanced scan legs
+---------------------------------------
+
+T7 is the top of commit ``83e9a01`` built from its synthesis on the views of
+P9 (``PORT_RELEASED=1``), since a resynthesis of the port from the changed RTL
+gave a different netlist (Yosys's ``insbuf`` orders the buffers of a tied bus
+differently from run to run) and would have meant a new port.
+
+The flow's figures::
+
+    clock tree, full     setup +10.4 ps, hold +14.1 ps (879 hold buffers)
+    scan legs            17, 10, 19 and 13 delay buffers; every root within 30 ps of the latest in shift
+    shift repair         hold -131.1 ps before, 2,386 hold buffers
+    global route         setup -30.5 ps, hold -1.1 ps, overflow 0
+    detailed route       0 violations after 5 passes
+
+With the root buffer the flow's estimate of the core tree came to 574 ps
+before its root delay (624 in T6), and the own clock report puts the top's
+registers within 68 ps of the ports' in ``low`` at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T7
+   * - setup, ``full`` at SS
+     - -139.7 ps, 350 endpoints
+     - -36.8 ps, 35 endpoints (``cq_valid`` of port 3 into the interleaver)
+   * - hold, ``full`` at SS
+     - -56.4 ps, 5 endpoints
+     - -2.5 ps, 1 endpoint (``link0_valid``)
+   * - setup / hold, ``low`` at SS
+     - -90.0 / -64.5 ps
+     - -24.4 / -7.4 ps
+   * - hold, ``shift`` at SS / FF
+     - -337.0 / -208.6 ps, 442 endpoints
+     - -57.7 / -12.9 ps, 107 endpoints (``fab_in`` into the first fabric stage)
+   * - output setup
+     - -23.6 ps, 9 endpoints
+     - -25.5 ps, 3 endpoints (``fab_out``)
+   * - electrical slew at SS
+     - 36 pins, 2.5 ns on ``test_mode``
+     - 24 pins, 0.36 ns on cloned gates
+   * - clock slew at TT
+     - 92 ps, 31 pins
+     - 173 ps, 5 pins (the power-on reset flops of the clock mux)
+   * - IR, VDD / VSS at the bump points
+     - 1.63% / 1.66% (8 um M9, DRC fails)
+     - 2.37% / 2.18% (2.0 um M9)
+   * - flat timing, ``full`` at SS
+     - setup -168.0 ps, hold -51.1 ps
+     - setup -46.8 ps, hold +6.4 ps
+
+Sign-off on T7 (``signoff run`` with ``--record``) passed 23 checks, among them
+DRC, LVS, routing, equivalence, gate-level simulation (22 of 22), coverage,
+mutants and power (128.3 mW). Open are slack, IR (see the power grid record),
+clocks, electrical and levels, each in the pending list. The own clock report
+at SS in ``full``::
+
+    group      registers       min      mean       max      skew   limit
+    top           2957     487.0     539.8     571.4      84.3       -
+    u_port0       4906     606.0     614.2     636.3      30.3    80.0
+    all          22581     487.0     595.9     636.3     149.3     100
+
+The top's core is still 47 ps earlier than the flow's estimate (587 ps), so
+the root delays and feeds need one more correction: a calibration of the tree
+estimate on this extraction, or the root delay chains sized after global
+routing. The mux phase script first stopped on T7, since the flow's root
+buffer carries the mux's instance name; it now counts the buffer as a load
+outside the mux, and still fails on its bad case.

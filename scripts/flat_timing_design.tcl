@@ -159,9 +159,14 @@ foreach port $ports {
 }
 
 # The output of a clock mux is the one pin of its cells that carries the clock and drives a
-# load outside the mux.
+# load outside the mux. The flow's root buffer takes the mux's name but stands after its output.
 proc mux_output {mux clock} {
-  set cells [get_cells -quiet [list $mux.* $mux/*]]
+  set cells {}
+  foreach cell [get_cells -quiet [list $mux.* $mux/*]] {
+    if {![string match *u_root_buffer [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
   if {![llength $cells]} {
     cannot_run "no cell of $mux was found"
   }
@@ -170,7 +175,8 @@ proc mux_output {mux clock} {
     if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
     foreach load [get_fanout -from $pin -flat -pin_levels 1] {
       set name [get_full_name $load]
-      if {![string match $mux.* $name] && ![string match $mux/* $name]} {
+      if {[string match *u_root_buffer/* $name] || \
+          (![string match $mux.* $name] && ![string match $mux/* $name])} {
         lappend outputs $pin
         break
       }

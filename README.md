@@ -14,40 +14,42 @@ always-on clock (LOW) through glitch-free muxes, and in scan shift (SHIFT).
 
 *`trc_top` routed: the four ports in the north row, each port's payload and
 link banks at the south edge, the interleaver, framer and memory FIFOs
-between the banks of ports 1 and 2. Straps above M5 are hidden.*
+between the banks of ports 1 and 2 (run T7). M5 and the layers above it are
+hidden.*
 
 **Status: not signed off.** Both levels are routed to GDS at full size and
 judged by the sign-off command in every mode; the misses are listed in
 `signoff/pending` and below. RTL freeze is declared at commit `a2b615c`.
 `make signoff` rebuilt both levels from a clean clone of commit `e578fff` and
-judged them (runs P9 and T6 in `runs/`); the figures below come from those
-runs unless a row names another.
+judged them (runs P9 and T6 in `runs/`). The top was then rebuilt from its
+synthesis at commit `83e9a01` on the views of P9 and judged again (run T7).
+The port's figures below come from P9 and the top's from T7.
 
 Targets and results
 -------------------
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +3.6 ps; top -139.7 ps (350 endpoints, port outputs into the payload SRAMs); flat -168.0 ps | P9, T6 sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port met; top -90.0 ps (7 endpoints, `scan_in[2]` into the trace FIFO's chain) | P9, T6 |
-| Setup at SS, SHIFT | >= 0 | port and top met | P9, T6 |
-| Hold at SS and FF, every mode | >= 0 | port met in full and low, -14.8 ps in shift (ring paths); top -56.4 ps at SS and -23.0 ps at FF in full, -64.5 ps in low (link inputs into the ports), -337.0 ps in shift (`tp_ready` into the trace sink) | P9, T6 |
-| Core skew | 80 ps in a port, 100 ps across | in a port 30.3 ps; across the hierarchy 227.6 ps (top core mean 498 ps against ports at 621 to 644 ps, extracted) | T6, own clock report |
-| Core insertion delay | 600 ps | top core 439 to 535 ps, port cores 612 to 666 ps at SS | T6, own clock report |
-| SLVT share | <= 35% | 4.8% of the design (port 4.5%, top 6.1%) | own SLVT script on P9, T6 |
-| Static IR drop | 3% per rail (port 1%, top 2%) | port 0.12%; top 1.63% VDD, 1.66% VSS, fed at the specification's bump points | P9, T6 |
-| DRC | clean | port clean; top 35 markers of M9.W.5 on the 8 um M9 straps | P9, T6 |
+| Setup at SS, FULL | >= 0 | port +3.6 ps; top -36.8 ps (35 endpoints, port 3's `cq_valid` into the interleaver); flat -46.8 ps | P9, T7 sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port met; top -24.4 ps (6 endpoints, `fab_in`) | P9, T7 |
+| Setup at SS, SHIFT | >= 0 | port and top met | P9, T7 |
+| Hold at SS and FF, every mode | >= 0 | port met in full and low, -14.8 ps in shift (ring paths); top -2.5 ps in full and -7.4 ps in low (one link input each), -57.7 ps in shift (107 endpoints); flat +6.4 ps at SS and +1.1 ps at FF in full | P9, T7 |
+| Core skew | 80 ps in a port, 100 ps across | in a port 30.3 ps; across the hierarchy 149.3 ps at SS (top core mean 540 ps against ports at 593 to 614 ps, extracted), 64.6 ps at FF | T7, own clock report |
+| Core insertion delay | 600 ps | top core 487 to 571 ps, port cores 584 to 636 ps at SS | T7, own clock report |
+| SLVT share | <= 35% | 4.6% of the design (port 4.5%, top 5.0%) | own SLVT script on P9, T7 |
+| Static IR drop | 3% per rail (port 1%, top 2%) | port 0.12%; top 2.37% VDD, 2.18% VSS, fed at the specification's bump points | P9, T7 |
+| DRC, LVS | clean | clean at both levels | P9, T7 |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on the final netlists (zero-delay) | switch test on P9, T6 |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation on RTL and netlists; STA after routing 449.4 ps high at SS, 483.6 ps at FF (full) | switch test, own mux phase script |
-| Utilization | port 58%, top 52% | port 58.0%, top 52.0% at freeze; the routed port fills 61.6%, the top 53.5% | floorplan, own utilization script |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on the final netlists (zero-delay) | switch test on P9, T7 |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation on RTL and netlists; STA after routing 462.9 ps high at SS, 490.6 ps at FF (full) | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | port 58.0%, top 52.0% at freeze; the routed port fills 61.6%, the top 53.3% | floorplan, own utilization script |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%, top 99.6% / 98.8% | sign-off coverage |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, and the top's power grid. `runs/signoff.csv` holds the figures of
-the recorded sign-off runs.
+the recorded sign-off runs (P9 and T7).
 
 Open items
 ----------
@@ -56,25 +58,26 @@ The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
 - Clock insertion across the hierarchy. The flow estimated the top's core
-  tree at 624 ps and fed the ports to match, which they are; extracted, the
-  top's core is at 498 ps. Most of the difference is one stage, the test
-  mux's NAND2x1 driving the wire to the tree's root buffer (330 ps slope
-  extracted, 535 ps estimated). Skew across the hierarchy is 228 ps against
-  100, and the top's functional misses in full and low follow from it.
-- In the shift mode the scan clock reaches the east test mux 462 ps after
-  `clk_tp` does, and the other muxes 40 to 247 ps later, so the roots shift
-  far apart: the shift repair added 3,827 hold buffers between them, and hold
-  in shift still misses by 337 ps at the top.
-- The top's `test_mode` net is not buffered under its case analysis (2.5 ns
-  slope at the east test mux), and one `clk_ring` tree net gives a 92 ps
-  clock slope at TT against 60.
-- The top's 8 um M9 straps break the layer's 2.0 um maximum width.
-- The port misses hold in shift by 14.8 ps on ring paths, where extraction
-  reads 20 ps below the shift repair's estimate.
+  tree at 587 ps and fed the ports to match, which they are; extracted, the
+  top's core is at 540 ps. Skew across the hierarchy is 149 ps at SS against
+  100 (65 ps at FF), and the top's setup misses in full and low (-37 and
+  -24 ps) follow from it. In T6, before the root buffers, the difference was
+  125 ps.
+- Hold in the shift mode misses by 58 ps at the top (107 endpoints) after the
+  scan legs were balanced (337 ps before), and by 14.8 ps in the port on ring
+  paths, where extraction reads 20 ps below the shift repair's estimate.
+- Static IR drop at the top is 2.37% on VDD and 2.18% on VSS against its 2%
+  share, fed at the bump points that the specification assumes. M8 and M9 are
+  filled at their 2.0 um maximum width; 8 um M9 straps gave 1.63% / 1.66% but
+  broke the M9 width rule. Three grids have been tried (see the power grid
+  record).
+- Five clock pins of the top's clock mux (its power-on reset flops on the
+  `clk_aon` feed) see a 173 ps slope at TT against 60, and 24 pins of gates
+  cloned by the last setup repair a 0.36 ns slope against 0.32.
 - The timing ECO on the routed database is scripted (`make port-eco`,
   `make top-eco`) but its incremental detailed route diverged on the port, so
   no ECO is in the final databases.
-- The clock mux phases after routing are 449 to 484 ps high against the
+- The clock mux phases after routing are 463 to 491 ps high against the
   500 ps floor: the inverter pairs do not hold the duty cycle exactly.
 - Synthesis is not exactly repeatable: Yosys's `insbuf` sometimes orders the
   buffers of a tied bus differently, so a rebuild of the port from RTL can
