@@ -15,7 +15,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/platform.tcl flow/common.tcl flow/strict_sdc.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/settings.py flow/tapcell.tcl
 
-# OpenROAD runs on 8 threads and yosys on one, so that runs repeat exactly.
+# OpenROAD runs on 8 threads and yosys on one, so that runs repeat exactly. Yosys splits some
+# passes over a thread pool of its own, and under load the order in which their results merge
+# reordered the bits of a tied bus ahead of insbuf, so its pool is held to one thread.
+export YOSYS_MAX_THREADS := 1
 OR := $(OPENROAD) -exit -no_init -no_splash -threads 8
 ORPY := $(OPENROAD) -python -exit -no_splash
 
@@ -117,28 +120,28 @@ build/$(1)/4_1_split.odb: build/$(1)/split.stamp
 		build/$(1)/4_1_global.odb build/$(1)/4_1_split.odb build/$(1)/reports/gate_split.txt)
 	@grep -h "^summary" build/$(1)/reports/gate_split.txt
 
-build/$(1)/place.stamp: build/$(1)/4_1_split.odb FORCE
+build/$(1)/place.stamp: build/$(1)/4_1_split.odb sdc/$(1).full.sdc $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/detail_place.tcl $(COMMON) settings:flow/$(1).tcl:PLACEMENT
 
 build/$(1)/4_place.odb: build/$(1)/place.stamp
 	@echo "detailed placement $(1)"
 	@$$(call run,build/$(1)/logs/4_2_place.log,LEVEL=$(1) $(OR) flow/detail_place.tcl)
 
-build/$(1)/cts.stamp: build/$(1)/4_place.odb FORCE
+build/$(1)/cts.stamp: build/$(1)/4_place.odb $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/cts.tcl flow/root_delays.tcl sdc/$(1).full.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
 
 build/$(1)/5_1_cts.odb: build/$(1)/cts.stamp
 	@echo "clock tree $(1)"
 	@$$(call run,build/$(1)/logs/5_1_cts.log,LEVEL=$(1) $(OR) flow/cts.tcl)
 
-build/$(1)/shift_repair.stamp: build/$(1)/5_1_cts.odb FORCE
+build/$(1)/shift_repair.stamp: build/$(1)/5_1_cts.odb $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/mode_repair.tcl sdc/$(1).shift.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
 
 build/$(1)/5_cts.odb: build/$(1)/shift_repair.stamp
 	@echo "shift-mode hold repair $(1)"
 	@$$(call run,build/$(1)/logs/5_1_shift_repair.log,LEVEL=$(1) MODE=shift $(OR) flow/mode_repair.tcl)
 
-build/$(1)/grt.stamp: build/$(1)/5_cts.odb FORCE
+build/$(1)/grt.stamp: build/$(1)/5_cts.odb $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/global_route.tcl sdc/$(1).full.sdc $(COMMON) settings:flow/$(1).tcl:ROUTING
 
 build/$(1)/5_2_grt.odb: build/$(1)/grt.stamp
@@ -168,7 +171,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 
 # The timing ECO on the routed database. Its incremental detailed route diverged on the port
 # (run record Scan, clock tree and routing of the port), so the final database does not take it.
-build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc FORCE
+build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ECO
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
@@ -223,7 +226,7 @@ $(foreach stage,4_1_global 4_place,$(foreach mode,$(MODES),\
 # top's own views are written the same way for the hand-off.
 define view_rules
 build/$(1)/views.stamp: build/$(1)/6_final.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) \
-		flow/views.tcl $(COMMON) FORCE
+		$(if $(filter trc_top,$(1)),$(PORT_VIEWS)) flow/views.tcl $(COMMON) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^)
 
 build/$(1)/$(1).lef: build/$(1)/views.stamp

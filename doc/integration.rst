@@ -192,7 +192,7 @@ Power
 -----
 
 The block takes ``VDD`` and ``VSS`` on its M9 straps. Its static IR-drop limit
-of 3% per rail is spent inside the block, 1.0% in the ports and 2.0% in the
+of 3% per rail is spent inside the block, 0.5% in the ports and 2.5% in the
 top grid, on the assumption of one bump per rail every 50 um over the block
 with the supply at the bump. A chip grid between the bumps and the block must
 come out of that share, so the chip's bump map is needed for the final IR-drop

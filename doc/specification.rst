@@ -29,13 +29,13 @@ module names and signals between units in the Rhodolite-TRC microarchitecture.
      - 20,000
      - 21,902 at 16 sources
      - M1 to M5
-     - 1.0%
+     - 0.5%
    * - ``trc_top``
      - top
      - 16,000 plus 11 macros
      - about 17,500 plus 11 macros
      - M1 to M7, power on M8 and M9
-     - 2.0%
+     - 2.5%
 
 About 96,000 instances were planned in all, and the first synthesis gives
 about 105,000 cells. The sizing parameter is ``SOURCES``, the number of
@@ -552,9 +552,13 @@ Power grid
 - SRAMs. Their supply pins are M4 rails. M5 straps over each macro join them to
   the M6 straps.
 
-The static IR-drop limit of 3% per rail is shared out as 1.0% inside a port
-and 2.0% in the top grid down to the port's pins and the SRAM pins, since the
-drop inside a port adds to the drop of the top grid at its pins. We assume one
+The static IR-drop limit of 3% per rail is shared out as 0.5% inside a port
+and 2.5% in the top grid down to the port's pins and the SRAM pins, since the
+drop inside a port adds to the drop of the top grid at its pins. The split
+follows the measured drops. A port's own grid reached 0.12% on its straps
+(run P9), so half a percent leaves it four times that, while the top grid,
+which carries the SRAM row's current from single bump points along M8 and M9,
+needs the rest (2.37% on VDD and 2.18% on VSS in run T7). We assume one
 bump per rail every 50 um in both directions over the block, with one source
 point on the M9 strap under each bump, until the chip's bump map is known. The
 first VDD bump is 25 um from the die's lower-left corner in x and y, and the
@@ -713,7 +717,7 @@ Targets
    * - SLVT cells
      - at most 35%
    * - static IR drop
-     - 3% per rail, 1.0% port and 2.0% top
+     - 3% per rail, 0.5% port and 2.5% top
    * - utilization
      - 58% port, 52% top
    * - ``egress_flits_per_kcycle``

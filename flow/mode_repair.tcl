@@ -12,7 +12,10 @@ estimate_parasitics -placement
 # Every root takes scan_clk here, through the test muxes, so paths between the domains are timed
 # on one clock.
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists shift_hold_margin]} {
+  set hold_margin $shift_hold_margin
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 32000                      # ceiling: twice the 16,000-cell estimate of the top level
 
 [limits]
-ir_drop_pct = 2.0                  # the top's share of the 3% per rail
+ir_drop_pct = 2.5                  # the top's share of the 3% per rail (each port holds 0.5%)
 
 [routing]
 top_layer = "M7"
@@ -92,3 +92,9 @@ min = 1000
 [[goal]]
 figure = "bench_port_flits_per_kcycle"
 min = 500
+
+# Outline fixed at RTL freeze: 389.304 x 186.048 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 72429.1
+max = 72429.3
