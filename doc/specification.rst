@@ -697,6 +697,40 @@ from the mean clock arrival at the registers:
   synchronizers, which sit on the feed nets, to the core's latency.
 - The top's clock buffers are SLVT, because its trees span the die. The
   port's are LVT, like the flops.
+- The tree builder grows each gate's branch apart from the free registers of
+  its root and does not balance the two. Before the root chains are sized,
+  each gate's output gets a chain of its own that brings its registers' mean
+  arrival to that of the root's free registers.
+
+The chains are sized on the flow's estimate, so the estimate must match
+extraction. The tree's nets are routed with double spacing, and with the kit's
+correlation value for M5 the estimate put every tree 30 to 55 ps later than
+extraction (runs P9 and T7). The flow keeps M5's resistance for clock wires and
+takes a capacitance fitted on the extracted trees of each level: 0.140 fF/um in
+the port and 0.125 fF/um at the top.
+
+The 100 ps of core skew across the hierarchy is split between the five trees
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+   * - spread of a port's core registers
+     - 30 ps
+   * - spread of the top's core registers
+     - 60 ps
+   * - offset of any tree's mean from 600 ps
+     - 10 ps
+   * - estimate against extraction
+     - 20 ps
+
+The earliest register then arrives at no less than 600 - 10 - 30 ps, from the
+top's tree, and the latest at no more than 600 + 10 + 30 ps, so the five trees
+span at most 80 ps on the flow's estimate and leave 20 ps for the difference
+between the estimate and extraction. The same split keeps every register inside
+the 600 ps insertion window of plus or minus 50 ps.
 
 Targets
 -------

@@ -34,11 +34,13 @@ proc read_timing {corners {mode full}} {
   }
 }
 
-# Wire parasitics from the kit's correlation. Clock wires take M5, where the tree will be routed.
+# Wire parasitics from the kit's correlation. Clock wires take M5's resistance and a capacitance
+# fitted to the extracted trees of the level, since the tree's nets are routed with double spacing
+# and the correlation's M5 value put every tree 30 to 55 ps late.
 proc set_wire_parasitics {} {
-  global platform_dir
+  global platform_dir clock_wire_capacitance
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -resistance 0.0193 -capacitance $clock_wire_capacitance
 }
 
 proc read_mode_sdc {mode} {

@@ -51,7 +51,8 @@ proc remove_chain {name count} {
 }
 
 # The mean arrival at the registers that a root's tree reaches, at the slow corner. The clock
-# mux's own flops sit ahead of the root and are left out.
+# mux's own flops sit ahead of the root and are left out. Database names escape the brackets of
+# bus bits, and timing names do not, so sinks are kept by their timing names.
 proc tree_mean {clock root_net} {
   set sinks {}
   set pending [list $root_net]
@@ -68,7 +69,7 @@ proc tree_mean {clock root_net} {
           }
         }
       } else {
-        dict set sinks [$inst getName] 1
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
       }
     }
   }
@@ -95,6 +96,95 @@ proc centre {box} {
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The tree builder grows each clock gate's branch on its own and does not balance it against the
+# free registers of its root. In T7 the interleaver's gated skid registers came out 30 to 50 ps
+# ahead of the rest of the core. Each gate's output gets a delay chain that brings its registers'
+# mean to the mean of its root's other registers.
+proc tree_sinks {net gates_name} {
+  upvar $gates_name gates
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+        continue
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_mean {arrivals sinks} {
+  set total 0.0
+  set count 0
+  foreach name [dict keys $sinks] {
+    if {![dict exists $arrivals $name]} continue
+    set total [expr {$total + [dict get $arrivals $name]}]
+    incr count
+  }
+  return [list $count [expr {$count ? $total / $count : 0.0}]]
+}
+
+proc register_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners SS]} {
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] \
+        [sta::time_sta_ui [dict get $corners SS]]
+    }
+  }
+  return $arrivals
+}
+
+set gate_chains 0
+foreach {clock root_pin} $clock_roots {
+  set root_net [[$block findITerm $root_pin] getNet]
+  set gates {}
+  set free [tree_sinks $root_net gates]
+  if {![llength $gates]} continue
+  set arrivals [register_arrivals $clock]
+  lassign [sink_mean $arrivals $free] free_count target
+  if {!$free_count} continue
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set nested {}
+    lassign [sink_mean $arrivals [tree_sinks $gate_net nested]] count mean
+    set chain [expr {int(round(($target - $mean) / $delay_step))}]
+    if {!$count || $chain < 1} continue
+    set loads {}
+    foreach load [$gate_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set from [centre [$gate getBBox]]
+    set to [centre [[[lindex $loads 0] getInst] getBBox]]
+    delay_chain gate_delay_[incr gate_chains] $gate_net $loads $chain $from $to
+    puts [format "%s: %d registers at %.1f ps against %.1f, %d delay buffers" \
+      [$gate getName] $count $mean $target $chain]
+  }
+}
+if {$gate_chains} {
+  estimate_parasitics -placement
+}
+
 # CHAINS AT THE ROOTS
 # Each chain sits between a root mux output and the tree that the builder grew from it. A target
 # is either in ps or the mean arrival of another clock's registers.
@@ -119,14 +209,27 @@ foreach {clock target} $root_delays {
   set to [centre [[[lindex $root_loads 0] getInst] getBBox]]
   set step $delay_step
   set count 0
-  foreach attempt {1 2 3 4} {
+  set best {}
+  foreach attempt {1 2 3 4 5 6 7 8} {
     remove_chain $name $count
     set count [expr {max(0, int(round(($target - $bare) / $step)))}]
     delay_chain $name $root_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
+    if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $count $mean]
+    }
     if {!$count || abs($mean - $target) < $delay_step / 2.0} break
     set step [expr {max(5.0, ($mean - $bare) / $count)}]
+  }
+
+  # A chain that did not settle keeps the closest length that was tried.
+  if {[lindex $best 0] != $count} {
+    remove_chain $name $count
+    lassign $best count
+    delay_chain $name $root_net $root_loads $count $from $to
+    estimate_parasitics -placement
+    set mean [tree_mean $clock $root_net]
   }
   puts [format "%s root: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
     $clock $target $count $bare $mean]

@@ -43,6 +43,9 @@ set supply_pin_layer M9
 set scan_chains 12
 
 # PLACEMENT
+# Clock wire capacitance (fF/um), fitted on the routed trees of run T7. The estimate then
+# averages within 5 ps of extraction on clk_dbg, and 13 to 17 ps late on the other trees.
+set clock_wire_capacitance 0.125
 set place_density 0.62
 # The test mode pin runs from the west edge to every test mux and port, and stayed unbuffered
 # under its case analysis (2.5 ns slope at the east test mux).

@@ -3,6 +3,7 @@ module trc_credit_return (
   input  logic       clk,
   input  logic       reset,
   input  logic       hold_request,
+  input  logic       queue_hold,     // discard queue at its high mark, registered
   input  logic       release_valid,
   input  logic       drop,
   output logic [1:0] link_credit,
@@ -40,7 +41,7 @@ module trc_credit_return (
 
   // Credits are counted while hold is requested and sent two a cycle after
   always_comb begin
-    if (state == STATE_WAIT || hold_request) begin
+    if (state == STATE_WAIT || queue_hold || hold_request) begin
       send = 2'd0;
     end else if (pending > 9'd1) begin
       send = 2'd2;
@@ -74,7 +75,7 @@ module trc_credit_return (
         state <= STATE_RUN;
       end
       link_credit <= restart ? 2'd3 : send;
-      link_hold <= (state != STATE_RUN) | hold_request;
+      link_hold <= (state != STATE_RUN) | queue_hold | hold_request;
       accepting <= state != STATE_WAIT;
     end
   end

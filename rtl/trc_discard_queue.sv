@@ -13,10 +13,12 @@ module trc_discard_queue (
   output logic [7:0] dd_head,
   output logic [2:0] dd_count,
   output logic       ready_soon,     // the head is ready now or after one retirement
+  output logic       high,           // occupancy at or above HIGH_MARK, registered
   output logic       empty
 );
 
   localparam int DEPTH = 64;
+  localparam logic [6:0] HIGH_MARK = 7'd48;   // link hold threshold, 58 entries at worst
 
   logic [7:0] entry_head [DEPTH];
   logic [2:0] entry_count [DEPTH];
@@ -112,5 +114,25 @@ module trc_discard_queue (
   end
 
   assign empty = count == 7'd0;
+
+  // HIGH MARK
+
+  // The port holds the link while the flag is 1. It is taken from the
+  // pointers alone, one cycle late, to keep dd_accept out of the compare.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      high <= 1'b0;
+    end else begin
+      high <= count >= HIGH_MARK;
+    end
+  end
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push_valid && count == 7'(DEPTH)));
+    end
+  end
 
 endmodule

@@ -325,6 +325,7 @@ module trc_port #(
 
   // DISCARD QUEUE
 
+  logic discard_high;
   logic discard_empty;
 
   trc_discard_queue u_discard (
@@ -341,6 +342,7 @@ module trc_port #(
     .dd_head      (dd_head),
     .dd_count     (dd_count),
     .ready_soon   (discard_ready),
+    .high         (discard_high),
     .empty        (discard_empty)
   );
 
@@ -352,6 +354,7 @@ module trc_port #(
     .clk           (clk_core),
     .reset         (core_reset),
     .hold_request  (hold_request),
+    .queue_hold    (discard_high),
     .release_valid (release_valid),
     .drop          (drop_credit),
     .link_credit   (link_credit),
