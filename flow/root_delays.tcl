@@ -93,6 +93,14 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The tree's nets get wire parasitics only while their clocks are propagated, so the clocks are
+# propagated ahead of the first estimate. The first sizing, made on ideal clocks, had no clock
+# wires and put the bare trees 100 to 150 ps early.
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
