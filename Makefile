@@ -242,12 +242,14 @@ build/$(1)/$(1).latency.%: build/$(1)/views.stamp
 	@echo "clock latency $(1) $$*"
 	@$$(call run,build/$(1)/logs/view.latency.$$*.log,LEVEL=$(1) VIEW=latency \
 		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
+
+build/$(1)/$(1).%.spef: build/$(1)/views.stamp
+	@echo "parasitics $(1) $$*"
+	@$$(call run,build/$(1)/logs/view.spef.$$*.log,LEVEL=$(1) VIEW=spef CORNER=$$* $(OR) flow/views.tcl)
 endef
 
 $(foreach level,$(PORT_LEVELS) trc_top,$(eval $(call view_rules,$(level))))
 
-TOP_VIEWS := build/trc_top/trc_top.lef \
-	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/trc_top/trc_top.$(mode).$(corner).lib))
 PORT_LATENCY := $(foreach mode,$(MODES),build/trc_port/trc_port.latency.$(mode).SS)
 
 port-views: $(PORT_VIEWS) $(PORT_LATENCY)
@@ -307,22 +309,34 @@ model:
 	bash protocol/run_models.sh
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models, netlist, parasitics and the constraints of each mode, per level.
+# GDS, abstract, timing models with the clock latency of each mode and corner, netlist,
+# parasitics of each corner and the constraints of each mode, per level, and the top's pin order.
 HANDOFF := build/handoff
+handoff_views = build/$(1)/$(1).lef \
+	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1).$(mode).$(corner).lib \
+	build/$(1)/$(1).latency.$(mode).$(corner))) \
+	$(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1).$(corner).spef)
 
-port-release: build/trc_port/6_final.gds $(PORT_VIEWS) $(PORT_LATENCY)
+# The integrator's constraints of each mode are written by HANDOFF_SDC_SCRIPT, called as
+# "SCRIPT LEVEL MODE OUTPUT". Without it the block's own constraints are copied.
+HANDOFF_SDC_SCRIPT ?=
+handoff_sdc = $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(1) $(2) $(HANDOFF)/$(1)/$(1).$(2).sdc,\
+	cp sdc/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).$(2).sdc)
 
-handoff: port-release top-final $(TOP_VIEWS)
+port-release: build/trc_port/6_final.gds $(call handoff_views,trc_port)
+
+handoff: port-release top-final $(call handoff_views,trc_top)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/trc_port $(HANDOFF)/trc_top
 	for level in trc_port trc_top; do \
 		cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 		cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		for mode in $(MODES); do cp sdc/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
-	cp $(PORT_VIEWS) $(HANDOFF)/trc_port/
-	cp $(TOP_VIEWS) $(HANDOFF)/trc_top/
+	$(foreach level,trc_port trc_top,$(foreach mode,$(MODES),$(call handoff_sdc,$(level),$(mode)) && )) true
+	cp $(call handoff_views,trc_port) $(HANDOFF)/trc_port/
+	cp $(call handoff_views,trc_top) $(HANDOFF)/trc_top/
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/pin_order.py build/trc_top/6_final.odb \
+		$(HANDOFF)/trc_top/trc_top.pins
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
