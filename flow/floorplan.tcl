@@ -62,6 +62,13 @@ set track 0.048
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_width [expr {(ceil(($die_width - 0.024) / $track) * $track) + 0.024}]
 set die_height [expr {ceil(($core_height + 2 * $core_margin) / $track) * $track}]
+
+# Since RTL freeze the outline is fixed, and the core takes the whole sites and rows inside it.
+if {[info exists die_outline]} {
+  lassign $die_outline die_width die_height
+  set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+  set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
+}
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 

@@ -4,7 +4,8 @@ set blackboxes {}
 set synth_period 1000
 
 # FLOORPLAN
-# The outline follows the synthesized cell area until RTL freeze fixes it.
+# Outline fixed at RTL freeze (um). The utilization below sized it.
+set die_outline {85.080 75.072}
 set utilization 58
 set utilization_growth 12
 set aspect 0.88

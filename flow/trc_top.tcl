@@ -5,6 +5,8 @@ set blackbox_parameters {SOURCES}
 set synth_period 1000
 
 # FLOORPLAN
+# Outline fixed at RTL freeze (um). The utilization below sized it.
+set die_outline {389.304 186.048}
 # Utilization counts top cells, SRAMs and port blocks over the core.
 set utilization 52
 set utilization_growth 12
