@@ -201,6 +201,44 @@ source flow/root_delays.tcl
 if {[llength $port_clocks]} {
   source flow/port_feeds.tcl
 }
+
+# REGISTERS ON CLOCK PINS
+# The tree builder leaves out registers that hang on a clock pin's own net, and at the top that
+# net runs on to the heads of the port feeds. Such registers get a buffer of their own beside them.
+if {[info exists pin_register_clocks]} {
+  foreach clock $pin_register_clocks {
+    set pin_net [[$block findBTerm $clock] getNet]
+    set registers {}
+    set x 0
+    set y 0
+    foreach load [$pin_net getITerms] {
+      if {[$load isInputSignal] && [is_register $load]} {
+        lappend registers $load
+        lassign [centre [[$load getInst] getBBox]] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    if {![llength $registers]} {
+      puts "$clock: no registers on the pin net"
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pin_register_buffer] ${clock}_pin_registers_buffer]
+    set net [odb::dbNet_create $block ${clock}_pin_registers]
+    $net setSigType CLOCK
+    foreach load $registers {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation [expr {int($x / [llength $registers])}] [expr {int($y / [llength $registers])}]
+    $buffer setPlacementStatus PLACED
+    puts "$clock: [llength $registers] registers on the pin net moved behind [$buffer getName]"
+  }
+}
 detailed_placement
 read_flow_sdc full
 estimate_parasitics -placement

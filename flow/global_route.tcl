@@ -20,6 +20,9 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
+# Gate cloning in the setup repair loads the clone's input net without a slew check (run T7: 24 pins
+# at 0.36 ns against 0.32), so the design repair runs again before the hold repair.
+repair_design
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -91,6 +91,10 @@ set root_delays {
   clk_ring 600
 }
 set core_insertion 600
+# The clock mux's power-on reset flops sit on the clk_aon pin net, which had a 173 ps slope at TT
+# in run T7 against the 60 ps clock slew limit.
+set pin_register_clocks {clk_aon}
+set pin_register_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20
 set repeater_distance 80
