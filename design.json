@@ -80,7 +80,8 @@
       "+test=review",
       "+test=trace",
       "+test=ring",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=discard_flood"
     ]
   },
   "spec": "doc/interface.rst",

@@ -102,7 +102,8 @@
       "+test=review",
       "+test=trace",
       "+test=ring",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=discard_flood"
     ],
     "instance": "dut.u_port0"
   },

@@ -251,6 +251,16 @@ In ``low`` the rate register crossing is part of the core and ``clk_ring``
 pair. The port has only the core and ``clk_ring`` pair (1000 in ``full``, 4000 in
 ``low``). In ``shift`` its core and ring registers share ``scan_clk``.
 
+The rate controller and the ``clk_aon`` side of every clock mux share
+``clk_aon``, so in ``full`` and ``low`` those paths are timed within that
+clock. At the port pins (``mux_aon_enable``, ``mux_aon_active``) the top also
+bounds them by one ``clk_dbg`` period without clock latency, the rule that the
+port applies to both mux sides, so both levels split one budget. The port's
+timing model takes 400 ps of that period and leaves the top 600 ps. In
+``shift`` the same bound replaces the 4000 ps of the ``scan_clk`` and
+``clk_aon`` pair at those pins. The top's own mux lies wholly in the top's
+netlist, where no budget is split, so it keeps the plain ``clk_aon`` check.
+
 Reset pins get an input delay of 0 against their domain clock and a bound of
 one ``clk_dbg`` period (``clk_fab`` for ``rst_fab_n`` and ``rst_tp_n``), because
 ``rst_core_n`` and ``rst_ring_n`` also form the power-on reset of the clock
@@ -272,6 +282,14 @@ sign-off tool picks a macro's views by corner, so the top's configuration
 gives the low and shift modes corners of their own, which read the kit's SS
 and FF libraries and the port's model of that mode.
 
+The crossing search of the sign-off tool does not appear to follow these
+corners. On run T7, in ``low``, it related the port's link pins, its core scan
+pins (``scan_in`` and ``scan_out`` 4, 6, 8 and 10) and its link outputs to
+``clk_dbg``, as the full-mode model does, and reported 600 crossings with
+``clk_aon`` that no entry listed. The tool's help does not say which view the
+search reads, so the top's configuration lists these pins as synchronous
+(scheme ``other``) in ``low`` alone, on the strength of that run.
+
 Checks in the flow
 ------------------
 
@@ -292,3 +310,27 @@ the shift mode. The sign-off run reads the SDC as it is.
 
 Each check is run once on a bad constraint file kept with the test cases, and
 must fail there.
+
+Hand-off constraints
+--------------------
+
+The integrator's SDC of each mode is written from the block's SDC by
+``scripts/handoff_sdc.tcl`` in OpenSTA, on the routed netlist and its
+parasitics. Each ``at_mean_arrival`` becomes ``-reference_pin`` on the clock
+pin of the register nearest the mean arrival at SS and FF together, and the
+clocks are set propagated, so the file needs neither the helper nor our
+scripts. The sign-off run picks that register at each corner alone, so the
+two can name different registers near the same mean.
+
+``scripts/handoff_sdc_check.tcl`` then reads each file alone on the block's
+netlist with the kit's libraries, the SRAM views and the port's model of the
+mode, at SS and FF. It fails on a line that needs the helper, an object query
+that matches nothing, any finding of ``check_setup`` and a ``set_max_delay``
+that covers no path. The kit's clock gates qualify their clock arc with a
+condition that OpenSTA does not resolve while ``scan_en`` is held at 1, which
+drops every register behind a gate from the ``shift`` analysis. Both scripts
+therefore read the sequential libraries without that condition, as the
+sign-off tool does. The check failed, as it must, on four copies of the
+``full`` file of run T7: one with a misspelt port, one without the trace
+sink's output delays, one with the helper's ``source`` line and one with a
+bound between ``clk_tp`` and ``clk_ring``, which share no path.

@@ -7,8 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case are listed. Rows R1 to R10 come
 from the first review of the plan, rows S1 to S5 from a second review of the
 contract documents, rows T1 to T15 from a third pass over the plan and the
-contract, and rows L1 to L4 and P1 to P3 from the Rhodolite-TRC protocol
-models. The fix column says where each fault was settled: in the
+contract, rows L1 to L4 and P1 to P3 from the Rhodolite-TRC protocol
+models, and rows G1 and G2 from a review of the top level's resets and
+register bridges. The fix column says where each fault was settled: in the
 specification, in the RTL, or still open with its reason. Each row names the
 testbench run (its ``+test=`` name) or the run record that covers it.
 
@@ -390,3 +391,66 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        the message is offered.
      - ``review`` (lone messages behind a read and a discard walk), with the
        cover build of ``make bench-covers``
+   * - D1
+     - Every source of a port sends start flits without ``end`` at the full
+       link rate, each abandoning a one-slot message. A discard descriptor is
+       pushed every two cycles and walked every three at best, and message
+       reads of the link bank slow the walks further. The 64-entry queue
+       overflows, and the slots of the overwritten descriptors never return.
+       Without the fix, the ``discard_flood`` run ends with 128 credits
+       missing on every link.
+     - serious
+     - Fixed in the RTL and the interface specification. The port holds its
+       link while 48 or more descriptors wait and counts credits meanwhile,
+       so the queue holds at most 58 (Rhodolite-TRC microarchitecture,
+       Hierarchy). An assertion checks every push against a full queue.
+     - ``discard_flood`` (one-slot, then two-slot abandons on every source of
+       every port while completed messages are read, with the partner
+       stopping 16 cycles after hold rises)
+   * - G1
+     - A ring reset alone while the memory sink writes a 4 KB buffer at
+       0x0010_0000. The ring registers take their defaults at once, the
+       ``clk_fab`` copy follows two cycles later, and the bursts still in the
+       memory FIFO go to the default buffer. On the RTL before the fix the
+       memory steps of the ``reset_ring`` run (with ``SINK`` taken at the
+       assertion, as the interface then said) see bursts at 0x0000_03C0,
+       0x0000_0B00 and 0x0000_0440 with seeds 1 to 3, outside the buffer, and
+       ``BUF_OFFSET`` still counting after the reset. The interface had
+       forbidden the case, although every reset alone must have a defined
+       outcome.
+     - serious
+     - Fixed in the RTL and the interface specification (Resets, Memory sink
+       after a ring reset). ``SINK``, ``BUF_BASE``, ``BUF_SIZE`` and
+       ``FLUSH_IDLE`` keep their values through the reset and take their
+       defaults in the write slot of the bridges' update after the release.
+       The AXI4 master then presents no new burst, completes the presented
+       ones in the old buffer, and clears the memory FIFO as ``rst_fab_n``
+       does, so the framer drops and counts the rest. A read of one of these
+       registers waits for the defaults, and a write waits for the update
+       that writes them. The fix adds 8 flops and 96 cells (0.5%) to the
+       top's synthesized netlist.
+     - ``reset_ring`` (a sub-cycle pulse in the W beats of a burst with a
+       read of ``BUF_SIZE`` in the first ring cycle after the release, and a
+       400 ns reset with an address waiting on a stalled memory and a write
+       of ``BUF_BASE`` in that cycle, with ``MEM_ERRORS`` and every write
+       response counted). Passes, seeds 1 to 9.
+   * - G2
+     - A write of ``SINK`` or ``FLUSH_IDLE`` drops the core bridge's stable
+       flag just before the core clock stops for a rate switch. The core's
+       synchronizer keeps the old 1 through the stop, and the first two core
+       edges after the restart copy the register while the ring side is still
+       in its update.
+     - minor
+     - No design change. The ring side writes 4 ring cycles (40 ns) after it
+       drops the flag. The core clock stops for about six ``clk_aon`` cycles
+       (22.4 ns in the ``ring`` run), so the second stale copy comes at most
+       one new core period later, 26.4 ns after the flag fell, and still
+       takes the old value whole. The copy after the update takes the new
+       one. In the ``ring`` run the writes land in this window, and the
+       latest stale copy came 21.4 ns after the fall. The margin rests on the
+       ``clk_aon`` period and the synchronizer depth of the clock muxes.
+     - ``ring`` (a ``SINK`` or ``FLUSH_IDLE`` write 2 cycles after hold
+       rises, in the drain, at six points from 100 to 50 ns before
+       ``link_rate_low`` is due to change, and 4 cycles after it, in both
+       directions, with the value read back and the flush time checked at
+       the end). Passes, seeds 1 to 4.

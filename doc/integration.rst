@@ -311,8 +311,15 @@ synchronizers are always clocked.
 
 On run T7 each of the three files was read in OpenSTA on ``trc_top.v`` with
 the kit's cell libraries, the SRAM views and the port's model of its mode, at
-SS and FF. Every object query matched, every ``set_max_delay`` covered a path
-and ``check_setup`` reported nothing.
+SS and FF. Every object query matched and every ``set_max_delay`` covered a
+path. ``check_setup`` reported nothing in ``full`` and ``low``. In ``shift`` it
+reports ``scan_out[4]``, ``scan_out[6]``, ``scan_out[8]`` and ``scan_out[10]``
+as unconstrained, because the port's shift model of run P9 has no arc to its
+``scan_out[0]``, so the last stretch of the four port core chains is timed
+only inside the port. The kit's clock gates also need the reading of the
+sequential libraries given in the Rhodolite-TRC timing constraints, Hand-off
+constraints. With the stock files OpenSTA passes no clock through a gate while
+``scan_en`` is held at 1, and 645 more scan inputs read as unconstrained.
 
 Link partners
 -------------
@@ -349,8 +356,10 @@ beats of a burst may complete before its AW handshake. A non-zero
 - ``rst_fab_n`` must also reset the fabric port that this master drives,
   because a reset of the master alone can leave a burst short of its W beats.
 - Software sets ``BUF_BASE`` and ``BUF_SIZE`` to memory that it owns before it
-  selects the memory sink. A ring reset returns both to their defaults, so it
-  must not be applied alone while the memory sink writes such a buffer.
+  selects the memory sink. A ring reset alone finishes the bursts already
+  presented in that buffer, then drops the rest of the memory stream and
+  returns both registers to their defaults, so software sets the buffer and
+  selects the memory sink again after it.
 - After ``rst_fab_n`` the master stays idle for about 35 ``clk_fab`` cycles
   while the memory FIFO is cleared.
 

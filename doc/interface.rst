@@ -235,15 +235,22 @@ outside the protocol. It may find no free slot, and it is then dropped without
 a credit and without a count.
 
 A credit leaves at most six core cycles after its slot is released or its flit
-is dropped, while the link runs. During a rate switch, from the rise of
-``linkN_hold``, credits are counted instead and are sent at two a cycle after
-hold falls. The six-cycle bound applies again once those counted credits have
-left. The restart credits after a core reset are the one exception, since
-they are sent while hold is still 1 (see Credit restart after a core reset).
+is dropped, while the link runs. From the rise of ``linkN_hold``, credits are
+counted instead and are sent at two a cycle after hold falls. The six-cycle
+bound applies again once those counted credits have left. The restart credits
+after a core reset are the one exception, since they are sent while hold is
+still 1 (see Credit restart after a core reset).
 
 When ``linkN_hold`` rises the partner stops sending within 4 core cycles, and
 its flits may reach the pins until 16 core cycles after the rise. A flit that
 arrives while hold is 1 is accepted as any other.
+
+Besides a rate switch and a core reset, a port holds its link while 48 or more
+abandoned messages wait for their slots to be freed (rules 2, 5 and 7 below).
+This hold can come at any time while the link runs, lasts until fewer than 48
+wait, and can be as short as one cycle. Together with the partner's stop above
+it keeps at most 58 abandoned messages waiting with up to 36 sources, so no
+flit that the port has accepted is lost.
 
 Message rules
 ~~~~~~~~~~~~~
@@ -462,7 +469,8 @@ A host sends one request with ``response`` 0 and waits for it to come back at
   answers with ``error``. A write to a read-only register is ignored and
   answered without error.
 
-Control registers live in the ring domain, and reads of them answer at once.
+Control registers live in the ring domain, and reads of them answer at once,
+except just after a ring reset (see Memory sink after a ring reset).
 Each is copied into the domain that uses it (the core, or ``clk_fab`` for
 ``BUF_BASE`` and ``BUF_SIZE``) through a synchronized update. A write marks the
 registers of that domain unstable, waits 4 ring cycles, writes, and marks them
@@ -665,14 +673,15 @@ domain. Each may be applied alone.
        full until the FIFO is cleared. After the release the sink stays idle
        for at least 32 ``clk_tp`` cycles (about 35 in all).
    * - ``rst_ring_n``
-     - Ring registers return to their defaults, except ``RATE`` and
-       ``STATUS``, and the core and ``clk_fab`` domains take the defaults. A
-       ring word in flight is lost. With ``SINK`` back at 1 the stream moves
-       to the trace sink at the next message boundary, but the rest of a
-       memory message in progress and the bursts already in the memory FIFO
-       are written with the default ``BUF_BASE`` and ``BUF_SIZE``. While the
-       memory sink writes a buffer of its own, ``rst_ring_n`` must therefore
-       not be applied alone.
+     - A ring word in flight is lost. ``SINK``, ``BUF_BASE``, ``BUF_SIZE``
+       and ``FLUSH_IDLE`` keep their values while the reset lasts, so the
+       stream and the memory sink go on as before. Their defaults are written
+       4 ring cycles after the release, and the core and ``clk_fab`` domains
+       take them about one ring cycle later. Each port's ``CONTROL`` returns
+       to 1 when the reset is asserted, and the port's core takes it after
+       the release. ``RATE`` and ``STATUS`` are not reset. With ``SINK`` back
+       at 1 the stream moves to the trace sink at the next message boundary.
+       The memory sink then restarts (see Memory sink after a ring reset).
    * - ``rst_core_n`` and ``rst_ring_n`` low together
      - Power-on. ``RATE``, ``STATUS`` and ``link_rate_low`` return to 1, and
        the rate controller and the clock selection to ``clk_aon``.
@@ -683,6 +692,29 @@ the logic behind it is in reset: links get no credits, the AXI4 master raises
 no valid, the trace sink raises no ``tp_valid``, and a ring node forwards
 nothing. The valid outputs fall at the first edge of their clock after the
 reset input falls, and ``axi_bready`` falls with ``rst_fab_n``.
+
+Memory sink after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the defaults are written, and before ``clk_fab`` takes them, the AXI4
+master stops presenting new bursts. Every burst whose address it has already
+presented is completed with all four W beats in the buffer that was set before
+the reset, and its response is taken. The master then clears the memory FIFO
+as ``rst_fab_n`` does, without resetting itself or the AXI4 port. As for
+``rst_fab_n``, the framer drops its partial burst, counts it in ``DROPPED``,
+and drops the rest of the memory message in progress. Whole bursts that were
+still in the FIFO are discarded. ``BUF_OFFSET`` returns to 0 and
+``MEM_ERRORS`` keeps its count. No burst of the old stream is therefore
+written outside the buffer that was set before the reset. The next burst goes
+to ``BUF_BASE`` and starts with a header flit. Software that selects the
+memory sink again before the clear, which waits for the fabric to accept the
+presented bursts, loses the messages sent to it until then in the same way.
+
+A read of ``SINK``, ``BUF_BASE``, ``BUF_SIZE`` or ``FLUSH_IDLE`` that reaches
+the top node in the first 4 ring cycles after the release waits until the
+defaults are written and returns them. A write of one of them waits until the
+update that writes the defaults is over and then takes the usual 6 ring
+cycles, so the written value replaces the default.
 
 Fabric bus
 ----------

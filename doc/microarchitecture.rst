@@ -118,7 +118,7 @@ Hierarchy
      - Two chains a class, offers and the bank budget
    * - ``u_discard``
      - ``trc_discard_queue``
-     - 64 discard descriptors
+     - 64 discard descriptors, high mark at 48
    * - ``u_credits``
      - ``trc_credit_return``
      - Credits, restart and ``link_hold``
@@ -129,9 +129,37 @@ Hierarchy
      - ``trc_port_regs``
      - Ring node ``u_node`` and ``u_core_bridge``
 
-The discard queue holds 64 descriptors and has no overflow check. Every
-descriptor holds at least one slot, and a ready descriptor is walked ahead of
-any message offer.
+The discard queue holds 64 descriptors. Every descriptor holds at least one
+slot, and a ready descriptor is walked ahead of any message offer. The walks
+cannot keep up with the worst abandons. A source that sends start flits
+without ``end`` at the full link rate pushes a one-slot descriptor every two
+cycles, while a walk is taken at most every three cycles, and every link bank
+read of a message walk delays the discard walks further. The only other bound
+would be the 256 slots, so we hold the link on the queue's occupancy instead:
+
+- ``u_discard`` registers ``high`` when it holds 48 descriptors or more. The
+  flag is taken from the pointers alone, one cycle after the count, to keep
+  ``dd_accept`` out of the compare.
+- ``u_credits`` ORs ``high`` into the ``link_hold`` register next to
+  ``hold_request`` and the restart states, and counts credits while it is 1,
+  as under ``hold_request``. The rate switch and the restart are unchanged,
+  because the queue is empty at their ends.
+- A flit on the pins in cycle p pushes its descriptor in cycle p + 2 (pin
+  register, then the judge stage of ``u_context``), and each flit pushes at
+  most one descriptor (rules 2 and 5 of the Rhodolite-TRC interface
+  specification, Message rules).
+
+Worst occupancy. Take any cycle in which the queue holds more than 47
+descriptors, and let c be the last cycle before it with at most 47. The count is 48 or more from c + 1, ``high`` is 1 from c + 2
+and ``link_hold`` is 1 from c + 3 and stays 1 while the count stays at 48 or
+more. The partner's flits then reach the pins until c + 19 at the latest. Every
+push from cycle c on comes from a flit on the pins in cycles c - 2 to c + 19,
+which is 22 cycles and at most 11 flits. With no walk at all the queue
+therefore holds at most 47 + 11 = 58 descriptors, six below its depth. A hold
+that was already 1 ends the flits earlier, and a hold that falls and rises
+again starts a new window from a count of at most 47. An assertion at the push
+checks that no descriptor arrives while 64 are held. The bound does not count
+rule 7 abandons, which are built only above 36 sources.
 
 Resets
 ~~~~~~
@@ -318,7 +346,8 @@ Top-level unit ports
        ``write_space``, ``sink_reset``, ``write_rollback``, ``read_clk``,
        ``read_reset``, ``read_enable``, ``read_data``, ``read_count[7:0]``
    * - ``trc_axi_master``
-     - ``clk``, ``reset``, ``buffer_base[31:6]``, ``buffer_size[31:6]``,
+     - ``clk``, ``reset``, ``restoring``, ``fifo_clear``,
+       ``buffer_base[31:6]``, ``buffer_size[31:6]``,
        ``buffer_offset[31:6]``, ``mem_errors[15:0]``, ``read_count[7:0]``,
        ``read_enable``, ``read_data[127:0]``, and the ``axi_*`` pins
    * - ``trc_trace_sink``
@@ -331,7 +360,7 @@ Top-level unit ports
        ``ring_out_valid``, ``ring_out[47:0]``, ``rate_target``, ``rate_low``,
        ``switch_request``, ``sink_trace``, ``flush_idle[15:0]``,
        ``dropped[31:0]``, ``buf_base[25:0]``, ``buf_size[25:0]``,
-       ``buf_offset[31:0]``, ``mem_errors[31:0]``
+       ``buf_offset[31:0]``, ``mem_errors[31:0]``, ``restoring``
    * - ``trc_port_regs``
      - ``clk_ring``, ``ring_reset``, ``clk_core``, ``core_reset``,
        ``port_id[1:0]``, ``ring_in_valid``, ``ring_in[47:0]``,

@@ -517,8 +517,9 @@ sign-off run on the layout of commit ``b885874``.
      - Pins
      - Layer
    * - north
-     - four links in port order over their ports, ``link_rate_low``,
-       ``clk_dbg`` and ``clk_aon`` at the centre
+     - four links in port order over their ports, the ports' scan pins
+       (``scan_in`` and ``scan_out`` bits 4 to 11) among each port's link pins,
+       ``link_rate_low``, ``clk_dbg`` and ``clk_aon`` at the centre
      - M5
    * - south
      - AXI4 in the middle 40% of the edge
@@ -528,8 +529,9 @@ sign-off run on the layout of commit ``b885874``.
        FIFO
      - M6 for the fabric bus, M4 for the rest
    * - west
-     - ``fab_in`` beside the port row, ring, resets, test, ``clk_fab``,
-       ``clk_ring`` and ``scan_clk`` in the south half
+     - ``fab_in`` beside the port row, ring, resets, the top's scan pins,
+       ``test_mode``, ``scan_en``, ``clk_fab``, ``clk_ring`` and ``scan_clk``
+       in the south half
      - M6 for the fabric bus, M4 for the rest
 
 Pins stand on every second track of their layer. The ports route M1 to M5 and
@@ -1023,9 +1025,9 @@ The spans below are those of the pin plan on the die of the latest placement.
      - Length needed
      - Span
    * - north
-     - 595 (four links of 148, three others)
+     - 611 (four links of 148, the ports' 16 scan pins, three others)
      - M5, 0.096 um
-     - 14.2 um over each port
+     - 14.6 um over each port
      - 85.1 um a port
    * - south
      - 198 (AXI4)
@@ -1048,9 +1050,9 @@ The spans below are those of the pin plan on the die of the latest placement.
      - 36.9 um
      - 81 um
    * - west
-     - 131 (ring 98, resets 4, test 26, clocks 3)
+     - 115 (ring 98, resets 4, test 10, clocks 3)
      - M4, 0.096 um
-     - 12.6 um
+     - 11.0 um
      - 83 um
 
 A link has 145 inputs and 3 outputs. AXI4 has 47 pins on AW, 147 on W and 4 on

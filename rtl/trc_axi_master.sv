@@ -2,6 +2,8 @@
 module trc_axi_master (
   input  logic         clk,
   input  logic         reset,
+  input  logic         restoring,           // clk_ring domain, ring registers after a ring reset
+  output logic         fifo_clear,          // clears the read side of the memory FIFO
   input  logic [31:6]  buffer_base,
   input  logic [31:6]  buffer_size,         // 0 counts as 64 bytes
   output logic [31:6]  buffer_offset,       // of the next burst
@@ -45,8 +47,10 @@ module trc_axi_master (
   logic [25:0] last_offset;                 // offset of the buffer's last burst
   logic        offset_wraps;
 
+  logic        restart_hold;
+
   assign unannounced = read_count - announced;
-  assign present = !axi_awvalid && settling == 2'd0 && unannounced >= 8'd4;
+  assign present = !axi_awvalid && settling == 2'd0 && unannounced >= 8'd4 && !restart_hold;
   assign address_done = axi_awvalid && axi_awready;
 
   // The next offset and its wrap are registered from buffer_offset, so the
@@ -81,6 +85,8 @@ module trc_axi_master (
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_awvalid <= 1'b0;
+      buffer_offset <= '0;
+    end else if (fifo_clear) begin
       buffer_offset <= '0;
     end else if (address_done) begin
       axi_awvalid <= 1'b0;
@@ -132,6 +138,48 @@ module trc_axi_master (
     end else if (axi_wvalid && axi_wready) begin
       beat <= beat + 2'd1;
       axi_wlast <= beat == 2'd2;
+    end
+  end
+
+  // RESTART AFTER A RING RESET
+
+  logic restoring_fab;
+  logic restart_pending;                    // a ring reset was seen
+  logic restart_stopped;                    // held until the clear, even across another ring reset
+  logic restart_idle;
+
+  trc_sync u_restore_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (restoring),
+    .q     (restoring_fab)
+  );
+
+  // Bursts go on in the old buffer while a ring reset lasts, since the ring
+  // registers keep their values. Once the defaults are written, no burst is
+  // presented and the presented ones finish. The FIFO is then cleared as a
+  // fabric reset clears it, so the framer drops and counts the rest. The
+  // window changes a ring cycle after restoring falls, long after the hold.
+  assign restart_hold = restart_stopped || (restart_pending && !restoring_fab);
+  assign restart_idle = announced == 8'd0 && beat == 2'd0 && !axi_awvalid && settling == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_pending <= 1'b0;
+      restart_stopped <= 1'b0;
+      fifo_clear <= 1'b0;
+    end else begin
+      fifo_clear <= restart_hold && restart_idle && !fifo_clear;
+      if (fifo_clear) begin
+        restart_stopped <= 1'b0;
+      end else if (restart_hold) begin
+        restart_stopped <= 1'b1;
+      end
+      if (restoring_fab) begin
+        restart_pending <= 1'b1;
+      end else if (fifo_clear) begin
+        restart_pending <= 1'b0;
+      end
     end
   end
 

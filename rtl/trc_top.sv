@@ -633,6 +633,8 @@ module trc_top (
   logic [31:6]  buffer_size;
   logic [31:6]  buffer_offset;
   logic [15:0]  mem_errors;
+  logic         ring_restoring;
+  logic         mem_clear;
 
   trc_mem_fifo u_mem_fifo (
     .write_clk      (clk_core),
@@ -645,7 +647,7 @@ module trc_top (
     .sink_reset     (mem_sink_reset),
     .write_rollback (mem_write_rollback),
     .read_clk       (clk_fab_root),
-    .read_reset     (fab_reset),
+    .read_reset     (fab_reset || mem_clear),
     .read_enable    (mem_read_enable),
     .read_data      (mem_read_data),
     .read_count     (mem_read_count)
@@ -654,6 +656,8 @@ module trc_top (
   trc_axi_master u_axi (
     .clk           (clk_fab_root),
     .reset         (fab_reset),
+    .restoring     (ring_restoring),
+    .fifo_clear    (mem_clear),
     .buffer_base   (buffer_base),
     .buffer_size   (buffer_size),
     .buffer_offset (buffer_offset),
@@ -715,7 +719,8 @@ module trc_top (
     .buf_base       (buffer_base),
     .buf_size       (buffer_size),
     .buf_offset     ({buffer_offset, 6'd0}),
-    .mem_errors     ({16'd0, mem_errors})
+    .mem_errors     ({16'd0, mem_errors}),
+    .restoring      (ring_restoring)
   );
 
   assign ring_out_valid = ring_valid[4];

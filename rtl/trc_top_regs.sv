@@ -22,7 +22,8 @@ module trc_top_regs (
   output logic [25:0] buf_base,         // clk_fab domain, address bits 31:6
   output logic [25:0] buf_size,         // clk_fab domain, size bits 31:6
   input  logic [31:0] buf_offset,       // clk_fab domain
-  input  logic [31:0] mem_errors        // clk_fab domain
+  input  logic [31:0] mem_errors,       // clk_fab domain
+  output logic        restoring         // from a ring reset until the defaults are written
 );
 
   // REGISTER MAP
@@ -125,6 +126,29 @@ module trc_top_regs (
     .q     (switch_request_ring)
   );
 
+  // DEFAULTS AFTER A RING RESET
+
+  logic [1:0] restore_count;
+  logic       restore;
+
+  // A ring reset leaves the control registers as they are, so the targets
+  // never copy a register that changes with their stable flag. The defaults
+  // are written in the write slot of the update that each bridge runs after
+  // the release, and the targets take them when stable rises a cycle later.
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset) begin
+      restoring <= 1'b1;
+      restore_count <= '0;
+    end else if (restoring) begin
+      restore_count <= restore_count + 2'd1;
+      if (restore_count == 2'd3) begin
+        restoring <= 1'b0;
+      end
+    end
+  end
+
+  assign restore = restoring && (restore_count == 2'd3);
+
   // CORE CROSSING
 
   logic        sink_register;
@@ -155,7 +179,7 @@ module trc_top_regs (
   );
 
   always_ff @(posedge clk_ring) begin
-    if (ring_reset) begin
+    if (power_on_reset || restore) begin
       sink_register <= 1'b1;
       flush_idle_register <= FLUSH_IDLE_RESET;
     end else if (core_control_write) begin
@@ -198,7 +222,7 @@ module trc_top_regs (
   );
 
   always_ff @(posedge clk_ring) begin
-    if (ring_reset) begin
+    if (power_on_reset || restore) begin
       buf_base_register <= '0;
       buf_size_register <= BUF_SIZE_RESET;
     end else if (fab_control_write) begin
@@ -212,7 +236,8 @@ module trc_top_regs (
 
   // ACCESS RESPONSE
 
-  // Writes to read-only registers are ignored without an error
+  // Writes to read-only registers are ignored without an error. A read of a
+  // control register waits until the defaults of a ring reset are written.
   always_comb begin
     access_done = 1'b1;
     access_error = 1'b0;
@@ -221,19 +246,19 @@ module trc_top_regs (
       ADDRESS_ID: access_read_data = ID_VALUE;
       ADDRESS_RATE: access_read_data = {31'd0, rate_register};
       ADDRESS_SINK: begin
-        access_done = !access_write || core_control_done;
+        access_done = access_write ? core_control_done : !restoring;
         access_read_data = {31'd0, sink_register};
       end
       ADDRESS_BUF_BASE: begin
-        access_done = !access_write || fab_control_done;
+        access_done = access_write ? fab_control_done : !restoring;
         access_read_data = {buf_base_register, 6'd0};
       end
       ADDRESS_BUF_SIZE: begin
-        access_done = !access_write || fab_control_done;
+        access_done = access_write ? fab_control_done : !restoring;
         access_read_data = {buf_size_register, 6'd0};
       end
       ADDRESS_FLUSH_IDLE: begin
-        access_done = !access_write || core_control_done;
+        access_done = access_write ? core_control_done : !restoring;
         access_read_data = {16'd0, flush_idle_register};
       end
       ADDRESS_STATUS: access_read_data = {30'd0, switch_request_ring, rate_low_ring};

@@ -131,6 +131,16 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_fab_n rst_tp_n}] 909
 # Asynchronous reset assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_fab_n rst_tp_n}]
 
+# CLOCK MUX CONTROL
+# The rate controller and the clk_aon side of every clock mux share clk_aon, so these paths are
+# timed within that clock.
+set aon_flag_syncs [get_cells u_rate_ctrl.g_active_sync*.u_aon_sync.first_stage*]
+# At the port pins the path also takes the port's own bound, one clk_dbg period without clock
+# latency, so that both levels split one budget. The port's model leaves the top 600 ps of it.
+set_max_delay -ignore_clock_latency -from [get_cells u_rate_ctrl.mux_aon_enable*] -to [get_pins u_port*/mux_aon_enable] 1000
+# The same bound from each port's clk_aon flag to the rate controller's synchronizer.
+set_max_delay -ignore_clock_latency -through [get_pins u_port*/mux_aon_active] -to $aon_flag_syncs 1000
+
 # CROSSINGS
 # Every crossing is a two-clock FIFO with Gray pointers, a held word behind a synchronized
 # request or acknowledge, or a level into a synchronizer. Each is bounded by the shorter of the

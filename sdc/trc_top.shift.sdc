@@ -125,3 +125,10 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_aon]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_aon] -to [get_clocks scan_clk] 4000
 # Synchronized crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_aon] -to [get_clocks scan_clk]
+
+set aon_flag_syncs [get_cells u_rate_ctrl.g_active_sync*.u_aon_sync.first_stage*]
+# At the port pins the clk_aon side takes the port's own bound of one clk_dbg period in place of
+# the 4000 above, as in the functional modes. The port's model leaves the top 600 ps of it.
+set_max_delay -ignore_clock_latency -from [get_cells u_rate_ctrl.mux_aon_enable*] -to [get_pins u_port*/mux_aon_enable] 1000
+# The same bound from each port's clk_aon flag to the rate controller's synchronizer.
+set_max_delay -ignore_clock_latency -through [get_pins u_port*/mux_aon_active] -to $aon_flag_syncs 1000

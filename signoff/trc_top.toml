@@ -190,6 +190,12 @@ to = ["u_regs.u_fab_bridge.control_target"]
 reason = "held BUF_BASE and BUF_SIZE registers, copied into clk_fab only while the synchronized stable flag of the bridge is 1"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.restoring"]
+to = ["u_axi.u_restore_sync.first_stage"]
+reason = "flag of a ring reset whose defaults are not yet written, into the AXI4 master's two-flop synchronizer, which then stops new bursts until the memory FIFO is cleared"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core_bridge.status_captured", "u_regs.u_fab_bridge.status_captured"]
 to = ["u_regs.u_node.ring_out"]
@@ -206,6 +212,12 @@ scheme = "synchroniser"
 from = ["u_trace_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_gray"]
 gated_by = ["u_trace_fifo.u_pointers.clearing", "u_mem_fifo.u_pointers.clearing"]
 reason = "Gray write pointers, published one step a cycle and held at zero on the read side while it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_fifo.u_pointers.sink_cleared", "u_mem_fifo.u_pointers.publish_gray"]
+gated_by = ["u_axi.fifo_clear"]
+reason = "the memory FIFO's read side is also reset by the AXI4 master's one-cycle clear after a ring reset, as by rst_fab_n"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -241,19 +253,19 @@ reason = "debug-side enable into the two-flop synchronizer of each port's clock 
 [[crossing]]
 scheme = "other"
 from = ["u_port*.cq_valid", "u_port*.cq_desc", "u_port*.cr_valid", "u_port*.cr_source", "u_port*.cr_overflows", "u_port*.cr_losses", "u_port*.pw_valid", "u_port*.pw_slot", "u_port*.pw_data", "u_port*.lw_valid", "u_port*.lw_slot", "u_port*.lw_data", "u_port*.dd_valid", "u_port*.dd_head", "u_port*.dd_count", "u_port*.drained"]
-reason = "synchronous core path: the port's registers sit behind its own clock mux, which its timing model shows as clk_dbg, and the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
+reason = "synchronous core path. The crossing search puts the top's core registers, behind the top's live clock mux, in a domain of their own and the port's pins on the clock that the port's model names, but the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_bank*", "u_interleaver.pop_message_q", "u_interleaver.grant_class_q", "u_interleaver.pop_report_q", "u_rate_seq.hold_request"]
 to = ["u_port*.release_valid", "u_port*.release_slot", "u_port*.refill_valid", "u_port*.refill_class", "u_port*.refill_entry", "u_port*.pw_accept", "u_port*.lw_accept", "u_port*.dd_accept", "u_port*.cq_pop", "u_port*.cq_pop_class", "u_port*.cr_pop", "u_port*.hold_request"]
-reason = "synchronous core path: the port's registers sit behind its own clock mux, which its timing model shows as clk_dbg, and the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
+reason = "synchronous core path. The crossing search puts the top's core registers, behind the top's live clock mux, in a domain of their own and the port's pins on the clock that the port's model names, but the five muxes select the same clock from the same pins and switch only while the core is frozen (Rhodolite-TRC specification, Clocking and rate switch)"
 
 [[crossing]]
 scheme = "other"
 modes = ["low"]
-from = ["link*_valid", "link*_header", "link*_payload", "scan_in", "u_port*.link_credit", "u_port*.link_hold", "u_port*.scan_out"]
-reason = "the top is timed with the port's full-mode model in every mode, which names clk_dbg, while in low the port's core runs on clk_aon like the link and core scan pins"
+from = ["link*_valid", "link*_header", "link*_payload", "scan_in[4]", "scan_in[6]", "scan_in[8]", "scan_in[10]", "u_port*.link_credit", "u_port*.link_hold", "u_port*.scan_out[0]"]
+reason = "synchronous core path in low, where the link pins, the core scan pins and the port's core all run on clk_aon. Timing reads the port's low-mode model, which relates these pins to clk_aon, yet on run T7 the crossing search related them to clk_dbg, as the full-mode model does, and without this entry reported 600 crossings that no entry listed"
 
 # CORNERS BY MODE
 # The port's timing model differs by mode, since each mode selects the port's clocks inside it,

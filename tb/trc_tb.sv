@@ -1084,6 +1084,94 @@ module trc_tb;
     check_dropped();
   endtask
 
+  // The memory sink restarts after a ring reset, and the messages it cuts are lost as in a
+  // fabric reset. The clear waits for the bursts already presented, hence the longer grace.
+  task automatic memory_restart_seen(realtime grace);
+    sink_resets++;
+    u_scoreboard.sink_reset(grace);
+    fork
+      begin
+        #(grace);
+        u_scoreboard.snapshot_counts();
+      end
+    join_none
+  endtask
+
+  // A ring reset alone while the memory sink writes a 4 KB buffer of its own, in the W beats of
+  // a burst (0), or held for 400 ns while the memory is stalled and an address waits (1). The
+  // memory model keeps the old window, so every burst after the reset must continue in it.
+  // The access in the first ring cycle after the release is a read of BUF_SIZE (0), which must
+  // return the default, or a write of BUF_BASE (1), which must not be undone by the defaults.
+  task automatic ring_reset_memory(int phase);
+    logic [31:0] base = 32'h0010_0000 + 32'(phase) * 32'h0004_0000;
+    logic [31:0] base_after = (phase == 1) ? 32'h0020_0000 : 32'h0;
+    longint bursts_after;
+    logic [31:0] offset;
+    u_memory.reset_stream();
+    ring_write(TOP, TOP_BUF_BASE, base);
+    ring_write(TOP, TOP_BUF_SIZE, 32'h1000);
+    u_memory.buffer_base = base;
+    u_memory.buffer_size = 32'h1000;
+    u_memory.restart_addresses();
+    u_memory.ready_percent = 60;
+    u_memory.error_bursts = 1;
+    set_sink(0);
+    traffic_all(10, 1, 8, 0);
+    core_cycles(700 + pick(200));
+
+    if (phase == 1) begin
+      u_memory.stall = 1;
+      core_cycles(150);
+      if (axi_awvalid !== 1'b1)
+        error("no burst waits for axi_awready at the ring reset");
+    end else begin
+      while (u_memory.beat_index == 0)
+        @(posedge clk_fab);
+    end
+    #(pick(10) * 0.1);
+    rst_ring_n = 0;
+    if (phase == 1)
+      #(400);
+    else
+      #(0.6);
+
+    // The access reaches the top node in the first ring cycle after the synchronized release,
+    // while the old values are still in the registers.
+    @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 1;
+    u_scoreboard.sink_changed(1, (flush_idle + 1000) * core_period + 1000, 1);
+    sink = 1;
+    flush_idle = FLUSH_IDLE_DEFAULT;
+    @(posedge clk_ring);
+    if (phase == 1)
+      ring_write(TOP, TOP_BUF_BASE, base_after);
+    else
+      ring_expect(TOP, TOP_BUF_SIZE, 32'h10000, "BUF_SIZE in the first cycle after a ring reset");
+    memory_restart_seen(phase == 1 ? 800 : 400);
+    if (phase == 1) begin
+      #(300);
+      u_memory.stall = 0;
+    end
+
+    // The presented bursts finish in the old buffer, and none follows the clear.
+    #(500);
+    bursts_after = u_memory.bursts;
+    core_cycles(400);
+    if (u_memory.bursts != bursts_after)
+      error($sformatf("%0d bursts written after the memory sink restarted",
+                      u_memory.bursts - bursts_after));
+    ring_read(TOP, TOP_BUF_OFFSET, offset);
+    if (offset !== 0)
+      error($sformatf("BUF_OFFSET reads %h after the memory sink restarted", offset));
+    ring_expect(TOP, TOP_MEM_ERRORS, 32'(u_memory.errors_answered),
+                "MEM_ERRORS after the memory sink restarted");
+    ring_expect(TOP, TOP_BUF_BASE, base_after, "BUF_BASE after a ring reset");
+    ring_expect(TOP, TOP_BUF_SIZE, 32'h10000, "BUF_SIZE after a ring reset");
+    ring_expect(TOP, TOP_SINK, 1, "SINK after a ring reset");
+    u_memory.ready_percent = 100;
+  endtask
+
   task automatic run_reset_ring();
     logic [47:0] response;
     bit lost;
@@ -1100,18 +1188,14 @@ module trc_tb;
     traffic_all(20, 1, 8, 0);
     core_cycles(800);
 
-    // A word in flight is lost. Every ring register but RATE returns to its default, so the
-    // stream moves to the trace sink.
+    // A word in flight is lost. Every ring register but RATE returns to its default at the
+    // release, so the stream moves to the trace sink and the memory sink restarts.
     fork
       ring_access(0, 4, PORT_FREE_SLOTS, 0, response, lost);
       begin
         repeat (3) @(posedge clk_ring);
         #1.3;
         rst_ring_n = 0;
-        u_scoreboard.sink_changed(1, (flush_idle + 1000) * core_period, 1);
-        sink = 1;
-        flush_idle = FLUSH_IDLE_DEFAULT;
-        u_memory.buffer_size = 32'h10000;
       end
     join
     if (!lost)
@@ -1122,6 +1206,9 @@ module trc_tb;
     @(posedge clk_ring);
     #0.5;
     rst_ring_n = 1;
+    u_scoreboard.sink_changed(1, (flush_idle + 1000) * core_period, 1);
+    sink = 1;
+    flush_idle = FLUSH_IDLE_DEFAULT;
     begin
       longint ticket = u_ring.post(u_ring.request(1, TOP, TOP_FLUSH_IDLE, 32'h1234),
                                    u_ring.CHECK_NONE, 0, "write at the release", 1);
@@ -1129,6 +1216,7 @@ module trc_tb;
       response = u_ring.response_word[ticket];
       written = !u_ring.response_lost[ticket];
     end
+    memory_restart_seen(400);
     if (written && (response[47] !== 1'b1 || response[42] !== 1'b0))
       error($sformatf("write after the ring reset answered %h", response));
     ring_read(TOP, TOP_FLUSH_IDLE, data);
@@ -1145,7 +1233,16 @@ module trc_tb;
     if (link_rate_low !== 1'b0)
       error("a ring reset changed the rate");
     core_cycles(800);
+
+    ring_reset_memory(0);
+    ring_reset_memory(1);
     final_checks();
+    check_dropped();
+    if (u_memory.responses_taken != u_memory.bursts || u_memory.addresses.size() != 0 ||
+        u_memory.beats.size() != 0)
+      error($sformatf("%0d bursts written, %0d responses taken, %0d addresses and %0d beats left",
+                      u_memory.bursts, u_memory.responses_taken, u_memory.addresses.size(),
+                      u_memory.beats.size()));
   endtask
 
   task automatic run_errors();
@@ -1308,6 +1405,69 @@ module trc_tb;
         error($sformatf("port %0d moved %0d messages while ports 0 and 1 sent only starts", p,
                         u_scoreboard.messages_port[p] - moved[p]));
     stop_traffic();
+  endtask
+
+  // Every source of every port abandons messages of one or two slots back to back at full rate,
+  // so that each port pushes a discard descriptor for every flit or every second flit. Completed
+  // 8-flit messages wait behind a stalled memory sink and are read while the flood starts, so
+  // that message walks take the link bank from the discard walks. The partner stops 16 cycles
+  // after hold rises, the latest that the interface allows. One-slot messages must raise hold.
+  task automatic discard_flood(int slots, int rounds, int preload, bit hold_wanted);
+    int sequence_number [PORTS][SOURCES];
+    int held [PORTS];
+    int id;
+    drain(40000, 0);
+    u_memory.stall = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      id = 32'h7000_0000 + 32'h0100_0000 * slots + 65536 * p;
+      for (int s = 0; s < SOURCES; s++)
+        sequence_number[p][s] = int'(u_scoreboard.expected_sequence[p][s]);
+      for (int message = 0; message < preload; message++) begin
+        int s = message % SOURCES;
+        for (int i = 0; i < MAX_FLITS; i++)
+          queue_flit(p, make_header(s, s % 4, i == 0, i == MAX_FLITS - 1, sequence_number[p][s]),
+                     id + message, i);
+        sequence_number[p][s]++;
+      end
+      links[p].gap_percent = 0;
+    end
+    while (!queues_empty())
+      core_cycles(10);
+    core_cycles(100);
+
+    // flood
+    hold_allowed = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      id = 32'h7000_0000 + 32'h0100_0000 * slots + 65536 * p + 256;
+      for (int round = 0; round < rounds; round++)
+        for (int index = 0; index < slots; index++)
+          for (int s = 0; s < SOURCES; s++)
+            queue_flit(p, make_header(s, round % 4, index == 0, 0, sequence_number[p][s] + round),
+                       id + SOURCES * round + s, index);
+      for (int s = 0; s < SOURCES; s++)
+        queue_flit(p, make_header(s, (rounds - 1) % 4, 0, 1, 0), id + SOURCES * (rounds - 1) + s,
+                   slots);
+      links[p].stop_latency_max = 16;
+      links[p].stop_late = 1;
+      held[p] = 0;
+    end
+    u_memory.stall = 0;
+    while (!queues_empty()) begin
+      core_cycles(1);
+      for (int p = 0; p < PORTS; p++)
+        held[p] += int'(link_hold[p] === 1'b1);
+    end
+    drain(40000, 0);
+    hold_allowed = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].stop_latency_max = 3;
+      links[p].stop_late = 0;
+      $display("discard flood, %0d-slot messages: link %0d held for %0d cycles", slots, p,
+               held[p]);
+      if (hold_wanted && held[p] == 0)
+        error($sformatf("link %0d never held while its discard queue filled", p));
+    end
+    check_port_status();
   endtask
 
   // One-flit messages from four sources fill port 0 behind a stalled sink and then drain in
@@ -1720,6 +1880,15 @@ module trc_tb;
     final_checks();
   endtask
 
+  task automatic run_discard_flood();
+    power_on();
+    set_rate(0);
+    set_sink(0);
+    discard_flood(1, 30, 8, 1);
+    discard_flood(2, 20, 16, 0);
+    final_checks();
+  endtask
+
   task automatic run_trace();
     power_on();
     set_rate(0);
@@ -1755,7 +1924,55 @@ module trc_tb;
     ring_expect(node, address, value, {name, " after a write"});
   endtask
 
+  // Writes RATE, then SINK (to the other sink) or FLUSH_IDLE at one point of the switch that
+  // follows: 2 cycles after hold rises, in the drain, 100 to 50 ns before link_rate_low is due
+  // to change, or 4 cycles after it. The value must be in force once the switch is over.
+  task automatic switch_with_write(bit low, int point, realtime span, bit write_sink);
+    int changes = rate_changes;
+    int value;
+    realtime limit;
+    hold_allowed = 1;
+    rate_change_allowed = 1;
+    ring_write(TOP, TOP_RATE, 32'(low));
+    while (!link_hold[0])
+      #1;
+    case (point)
+      0: core_cycles(2);
+      1: core_cycles(20);
+      8: begin
+        while (rate_changes == changes)
+          #1;
+        core_cycles(4);
+      end
+      default: #(span - 100 + 10 * (point - 2) + pick(10));
+    endcase
+    if (write_sink) begin
+      value = 1 - sink;
+      set_sink(value);
+    end else begin
+      value = 16 + pick(200);
+      set_flush_idle(value);
+    end
+    limit = $realtime + 20000;
+    while (link_rate_low !== low || !links_running()) begin
+      if ($realtime > limit) begin
+        error($sformatf("switch with a %s write at point %0d did not finish",
+                        write_sink ? "SINK" : "FLUSH_IDLE", point));
+        break;
+      end
+      #5;
+    end
+    hold_allowed = 0;
+    rate_change_allowed = 0;
+    core_period = low ? 4.0 : dbg_period;
+    ring_expect(TOP, write_sink ? TOP_SINK : TOP_FLUSH_IDLE, value,
+                $sformatf("%s written at point %0d of a switch", write_sink ? "SINK" : "FLUSH_IDLE",
+                          point));
+    core_cycles(100 + pick(100));
+  endtask
+
   task automatic run_ring();
+    realtime switch_span [2];
     power_on();
 
     // reset values
@@ -1833,6 +2050,25 @@ module trc_tb;
     drain(40000, 1);
     check_buffer_offset();
     ring_expect(TOP, TOP_DROPPED, 0, "DROPPED after resets of an idle sink");
+
+    // SINK and FLUSH_IDLE written at each step of a rate switch under traffic, in both
+    // directions. Points 2 to 7 move the write across the time where the core clock stops, so
+    // that the bridge's stable flag falls just before the stop and is stale after it.
+    traffic_all(30, 1, 8, 0);
+    core_cycles(200);
+    set_rate(1);
+    switch_span[1] = rate_change_time - hold_rise_time;
+    core_cycles(100);
+    set_rate(0);
+    switch_span[0] = rate_change_time - hold_rise_time;
+    core_cycles(100);
+    for (int point = 0; point < 9; point++)
+      for (int low = 1; low >= 0; low--)
+        switch_with_write(low, point, switch_span[low], (point + low) % 2 == 0);
+    if (sink != 0)
+      set_sink(0);
+    drain(40000, 1);
+    review_flush(flush_idle, 1);
 
     final_checks();
     $display("ring: %0d accesses", u_ring.completed);
@@ -2199,6 +2435,14 @@ module trc_tb;
     end
   end
 
+  initial begin
+    wait (run_started);
+    if (test == "discard_flood") begin
+      run_discard_flood();
+      run_finished = 1;
+    end
+  end
+
   task automatic report();
     $display("run %s seed %0d: %0d flits sent, %0d messages completed, %0d to memory, %0d to trace",
              test, seed, u_scoreboard.flits_seen, u_scoreboard.messages_completed,
@@ -2264,7 +2508,7 @@ module trc_tb;
     $display("run %s, seed %0d, clk_dbg period %0.3f ns", test, seed, dbg_period);
     case (test)
       "workload", "rate_switch", "reset_core", "reset_fab", "reset_tp", "reset_ring", "errors",
-      "review", "trace", "ring", "test_mode": begin
+      "review", "trace", "ring", "test_mode", "discard_flood": begin
         run_started = 1;
         wait (run_finished);
       end

@@ -59,6 +59,7 @@ module trc_tb_axi_memory
   longint  data_flits;
   longint  fillers;
   longint  errors_answered;
+  longint  responses_taken;
   realtime     burst_time [longint];
   longint      burst_flits [longint];     // flits other than fillers up to this burst
   logic [31:0] burst_address [longint];
@@ -247,6 +248,7 @@ module trc_tb_axi_memory
     next_bvalid = axi_bvalid;
     next_bresp = axi_bresp;
     if (axi_bvalid && axi_bready === 1'b1) begin
+      responses_taken++;
       next_bvalid = 0;
       response_wait = random_below(random_state, response_delay);
     end
@@ -305,6 +307,7 @@ module trc_tb_axi_memory
     data_flits = 0;
     fillers = 0;
     errors_answered = 0;
+    responses_taken = 0;
     axi_awready = 0;
     axi_wready = 0;
     axi_bvalid = 0;
