@@ -42,13 +42,23 @@ puts "port clock pins taken off the tree: [llength $port_clocks]"
 # buffer, it gave a 330 ps slope, and the estimate made that net 125 ps slower than extraction,
 # which set the port feeds late. Where the settings ask for it, a strong buffer beside the gate
 # drives the root net instead.
+proc clock_buffer {master name input output x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set block [ord::get_db_block]
 if {[info exists root_buffer]} {
   foreach inst [$block getInsts] {
     if {![string match *u_output_nand [$inst getName]]} continue
     set gate_net [[$inst findITerm Y] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] \
-      [string range [$inst getName] 0 end-[string length u_output_nand]]u_root_buffer]
     set root_net [odb::dbNet_create $block [$gate_net getName]_buffered]
     $root_net setSigType CLOCK
     foreach load [$gate_net getITerms] {
@@ -57,12 +67,9 @@ if {[info exists root_buffer]} {
         $load connect $root_net
       }
     }
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm Y] connect $root_net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    clock_buffer [[ord::get_db] findMaster $root_buffer] \
+      [string range [$inst getName] 0 end-[string length u_output_nand]]u_root_buffer \
+      $gate_net $root_net {*}[$inst getLocation]
   }
 }
 
@@ -165,13 +172,8 @@ foreach entry $macro_clocks {
   }
   set leaf_input [[$leaf_buffer findITerm A] getNet]
   set name macro_clock_[incr macro_leaves]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf_input
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
   set pin_box [$iterm getBBox]
   set step [expr {3 * [$block getDbUnitsPerMicron]}]
   if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
@@ -179,8 +181,7 @@ foreach entry $macro_clocks {
   } else {
     set buffer_x [expr {[$box xMax] + $step}]
   }
-  $buffer setLocation $buffer_x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
+  clock_buffer [$leaf_buffer getMaster] ${name}_buffer $leaf_input $net $buffer_x [$pin_box yMin]
   $iterm connect $net
   puts "[$inst getName]/[[$iterm getMTerm] getName] on ${name}_buffer beside [$leaf_buffer getName]"
 }
@@ -223,19 +224,14 @@ if {[info exists pin_register_clocks]} {
       puts "$clock: no registers on the pin net"
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pin_register_buffer] ${clock}_pin_registers_buffer]
     set net [odb::dbNet_create $block ${clock}_pin_registers]
     $net setSigType CLOCK
     foreach load $registers {
       $load disconnect
       $load connect $net
     }
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setLocation [expr {int($x / [llength $registers])}] [expr {int($y / [llength $registers])}]
-    $buffer setPlacementStatus PLACED
+    set buffer [clock_buffer [[ord::get_db] findMaster $pin_register_buffer] ${clock}_pin_registers_buffer \
+      $pin_net $net [expr {int($x / [llength $registers])}] [expr {int($y / [llength $registers])}]]
     puts "$clock: [llength $registers] registers on the pin net moved behind [$buffer getName]"
   }
 }
