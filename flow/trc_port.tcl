@@ -49,9 +49,6 @@ set root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 5
-# The shift mode's ring paths read 20 ps worse extracted than the repair's estimate in P9, before
-# the clock wire fit.
-set shift_hold_margin 15
 # Setup came out up to 5 ps worse extracted than the flow's estimate in the port.
 set setup_margin 10
 set clock_roots {
