@@ -28,7 +28,7 @@ run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "faile
 .PHONY: all FORCE port-synth port-floorplan port-pdn port-global port-place port-views \
 	top-synth top-floorplan top-pdn top-global top-place \
 	ci-flow check-floorplan check-floorplan-selftest check-constraints-selftest \
-	check-supply-selftest selftest test model port-release handoff signoff own-checks \
+	check-supply-selftest handoff-sdc-selftest selftest test model port-release handoff signoff own-checks \
 	port-cts port-grt port-route port-final top-cts top-grt top-route top-final \
 	own-checks-selftest own-utilization own-slvt-share own-scan-shift \
 	four-state switch-test four-state-selftest switch-test-selftest bench-covers
@@ -297,8 +297,17 @@ check-supply-selftest:
 	@$(call expect_failure,check_supply,LEVEL=trc_port CASE=build/selftest/trc_port_supply.odb \
 		$(OR) tests/cases/check_supply_case.tcl,unconnected supply)
 
+# The hand-off constraint check on four bad copies of the port's constraints.
+handoff_case = LEVEL=trc_port MODE=full CORNER=SS SDC=tests/cases/trc_port.handoff_$(1).sdc $(STA) \
+	scripts/handoff_sdc_check.tcl
+handoff-sdc-selftest: build/trc_port/6_final.v
+	@$(call expect_failure,handoff_helper,$(call handoff_case,helper),needs the project's tools)
+	@$(call expect_failure,handoff_misspelt,$(call handoff_case,misspelt),get_ports link_vaild matches nothing)
+	@$(call expect_failure,handoff_no_output_delay,$(call handoff_case,no_output_delay),output ports missing set_output_delay)
+	@$(call expect_failure,handoff_unused_bound,$(call handoff_case,unused_bound),covers no path)
+
 selftest: check-floorplan-selftest check-constraints-selftest check-supply-selftest own-checks-selftest \
-	four-state-selftest switch-test-selftest
+	four-state-selftest switch-test-selftest handoff-sdc-selftest
 
 # Everything that CI runs, with a count of passed and failed steps at the end.
 test:
@@ -319,7 +328,7 @@ handoff_views = build/$(1)/$(1).lef \
 
 # The integrator's constraints of each mode are written by HANDOFF_SDC_SCRIPT, called as
 # "SCRIPT LEVEL MODE OUTPUT". Without it the block's own constraints are copied.
-HANDOFF_SDC_SCRIPT ?=
+HANDOFF_SDC_SCRIPT ?= bash scripts/handoff_sdc.sh
 handoff_sdc = $(if $(HANDOFF_SDC_SCRIPT),$(HANDOFF_SDC_SCRIPT) $(1) $(2) $(HANDOFF)/$(1)/$(1).$(2).sdc,\
 	cp sdc/$(1).$(2).sdc $(HANDOFF)/$(1)/$(1).$(2).sdc)
 

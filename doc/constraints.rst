@@ -314,23 +314,59 @@ must fail there.
 Hand-off constraints
 --------------------
 
-The integrator's SDC of each mode is written from the block's SDC by
-``scripts/handoff_sdc.tcl`` in OpenSTA, on the routed netlist and its
-parasitics. Each ``at_mean_arrival`` becomes ``-reference_pin`` on the clock
-pin of the register nearest the mean arrival at SS and FF together, and the
-clocks are set propagated, so the file needs neither the helper nor our
-scripts. The sign-off run picks that register at each corner alone, so the
-two can name different registers near the same mean.
+The integrator gets one SDC file a mode for each level, written from our own
+file on the routed netlist and its extracted parasitics by
+``scripts/handoff_sdc.sh LEVEL MODE OUTPUT``. The written file is plain SDC:
 
-``scripts/handoff_sdc_check.tcl`` then reads each file alone on the block's
-netlist with the kit's libraries, the SRAM views and the port's model of the
-mode, at SS and FF. It fails on a line that needs the helper, an object query
-that matches nothing, any finding of ``check_setup`` and a ``set_max_delay``
-that covers no path. The kit's clock gates qualify their clock arc with a
-condition that OpenSTA does not resolve while ``scan_en`` is held at 1, which
-drops every register behind a gate from the ``shift`` analysis. Both scripts
-therefore read the sequential libraries without that condition, as the
-sign-off tool does. The check failed, as it must, on four copies of the
-``full`` file of run T7: one with a misspelt port, one without the trace
-sink's output delays, one with the helper's ``source`` line and one with a
-bound between ``clk_tp`` and ``clk_ring``, which share no path.
+- Each ``at_mean_arrival`` becomes ``-clock`` and ``-reference_pin`` on the
+  clock pin of the register nearest the mean arrival at SS and FF together, and
+  every clock is set propagated.
+- The helper's ``source`` line is dropped. The input drivers, which our file
+  leaves out only while the port's timing views are written, are kept
+  unconditionally.
+- Any other Tcl control flow stops the script.
+
+The sign-off run picks the reference register at each corner alone, so the two
+can name different registers near the same mean.
+
+The script then reads the written file alone on the block's netlist, with the
+kit's libraries, the SRAM views and, at the top, the port's model of the mode,
+once at SS and once at FF. It fails, and removes the file, on any of these:
+
+- a ``source`` line or a name of the helper,
+- an object query in which one pattern matches nothing,
+- any finding of ``check_setup``,
+- a ``set_max_delay`` that covers no path,
+- a run that stops without its pass line.
+
+The kit's clock gates qualify their clock arc with a condition
+(``(ENA) + (!ENA * SE)``) that OpenSTA does not resolve while ``scan_en`` is
+held at 1. With the kit's libraries, 1,586 endpoints behind the clock gates of
+the globally routed port were left unconstrained in ``shift``, so both steps
+read copies of the sequential libraries without that condition.
+
+So far the script has run only on the port's globally routed netlist, without
+parasitics, where all three modes passed at SS and FF. It has not yet run on
+a routed port or on the top.
+
+Each step of the check was seen to fail once, on a copy of the port's
+``full`` file with one planted fault. The copies are kept with the test cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test case
+     - Planted fault
+     - Failure
+   * - ``trc_port.handoff_helper.sdc``
+     - the helper's ``source`` line
+     - needs the project's tools
+   * - ``trc_port.handoff_misspelt.sdc``
+     - ``link_vaild`` for ``link_valid`` among other patterns that match
+     - ``get_ports link_vaild matches nothing``
+   * - ``trc_port.handoff_no_output_delay.sdc``
+     - no output delay on the link outputs
+     - ``check_setup``: 3 output ports missing ``set_output_delay``
+   * - ``trc_port.handoff_unused_bound.sdc``
+     - a bound from ``clk_aon`` to ``clk_ring``, which share no path in the port
+     - ``set_max_delay`` covers no path
