@@ -297,10 +297,11 @@ check-supply-selftest:
 	@$(call expect_failure,check_supply,LEVEL=trc_port CASE=build/selftest/trc_port_supply.odb \
 		$(OR) tests/cases/check_supply_case.tcl,unconnected supply)
 
-# The hand-off constraint check on four bad copies of the port's constraints.
-handoff_case = LEVEL=trc_port MODE=full CORNER=SS SDC=tests/cases/trc_port.handoff_$(1).sdc $(STA) \
-	scripts/handoff_sdc_check.tcl
-handoff-sdc-selftest: build/trc_port/6_final.v
+# The hand-off constraint check on four bad copies of the port's constraints, read on the
+# synthesized netlist, whose register names are final.
+handoff_case = LEVEL=trc_port MODE=full CORNER=SS SDC=tests/cases/trc_port.handoff_$(1).sdc \
+	NETLIST=build/trc_port/1_synth.v $(STA) scripts/handoff_sdc_check.tcl
+handoff-sdc-selftest: build/trc_port/1_synth.v
 	@$(call expect_failure,handoff_helper,$(call handoff_case,helper),needs the project's tools)
 	@$(call expect_failure,handoff_misspelt,$(call handoff_case,misspelt),get_ports link_vaild matches nothing)
 	@$(call expect_failure,handoff_no_output_delay,$(call handoff_case,no_output_delay),output ports missing set_output_delay)

@@ -12,7 +12,11 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set handoff_sdc [need_file $::env(SDC)]
-set netlist [need_file build/$level/6_final.v]
+set netlist build/$level/6_final.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+need_file $netlist
 
 # STANDALONE TEXT
 # The integrator reads the file without the project's scripts or the sign-off tool.
