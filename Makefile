@@ -155,7 +155,7 @@ build/$(1)/5_3_route.odb: build/$(1)/route.stamp
 	@echo "detailed route $(1)"
 	@$$(call run,build/$(1)/logs/5_3_route.log,LEVEL=$(1) $(OR) flow/detail_route.tcl)
 
-build/$(1)/finish.stamp: build/$(1)/5_3_route.odb FORCE
+build/$(1)/finish.stamp: build/$(1)/5_4_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/finish.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING
 
 build/$(1)/6_final.odb: build/$(1)/finish.stamp
@@ -169,14 +169,18 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 		-rd def_file=build/$(1)/6_final.def -rd lefs=$$(call lef_list,$(1)) \
 		-rd gds_files=$$(call gds_list,$(1)) -rd out=$$@)
 
-# The timing ECO on the routed database. Its incremental detailed route diverged on the port
-# (run record Scan, clock tree and routing of the port), so the final database does not take it.
-build/$(1)/eco.stamp: build/$(1)/5_3_route.odb sdc/$(1).full.sdc $(4) FORCE
+# The timing ECO on the routed database, one mode a session, routed after the last.
+build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ECO
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 	@echo "timing ECO $(1)"
-	@$$(call run,build/$(1)/logs/5_4_eco.log,LEVEL=$(1) $(OR) flow/eco.tcl)
+	@$$(call run,build/$(1)/logs/5_4_eco.full.log,LEVEL=$(1) MODE=full ECO_INPUT=5_3_route.odb \
+		ECO_OUTPUT=5_4_eco_full.odb $(OR) flow/eco.tcl)
+	@$$(call run,build/$(1)/logs/5_4_eco.low.log,LEVEL=$(1) MODE=low ECO_INPUT=5_4_eco_full.odb \
+		ECO_OUTPUT=5_4_eco_low.odb $(OR) flow/eco.tcl)
+	@$$(call run,build/$(1)/logs/5_4_eco.shift.log,LEVEL=$(1) MODE=shift ECO_INPUT=5_4_eco_low.odb \
+		ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 $(OR) flow/eco.tcl)
 
 $(2)-synth: build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb

@@ -1,40 +1,60 @@
 source flow/common.tcl
 
-read_db $build_dir/5_3_route.odb
-read_timing {SS FF}
+# One mode a session, since the top reads the port's model of each mode. The modes follow one
+# another on one database, and only the last session routes.
+set mode $::env(MODE)
+read_db $build_dir/$::env(ECO_INPUT)
+read_timing {SS FF} $mode
 set ::clock_tree_built 1
-read_flow_sdc full
+read_flow_sdc $mode
 set_wire_parasitics
 set_repair_cells
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
 
 # EXTRACTED TIMING
+# Extraction fills the database only, so its parasitics are written and read back at each corner.
+# The placement estimate goes first: the nets that the repair changes, and those that an earlier
+# mode's repair left without wires, are then estimated from placement, while every other net keeps
+# its extracted parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $report_dir/5_4_eco_$mode.spef
+write_spef $spef
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # REPAIR
-# Only cells that the repair adds or resizes may move, so the rest of the routing stands. Nets
-# whose pins changed lose their wires and are routed again.
+# Only cells that the repair adds or resizes may move, so the rest of the routing stands.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -repair_tns 100
+if {$mode ne "shift"} {
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LAST HOLD ENDPOINTS
 # Repair can leave a few endpoints a few ps short. Each gets a hold buffer right ahead of its pin.
 set index 0
-foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max 0] {
-  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_full_name [$path_end pin]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
+foreach corner {FF SS} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max 0] {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_full_name [$path_end pin]] \
+      -buffer_name eco_hold_${mode}_$index -net_name eco_hold_net_${mode}_$index
+    incr index
+  }
 }
 puts "ECO: $index hold buffers at endpoints"
+report_worst_slack -max
+report_worst_slack -min
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -48,23 +68,43 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $changed] cells added or resized"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# ROUTING
+# The nets on changed cells lose their wires and get new guides. The rest keep wires and guides.
+# The incremental router sees the finished wires as demand, so it reports congestion that the
+# detailed router does not meet.
+set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
 }
-# The incremental router sees the finished wires as demand, so it reports congestion that the
-# detailed router does not meet.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_placement -verbose
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
+# The detailed router does not take the finished wires as its own. On the port it read them as
+# obstacles to the nets it routed again, and iteration 0 ended with over 500,000 violations. Every
+# signal wire is therefore removed, and the whole block is routed again from its guides.
+if {[info exists ::env(ECO_ROUTE)]} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "ECO: wires of $removed nets removed ahead of detailed routing"
+  detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_placement -verbose
+}
 
-write_db $build_dir/5_4_eco.odb
+write_db $build_dir/$::env(ECO_OUTPUT)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/5_4_eco.odb
 
 # FILLERS
 # Decap cells take the larger gaps first, plain fillers the rest. Each threshold voltage has its
