@@ -175,11 +175,11 @@ build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 	@echo "timing ECO $(1)"
-	@$$(call run,build/$(1)/logs/5_4_eco.full.log,LEVEL=$(1) MODE=full ECO_INPUT=5_3_route.odb \
-		ECO_OUTPUT=5_4_eco_full.odb $(OR) flow/eco.tcl)
-	@$$(call run,build/$(1)/logs/5_4_eco.low.log,LEVEL=$(1) MODE=low ECO_INPUT=5_4_eco_full.odb \
+	@$$(call run,build/$(1)/logs/5_4_eco.shift.log,LEVEL=$(1) MODE=shift ECO_INPUT=5_3_route.odb \
+		ECO_OUTPUT=5_4_eco_shift.odb $(OR) flow/eco.tcl)
+	@$$(call run,build/$(1)/logs/5_4_eco.low.log,LEVEL=$(1) MODE=low ECO_INPUT=5_4_eco_shift.odb \
 		ECO_OUTPUT=5_4_eco_low.odb $(OR) flow/eco.tcl)
-	@$$(call run,build/$(1)/logs/5_4_eco.shift.log,LEVEL=$(1) MODE=shift ECO_INPUT=5_4_eco_low.odb \
+	@$$(call run,build/$(1)/logs/5_4_eco.full.log,LEVEL=$(1) MODE=full ECO_INPUT=5_4_eco_low.odb \
 		ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 $(OR) flow/eco.tcl)
 
 $(2)-synth: build/$(1)/1_synth.v

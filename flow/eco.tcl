@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 # One mode a session, since the top reads the port's model of each mode. The modes follow one
-# another on one database, and only the last session routes.
+# another on one database (shift, low, full), and only the last session routes.
 set mode $::env(MODE)
 read_db $build_dir/$::env(ECO_INPUT)
 read_timing {SS FF} $mode
@@ -36,10 +36,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {$mode ne "shift"} {
+# The shift mode keeps the functional budgets against a scan clock of ten times the core period,
+# so its hold buffers are held to the setup slack that the full mode would leave: in run P13e a
+# shift hold buffer of 110 ps on refill_valid left the full mode 88 ps short of setup. The full
+# mode comes last, so its setup repair sees every hold buffer.
+set hold_setup_margin 0
+if {$mode eq "shift"} {
+  set hold_setup_margin [expr {[get_property [get_clocks scan_clk] period] - \
+    [get_property [get_clocks clk_dbg] period] + $setup_margin}]
+} else {
   repair_timing -setup -skip_last_gasp -repair_tns 100
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 
 # LAST HOLD ENDPOINTS
 # Repair can leave a few endpoints a few ps short. Each gets a hold buffer right ahead of its pin.
