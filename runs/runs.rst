@@ -196,3 +196,47 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,871.3 plus macros and ports
      - Clock tree and routing of the top
+   * - P12
+     - ``ef696b5``, flow ``8caf10c``
+     - ``trc_port``
+     - global route, not converged
+     - +10.1 (flow, after the tree)
+     - 0
+     - +14.4 in ``shift`` (flow estimate)
+     - not converged
+     - \-
+     - 1,513 shift hold buffers
+     - Closure runs
+   * - P13
+     - ``7486d8a``, clean build
+     - ``trc_port``
+     - GDS, sign-off
+     - +25.0 (sign-off)
+     - 0
+     - -12.0 (SS), -7.0 (FF) in ``shift``; +12.7 (SS), +1.7 (FF) in ``full``
+     - 0
+     - 0
+     - 3,743.4
+     - Closure runs
+   * - P13e
+     - ``7486d8a``, ECO of ``96ec91f``
+     - ``trc_port``
+     - GDS, sign-off (stopped after 12 checks)
+     - -87.6 (sign-off, 233 endpoints)
+     - \-
+     - met in every mode (sign-off)
+     - \-
+     - 0
+     - 121 hold buffers added
+     - Closure runs
+   * - T9
+     - ``7486d8a``, global route on ``775672c``, on the views of P13
+     - ``trc_top``
+     - detailed route
+     - -14.5 (flow, global route)
+     - -49
+     - +6.3 (flow, global route)
+     - 0
+     - \-
+     - 17,887 cells at synthesis
+     - Closure runs
