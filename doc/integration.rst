@@ -38,9 +38,10 @@ taken as released and only copied.
    * - ``LEVEL.CORNER.spef``
      - parasitics for ``SS``, ``TT`` and ``FF``
    * - ``LEVEL.MODE.sdc``
-     - constraints of each mode, written by the script that
-       ``HANDOFF_SDC_SCRIPT`` names, or the block's own constraints when it is
-       not set
+     - constraints of each mode in plain SDC, written from the block's own
+       constraints by ``scripts/handoff_sdc.sh`` and read back alone at SS
+       and FF (``HANDOFF_SDC_SCRIPT`` names another writer, and empty copies
+       the block's files)
    * - ``trc_top.pins``
      - pin order of ``trc_top``, written by ``scripts/pin_order.py`` from the
        routed database
