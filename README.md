@@ -10,12 +10,14 @@ bursts over AXI4 to a circular buffer in memory. It is built in ASAP7 at
 1.0 GHz with 11 SRAM macros, and runs on a debug clock (FULL), on an
 always-on clock (LOW) through glitch-free muxes, and in scan shift (SHIFT).
 
-![trc_top routed](runs/trc_top_route.png)
+![trc_top placed](runs/trc_top_cells.png) ![trc_port routed](runs/trc_port_cells.png)
 
-*`trc_top` routed: the four ports in the north row, each port's payload and
-link banks at the south edge, the interleaver, framer and memory FIFOs
-between the banks of ports 1 and 2 (run T7). M5 and the layers above it are
-hidden.*
+*Left, `trc_top` after global route (run T9): the four ports in the north row
+(hatched), the SRAMs of each port's payload and link banks at the south edge
+(outlines), and the top's cells in green, with the interleaver, framer and
+memory FIFOs between the banks of ports 1 and 2. Right, one `trc_port` after
+the timing ECO (run P13e), 62% filled by its cells. Wires and fillers are left
+out. Drawn by `scripts/layout_picture.py`.*
 
 **Status: not signed off.** Both levels are built at full size from the
 frozen RTL. RTL freeze is declared at commit `a2b615c`; the later RTL changes
