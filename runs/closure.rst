@@ -269,3 +269,61 @@ After the repair the flow's global route estimate read -14.5 ps of setup
 of the same database put the worst setup paths on port 3's ``cr_valid`` into
 the interleaver's start descriptor (-5.5 ps, 12 levels) and on ``fab_in``
 into the first fabric stage (-3.9 ps).
+
+T9 routed and judged
+~~~~~~~~~~~~~~~~~~~~
+
+The top's detailed route took 90 minutes on eight threads (7,880 violations
+after the first pass, none after the sixth). Fill, extraction and the stream
+followed on commit ``775672c``, and the sign-off command and the project's
+own scripts were run on the sign-off configuration of commit ``9ab532c``.
+Extracted, the core trees now agree across the hierarchy (own clock report,
+full mode)::
+
+    group      registers       min      mean       max      skew   limit
+    top           2957     608.4     626.0     664.6      56.2       -
+    u_port0       4907     608.9     620.4     644.0      35.2    80.0
+    u_port1       4907     588.8     600.4     624.0      35.2    80.0
+    u_port2       4907     584.0     595.6     619.2      35.2    80.0
+    u_port3       4907     624.9     636.5     660.1      35.2    80.0
+    all          22585     584.0     614.9     664.6      80.6     100
+
+.. list-table::
+   :header-rows: 1
+
+   * - Full mode at SS
+     - T7
+     - T9
+   * - Skew across the hierarchy
+     - 149.3 ps
+     - 80.6 ps
+   * - Top core, min to max
+     - 487 to 571 ps
+     - 608 to 665 ps
+   * - Setup, sign-off
+     - -36.8 ps (35 endpoints)
+     - -35.7 ps (37 endpoints)
+   * - Output setup at ``fab_out``
+     - -25.5 ps
+     - -19.4 ps
+   * - Setup in low, ``fab_in``
+     - -24.4 ps (6 endpoints)
+     - -1.7 ps (1 endpoint)
+   * - Hold in shift, SS / FF
+     - -57.7 / -12.9 ps
+     - -46.1 / -26.9 ps
+   * - Slew over the limit
+     - 24 pins, 0.36 ns
+     - 4 pins, 0.33 ns
+   * - Shortest mux high phase, SS
+     - 462.9 ps
+     - 468.5 ps
+
+The extracted trees sit 15 to 25 ps later than the flow's estimate, so the
+top's late registers leave the 650 ps edge of the insertion window (550 of
+them). Skew at FF is 76.0 ps and the window is met there. The worst setup
+path is unchanged from T7: port 3's ``cq_valid`` crosses 12 levels into the
+interleaver's start descriptor, so it is the path and not the clocks. The
+crossing check found two unlisted crossings, the memory FIFO's pointer top
+bits, which synthesis now merges with their Gray bits as it does in the trace
+FIFO; the configuration lists them since commit ``0e9fbde``.

@@ -232,11 +232,11 @@ router's count; a dash means the run did not reach that stage.
    * - T9
      - ``7486d8a``, global route on ``775672c``, on the views of P13
      - ``trc_top``
-     - detailed route
-     - -14.5 (flow, global route)
-     - -49
-     - +6.3 (flow, global route)
+     - GDS, sign-off
+     - -35.7 (sign-off); -43.8 flat
+     - -462
+     - -1.9 (FF) in ``full``; -46.1 in ``shift``; -6.3 / -3.8 flat in ``full``
      - 0
-     - \-
+     - 0
      - 17,887 cells at synthesis
      - Closure runs

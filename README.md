@@ -27,8 +27,9 @@ clean clone of commit `7486d8a`, built and judged the port (run P13): every
 check passes but hold in the shift mode. Its top (run T9) was built on the
 views of P13 from its global route on commit `775672c`, after the global
 route's placement check stopped the first attempt; it was in detailed routing
-when these records were written and has not been judged. The top's figures
-below are still those of run T7. The timing ECO now converges (run P13e), and
+when the first of these records were written, and was then routed with no
+violation and judged. The top's figures below are those of T9 unless a row
+names T7. The timing ECO now converges (run P13e), and
 the order of its modes is being corrected (see `runs/closure.rst`).
 
 Targets and results
@@ -36,20 +37,20 @@ Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +25.0 ps; top -36.8 ps (35 endpoints, port 3's `cq_valid` into the interleaver); flat -46.8 ps | P13, T7 sign-off; own flat timing on T7 |
-| Setup at SS, LOW | >= 0 | port +153.0 ps; top -24.4 ps (6 endpoints, `fab_in`) | P13, T7 |
-| Setup at SS, SHIFT | >= 0 | port +153.0 ps; top met | P13, T7 |
-| Hold at SS and FF, every mode | >= 0 | port +12.7 / +1.7 ps in full and low, -12.0 / -7.0 ps in shift (ring inputs, 6 endpoints at SS); top -2.5 ps in full, -7.4 ps in low, -57.7 ps in shift (T7) | P13, T7 |
-| Core skew | 80 ps in a port, 100 ps across | in a port 30.3 ps; across the hierarchy 149.3 ps at SS, 64.6 ps at FF | T7, own clock report |
-| Core insertion delay | 600 ps | top core 487 to 571 ps, port cores 584 to 636 ps at SS | T7, own clock report |
-| SLVT share | <= 35% | 4.6% of the design (port 4.5%, top 5.0%) | own SLVT script on P9, T7 |
+| Setup at SS, FULL | >= 0 | port +25.0 ps; top -35.7 ps (37 endpoints, port 3's `cq_valid` into the interleaver), -19.4 ps at `fab_out`; flat -43.8 ps | P13, T9 sign-off; own flat timing on T9 |
+| Setup at SS, LOW | >= 0 | port +153.0 ps; top -1.7 ps (one endpoint, `fab_in`), -19.4 ps at `fab_out` | P13, T9 |
+| Setup at SS, SHIFT | >= 0 | port +153.0 ps; top met | P13, T9 |
+| Hold at SS and FF, every mode | >= 0 | port +12.7 / +1.7 ps in full and low, -12.0 / -7.0 ps in shift (ring inputs, 6 endpoints at SS); top -1.9 ps at FF in full and low (one endpoint), -46.1 / -26.9 ps in shift; flat -6.3 / -3.8 ps in full | P13, T9 |
+| Core skew | 80 ps in a port, 100 ps across | in a port 35.2 ps; across the hierarchy 80.6 ps at SS in full, 85.2 ps in low, 76.0 ps at FF | T9, own clock report |
+| Core insertion delay | 600 ps within 50 | 584.0 to 664.6 ps at SS (550 of the top's registers over 650 ps; top mean 626, ports 596 to 637) | T9, own clock report |
+| SLVT share | <= 35% | 5.2% of the cells (port 4.9%, top 6.2%) | own SLVT script on P13, T9 |
 | Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.37% VDD, 2.18% VSS, fed at the specification's bump points | P13, T7 |
-| DRC, LVS | clean | port clean; top clean | P13, T7 |
+| DRC, LVS | clean | port clean (P13); top LVS clean (T9), DRC clean (T7) | P13, T9, T7 |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
 | 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on the netlists of P9 and T7 (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation on RTL and netlists; STA after routing 462.9 ps high at SS, 490.6 ps at FF (full) | switch test, own mux phase script on T7 |
-| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; the routed port fills 62.4% | floorplan, P13 sign-off |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation on RTL and netlists; STA after routing 468.5 ps high at SS, 492.3 ps at FF (full) | switch test, own mux phase script on T9 |
+| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 61.9%, top 53.3% | floorplan, own utilization script on P13, T9 |
 | Coverage | 90% lines and branches | port 99.7% / 98.9% (P13); top 99.6% / 98.8% (T7) | sign-off coverage |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
@@ -63,15 +64,15 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top of the closure run (T9) is not yet judged. Its clock tree is the
-  first with the clock wire model fitted on extraction, every register
-  counted in the root sizing and the gated branches balanced: every root's
-  register mean came within 9 ps of 600 ps on the flow's estimate, and its
-  global route read -14.5 ps of setup and +6.3 ps of hold. The skew and
-  insertion across the hierarchy, the setup and hold misses of T7, the clock
-  slope at the clock mux's power-on reset flops (now behind a buffer of their
-  own) and the slew at cloned gates (now followed by a second design repair)
-  are to be judged on it.
+- The top of the closure run (T9) meets skew across the hierarchy (80.6 ps
+  at SS against 100; 149 ps in T7), with the clock wire model fitted on
+  extraction, every register counted in the root sizing and the gated
+  branches balanced. Its insertion window is missed by 15 ps: the top's own
+  core spreads from 608 to 665 ps at SS. Setup misses by 35.7 ps on port 3's
+  `cq_valid` into the interleaver (a 12-level path from the far port) and by
+  19.4 ps at `fab_out`; hold by 1.9 ps at FF in full and by 46 ps in shift.
+  Four long-wire repeater inputs see 0.33 ns of slew against 0.32 (T7: 24
+  cloned-gate pins at 0.36). The timing ECO was not run on the top.
 - The port misses hold in the shift mode by 12.0 ps at SS on its ring inputs
   (P13). The ECO of run P13e cleared that miss but cost the full mode 88 ps
   of setup through one shift hold buffer on a functional input. The ECO now
