@@ -319,9 +319,9 @@ full mode)::
      - 462.9 ps
      - 468.5 ps
 
-The extracted trees sit 15 to 25 ps later than the flow's estimate, so the
-top's late registers leave the 650 ps edge of the insertion window (550 of
-them). Skew at FF is 76.0 ps and the window is met there. The worst setup
+Extracted, the top's core mean is 29 ps later than the flow's estimate (626.0
+against 597.4 ps), so its late registers leave the 650 ps edge of the
+insertion window (550 of them). Skew at FF is 76.0 ps and the window is met there. The worst setup
 path is unchanged from T7: port 3's ``cq_valid`` crosses 12 levels into the
 interleaver's start descriptor, so it is the path and not the clocks. The
 crossing check found two unlisted crossings, the memory FIFO's pointer top
