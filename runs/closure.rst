@@ -327,3 +327,29 @@ interleaver's start descriptor, so it is the path and not the clocks. The
 crossing check found two unlisted crossings, the memory FIFO's pointer top
 bits, which synthesis now merges with their Gray bits as it does in the trace
 FIFO; the configuration lists them since commit ``0e9fbde``.
+
+Clock mux phases stage by stage (T9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mux phase script now walks back from the output of the mux with the
+shortest high phase and lists each pin's late arrivals. At an inverted pin the
+low phase carries the clock's high phase, so the column gives the width of
+that phase. On T9 in full at SS the worst mux is port 3's (the walk stops at
+the port's clock pin)::
+
+    pin                                                   cell                   rise      fall     phase
+    u_port3/u_clock_mux.u_dbg_feed_first/A                INVx2_ASAP7_75t_R    233.50    733.70    500.20
+    u_port3/u_clock_mux.u_dbg_feed_second/Y               INVx2_ASAP7_75t_R    270.92    768.80    497.88
+    u_port3/u_clock_mux.u_dbg_gate.u_cell/GCLK            ICGx1_ASAP7_75t_R    308.82    803.19    494.37
+    u_port3/u_clock_mux.u_dbg_output_inv/Y                INVx2_ASAP7_75t_R    818.97    324.73    494.24
+    u_port3/u_clock_mux.u_merge_nand/Y                    NAND2x1_ASAP7_75t_R  346.16    834.62    488.46
+    u_port3/u_clock_mux.u_test_mux.u_functional_nand/Y    NAND2x1_ASAP7_75t_R  857.89    365.39    492.50
+    u_port3/u_clock_mux.u_test_mux.u_output_nand/Y        NAND2x1_ASAP7_75t_R  444.90    913.42    468.52
+
+The feed from the top's pin keeps the phase at 500.2 ps up to the port's pin,
+and the inverter pair, the clock gate and the merge and test NAND gates
+together lose 8 ps. The last stage loses 24 ps: the test mux's output NAND2x1
+drives 9.3 fF with a 0.15 ns slope at SS, and its rise is that much slower
+than its fall. A stronger output gate, or a root buffer with a smaller input
+load beside it, is the next attempt; the floor itself equals the half period,
+so any mismatch left stays a miss.
