@@ -229,6 +229,45 @@ setup margin of the difference between the scan and core periods (9,010 ps),
 then low, then full, whose setup repair comes last and sees every hold
 buffer.
 
+The reordered ECO (P13f)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same routed port, the ECO of commit ``04e5dea`` ran shift, low and full
+in that order on eight threads, by hand in a scratch folder with the stage's
+commands. The shift session found 138 hold endpoints under its 5 ps margin and
+buffered 83 of them within the 9,010 ps setup margin; the 23 left got a hold
+buffer at their pins, which do not look at setup. The full session then read
+-74.2 ps of setup and repaired it to +25.6 ps on its estimate with 3 buffers
+and 30 resized cells, and found no hold to repair. The route took 85 minutes
+and ended with no violation. Fill, extraction and the stream ran with the
+scripts of commit ``258c737``, and the sign-off command was run on ten checks
+(placement, routing, LVS, equivalence, parasitics, corners, slack, clocks,
+electrical, DRC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port at sign-off
+     - P13
+     - P13e
+     - P13f
+   * - Setup, full at SS
+     - +25.0 ps
+     - -87.6 ps
+     - +11.4 ps
+   * - Hold, full at FF
+     - +1.7 ps
+     - met
+     - +4.0 ps
+   * - Hold, shift at SS / TT / FF
+     - -12.0 / -8.7 / -7.0 ps
+     - met
+     - +7.1 / -0.3 / -0.5 ps
+
+Four endpoints of ``ring_in`` into the ring node's held address miss hold in
+shift by at most 0.5 ps at FF, which the ECO's 5 ps margin on its estimate
+did not cover after the reroute. A second ECO round costs another full route.
+
 Closure run: the top's clock tree (T9)
 --------------------------------------
 

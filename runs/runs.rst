@@ -240,3 +240,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 17,887 cells at synthesis
      - Closure runs
+   * - P13f
+     - ``7486d8a``, ECO of ``04e5dea``
+     - ``trc_port``
+     - GDS, sign-off (10 checks)
+     - +11.4 (sign-off)
+     - 0
+     - -0.5 (FF), -0.3 (TT) in ``shift`` on 4 endpoints; +7.1 at SS; +4.0 (FF) in ``full``
+     - \-
+     - 0
+     - 106 shift and 2 low hold buffers, 32 setup changes
+     - Closure runs

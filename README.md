@@ -26,21 +26,22 @@ ring reset alone with the memory sink). The closure run, `make signoff` from a
 clean clone of commit `7486d8a`, built and judged the port (run P13): every
 check passes but hold in the shift mode. Its top (run T9) was built on the
 views of P13 from its global route on commit `775672c`, after the global
-route's placement check stopped the first attempt; it was in detailed routing
-when the first of these records were written, and was then routed with no
+route's placement check stopped the first attempt, then routed with no
 violation and judged. The top's figures below are those of T9 unless a row
-names T7. The timing ECO now converges (run P13e), and
-the order of its modes is being corrected (see `runs/closure.rst`).
+names T7. The timing ECO on the routed port converges with a full reroute
+from the guides: its second run (P13f) meets setup and hold in full and low
+and leaves the port 0.5 ps short of hold in shift at FF (see
+`runs/closure.rst`). The ECO was not run on the top.
 
 Targets and results
 -------------------
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +25.0 ps; top -35.7 ps (37 endpoints, port 3's `cq_valid` into the interleaver), -19.4 ps at `fab_out`; flat -43.8 ps | P13, T9 sign-off; own flat timing on T9 |
+| Setup at SS, FULL | >= 0 | port +25.0 ps (+11.4 ps after the ECO, P13f); top -35.7 ps (37 endpoints, port 3's `cq_valid` into the interleaver), -19.4 ps at `fab_out`; flat -43.8 ps | P13, T9 sign-off; own flat timing on T9 |
 | Setup at SS, LOW | >= 0 | port +153.0 ps; top -1.7 ps (one endpoint, `fab_in`), -19.4 ps at `fab_out` | P13, T9 |
 | Setup at SS, SHIFT | >= 0 | port +153.0 ps; top met | P13, T9 |
-| Hold at SS and FF, every mode | >= 0 | port +12.7 / +1.7 ps in full and low, -12.0 / -7.0 ps in shift (ring inputs, 6 endpoints at SS); top -1.9 ps at FF in full and low (one endpoint), -46.1 / -26.9 ps in shift; flat -6.3 / -3.8 ps in full | P13, T9 |
+| Hold at SS and FF, every mode | >= 0 | port +12.7 / +1.7 ps in full and low, -12.0 / -7.0 ps in shift (ring inputs, 6 endpoints at SS), after the ECO -0.5 ps at FF in shift on 4 endpoints and met elsewhere (P13f); top -1.9 ps at FF in full and low (one endpoint), -46.1 / -26.9 ps in shift; flat -6.3 / -3.8 ps in full | P13, P13f, T9 |
 | Core skew | 80 ps in a port, 100 ps across | in a port 35.2 ps; across the hierarchy 80.6 ps at SS in full, 85.2 ps in low, 76.0 ps at FF | T9, own clock report |
 | Core insertion delay | 600 ps within 50 | 584.0 to 664.6 ps at SS (550 of the top's registers over 650 ps; top mean 626, ports 596 to 637) | T9, own clock report |
 | SLVT share | <= 35% | 5.2% of the cells (port 4.9%, top 6.2%) | own SLVT script on P13, T9 |
@@ -75,11 +76,12 @@ that fails, with its figure and cause. The main ones:
   cloned-gate pins at 0.36). The timing ECO was not run on the top.
 - The port misses hold in the shift mode by 12.0 ps at SS on its ring inputs
   (P13). The ECO of run P13e cleared that miss but cost the full mode 88 ps
-  of setup through one shift hold buffer on a functional input. The ECO now
-  repairs shift first under a setup margin and full last.
+  of setup through one shift hold buffer on a functional input. Reordered
+  (shift first under a setup margin, full last), the ECO of P13f leaves
+  -0.5 ps at FF on four ring inputs, with setup +11.4 ps.
 - The ECO's detailed route does not converge on the finished wires (over
   500,000 violations), so it routes the whole block again from the guides,
-  which takes as long as the first route (99 minutes for the port).
+  which takes as long as the first route (85 to 99 minutes for the port).
 - The clock mux phases after routing are 463 to 491 ps high against the
   500 ps floor (T7), which equals the `clk_dbg` half period, so any mismatch
   of rise and fall through the feed, mux and root shows as a miss. Where the
