@@ -392,3 +392,15 @@ drives 9.3 fF with a 0.15 ns slope at SS, and its rise is that much slower
 than its fall. A stronger output gate, or a root buffer with a smaller input
 load beside it, is the next attempt; the floor itself equals the half period,
 so any mismatch left stays a miss.
+
+The sign-off command's verdict on T9 was FAIL: 23 checks passed (DRC, LVS,
+routing, equivalence, gate-level simulation, mutants, coverage, power at
+128.5 mW, IR drop at 2.37% against the 2.5% share), slack, clocks,
+electrical and levels were open, and two failed. Crossings failed on the two
+pointer bits above and passes with the corrected configuration (22 of 22, run
+with ``--only crossings``). The record check failed because the exceptions
+grew from 77 to 83 and the excepted endpoints from 2,834 to 2,878 with the
+``mux_aon`` bounds, against the figures recorded from T7. The clocks check
+found the scan lockup latches on a clock net without a buffer (95.5 ps of
+slope at TT on 2 pins), while the power-on reset flops of T7 are clear.
+

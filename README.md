@@ -45,8 +45,8 @@ Targets and results
 | Core skew | 80 ps in a port, 100 ps across | in a port 35.2 ps; across the hierarchy 80.6 ps at SS in full, 85.2 ps in low, 76.0 ps at FF | T9, own clock report |
 | Core insertion delay | 600 ps within 50 | 584.0 to 664.6 ps at SS (550 of the top's registers over 650 ps; top mean 626, ports 596 to 637) | T9, own clock report |
 | SLVT share | <= 35% | 5.2% of the cells (port 4.9%, top 6.2%) | own SLVT script on P13, T9 |
-| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.37% VDD, 2.18% VSS, fed at the specification's bump points | P13, T7 |
-| DRC, LVS | clean | port clean (P13); top LVS clean (T9), DRC clean (T7) | P13, T9, T7 |
+| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.37%, fed at the specification's bump points | P13, T9 |
+| DRC, LVS | clean | clean at both levels | P13, T9 |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
 | 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on the netlists of P9 and T7 (zero-delay) | switch test |
