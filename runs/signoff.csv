@@ -1,19 +1,19 @@
 name,figure,value
 trc_port,bench_egress_flits_per_kcycle,1000
 trc_port,bench_port_flits_per_kcycle,500
-trc_port,cell_area_um2,3722.33
+trc_port,cell_area_um2,3743.4
 trc_port,core_area_um2,6042.68
 trc_port,die_area_um2,6387.13
-trc_port,excepted_endpoints,2496
+trc_port,excepted_endpoints,2494
 trc_port,exceptions,42
-trc_port,hold_slack_ns,-0.014804
+trc_port,hold_slack_ns,-0.012033
 trc_port,max_delays_ns,15
 trc_port,period_ns,1
-trc_port,power_mw,7.54228
-trc_port,setup_slack_ns,0.003637
-trc_port,synth_cells,22760
-trc_port,timed_endpoints,31326
-trc_port,wire_length_um,126521
+trc_port,power_mw,7.5594
+trc_port,setup_slack_ns,0.024963
+trc_port,synth_cells,22889
+trc_port,timed_endpoints,31339
+trc_port,wire_length_um,126746
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
 trc_top,cell_area_um2,3871.31

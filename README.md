@@ -57,7 +57,7 @@ Targets and results
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the recorded sign-off runs (P9 and T7).
+holds the figures of the recorded sign-off runs (the closure run P13 for the port, T7 for the top).
 
 Open items
 ----------
