@@ -264,9 +264,11 @@ electrical, DRC):
      - met
      - +7.1 / -0.3 / -0.5 ps
 
-Four endpoints of ``ring_in`` into the ring node's held address miss hold in
-shift by at most 0.5 ps at FF, which the ECO's 5 ps margin on its estimate
-did not cover after the reroute. A second ECO round costs another full route.
+Nine of the ten checks passed, DRC, LVS, routing, clocks and electrical among
+them; slack stayed open. Four endpoints of ``ring_in`` into the ring node's
+held address miss hold in shift by at most 0.5 ps at FF, which the ECO's 5 ps
+margin on its estimate did not cover after the reroute. A second ECO round
+costs another full route.
 
 Closure run: the top's clock tree (T9)
 --------------------------------------
