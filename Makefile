@@ -135,7 +135,7 @@ build/$(1)/5_1_cts.odb: build/$(1)/cts.stamp
 	@$$(call run,build/$(1)/logs/5_1_cts.log,LEVEL=$(1) $(OR) flow/cts.tcl)
 
 build/$(1)/shift_repair.stamp: build/$(1)/5_1_cts.odb $(4) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/mode_repair.tcl sdc/$(1).shift.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE"
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/mode_repair.tcl sdc/$(1).shift.sdc $(COMMON) "settings:flow/$(1).tcl:CLOCK TREE" settings:flow/$(1).tcl:ECO
 
 build/$(1)/5_cts.odb: build/$(1)/shift_repair.stamp
 	@echo "shift-mode hold repair $(1)"
@@ -171,7 +171,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 
 # The timing ECO on the routed database, one mode a session, routed after the last.
 build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $(4) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ECO
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 	@echo "timing ECO $(1)"

@@ -506,9 +506,10 @@ sign-off run on the layout of commit ``b885874``.
   just east of the banks of ``u_port0``. The ring, reset and test pins on the
   west edge reach them over those banks.
 - Fabric bus. It runs east-west on M6 over the port row, away from the bank
-  outputs. Its first register stage is fenced into the channel between
-  ``u_port0`` and ``u_port1``, its second into the channel between ``u_port2``
-  and ``u_port3``.
+  outputs. Its first register stage stands in the channel between
+  ``u_port0`` and ``u_port1``, its second in the channel between ``u_port2``
+  and ``u_port3``, each bit level with its pin. The flow places them there
+  ahead of global placement and holds them while the rest is placed.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -681,19 +682,26 @@ is then made up by delay chains of ``BUFx2`` cells, sized at the slow corner
 from the mean clock arrival at the registers:
 
 - At the top, each root (core mux, ``clk_aon``, ``clk_fab``, ``clk_tp`` and
-  ``clk_ring``) gets a chain between its mux output and its tree, up to a
-  mean arrival of 600 ps. All roots take ``scan_clk`` in the shift mode, so
-  equal latencies keep the paths between domains free of hold repair there.
-- In a port, the ``clk_ring`` root is delayed to the core's mean arrival, for
-  the same reason.
+  ``clk_ring``) gets a chain on the functional input of its test mux, up to a
+  mean arrival of 600 ps. All roots take ``scan_clk`` in the shift mode, round
+  the chains: each test mux's scan input gets a chain of its own (a scan leg)
+  that brings its registers' mean to that of the latest root, so that the
+  roots shift together. While the chains stood after the muxes (run T9), the
+  registers shifted about 1,040 ps behind ``scan_clk``. Paths between roots
+  share only the scan clock's input buffer, so the 5% early and late derates
+  on that latency left up to 105 ps of hold to repair in the shift mode, and
+  the 2,280 hold buffers of that repair cost the full mode its setup. Ahead of
+  the muxes the registers shift about 600 ps behind ``scan_clk``.
+- In a port, the ``clk_ring`` root is delayed to the core's mean arrival by a
+  chain after its test mux.
 - The port's clock pins are left out of the top's tree. Each is fed from its
   top pin by a chain whose arrival at the port pin is the top's core mean
   arrival (600 ps, or more where the top's tree alone is longer) less the
   port's own latency, which the port's flow writes from its extracted layout.
-  ``scan_clk`` takes the chain length of the same port's ``clk_dbg``, and
-  ``clk_ring`` follows the top's ring registers. A feed longer than 80 um gets
-  a buffer every 80 um even where it then arrives late, which only the ring
-  feeds of the far ports do.
+  ``scan_clk`` is fed to the top's mean arrival in the shift mode less the
+  port's latency in that mode, and ``clk_ring`` follows the top's ring
+  registers. The feeds are built of ``BUFx8`` SLVT buffers. A feed longer
+  than 80 um gets a buffer every 80 um even where it then arrives late.
 - The tree builder is given only the root nets below the test muxes and the
   gated nets. Its own latency balancing would otherwise delay the clock mux
   synchronizers, which sit on the feed nets, to the core's latency.
@@ -709,7 +717,8 @@ extraction. The tree's nets are routed with double spacing, and with the kit's
 correlation value for M5 the estimate put every tree 30 to 55 ps later than
 extraction (runs P9 and T7). The flow keeps M5's resistance for clock wires and
 takes a capacitance fitted on the extracted trees of each level: 0.140 fF/um in
-the port and 0.125 fF/um at the top.
+the port (run P9) and 0.139 fF/um at the top (run T9, where 0.125 fF/um had put
+the core's registers 14 ps ahead of extraction).
 
 The 100 ps of core skew across the hierarchy is split between the five trees
 as follows:

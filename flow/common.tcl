@@ -43,6 +43,159 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -resistance 0.0193 -capacitance $clock_wire_capacitance
 }
 
+# SHIFT REPAIR SETUP MARGIN
+# In the shift mode every path runs on scan_clk, whose period and setup uncertainty are larger than
+# those of the functional clock that the same path takes in the full and low modes. A hold buffer
+# added in the shift mode keeps the functional setup slack above setup_margin only while the shift
+# setup slack stays above that difference. In the top's closure run T9 the shift repair ran against
+# the plain setup margin, and its 2,280 hold buffers left 1,307 full-mode setup misses (two 110 ps
+# buffers on port 3's cq_valid path among them).
+# The difference of each functional clock (ps), from the shift mode's constraints.
+proc shift_setup_differences {} {
+  global level
+  set file [open sdc/$level.shift.sdc]
+  set text [read $file]
+  close $file
+  set uncertainty {}
+  foreach {line value clock} [regexp -all -inline {set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]} $text] {
+    dict set uncertainty $clock $value
+  }
+  if {![dict exists $uncertainty scan_clk]} {
+    error "shift setup margin: no setup uncertainty of scan_clk in sdc/$level.shift.sdc"
+  }
+  set scan_period [get_property [get_clocks scan_clk] period]
+  set differences {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq "scan_clk"} continue
+    if {![dict exists $uncertainty $name]} {
+      error "shift setup margin: no setup uncertainty of $name in sdc/$level.shift.sdc"
+    }
+    dict set differences $name [expr {max(0.0, $scan_period - [get_property $clock period] - \
+      ([dict get $uncertainty scan_clk] - [dict get $uncertainty $name]))}]
+  }
+  return $differences
+}
+
+# The margin for repair_timing in the shift mode: the largest difference, which guards every path.
+proc shift_setup_margin {} {
+  global setup_margin
+  set margin [expr {[tcl::mathfunc::max 0.0 {*}[dict values [shift_setup_differences]]] + $setup_margin}]
+  puts [format "shift repair setup margin: %.1f ps" $margin]
+  return $margin
+}
+
+# The registers below a clock net, through buffers, inverters and clock gates, by their timing
+# names. Database names escape the brackets of bus bits, and timing names do not. Given the name of
+# a list, the clock gates are not passed but added to that list, so the free registers remain.
+proc clock_sinks {root_net {gates_name ""}} {
+  if {$gates_name ne ""} {
+    upvar 1 $gates_name gates
+    set passed {^(BUF|INV)}
+  } else {
+    set passed {^(BUF|INV|ICG)}
+  }
+  set sinks {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$gates_name ne "" && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+        continue
+      }
+      if {[regexp $passed $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict set sinks [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# The functional clock of each register (by instance name), from the root whose tree reaches it.
+proc register_roots {} {
+  global clock_roots
+  set block [ord::get_db_block]
+  set roots {}
+  foreach {clock root_pin} $clock_roots {
+    foreach register [dict keys [clock_sinks [[$block findITerm $root_pin] getNet]]] {
+      dict set roots $register $clock
+    }
+  }
+  return $roots
+}
+
+# LAST HOLD ENDPOINTS
+# Repair can leave endpoints short of the margin, where its setup margin, which in the shift mode
+# guards the fastest clock's paths, bars a buffer that the endpoint's own clock could take. Each
+# such endpoint gets a hold buffer right ahead of its pin, in rounds, until it has the margin. An
+# endpoint keeps room in its setup slack for one more buffer: in the shift mode the difference of
+# the clock that its register takes in the functional modes, and that of the fastest clock where
+# the endpoint is a pin of the level. Returns the number of buffers.
+proc hold_endpoint_buffers {mode margin prefix} {
+  global setup_margin eco_hold_buffer eco_hold_buffer_room
+  set floors {}
+  set roots {}
+  set widest 0.0
+  if {$mode eq "shift"} {
+    set floors [shift_setup_differences]
+    set widest [tcl::mathfunc::max 0.0 {*}[dict values $floors]]
+    set roots [register_roots]
+  }
+  set index 0
+  foreach round {1 2 3} {
+    set short 0
+    foreach corner {FF SS} {
+      # Names first, since a buffer changes the timing graph under the path ends.
+      set names {}
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        lappend names [get_full_name [$path_end pin]]
+      }
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        set on_register [expr {$pin ne ""}]
+        if {!$on_register} {
+          set pin [get_ports $name]
+        }
+        if {[get_property $pin slack_min] >= $margin} continue
+        set difference $widest
+        if {$mode eq "shift" && $on_register && [string match */SI $name]} {
+          # A scan input is timed in the shift mode only.
+          set difference 0.0
+        } elseif {$mode eq "shift" && $on_register} {
+          set register [get_full_name [get_cells -of_objects $pin]]
+          if {[dict exists $roots $register] && [dict exists $floors [dict get $roots $register]]} {
+            set difference [dict get $floors [dict get $roots $register]]
+          }
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $difference + $setup_margin + $eco_hold_buffer_room} {
+          puts "hold endpoint $name left short, setup slack $setup"
+          continue
+        }
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins $name \
+          -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        incr index
+        incr short
+      }
+    }
+    if {!$short} break
+  }
+  puts "$index hold buffers at endpoints"
+  return $index
+}
+
 proc read_mode_sdc {mode} {
   global level
   source flow/strict_sdc.tcl

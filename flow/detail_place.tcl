@@ -65,6 +65,22 @@ foreach site $clock_root_sites {
   lappend root_cells {*}$moved
 }
 
+# TEST MUX OUTPUT GATES
+# The output gate's uneven rise and fall into the root buffer's input cost port 3's clk_dbg 24 of
+# the 32 ps that its high phase lost in the top's closure run T9 (NAND2x1, 9.3 fF, a 0.15 ns
+# slope). Where the settings name a stronger gate, it takes the gate's place before legalization.
+if {[info exists test_mux_output_cell]} {
+  set master [[ord::get_db] findMaster $test_mux_output_cell]
+  set swapped 0
+  foreach inst $root_cells {
+    if {[string match *u_output_nand [$inst getName]]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "$swapped test mux output gates are $test_mux_output_cell"
+}
+
 # TIE CELLS
 # Synthesis shares one tie cell of each kind across the level, so each load gets its own beside it.
 foreach tie [list $tie_high $tie_low] {

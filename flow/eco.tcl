@@ -10,7 +10,9 @@ read_flow_sdc $mode
 set_wire_parasitics
 set_repair_cells
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # EXTRACTED TIMING
 # Extraction fills the database only, so its parasitics are written and read back at each corner.
@@ -37,30 +39,21 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 # The shift mode keeps the functional budgets against a scan clock of ten times the core period,
-# so its hold buffers are held to the setup slack that the full mode would leave: in run P13e a
-# shift hold buffer of 110 ps on refill_valid left the full mode 88 ps short of setup. The full
-# mode comes last, so its setup repair sees every hold buffer.
+# so its hold buffers are held to the setup slack that the full mode would leave (see
+# shift_setup_margin): in run P13e a shift hold buffer of 110 ps on refill_valid left the full mode
+# 88 ps short of setup. The full mode comes last, so its setup repair sees every hold buffer.
 set hold_setup_margin 0
 if {$mode eq "shift"} {
-  set hold_setup_margin [expr {[get_property [get_clocks scan_clk] period] - \
-    [get_property [get_clocks clk_dbg] period] + $setup_margin}]
+  set hold_setup_margin [shift_setup_margin]
 } else {
   repair_timing -setup -skip_last_gasp -repair_tns 100
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 
-# LAST HOLD ENDPOINTS
-# Repair can leave a few endpoints a few ps short. Each gets a hold buffer right ahead of its pin.
-set index 0
-foreach corner {FF SS} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max 0] {
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_full_name [$path_end pin]] \
-      -buffer_name eco_hold_${mode}_$index -net_name eco_hold_net_${mode}_$index
-    incr index
-  }
-}
-puts "ECO: $index hold buffers at endpoints"
+# LAST HOLD ENDPOINTS (see hold_endpoint_buffers). In run P13f one round of buffers at the
+# endpoints brought the last ones only to 0.5 ps on the estimate, and the routed database missed
+# by 0.5 ps, so the buffers now go in until each endpoint has the margin.
+puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -102,16 +95,29 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # The detailed router does not take the finished wires as its own. On the port it read them as
 # obstacles to the nets it routed again, and iteration 0 ended with over 500,000 violations. Every
 # signal wire is therefore removed, and the whole block is routed again from its guides.
+# Where no session of the ECO changed a net, every signal net still has its wires, and the
+# routing stands as it is.
 if {[info exists ::env(ECO_ROUTE)]} {
-  set removed 0
+  set unrouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
   }
-  puts "ECO: wires of $removed nets removed ahead of detailed routing"
-  detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "ECO: $unrouted signal nets without wires"
+  if {$unrouted} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "ECO: wires of $removed nets removed ahead of detailed routing"
+    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } else {
+    puts "ECO: no net changed, the routing stands"
+  }
   check_placement -verbose
 }
 

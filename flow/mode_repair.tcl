@@ -15,7 +15,9 @@ report_worst_slack -min
 if {[info exists shift_hold_margin]} {
   set hold_margin $shift_hold_margin
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin [shift_setup_margin]
+# Endpoints of slower clocks, such as the ring inputs, which the margin above bars.
+hold_endpoint_buffers shift $hold_margin shift_hold
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 check_placement -verbose

@@ -126,11 +126,13 @@ foreach entry $port_clocks {
     set target [dict get $targets $pin_name]
   }
   # A long feed gets one buffer every repeater_distance at least, even where it then arrives late.
-  # The delay buffers are counted from that repeated line.
+  # The delay buffers are counted from that repeated line. The feeds are built of feed_buffer: of
+  # delay buffers, the scan feeds of the far ports came out 110 and 200 ps late in the top's CTS
+  # once the chains ahead of the test muxes had brought the shift target down to 177 ps.
   set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
   set least [expr {int($distance / $repeater_distance)}]
   set count $least
-  delay_chain $name $source [list $iterm] $count $from $to
+  delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
   estimate_parasitics -placement
   set bare [pin_arrival $pin_path]
   set arrival $bare
@@ -139,7 +141,7 @@ foreach entry $port_clocks {
     if {$arrival >= $target - $delay_step / 2.0 && ($count == $least || $arrival < $target + $delay_step / 2.0)} break
     remove_chain $name $count
     set count [expr {$least + max(0, int(round(($target - $bare) / $step)))}]
-    delay_chain $name $source [list $iterm] $count $from $to
+    delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
     estimate_parasitics -placement
     set arrival [pin_arrival $pin_path]
     if {$count > $least} {

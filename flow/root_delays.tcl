@@ -13,11 +13,14 @@ proc pin_arrival {pin} {
 }
 
 # A chain of delay buffers, from the driver of a net to the given loads, placed on a line between
-# two points and legalized later.
-proc delay_chain {name source_net loads count from to} {
+# two points and legalized later. A chain of other buffers names their master.
+proc delay_chain {name source_net loads count from to {buffer ""}} {
   global delay_buffer
+  if {$buffer eq ""} {
+    set buffer $delay_buffer
+  }
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $delay_buffer]
+  set master [[ord::get_db] findMaster $buffer]
   lassign $from x0 y0
   lassign $to x1 y1
   set previous $source_net
@@ -51,28 +54,9 @@ proc remove_chain {name count} {
 }
 
 # The mean arrival at the registers that a root's tree reaches, at the slow corner. The clock
-# mux's own flops sit ahead of the root and are left out. Database names escape the brackets of
-# bus bits, and timing names do not, so sinks are kept by their timing names.
+# mux's own flops sit ahead of the root and are left out.
 proc tree_mean {clock root_net} {
-  set sinks {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        dict set sinks [string map {\\ {}} [$inst getName]] 1
-      }
-    }
-  }
+  set sinks [clock_sinks $root_net]
   lassign [::clock_arrival::measure $clock] name pins means
   set total 0.0
   set count 0
@@ -109,35 +93,6 @@ estimate_parasitics -placement
 # free registers of its root. In T7 the interleaver's gated skid registers came out 30 to 50 ps
 # ahead of the rest of the core. Each gate's output gets a delay chain that brings its registers'
 # mean to the mean of its root's other registers.
-proc tree_sinks {net gates_name} {
-  upvar $gates_name gates
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend gates $inst
-        continue
-      }
-      if {[regexp {^(BUF|INV)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        dict set sinks [string map {\\ {}} [$inst getName]] 1
-      }
-    }
-  }
-  return $sinks
-}
-
 proc sink_mean {arrivals sinks} {
   set total 0.0
   set count 0
@@ -165,7 +120,7 @@ set gate_chains 0
 foreach {clock root_pin} $clock_roots {
   set root_net [[$block findITerm $root_pin] getNet]
   set gates {}
-  set free [tree_sinks $root_net gates]
+  set free [clock_sinks $root_net gates]
   if {![llength $gates]} continue
   set arrivals [register_arrivals $clock]
   lassign [sink_mean $arrivals $free] free_count target
@@ -173,7 +128,7 @@ foreach {clock root_pin} $clock_roots {
   foreach gate $gates {
     set gate_net [[$gate findITerm GCLK] getNet]
     set nested {}
-    lassign [sink_mean $arrivals [tree_sinks $gate_net nested]] count mean
+    lassign [sink_mean $arrivals [clock_sinks $gate_net nested]] count mean
     set chain [expr {int(round(($target - $mean) / $delay_step))}]
     if {!$count || $chain < 1} continue
     set loads {}
@@ -194,8 +149,9 @@ if {$gate_chains} {
 }
 
 # CHAINS AT THE ROOTS
-# Each chain sits between a root mux output and the tree that the builder grew from it. A target
-# is either in ps or the mean arrival of another clock's registers.
+# Each chain sits between a root mux output and the tree that the builder grew from it, or, with
+# root_delays_ahead, on the functional leg of the root's test mux. A target is either in ps or the
+# mean arrival of another clock's registers.
 set root_nets {}
 foreach {clock root_pin} $clock_roots {
   dict set root_nets $clock [[$block findITerm $root_pin] getNet]
@@ -206,14 +162,30 @@ foreach {clock target} $root_delays {
   }
   set name ${clock}_root_delay
   set root_net [dict get $root_nets $clock]
-  set root_loads {}
-  foreach load [$root_net getITerms] {
-    if {[$load isInputSignal]} {
-      lappend root_loads $load
-    }
-  }
   set bare [tree_mean $clock $root_net]
-  set from [centre [[[$root_net getFirstOutput] getInst] getBBox]]
+  if {[info exists root_delays_ahead] && $root_delays_ahead} {
+    # The chain sits on the functional leg of the test mux, so the shift mode, where the mux takes
+    # scan_clk, goes round it.
+    regsub {\.u_output_nand/Y$} [dict get $clock_roots $clock] {} mux
+    set leg [$block findITerm $mux.u_functional_nand/A]
+    set chain_net [$leg getNet]
+    set root_loads [list $leg]
+    set driver [$chain_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set from [centre [[$driver getInst] getBBox]]
+    } else {
+      set from [centre [[lindex [$chain_net getBTerms] 0] getBBox]]
+    }
+  } else {
+    set chain_net $root_net
+    set root_loads {}
+    foreach load [$root_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend root_loads $load
+      }
+    }
+    set from [centre [[[$root_net getFirstOutput] getInst] getBBox]]
+  }
   set to [centre [[[lindex $root_loads 0] getInst] getBBox]]
   set step $delay_step
   set count 0
@@ -221,7 +193,7 @@ foreach {clock target} $root_delays {
   foreach attempt {1 2 3 4 5 6 7 8} {
     remove_chain $name $count
     set count [expr {max(0, int(round(($target - $bare) / $step)))}]
-    delay_chain $name $root_net $root_loads $count $from $to
+    delay_chain $name $chain_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
     if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} {
@@ -235,7 +207,7 @@ foreach {clock target} $root_delays {
   if {[lindex $best 0] != $count} {
     remove_chain $name $count
     lassign $best count
-    delay_chain $name $root_net $root_loads $count $from $to
+    delay_chain $name $chain_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
   }

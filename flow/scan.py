@@ -433,12 +433,15 @@ def stitch(block, level):
             if segment:
                 # A lock-up latch on the source clock, transparent in its low phase, keeps the
                 # source's last bit stable past the edge at which the next domain captures it.
+                # It sits beside the source's last flop, among the sinks of the clock that it
+                # hangs on: placed beside the next domain's first flop, one latch of the top's
+                # closure run T9 ended 100 um from its clock leaf (95.5 ps of clock slew at TT).
                 latch = odb.dbInst_create(block, db.findMaster(LOCKUP_MASTER), f"scan_lockup_{index}_{segment}")
                 latch_net = odb.dbNet_create(block, f"scan_lockup_{index}_{segment}_q")
                 pin(latch, "D").connect(previous_net)
                 pin(latch, "CLK").connect(previous_clock)
                 pin(latch, "Q").connect(latch_net)
-                x, y = order[0].getLocation()
+                x, y = previous_flop.getLocation()
                 latch.setLocation(x, y)
                 latch.setPlacementStatus("PLACED")
                 elements.append((latch, domain))
@@ -451,6 +454,7 @@ def stitch(block, level):
                 previous_net = output_net(block, inst)
                 elements.append((inst, domain))
             previous_clock = pin(order[-1], "CLK").getNet()
+            previous_flop = order[-1]
         release_scan_out(block, scan_out, previous_net)
         wire += distance(point, pin_location(scan_out))
         flop_count = sum(1 for inst, _ in elements if inst.getMaster().getName() != LOCKUP_MASTER)

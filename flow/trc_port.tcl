@@ -36,6 +36,8 @@ set scan_chains 2
 set clock_wire_capacitance 0.140
 set place_density 0.63
 set place_padding 1
+# Output gate of every test mux, in place of the NAND2x1 of the RTL.
+set test_mux_output_cell NAND2x2_ASAP7_75t_R
 # Clock roots placed at their pins: instance prefix, pin, offset from the pin (um).
 set clock_root_sites {
   {u_clock_mux. clk_dbg 0 0}
@@ -62,7 +64,15 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20
 
 # ROUTING
-set route_adjustment 0.25
-set eco_hold_margin 5
+# Share of each layer's tracks that global routing leaves to the detailed router (layers, share).
+# With a quarter on every layer, the closure run P13 routed mostly on M2 and M3 (M4 at 15% and M5
+# at 6% of their tracks), and detailed routing took 100 minutes. The lower layers, which also carry
+# the pin access, keep more of their tracks free.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15}
+
 # ECO
+set eco_hold_margin 5
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
+# Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
+# at SS.
+set eco_hold_buffer_room 60

@@ -45,14 +45,24 @@ set supply_pin_layer M9
 set scan_chains 12
 
 # PLACEMENT
-# Clock wire capacitance (fF/um), fitted on the routed trees of run T7. The estimate then
-# averages within 5 ps of extraction on clk_dbg, and 13 to 17 ps late on the other trees.
-set clock_wire_capacitance 0.125
+# Clock wire capacitance (fF/um), fitted on the routed trees of run T9: on its final database the
+# estimate at 0.125 put the core's registers 14 ps ahead of extraction (611.4 against 625.5 ps at
+# SS), and each 0.001 moves them by 1.0 ps.
+set clock_wire_capacitance 0.139
 set place_density 0.62
 # The test mode pin runs from the west edge to every test mux and port, and stayed unbuffered
 # under its case analysis (2.5 ns slope at the east test mux).
 set free_inputs {test_mode}
 set place_padding 1
+# Output gate of every test mux, in place of the NAND2x1 of the RTL.
+set test_mux_output_cell NAND2x2_ASAP7_75t_R
+# Register banks placed in the channel between two blocks, as the specification (Floorplan) fences
+# them:
+# instance prefix, the bus pin that sets each bit's height, and the blocks west and east.
+set channel_registers {
+  {u_fabric.first_stage fab_in u_port0 u_port1}
+  {u_fabric.second_stage fab_out u_port2 u_port3}
+}
 # Clock roots placed at their pins: instance prefix, pin, offset from the pin (um). The core mux
 # and the clk_aon test mux sit in the channel between the middle ports, below their pins, since
 # the rows above the port row are taken by the link pin buffers.
@@ -90,17 +100,29 @@ set root_delays {
   clk_tp 600
   clk_ring 600
 }
+# The chains sit ahead of the test muxes. After the muxes every register of T9 shifted about
+# 1,040 ps behind scan_clk, and the early and late derates of 5% on that latency, which paths
+# between roots share only up to the scan clock's input buffer, left 1,463 shift hold misses of up
+# to 105 ps ahead of repair. Round the chains, the shift latency falls by their length.
+set root_delays_ahead 1
 set core_insertion 600
 # The clock mux's power-on reset flops sit on the clk_aon pin net, which had a 173 ps slope at TT
 # in run T7 against the 60 ps clock slew limit.
 set pin_register_clocks {clk_aon}
 set pin_register_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
+# The port feeds cross up to 300 um of the die.
+set feed_buffer BUFx8_ASAP7_75t_SL
 set delay_step 20
 set repeater_distance 80
 
 # ROUTING
-set route_adjustment 0.25
-set eco_hold_margin 5
+# Share of each layer's tracks that global routing leaves to the detailed router (layers, share).
+set route_adjustments {M2-M7 0.25}
+
 # ECO
+set eco_hold_margin 5
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
+# Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
+# at SS.
+set eco_hold_buffer_room 60

@@ -406,3 +406,77 @@ grew from 77 to 83 and the excepted endpoints from 2,834 to 2,878 with the
 found the scan lockup latches on a clock net without a buffer (95.5 ps of
 slope at TT on 2 pins), while the power-on reset flops of T7 are clear.
 
+
+Shift latency and the top's setup (T9 read again)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T9's worst setup path, port 3's ``cq_valid`` into the interleaver's start
+descriptor, carries two hold buffers of the shift repair (``hold8609`` and
+``hold8610``, HB4xp67, 120 and 114 ps at SS). Without them it has about 195 ps
+to spare. The shift repair had met its own setup margin: in the shift mode
+scan_clk has a 10 ns period, so 10 ps of margin there guards nothing in the
+full mode. Its log and the global route's after it::
+
+    5_1_shift_repair  worst slack min -105.46
+                      [INFO RSZ-0046] Found 1463 endpoints with hold violations.
+                      [INFO RSZ-0032] Inserted 2280 hold buffers.
+    5_2_grt           [INFO RSZ-0094] Found 1307 endpoints with setup violations.
+                      [INFO RSZ-0059] Removed 129 buffers.
+
+The shift misses themselves came from the clock latency. With the root chains
+after the test muxes, every register of T9 shifted about 1,040 ps behind
+scan_clk (signoff's mean at SS in shift: 1,032.6 ps). Two registers of
+different roots share only the scan clock's input buffer, so the 5% early and
+late derates on the rest of that latency cost about 100 ps of hold on every
+path between roots: ``fab_in[275]`` into the first fabric stage, for one,
+counts from a register clocked 956.5 ps (early) after the pin and is captured
+at 1,095.8 ps (late).
+
+Three changes follow, each in the flow and each run in T10:
+
+- The top's root chains stand ahead of the test muxes, on their functional
+  inputs (``root_delays_ahead``), so the shift mode goes round them. The scan
+  legs then align the roots to the latest one, and the port scan feeds to the
+  top's shift mean less the port's latency in shift.
+- The shift repair, at the clock tree and in the ECO, keeps a setup margin of
+  the largest difference between scan_clk and a functional clock: period less
+  period, less the difference of their setup uncertainties (8,740 ps in the
+  port, 8,828.3 ps at the top, both on ``clk_dbg`` and ``clk_fab``), plus the
+  setup margin.
+- That margin also bars the slower clocks' endpoints, such as the port's ring
+  inputs, whose shift and functional periods are equal. The endpoints left
+  short of the hold margin each get hold buffers ahead of their pin, in up to
+  three rounds, where their setup slack leaves room for one more buffer (60 ps)
+  above the difference of their own register's root clock; scan inputs count
+  against the shift mode only.
+
+Other causes found in T9's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Fabric pipeline. Both stages of the fabric bus pipeline stood in the middle
+  of the die (first stage at x 165 to 192 um, second at 191 to 212 um), each
+  about 190 um from the edge pins whose budgets leave the block 409 ps of the
+  1.1 GHz period. The specification puts the stages in the channels between
+  ``u_port0`` and ``u_port1`` and between ``u_port2`` and ``u_port3``. The flow
+  now places them there ahead of global placement, each bit level with its
+  pin, and holds them while the rest is placed.
+- Lock-up latch. ``scan_lockup_3_1`` stood at (130.0, 99.6) um, beside the
+  first flop of the next domain, while its clock leaf's seven other sinks
+  stood at x = 33 um: hence the 95.5 ps of clock slew at TT. The latch now
+  stands beside the last flop of the domain whose clock it takes.
+- Clock wire capacitance. On T9's final database the placement estimate at
+  0.125 fF/um put the top's core registers at 611.4 ps mean, extraction at
+  625.5 ps; 0.150, 0.175 and 0.200 fF/um gave 637.2, 662.8 and 687.5 ps. The
+  top now takes 0.139 fF/um.
+- Slew. The four repeater inputs over the limit (0.33 ns against 0.32) had met
+  it on global-route parasitics; the design repair after global route keeps a
+  slew margin of 10%.
+- Mux phase. The test muxes' output gate is NAND2x2 in place of NAND2x1 at
+  both levels, against the 24 ps that port 3's NAND2x1 lost (first attempt at
+  that stage).
+- Routing time. The port routes with more of M2 and M3 left free (global
+  route adjustments 0.45, 0.35, 0.15 and 0.15 on M2 to M5, in place of 0.25
+  on each), so that more of its long wires take M4 and M5.
+- Sign-off time. ``make signoff`` builds each level's views with four jobs;
+  one at a time they took 20 minutes at the port. The ECO's last session
+  leaves the routing as it is where no session changed a net.

@@ -21,8 +21,9 @@ signoff_verdict() {
 
 # PORT
 # Nothing can be judged without the layouts, so a failed build stops here. The port is judged
-# while the top is built on its views.
-step port_build make port-release
+# while the top is built on its views. The stages form one chain, so make's four jobs run only the
+# views of each mode and corner side by side, which one at a time took 20 minutes at the port.
+step port_build make -j 4 port-release
 if [ "$failed" -ne 0 ]; then
   echo "the port's build failed"
   exit 1
@@ -30,7 +31,7 @@ fi
 background_step port_signoff signoff_verdict signoff/trc_port.toml 6
 
 # TOP
-step top_build make handoff
+step top_build make -j 4 handoff
 collect_steps
 if [[ " ${failures[*]:-} " == *" top_build "* ]]; then
   echo "the top's build failed"
