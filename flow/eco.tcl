@@ -69,6 +69,9 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $changed] cells added or resized"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
+# The legality check leaves out the flow's own padding, as after global route: on T10's top one
+# repair buffer (place3702) failed the padding check after a legal placement.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -480,3 +480,143 @@ Other causes found in T9's layout
 - Sign-off time. ``make signoff`` builds each level's views with four jobs;
   one at a time they took 20 minutes at the port. The ECO's last session
   leaves the routing as it is where no session changed a net.
+
+P14: the port on the new flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port was built again on a worktree of commit ``1839d61`` with the changes
+above, which commit ``2361e0c`` landed (it then merged two copies of the clock
+tree walk into one procedure, with the same sinks on the port's trees). The
+flow's shared script had changed, so every stage ran again from the floorplan,
+and from the shift repair on the stages were run one by one with the
+Makefile's commands. The port's route and ECO shared the machine with T10's
+clock tree and route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P13
+     - P14
+   * - Shift repair, worst hold before / after
+     - -30.2 / +5.0 ps (15 buffers, 10 ps setup margin)
+     - -27.0 / +3.7 ps (31 buffers, 10 at endpoints)
+   * - Global route overflow; M4, M5 use
+     - 0; 15%, 6%
+     - 0; 22%, 11%
+   * - Global route, setup / hold (estimate)
+     - +10.1 / +5.0 ps
+     - +11.4 / +5.0 ps
+   * - Detailed route
+     - 100 min, alone
+     - 77 min, beside T10 (4 passes)
+   * - ECO shift session
+     - \-
+     - -5.2 -> +5.0 ps, 90 hold buffers and 8 at endpoints
+   * - ECO full session, setup before repair
+     - -74.2 ps (P13f)
+     - +24.4 ps, no change
+   * - ECO reroute
+     - 86 min
+     - 84 min, beside T10
+   * - Views (nine models, nine latencies)
+     - 17 min, one at a time
+     - 3.4 min, six at a time
+
+The full session's setup before repair shows the new shift margin at work: the
+shift session's 98 hold buffers left the full mode 24.4 ps of setup, where
+P13f's had cost it 98 ps. The shift and low sessions changed nets, so the
+last session routed the block again from its guides (202 nets without wires).
+
+The sign-off command on P14 (on the worktree, so the lock check had nothing
+to compare) passed 26 checks, among them DRC, LVS, IR drop (0.10%), power
+(7.55 mW), gate-level simulation, mutants and the record of P13. Every timing
+item passes in full, low and shift at every corner: setup +20.6 ps at SS in
+full, hold +4.3 ps at FF in every mode and +9.6 ps at SS in shift. The slack
+check failed only because the pending row of P13's shift hold no longer
+matched a miss, so the verdict was FAIL. The row is removed.
+
+T10: the top on the new flow, without the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built on the same worktree, on the views of P13
+(``PORT_RELEASED=1``), from the floorplan to the route, then filled and
+judged without the timing ECO, for lack of time in the session. Its clock
+tree::
+
+    clk_dbg root: target 600.0 ps, 9 delay buffers, mean arrival 449.6 ps before and 600.9 ps after
+    clk_tp root: target 600.0 ps, 24 delay buffers, mean arrival 188.0 ps before and 605.5 ps after
+    clk_ring scan leg: 21 delay buffers, 402.4 ps later
+    shift mode register mean: 595.0 ps
+    u_port3/scan_clk: target 176.7 ps, 4 delay buffers, arrival 273.1 ps
+
+With the chains ahead of the test muxes the top's registers shift 595 ps
+behind scan_clk (T9: 1,039.5 ps), and the ports' scan feeds aim at 176.7 ps
+(T9: 621.2 ps). The feeds of ports 2 and 3 arrive 42 and 96 ps late, since
+their repeaters alone (one every 80 um from the west edge) take that long; a
+first attempt of delay buffers as repeaters left them 110 and 200 ps late,
+and the feeds are now of BUFx8 SLVT. The shift target could follow the far
+ports' least arrival instead; that was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - T9
+     - T10
+   * - Clock tree repair (full): setup endpoints before; setup / hold after
+     - 3,406; -10.4 / -65.0 ps
+     - 288; +10.0 / +14.1 ps
+   * - Shift repair: worst hold before, endpoints, buffers
+     - -105.5 ps, 1,463, 2,280
+     - -90.4 ps, 659, 762 and 134 at endpoints
+   * - Global route, setup / hold (estimate)
+     - -14.5 / +6.3 ps
+     - -11.2 / +14.0 ps
+   * - Detailed route
+     - 90 min
+     - 100 min, beside P14
+   * - Setup at SS, full (sign-off)
+     - -35.7 ps (37 endpoints)
+     - -64.1 ps (38 endpoints)
+   * - Output setup at ``fab_out``; setup in low
+     - -19.4 ps; -1.7 ps
+     - met; met
+   * - Hold, full / low / shift (sign-off)
+     - -1.9 / -1.9 / -46.1 ps
+     - met / -13.8 ps (1 endpoint) / -14.2 ps at FF (3 endpoints)
+   * - Slew
+     - 4 pins, 0.33 ns
+     - 5 pins, 0.335 ns
+   * - Clock slew
+     - 2 pins, 95.5 ps at TT
+     - met
+   * - Skew across the hierarchy; insertion at SS
+     - 80.6 ps; 584.0 to 664.6 ps (fail)
+     - 55.3 ps; 582.7 to 638.0 ps (pass)
+   * - Power at TT
+     - 128.5 mW
+     - 98.2 mW
+   * - Shortest mux high phase at SS (port 3 of P13)
+     - 468.5 ps
+     - 487.3 ps
+
+The core clocks now pass the project's clock report in full and low, at SS
+and FF (own clock report, top mean 602.0 ps, ports 594.3 to 613.0 ps). The
+fabric stages meet their pins' budgets in full and low. The setup miss moved
+to port 0's ``cr_valid`` and grew: its path into the interleaver's start
+descriptor carries ``hold10489``, an HB4xp67 of 117 ps that the global
+route's hold repair (15 ps margin, full mode) put on the AO222 output that it
+shares with a faster path. Extracted, the hold through that buffer has 80 ps
+to spare at FF, so most of it is the margin's and the estimate's. That is the
+timing ECO's work, which repairs on extracted parasitics; the hold misses in
+low and shift are first stages of synchronizers on paths within one mode's
+clock, a few ps each. The clock report script stopped on the new structure
+(the chain leaves the clock mux and comes back into it) and counts loads on
+the chain as inside the mux since then.
+
+The sign-off verdict on T10 was FAIL: 24 checks passed (DRC, LVS, IR, power,
+gate-level simulation, mutants), slack failed on the setup and hold misses
+above and on two pending rows that no longer match a miss (output setup,
+setup in low), clocks failed only on its stale pending row, and electrical,
+levels and record were open.

@@ -227,7 +227,7 @@ router's count; a dash means the run did not reach that stage.
      - met in every mode (sign-off)
      - \-
      - 0
-     - 121 hold buffers added
+     - \-
      - Closure runs
    * - T9
      - ``7486d8a``, global route on ``775672c``, on the views of P13
@@ -249,5 +249,27 @@ router's count; a dash means the run did not reach that stage.
      - -0.5 (FF), -0.3 (TT) in ``shift`` on 4 endpoints; +7.1 at SS; +4.0 (FF) in ``full``
      - \-
      - 0
-     - 106 shift and 2 low hold buffers, 32 setup changes
+     - \-
+     - Closure runs
+   * - P14
+     - ``1839d61`` with the flow of ``2361e0c``
+     - ``trc_port``
+     - GDS, ECO, sign-off
+     - +20.6 (sign-off)
+     - 0
+     - +4.3 (FF) in every mode; +17.0 (SS) in ``full``, +9.6 (SS) in ``shift``
+     - 0
+     - 0
+     - 3,752.7
+     - Closure runs
+   * - T10
+     - ``1839d61`` with the flow of ``2361e0c``, on the views of P13
+     - ``trc_top``
+     - GDS, sign-off (no ECO)
+     - -64.1 (sign-off); -67.2 flat
+     - -1,294
+     - -14.2 (FF) in ``shift``, -13.8 (SS) in ``low``; +9.8 (FF) in ``full``
+     - 0
+     - 0
+     - 3,757.5
      - Closure runs

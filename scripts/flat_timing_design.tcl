@@ -160,6 +160,8 @@ foreach port $ports {
 
 # The output of a clock mux is the one pin of its cells that carries the clock and drives a
 # load outside the mux. The flow's root buffer takes the mux's name but stands after its output.
+# At the top the flow's root delay chain leaves the mux ahead of its test mux and comes back into
+# it, so a load on the chain counts as inside the mux.
 proc mux_output {mux clock} {
   set cells {}
   foreach cell [get_cells -quiet [list $mux.* $mux/*]] {
@@ -175,6 +177,7 @@ proc mux_output {mux clock} {
     if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
     foreach load [get_fanout -from $pin -flat -pin_levels 1] {
       set name [get_full_name $load]
+      if {[string match *_root_delay_*/* $name]} continue
       if {[string match *u_root_buffer/* $name] || \
           (![string match $mux.* $name] && ![string match $mux/* $name])} {
         lappend outputs $pin
