@@ -534,7 +534,9 @@ to compare) passed 26 checks, among them DRC, LVS, IR drop (0.10%), power
 item passes in full, low and shift at every corner: setup +20.6 ps at SS in
 full, hold +4.3 ps at FF in every mode and +9.6 ps at SS in shift. The slack
 check failed only because the pending row of P13's shift hold no longer
-matched a miss, so the verdict was FAIL. The row is removed.
+matched a miss, so the verdict was FAIL. The row is removed, and the slack
+check run again alone on P14 with the renewed rows (``signoff run
+signoff/trc_port.toml --only slack``) passed 54 of 54 items.
 
 T10: the top on the new flow, without the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,3 +622,15 @@ gate-level simulation, mutants), slack failed on the setup and hold misses
 above and on two pending rows that no longer match a miss (output setup,
 setup in low), clocks failed only on its stale pending row, and electrical,
 levels and record were open.
+
+ECO routing, once more
+~~~~~~~~~~~~~~~~~~~~~~
+
+The incremental route was tried once more on P14's last ECO session, with
+every finished wire kept and only the 202 nets without wires to route: the
+first pass stood at 293,907 violations at 30% and was stopped, as on P13. The
+ECO keeps routing the block again from its guides.
+
+Continuous integration (``.ci/run`` from a clean clone with an empty
+``HOME``) passed 8 of 8 steps on commit ``8bc6ac3``.
+
