@@ -623,6 +623,27 @@ above and on two pending rows that no longer match a miss (output setup,
 setup in low), clocks failed only on its stale pending row, and electrical,
 levels and record were open.
 
+T10e: the timing ECO on T10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage ran on T10's routed top after the session's records had landed
+(shift and low sessions 21:13 to 21:17, the full session and its reroute to
+22:42, 0 violations after the sixth pass). Its sessions on extracted
+parasitics::
+
+    shift  worst slack min -14.19 -> 5.00, 50 hold buffers
+    low    worst slack min -13.84 -> 9.84, 1 hold buffer
+    full   worst slack max -64.06 -> 1.12, 13 cells added or resized
+
+The sign-off command's timing checks alone (``--only slack,electrical,clocks``)
+on the rerouted, filled top: setup in full -0.5 ps at SS on one endpoint (port
+0's ``cq_valid[1]`` into the interleaver's start descriptor), hold met in full
+and low, hold in shift -8.2 / -10.2 ps at SS / FF on 3 and 2 endpoints
+(``link3_valid`` into port 3's ``link_valid``, the port whose scan feed
+arrives 96 ps late), clocks passed, and the five slew pins of T10 are
+unchanged, since the ECO repairs timing only. The whole sign-off run of T10e
+had not finished when this was written.
+
 ECO routing, once more
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -37,9 +37,10 @@ landed (see `runs/closure.rst`).
   without the timing ECO. Its clocks now pass (skew across the hierarchy
   55.3 ps, insertion 582.7 to 638.0 ps), and output setup at `fab_out` and
   setup in low are met. It misses setup in full by 64.1 ps and hold by a few
-  ps in low and shift. The ECO's repair on T10's routed database brought the
-  estimate to +1.1 ps of setup and met hold in every mode; its reroute and
-  judgement had not finished when these records were written.
+  ps in low and shift. With the timing ECO (T10e, timing checks alone), setup
+  misses by 0.5 ps on one endpoint, hold is met in full and low, and hold in
+  shift misses by 10.2 ps at FF on the link inputs of port 3, whose scan feed
+  arrives late.
 
 Targets and results
 -------------------
