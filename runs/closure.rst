@@ -642,7 +642,9 @@ and low, hold in shift -8.2 / -10.2 ps at SS / FF on 3 and 2 endpoints
 (``link3_valid`` into port 3's ``link_valid``, the port whose scan feed
 arrives 96 ps late), clocks passed, and the five slew pins of T10 are
 unchanged, since the ECO repairs timing only. The whole sign-off run of T10e
-had not finished when this was written.
+then gave SIGNOFF OPEN: 25 checks passed (DRC, LVS, IR drop, power,
+gate-level simulation, mutants among them), and slack, electrical, levels and
+record were open under their pending rows, with no check failed.
 
 ECO routing, once more
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -273,3 +273,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,757.5
      - Closure runs
+   * - T10e
+     - ECO of ``2361e0c`` on T10
+     - ``trc_top``
+     - GDS, sign-off (OPEN, no failed check)
+     - -0.5 (sign-off, 1 endpoint)
+     - -1
+     - -10.2 (FF), -8.2 (SS) in ``shift``; met in ``full`` and ``low``
+     - 0
+     - 0
+     - \-
+     - Closure runs
