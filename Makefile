@@ -10,20 +10,29 @@ SOURCES ?=
 export SOURCES
 
 MODES := full low shift
+# Modes of the timing ECO's sessions, in order. The last one routes.
+ECO_SESSIONS := shift low full shift low
 VIEW_CORNERS := SS TT FF
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/platform.tcl flow/common.tcl flow/strict_sdc.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/settings.py flow/tapcell.tcl
 
-# OpenROAD runs on 8 threads and yosys on one, so that runs repeat exactly. Yosys splits some
-# passes over a thread pool of its own, and under load the order in which their results merge
-# reordered the bits of a tied bus ahead of insbuf, so its pool is held to one thread.
+# OpenROAD runs on a fixed count of threads and yosys on one, so that runs repeat exactly. Yosys
+# splits some passes over a thread pool of its own, and under load the order in which their results
+# merge reordered the bits of a tied bus ahead of insbuf, so its pool is held to one thread. The
+# stages of a level form one chain, so each takes 12 of the 15 cores, and the views, written four
+# at a time, take 3 each.
 export YOSYS_MAX_THREADS := 1
-OR := $(OPENROAD) -exit -no_init -no_splash -threads 8
+THREADS := 12
+VIEW_THREADS := 3
+OR := THREADS=$(THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+OR_VIEW := THREADS=$(VIEW_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(VIEW_THREADS)
 ORPY := $(OPENROAD) -python -exit -no_splash
 
 # Runs a step with its output in a log, and shows the end of the log when the step fails.
 run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }; }
+# The same, for a step that may stop and be followed by another: it fails without ending the shell.
+try_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -5 $(1); echo "stopped: see $(1)"; false; }; }
 
 .PHONY: all FORCE port-synth port-floorplan port-pdn port-global port-place port-views \
 	top-synth top-floorplan top-pdn top-global top-place \
@@ -169,18 +178,30 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 		-rd def_file=build/$(1)/6_final.def -rd lefs=$$(call lef_list,$(1)) \
 		-rd gds_files=$$(call gds_list,$(1)) -rd out=$$@)
 
-# The timing ECO on the routed database, one mode a session, routed after the last.
+# The timing ECO on the routed database, one mode a session, routed after the last. Each session
+# reads the parasitics that a session of its own extracts from the database before it. The shift
+# and low sessions come again after the full session, whose setup repair sees only the full mode.
+# Should the route among the finished wires stop, the last session runs again and routes the whole
+# block from its guides.
 build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $(4) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING \
+		settings:flow/$(1).tcl:ECO "value:ECO_SESSIONS=$(ECO_SESSIONS)"
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 	@echo "timing ECO $(1)"
-	@$$(call run,build/$(1)/logs/5_4_eco.shift.log,LEVEL=$(1) MODE=shift ECO_INPUT=5_3_route.odb \
-		ECO_OUTPUT=5_4_eco_shift.odb $(OR) flow/eco.tcl)
-	@$$(call run,build/$(1)/logs/5_4_eco.low.log,LEVEL=$(1) MODE=low ECO_INPUT=5_4_eco_shift.odb \
-		ECO_OUTPUT=5_4_eco_low.odb $(OR) flow/eco.tcl)
-	@$$(call run,build/$(1)/logs/5_4_eco.full.log,LEVEL=$(1) MODE=full ECO_INPUT=5_4_eco_low.odb \
-		ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 $(OR) flow/eco.tcl)
+	@input=5_3_route.odb; count=$(words $(ECO_SESSIONS)); index=0; \
+	for mode in $(ECO_SESSIONS); do \
+		index=$$$$((index + 1)); output=5_4_eco_$$$${index}_$$$$mode.odb; route=; \
+		if [ $$$$index -eq $$$$count ]; then output=5_4_eco.odb; route=ECO_ROUTE=1; fi; \
+		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.extract.log,LEVEL=$(1) MODE=$$$$mode \
+			ECO_INPUT=$$$$input ECO_EXTRACT=1 $(OR) flow/eco.tcl) && \
+		{ $$(call try_run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.log,LEVEL=$(1) MODE=$$$$mode \
+			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route $(OR) flow/eco.tcl) || \
+		{ [ -n "$$$$route" ] && echo "timing ECO $(1): the route among the finished wires stopped, routing the whole block" && \
+		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.all.log,LEVEL=$(1) MODE=$$$$mode \
+			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route ECO_ROUTE_ALL=1 $(OR) flow/eco.tcl); }; } || exit 1; \
+		input=$$$$output; \
+	done
 
 $(2)-synth: build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb
@@ -235,21 +256,21 @@ build/$(1)/views.stamp: build/$(1)/6_final.odb $(foreach mode,$(MODES),sdc/$(1).
 
 build/$(1)/$(1).lef: build/$(1)/views.stamp
 	@echo "abstract $(1)"
-	@$$(call run,build/$(1)/logs/view.lef.log,LEVEL=$(1) VIEW=lef $(OR) flow/views.tcl)
+	@$$(call run,build/$(1)/logs/view.lef.log,LEVEL=$(1) VIEW=lef $(OR_VIEW) flow/views.tcl)
 
 build/$(1)/$(1).%.lib: build/$(1)/views.stamp
 	@echo "timing model $(1) $$*"
 	@$$(call run,build/$(1)/logs/view.$$*.log,LEVEL=$(1) VIEW=lib \
-		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
+		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR_VIEW) flow/views.tcl)
 
 build/$(1)/$(1).latency.%: build/$(1)/views.stamp
 	@echo "clock latency $(1) $$*"
 	@$$(call run,build/$(1)/logs/view.latency.$$*.log,LEVEL=$(1) VIEW=latency \
-		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR) flow/views.tcl)
+		MODE=$$(firstword $$(subst ., ,$$*)) CORNER=$$(lastword $$(subst ., ,$$*)) $(OR_VIEW) flow/views.tcl)
 
 build/$(1)/$(1).%.spef: build/$(1)/views.stamp
 	@echo "parasitics $(1) $$*"
-	@$$(call run,build/$(1)/logs/view.spef.$$*.log,LEVEL=$(1) VIEW=spef CORNER=$$* $(OR) flow/views.tcl)
+	@$$(call run,build/$(1)/logs/view.spef.$$*.log,LEVEL=$(1) VIEW=spef CORNER=$$* $(OR_VIEW) flow/views.tcl)
 endef
 
 $(foreach level,$(PORT_LEVELS) trc_top,$(eval $(call view_rules,$(level))))

@@ -3,7 +3,10 @@ set level $::env(LEVEL)
 set build_dir build/$level
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set_thread_count 8
+# The Makefile pins the thread count of every stage.
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 
 source flow/platform.tcl
 source flow/$level.tcl

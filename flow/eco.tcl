@@ -1,10 +1,25 @@
 source flow/common.tcl
 
-# One mode a session, since the top reads the port's model of each mode. The modes follow one
-# another on one database (shift, low, full), and only the last session routes.
+# One mode a session, since the top reads the port's model of each mode. The sessions follow one
+# another on one database in the order that the Makefile gives (ECO_SESSIONS), and only the last
+# one routes.
 set mode $::env(MODE)
 read_db $build_dir/$::env(ECO_INPUT)
 read_timing {SS FF} $mode
+
+# EXTRACTION
+# Extraction runs in a session of its own, which writes the parasitics and leaves the database as it
+# was. Written back with the extracted parasitics in it, the database came to the detailed router
+# with 294,651 violations at 30% of its first pass on P14's port, against 164 when extraction had
+# not run in the session (see the closure record, ECO routing). The router then cannot route the
+# changed nets among the finished wires.
+set spef $report_dir/5_4_eco_$mode.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
 set ::clock_tree_built 1
 read_flow_sdc $mode
 set_wire_parasitics
@@ -15,13 +30,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # EXTRACTED TIMING
-# Extraction fills the database only, so its parasitics are written and read back at each corner.
 # The placement estimate goes first: the nets that the repair changes, and those that an earlier
 # mode's repair left without wires, are then estimated from placement, while every other net keeps
 # its extracted parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $report_dir/5_4_eco_$mode.spef
-write_spef $spef
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
@@ -41,12 +52,18 @@ global_route -start_incremental
 # The shift mode keeps the functional budgets against a scan clock of ten times the core period,
 # so its hold buffers are held to the setup slack that the full mode would leave (see
 # shift_setup_margin): in run P13e a shift hold buffer of 110 ps on refill_valid left the full mode
-# 88 ps short of setup. The full mode comes last, so its setup repair sees every hold buffer.
-set hold_setup_margin 0
+# 88 ps short of setup. The full session follows the first shift and low sessions, so that its
+# setup repair sees their hold buffers, and the sessions after it mend the hold that its repair
+# may take from the other modes. Slew and capacitance are judged alike in every mode, so the design
+# repair runs in the full session, ahead of the setup repair.
+set hold_setup_margin $eco_setup_margin
 if {$mode eq "shift"} {
   set hold_setup_margin [shift_setup_margin]
 } else {
-  repair_timing -setup -skip_last_gasp -repair_tns 100
+  if {$mode eq "full"} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 
@@ -95,11 +112,8 @@ foreach inst $changed {
 }
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
-# The detailed router does not take the finished wires as its own. On the port it read them as
-# obstacles to the nets it routed again, and iteration 0 ended with over 500,000 violations. Every
-# signal wire is therefore removed, and the whole block is routed again from its guides.
-# Where no session of the ECO changed a net, every signal net still has its wires, and the
-# routing stands as it is.
+# The detailed router keeps the finished wires and routes the nets that have none. Its first pass
+# still visits the whole block, and the later passes only the places with violations.
 if {[info exists ::env(ECO_ROUTE)]} {
   set unrouted 0
   foreach net [$block getNets] {
@@ -108,7 +122,9 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
   }
   puts "ECO: $unrouted signal nets without wires"
-  if {$unrouted} {
+  if {$unrouted && [info exists ::env(ECO_ROUTE_ALL)]} {
+    # The fallback when the routing among the finished wires stopped: every signal wire is removed
+    # and the block is routed again from its guides, as the first route did.
     set removed 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -117,6 +133,8 @@ if {[info exists ::env(ECO_ROUTE)]} {
       }
     }
     puts "ECO: wires of $removed nets removed ahead of detailed routing"
+  }
+  if {$unrouted} {
     detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   } else {
     puts "ECO: no net changed, the routing stands"

@@ -21,12 +21,14 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 # Extraction put four long-wire repeater inputs of the top's closure run T9 at 0.33 ns against the
-# 0.32 ns limit, which this repair had met on global-route parasitics, so it keeps 10% in hand.
-repair_design -slew_margin 10
+# 0.32 ns limit, which this repair had met on global-route parasitics. With 10% in hand, T10 still
+# had five pins at up to 0.335 ns, 15% over the estimate (a BUFx2 driving 92 um among them), so
+# the repair keeps 20% in hand.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 # Gate cloning in the setup repair loads the clone's input net without a slew check (run T7: 24 pins
 # at 0.36 ns against 0.32), so the design repair runs again before the hold repair.
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -72,6 +72,12 @@ set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15}
 
 # ECO
 set eco_hold_margin 5
+# Setup margin of the ECO's repair (ps). On T10's top the ECO met setup at +1.1 ps on its estimate
+# and the sign-off read -0.5 ps on the rerouted database.
+set eco_setup_margin 5
+# Slew margin of the ECO's design repair on extracted wires (%). Five signal pins of T10 stood at
+# up to 0.335 ns against 0.32 after the global route's repair had met the limit on its estimate.
+set eco_slew_margin 5
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.

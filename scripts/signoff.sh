@@ -28,7 +28,8 @@ if [ "$failed" -ne 0 ]; then
   echo "the port's build failed"
   exit 1
 fi
-background_step port_signoff signoff_verdict signoff/trc_port.toml 6
+# Three jobs, beside the top's stages on 12 threads.
+background_step port_signoff signoff_verdict signoff/trc_port.toml 3
 
 # TOP
 step top_build make -j 4 handoff
