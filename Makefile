@@ -195,10 +195,10 @@ build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 		if [ $$$$index -eq $$$$count ]; then output=5_4_eco.odb; route=ECO_ROUTE=1; fi; \
 		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.extract.log,LEVEL=$(1) MODE=$$$$mode \
 			ECO_INPUT=$$$$input ECO_EXTRACT=1 $(OR) flow/eco.tcl) && \
-		{ $$(call try_run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.log,LEVEL=$(1) MODE=$$$$mode \
+		{ $$(call try_run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.log,env LEVEL=$(1) MODE=$$$$mode \
 			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route $(OR) flow/eco.tcl) || \
 		{ [ -n "$$$$route" ] && echo "timing ECO $(1): the route among the finished wires stopped, routing the whole block" && \
-		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.all.log,LEVEL=$(1) MODE=$$$$mode \
+		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.all.log,env LEVEL=$(1) MODE=$$$$mode \
 			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route ECO_ROUTE_ALL=1 $(OR) flow/eco.tcl); }; } || exit 1; \
 		input=$$$$output; \
 	done

@@ -657,3 +657,49 @@ ECO keeps routing the block again from its guides.
 Continuous integration (``.ci/run`` from a clean clone with an empty
 ``HOME``) passed 8 of 8 steps on commit ``8bc6ac3``.
 
+
+ECO routing: the cause (P14i)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The incremental route was taken apart on P14's routed port, with the detailed
+router run for one pass (``-droute_end_iter 1``) on databases that each went
+through one step of the ECO session, and its count read at 30% of the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database given to the router
+     - Violations at 30%
+   * - The route's database with the wires of 98 nets removed, nothing else
+     - 186
+   * - The same after an empty incremental global route
+     - 164
+   * - The same after a detailed placement with every cell locked
+     - 164
+   * - The route's database after ``extract_parasitics`` and ``write_db``
+     - 294,651
+   * - The ECO's low-mode output, as the ECO's route session found it
+     - 293,907
+
+The extraction is the cause: a database written back with the extractor's
+parasitics in it reaches the router with its finished wires unusable, and the
+earlier sessions (P13, P14) had extracted in the session that wrote the
+database. The ECO now extracts in a session of its own, which writes the
+parasitics and leaves the database as it was, and its route session keeps
+every finished wire (commit ``ef598c9``).
+
+P14i is that ECO on P14's routed port, run by hand with the stage's commands
+on eight threads, beside the clean run's port on twelve. Its five sessions
+(shift, low, full, shift, low) on extracted parasitics::
+
+    shift  worst slack min -5.20 -> 5.02, 90 hold buffers and 8 at endpoints
+    low    worst slack min  4.86 -> 5.02, 3 hold buffers
+    full   setup +24.39, hold +5.02, no change
+    shift  no change
+    low    no change, 202 nets without wires routed
+
+The route among the finished wires ended with no violation after seven
+passes (571, 387, 383, 18, 14, 14, 0 violations) in 57 minutes, against 84 for
+P14's reroute of the whole block. Its first pass still visits the whole block,
+as a full route's first pass does (11.7 against 14.5 minutes), so the gain is
+in the passes after it.
