@@ -703,3 +703,10 @@ passes (571, 387, 383, 18, 14, 14, 0 violations) in 57 minutes, against 84 for
 P14's reroute of the whole block. Its first pass still visits the whole block,
 as a full route's first pass does (11.7 against 14.5 minutes), so the gain is
 in the passes after it.
+
+Fill, extraction and the stream then ran with the stage scripts, and the
+sign-off command on P14i (on the worktree, so the lock check had nothing to
+compare; two jobs, beside the clean run) gave SIGNOFF PASS on ``trc_port``:
+27 checks passed, DRC and LVS among them, with setup +22.6 ps at SS in full,
+hold +4.4 ps at FF in every mode and +12.5 ps at SS in shift, IR drop 0.10%,
+power 7.55 mW and cell area 3,752.7 um2.

@@ -284,3 +284,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - \-
      - Closure runs
+   * - P14i
+     - ECO of ``ef598c9`` on P14's route
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +22.6 (sign-off)
+     - 0
+     - +4.4 (FF) in every mode; +12.5 (SS) in ``shift``
+     - 0
+     - 0
+     - 3,752.7
+     - Closure runs
