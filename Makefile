@@ -31,8 +31,6 @@ ORPY := $(OPENROAD) -python -exit -no_splash
 
 # Runs a step with its output in a log, and shows the end of the log when the step fails.
 run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }; }
-# The same, for a step that may stop and be followed by another: it fails without ending the shell.
-try_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -5 $(1); echo "stopped: see $(1)"; false; }; }
 
 .PHONY: all FORCE port-synth port-floorplan port-pdn port-global port-place port-views \
 	top-synth top-floorplan top-pdn top-global top-place \
@@ -178,30 +176,17 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 		-rd def_file=build/$(1)/6_final.def -rd lefs=$$(call lef_list,$(1)) \
 		-rd gds_files=$$(call gds_list,$(1)) -rd out=$$@)
 
-# The timing ECO on the routed database, one mode a session, routed after the last. Each session
-# reads the parasitics that a session of its own extracts from the database before it. The shift
-# and low sessions come again after the full session, whose setup repair sees only the full mode.
-# Should the route among the finished wires stop, the last session runs again and routes the whole
-# block from its guides.
+# The timing ECO on the routed database (flow/eco.sh), one mode a session, routed after the last.
+# Each session reads the parasitics that a session of its own extracts from the database before it.
+# The shift and low sessions come again after the full session, whose setup repair sees only the
+# full mode.
 build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $(4) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING \
-		settings:flow/$(1).tcl:ECO "value:ECO_SESSIONS=$(ECO_SESSIONS)"
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl flow/eco.sh $(COMMON) \
+		settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO "value:ECO_SESSIONS=$(ECO_SESSIONS)"
 
 build/$(1)/5_4_eco.odb: build/$(1)/eco.stamp
 	@echo "timing ECO $(1)"
-	@input=5_3_route.odb; count=$(words $(ECO_SESSIONS)); index=0; \
-	for mode in $(ECO_SESSIONS); do \
-		index=$$$$((index + 1)); output=5_4_eco_$$$${index}_$$$$mode.odb; route=; \
-		if [ $$$$index -eq $$$$count ]; then output=5_4_eco.odb; route=ECO_ROUTE=1; fi; \
-		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.extract.log,LEVEL=$(1) MODE=$$$$mode \
-			ECO_INPUT=$$$$input ECO_EXTRACT=1 $(OR) flow/eco.tcl) && \
-		{ $$(call try_run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.log,env LEVEL=$(1) MODE=$$$$mode \
-			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route $(OR) flow/eco.tcl) || \
-		{ [ -n "$$$$route" ] && echo "timing ECO $(1): the route among the finished wires stopped, routing the whole block" && \
-		$$(call run,build/$(1)/logs/5_4_eco.$$$$index.$$$$mode.all.log,env LEVEL=$(1) MODE=$$$$mode \
-			ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $$$$route ECO_ROUTE_ALL=1 $(OR) flow/eco.tcl); }; } || exit 1; \
-		input=$$$$output; \
-	done
+	@bash flow/eco.sh $(1) "$(ECO_SESSIONS)" $(OR)
 
 $(2)-synth: build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb

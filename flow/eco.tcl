@@ -134,6 +134,28 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
     puts "ECO: wires of $removed nets removed ahead of detailed routing"
   }
+  # Pins that an earlier attempt of this session left without an access point (DRT-1231): their
+  # nets lose their wires too and are routed again. In the clean run of commit f0dc6ed the top's
+  # route among the finished wires stopped so on a scan enable pin whose net the ECO had not
+  # touched.
+  if {[info exists ::env(ECO_NO_ACCESS_PINS)]} {
+    foreach name [split [string trim $::env(ECO_NO_ACCESS_PINS)] " "] {
+      if {$name eq ""} continue
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $name]]
+      }
+      if {$iterm eq "NULL"} {
+        error "ECO: no pin $name in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+        puts "ECO: net [$net getName] of $name to route again"
+      }
+    }
+  }
   if {$unrouted} {
     detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   } else {
