@@ -710,3 +710,62 @@ compare; two jobs, beside the clean run) gave SIGNOFF PASS on ``trc_port``:
 27 checks passed, DRC and LVS among them, with setup +22.6 ps at SS in full,
 hold +4.4 ps at FF in every mode and +12.5 ps at SS in shift, IR drop 0.10%,
 power 7.55 mW and cell area 3,752.7 um2.
+
+Clean run C1 (P15 and T11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF_RECORD=1 make signoff`` ran from a fresh clone of commit ``ef598c9``
+beside the project's folder (so that the lock check compares), with
+``build/`` linked to an empty folder, from 00:55. Its port stages ran on
+twelve threads: floorplan to clock tree in 8 minutes, global route 2 minutes,
+detailed route 59.5 minutes. The first ECO session then stopped at once::
+
+    /bin/sh: 1: THREADS=12: not found
+
+The ECO recipe put the session's variables ahead of a shell variable that
+held the route setting, so with that variable empty the shell took the thread
+count's assignment for the command. Commit ``f0dc6ed`` passes the variables
+through ``env`` (tried first on a stub of ``openroad`` for every session and
+for the fallback), and the run was started again in the same clone at
+02:12. Every stage up to the port's route found its inputs unchanged and
+stood; the run is therefore clean up to the port's route and resumed from
+there, not one unbroken run.
+
+The port (P15) follows P14 exactly up to its clock tree (the same global
+placement database, and the same slack after the tree and the shift repair),
+then differs from global route on with the design repair's 20% slew margin.
+Its ECO sessions on extracted parasitics::
+
+    shift  worst slack min -6.67 -> 5.01, 43 hold buffers and 8 at endpoints
+    low    no change
+    full   setup +20.89, no change
+    shift, low  no change; 187 nets without wires routed
+
+The route among the finished wires took 26 minutes on twelve threads (397,
+389, 17, 0 violations after its first pass). The sign-off command, on three
+jobs beside the top's stages, gave SIGNOFF PASS on ``trc_port`` with the lock
+check passing: 27 checks passed in 66 minutes, setup +19.0 ps at SS in full,
+hold +4.1 ps at FF in every mode and +9.9 ps at SS in shift, DRC and LVS
+clean, IR drop 0.10%, power 7.55 mW, cell area 3,752.0 um2 (62.5% of the
+core), coverage 99.7% of lines and 98.9% of branches.
+
+The top (T11) was built on P15's views. Global route read setup -5.8 ps and
+hold +4.4 ps on its estimate after 475 hold buffers, and the detailed route
+took 51 minutes (0 violations). Its ECO sessions on extracted parasitics::
+
+    shift  worst slack min -18.62 -> 5.10, 57 hold buffers
+    low    worst slack min   0.63 -> 5.05, 1 hold buffer and 4 resized cells
+    full   worst slack max -44.27 -> 5.79 (15 endpoints), 3 cells changed
+    shift, low  no change; 131 nets without wires
+
+The route among the finished wires stopped at 40% of its first pass::
+
+    [ERROR DRT-1231] Pin u_regs.u_core_bridge.status_captured\[8\]$_SDFFE_PP0P_/SE does not have access point
+
+on a scan enable pin whose net the ECO had not touched, as the kit's closing
+notes describe. The fallback ran the last session again and routed the whole
+block from its guides (0 violations, 73 minutes). Commit ``d105bf9`` now
+routes again the nets of the pins that such a stop names, up to three times,
+before it falls back to the whole block; that has run only on a stub so far.
+The top's build ended at 05:46 (2 h 55 min from its synthesis, views and
+hand-off included).
