@@ -764,7 +764,7 @@ The route among the finished wires stopped at 40% of its first pass::
 
 on a scan enable pin whose net the ECO had not touched, as the kit's closing
 notes describe. The fallback ran the last session again and routed the whole
-block from its guides (0 violations, 73 minutes). Commit ``d105bf9`` now
+block from its guides (0 violations, 61.5 minutes). Commit ``d105bf9`` now
 routes again the nets of the pins that such a stop names, up to three times,
 before it falls back to the whole block; that has run only on a stub so far.
 The top's build ended at 05:46 (2 h 55 min from its synthesis, views and
