@@ -61,3 +61,12 @@ endmodule
 module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
   always @(D or CLK) if (!CLK) Q = D;
 endmodule
+
+// The design repair may size the lock-up latch up (DLLx2 in the top of the clean run C1).
+module DLLx2_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(D or CLK) if (!CLK) Q = D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(D or CLK) if (!CLK) Q = D;
+endmodule
