@@ -114,7 +114,8 @@ Links 2 and 3 follow the mirrored ports under them, so their order, bit order
 included, runs east to west. The four scan pins of each port stand among
 bits 46 to 49 of its link's payload pins. The pin order file ``trc_top.pins``
 gives every signal pin's side, layer, position and rank along its side. The
-copy kept with these notes was written from the routed top of run T7.
+copy kept with these notes was written from the routed top of the clean run
+C1 (the pins are those of run T7, unchanged).
 
 M8 and M9 over the block are filled by the power grid, so chip routes do not
 cross the block. M1 to M7 over the block belong to the block.
@@ -155,10 +156,11 @@ Clocks
 - A rate switch completes only after the message in progress has entered the
   selected sink's FIFO, so a sink stalled for good also holds the switch.
 
-In run T7 on the ports of run P9, the core flops see the following arrival
-from the ``clk_dbg`` pin at SS in FULL (extracted, the project's clock report).
-In LOW, from the ``clk_aon`` pin, every figure is within 10 ps of these. The
-top's core is early against the ports, which is an open item of the block.
+In the clean run C1 (top T11 on the ports of P15), the core flops see the
+following arrival from the ``clk_dbg`` pin at SS in FULL (extracted, the
+project's clock report). In LOW, from the ``clk_aon`` pin, the top's core and
+ports 1 to 3 are within 8 ps of these, and port 0 is 16 ps later (608.8 to
+645.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +172,14 @@ top's core is early against the ports, which is an open item of the block.
      - Max (ps)
    * - ``trc_top`` core
      - 2,957
-     - 487.0
-     - 539.8
-     - 571.4
+     - 583.3
+     - 605.6
+     - 629.9
    * - each ``trc_port`` core
-     - 4,906
-     - 584.3 to 606.0
-     - 592.5 to 614.2
-     - 614.6 to 636.3
+     - 4,907
+     - 592.3 to 596.9
+     - 604.7 to 609.3
+     - 628.7 to 633.2
 
 A rate switch runs as follows. Software starts it by a ring write of ``RATE``
 that changes its value.
@@ -212,7 +214,7 @@ pin, the clock pin of the register nearest that mean at SS and FF, and the
 comment beside it gives the mean. The core trees are built to the
 specification's insertion delay of 600 ps from the ``clk_dbg`` and ``clk_aon``
 pins, so the chip must balance the quadrant networks' link registers to the
-same 600 ps (see Clocks for the arrivals of run T7). An input budget is then
+same 600 ps (see Clocks for the arrivals of the clean run C1). An input budget is then
 the time from the neighbour's clock edge to the data at the pin, and an output
 budget the time from the pin to the neighbour's register, its setup included.
 Minimum delays are 0, so an input may change from the clock edge at the mean
@@ -310,14 +312,12 @@ clock mux, and the ports select theirs inside their timing model of the mode.
 Every functional clock stays defined in every mode, so that the clock mux
 synchronizers are always clocked.
 
-On run T7 each of the three files was read in OpenSTA on ``trc_top.v`` with
-the kit's cell libraries, the SRAM views and the port's model of its mode, at
-SS and FF. Every object query matched and every ``set_max_delay`` covered a
-path. ``check_setup`` reported nothing in ``full`` and ``low``. In ``shift`` it
-reports ``scan_out[4]``, ``scan_out[6]``, ``scan_out[8]`` and ``scan_out[10]``
-as unconstrained, because the port's shift model of run P9 has no arc to its
-``scan_out[0]``, so the last stretch of the four port core chains is timed
-only inside the port. The kit's clock gates also need the reading of the
+On the clean run C1 each of the three files was read in OpenSTA on
+``trc_top.v`` with the kit's cell libraries, the SRAM views and the port's
+model of its mode, at SS and FF, by the hand-off build. Every object query
+matched, every ``set_max_delay`` covered a path, and ``check_setup`` reported
+nothing in any of the three modes. The port's files were read the same way on
+``trc_port.v``. The kit's clock gates also need the reading of the
 sequential libraries given in the Rhodolite-TRC timing constraints, Hand-off
 constraints. With the stock files OpenSTA passes no clock through a gate while
 ``scan_en`` is held at 1, and 645 more scan inputs read as unconstrained.
@@ -447,7 +447,7 @@ each port, as listed in the Rhodolite-TRC specification, Scan. Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Scan pins are timed
 against ``scan_clk`` with 3 ns outside the block.
 
-.. list-table:: Chains of runs T7 and P9
+.. list-table:: Chains of the clean run C1
    :header-rows: 1
 
    * - Chain
@@ -463,7 +463,7 @@ against ``scan_clk`` with 3 ns outside the block.
    * - 1
      - top
      - ``clk_fab``
-     - 1,298
+     - 1,301
      - west
    * - 2
      - top
@@ -473,12 +473,12 @@ against ``scan_clk`` with 3 ns outside the block.
    * - 3
      - top
      - ``clk_ring``, then ``clk_aon`` through a lock-up latch
-     - 191
+     - 194
      - west
    * - 4 + 2p
      - port p
      - core
-     - 4,900
+     - 4,901
      - north, over port p
    * - 5 + 2p
      - port p
@@ -509,24 +509,24 @@ the ``VDD`` bumps (32 ``VDD`` and 28 ``VSS`` points). A chip grid between the
 bumps and the block must come out of that share, so the chip's bump map is
 needed for the final IR-drop run.
 
-.. list-table:: Supply figures (sign-off runs T7 and P9, TT, workload activity)
+.. list-table:: Supply figures (sign-off runs of the clean run C1, TT, workload activity)
    :header-rows: 1
 
    * - Item
-     - ``trc_top`` with its ports (T7)
-     - one ``trc_port`` (P9)
+     - ``trc_top`` with its ports (T11)
+     - one ``trc_port`` (P15)
    * - power
      - 128.3 mW
-     - 7.5 mW
+     - 7.6 mW
    * - current of each rail at 0.7 V
      - 183 mA
      - 10.8 mA
    * - static IR drop, ``VDD``
-     - 2.37% (16.6 mV) in the top grid, share 2.5%
-     - 0.09% (0.6 mV), share 0.5%
+     - 2.36% (16.6 mV) in the top grid, share 2.5%
+     - 0.10% (0.7 mV), share 0.5%
    * - static IR drop, ``VSS``
      - 2.18% (15.3 mV) in the top grid, share 2.5%
-     - 0.12% (0.9 mV), share 0.5%
+     - 0.10% (0.7 mV), share 0.5%
 
 The worst points of the top grid are the FIFO SRAMs of the south row, which
 lie between bump rows. Current density was not checked.
@@ -541,8 +541,9 @@ views are in:
   FIFOs is an estimate at every corner.
 - The SRAM power is the Liberty figure plus 6 mW for each ``fakeram_256x128``,
   2 mW for each ``fakeram7_256x32`` and 4 mW for each ``fakeregfile_128x64``
-  (the specification's estimates), 82 mW of the 128.3 mW in all. The IR drop
-  follows from it.
+  (the specification's estimates), about 82 mW of the 128.3 mW in run C1,
+  where the macros take 112.7 mW with the four ports at 7.55 mW each. The IR
+  drop follows from it.
 - The activity comes from the zero-delay workload run, so glitch power is left
   out.
 - The IR drop assumes the bump points above, not the chip's bump map.

@@ -769,3 +769,74 @@ routes again the nets of the pins that such a stop names, up to three times,
 before it falls back to the whole block; that has run only on a stub so far.
 The top's build ended at 05:46 (2 h 55 min from its synthesis, views and
 hand-off included).
+
+The sign-off command on T11 (eight jobs, 53 minutes) gave SIGNOFF FAIL on
+``trc_top``: 27 checks passed, among them DRC, LVS, IR drop (2.36%), power
+(128.3 mW at TT, of which the macros take 112.7 mW: the four ports at
+7.55 mW each and the SRAMs' estimates), gate-level simulation,
+mutants and levels, which now passes on P15's report. Two checks failed::
+
+    fail setup/full/SS: -0.015094 ns (at least 0), u_port0/cr_valid to u_interleaver.start_desc_q[71]$_DFFE_PP_/D; 3 of 11368 endpoints miss, by 0.03055 ns in all
+    fail hold/shift/FF_shift: -0.005579 ns (at least 0), link3_payload[51] to u_port3/link_payload[51]; 30 of 11334 endpoints miss, by 0.09682 ns in all
+    fail slew/full/TT: 123.77 ps (at most 60), u_mem_fifo.u_pointers.clear_wait[2]$_SDFFE_PP0P_/CLK; 10 of 4776 pins over
+
+The ECO's last sessions had met setup at +5.8 ps and shift hold at +5.1 ps on
+extracted parasitics. The route of the whole block that followed the DRT-1231
+stop moved both paths (the setup path by 21 ps, through the same 110 ps hold
+buffer on the shared AO222 node as in T10), and the clock slew misses were not
+there in T10, whose tree had the same settings; their cause has not yet been
+read. Low-mode setup is met at +6.7 ps, hold in full and low at +9.0 and
++2.2 ps at FF.
+
+The project's own scripts on C1 (``make -k -j 3 own-checks`` beside the top's
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Clock report
+     - pass in full and low at SS and FF: skew across the hierarchy 50.0 ps
+       (full, SS) and 68.4 ps (low, SS), in a port 36.4 ps, insertion 583.3
+       to 633.2 ps (full) and 576.7 to 645.2 ps (low) at SS
+   * - Flat timing
+     - fail: full setup -19.0 ps at SS (port 0's ``cr_valid`` launched at
+       648 ps, the interleaver captures at 570 ps, 5% derates included);
+       low hold -11.7 ps at FF (``link0_payload`` into port 0's receiver,
+       whose registers are 65 ps after the top's mean at FF); shift hold
+       -20.1 / -33.2 ps at SS / FF; full hold +0.5 ps at FF
+   * - Mux phases
+     - fail in full: shortest high phase 496.7 ps at SS and 494.8 ps at FF,
+       shortest low phase 488.8 ps at SS, against 500 ps; low passes
+   * - Utilization, SLVT share
+     - pass (port 62.1%, top 53.1%; SLVT 4.3% of the cells)
+   * - Scan shift
+     - pass at both levels (2 and 12 chains)
+   * - Four-state
+     - pass
+   * - Switch test
+     - pass on RTL; on the netlists it stopped on the lock-up latch, which
+       the design repair had sized to ``DLLx2``, a cell without a model in
+       the test. With the model added (commit ``1be3a31``) the netlist test
+       was run again alone on C1's netlists and passed: 20 switches, shortest
+       high and low phases 500 ps in zero-delay simulation
+
+The run's summary: ``failed steps: own_checks top_signoff``, 3 passed, 2
+failed. ``runs/signoff.csv`` is renewed from it (``SIGNOFF_RECORD=1``).
+Continuous integration (``.ci/run`` from a clean clone, empty ``HOME``, on
+three cores beside the run) passed 8 of 8 steps on commit ``b732531``.
+
+What C1 leaves for the next clean run:
+
+- The route among the finished wires must not fall back to the whole block,
+  since that loses the ECO's closure: commit ``d105bf9`` routes the nets of
+  the pins that DRT-1231 names again first.
+- The port 3 link inputs in shift and the top's setup path through the hold
+  buffer on the AO222 node recur from T10; with the ECO's result kept they
+  were met (+5.1 and +5.8 ps).
+- The clock slew misses need reading on the routed top.
+- Flat timing reads the same setup path about 4 ps worse than the sign-off
+  command's timing on the port's model (-19.0 against -15.1 ps), and in low
+  at FF it puts port 0's registers 65 ps after the top's mean, which the
+  port's model of that mode and corner has to be checked against.

@@ -295,3 +295,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,752.7
      - Closure runs
+   * - P15
+     - clean run C1 of ``ef598c9``, ECO of ``f0dc6ed``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +19.0 (sign-off)
+     - 0
+     - +4.1 (FF) in every mode; +9.9 (SS) in ``shift``
+     - 0
+     - 0
+     - 3,752.0
+     - Closure runs
+   * - T11
+     - clean run C1 of ``ef598c9``, ECO of ``f0dc6ed``, on P15
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, clocks)
+     - -15.1 (sign-off, 3 endpoints); -19.0 flat
+     - -31
+     - -5.6 (FF) in ``shift`` (30 endpoints); +2.2 (FF) in ``low``, +9.0 (FF) in ``full``
+     - 0
+     - 0
+     - 3,758.8
+     - Closure runs

@@ -12,62 +12,66 @@ always-on clock (LOW) through glitch-free muxes, and in scan shift (SHIFT).
 
 ![trc_top placed](runs/trc_top_cells.png) ![trc_port routed](runs/trc_port_cells.png)
 
-*Left, `trc_top` after global route (run T10): the four ports in the north row
-(hatched), the SRAMs of each port's payload and link banks at the south edge
-(outlines), and the top's cells in green, with the interleaver, framer and
-memory FIFOs between the banks of ports 1 and 2, and the two fabric pipeline
-stages in the channels between ports 0 and 1 and between ports 2 and 3.
-Right, one `trc_port` after the timing ECO (run P13e), 62% filled by its
-cells. Wires and fillers are left out. Drawn by `scripts/layout_picture.py`.*
+*Left, `trc_top` after the timing ECO of the clean run C1 (run T11): the four
+ports in the north row (hatched), the SRAMs of each port's payload and link
+banks at the south edge (outlines), and the top's cells in green, with the
+interleaver, framer and memory FIFOs between the banks of ports 1 and 2, and
+the two fabric pipeline stages in the channels between ports 0 and 1 and
+between ports 2 and 3. Right, one `trc_port` after the ECO (run P15), 62%
+filled by its cells. Wires and fillers are left out. Drawn by
+`scripts/layout_picture.py`.*
 
-**Status: not signed off.** Both levels are built at full size from the
-frozen RTL. RTL freeze is declared at commit `a2b615c`; the later RTL changes
-are the review findings of the design review (the discard queue's hold, the
-ring reset alone with the memory sink). No clean `make signoff` has been run
-on the current flow (commit `2361e0c` and later): the figures below come from
-runs P14 and T10, each built on a worktree with the flow that `2361e0c`
-landed (see `runs/closure.rst`).
+**Status: not signed off.** `trc_port` is signed off; `trc_top` is not. The
+figures below come from the clean run C1: `SIGNOFF_RECORD=1 make signoff`
+from a fresh clone of commit `ef598c9` with an empty `build/`. It stopped
+after the port's route on a fault of the ECO recipe, and was resumed in the
+same clone at commit `f0dc6ed`, with every stage up to that route standing
+(see `runs/closure.rst`, Clean run C1). RTL freeze is declared at commit
+`a2b615c`; the later RTL changes are the review findings of the design review.
 
-- The port (P14, built from its floorplan, timing ECO included) meets every
-  timing item in full, low and shift at every corner, with DRC, LVS, IR drop,
-  power, gate-level simulation and mutants passing. The sign-off verdict was
-  FAIL only because `signoff/pending` still held P13's shift hold row, which
-  no longer matched a miss; the row is removed.
-- The top (T10) was built on the port views of the earlier run P13 and judged
-  without the timing ECO. Its clocks now pass (skew across the hierarchy
-  55.3 ps, insertion 582.7 to 638.0 ps), and output setup at `fab_out` and
-  setup in low are met. It misses setup in full by 64.1 ps and hold by a few
-  ps in low and shift. With the timing ECO (T10e, timing checks alone), setup
-  misses by 0.5 ps on one endpoint, hold is met in full and low, and hold in
-  shift misses by 10.2 ps at FF on the link inputs of port 3, whose scan feed
-  arrives late.
+- `trc_port` (P15): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+  +19.0 ps at SS, hold +4.1 ps at FF in full, low and shift.
+- `trc_top` (T11, on P15's views): SIGNOFF FAIL on two checks of 29, slack
+  and clocks. Setup in full misses by 15.1 ps on 3 endpoints, hold in shift by
+  5.6 ps at FF on 30 link inputs of port 3, and 10 clock pins exceed the
+  60 ps clock slew at TT (123.8 ps at worst). The ECO had met setup and shift
+  hold on extracted parasitics (+5.8 and +5.1 ps); its route among the
+  finished wires then stopped on a pin without access (DRT-1231) and the
+  fallback routed the whole block again, which moved both paths.
+- The project's own scripts: the clock report, utilization, SLVT share, scan
+  shift, four-state and the switch test pass (the switch test on the
+  netlists after a missing latch model was added); flat timing and the clock
+  mux phases fail.
 
 Targets and results
 -------------------
 
+Run C1 unless the row says otherwise: P15 is its port, T11 its top.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +20.6 ps; top -64.1 ps (38 endpoints, port 0's `cr_valid` into the interleaver, through a 117 ps hold buffer), flat -67.2 ps | P14, T10 sign-off (no ECO); own flat timing on T10 |
-| Setup at SS, LOW | >= 0 | port +157.6 ps; top +4.5 ps | P14, T10 |
-| Setup at SS, SHIFT | >= 0 | port +157.6 ps; top +162.8 ps | P14, T10 |
-| Hold at SS and FF, every mode | >= 0 | port +4.3 ps at FF in every mode, +9.6 ps at SS in shift; top met in full (+9.8 ps at FF), -13.8 / -1.7 ps at SS / FF in low (one synchronizer input), -14.2 ps at FF in shift (3 endpoints); flat -4.1 ps at FF in full | P14, T10 |
-| Core skew | 80 ps in a port, 100 ps across | in a port 35.2 ps; across the hierarchy 55.3 ps at SS in full, 54.0 ps in low, 52.3 ps at FF | T10, own clock report |
-| Core insertion delay | 600 ps within 50 | 582.7 to 638.0 ps at SS in full (top mean 602.0, ports 594.3 to 613.0), 576.4 to 630.5 ps in low | T10, own clock report |
-| SLVT share | <= 35% | 5.2% of the cells (port 4.9%, top 6.2%) | own SLVT script on P13, T9 |
-| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.35%, fed at the specification's bump points | P14, T10 |
-| DRC, LVS | clean | clean at both levels | P14, T10 |
+| Setup at SS, FULL | >= 0 | port +19.0 ps; top -15.1 ps (3 endpoints, port 0's `cr_valid` into the interleaver, through a 110 ps hold buffer); flat -19.0 ps | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +155.6 ps; top +6.7 ps; flat +6.8 ps | sign-off; own flat timing |
+| Setup at SS, SHIFT | >= 0 | port +155.6 ps; top +281.7 ps | sign-off |
+| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top +9.0 ps (full) and +2.2 ps (low) at FF, -5.6 ps at FF in shift (30 endpoints, port 3's link inputs); flat +0.5 ps at FF in full, -11.7 ps at FF in low, -33.2 ps at FF in shift | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 50.0 ps at SS in full, 68.4 ps in low, 45.0 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 583.3 to 633.2 ps at SS in full (top mean 605.6, ports 604.7 to 609.3), 576.7 to 645.2 ps in low | own clock report |
+| Clock slew | 60 ps | port met; top 10 pins over at TT, 123.8 ps at worst | sign-off |
+| SLVT share | <= 35% | 4.3% of the cells (port 4.6%, top 3.3%) | own SLVT script |
+| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.36%, fed at the specification's bump points | sign-off |
+| DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on the netlists of P9 and T7 (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation on RTL and netlists; STA after routing 487.3 ps high at SS, 491.7 ps at FF (full), in port 3 of P13 | switch test, own mux phase script on T10 |
-| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.6%, top 53.5% | floorplan, P14, T10 |
-| Coverage | 90% lines and branches | port 99.7% / 98.9% (P14); top 99.6% / 98.8% (T10) | sign-off coverage |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C1's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 496.7 ps high and 488.8 ps low at SS, 494.8 ps high at FF (full); low passes | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.5%, top 53.5% | floorplan, sign-off |
+| Power at TT | reported, no target | port 7.55 mW; top with ports 128.3 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the recorded sign-off runs (the closure run P13 for the
-port, T7 for the top).
+holds the figures of the clean run C1.
 
 Open items
 ----------
@@ -75,33 +79,30 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- A clean `make signoff` on the current flow, with the timing ECO at both
-  levels, has not been run. Sharing the machine, P14's port took 2 h 55 min
-  from its shift repair to its views (route 77 min, ECO with reroute 90 min)
-  and T10's top 2 h 10 min from its clock tree to its fill without the ECO,
-  whose reroute takes about as long as the route.
-- The top's setup in full (T10: -64.1 ps) runs through a 117 ps hold buffer
-  that the global route's hold repair, at its 15 ps margin, put on a node
-  that the critical path shares with a faster one; extracted, the hold there
-  has 80 ps to spare. The ECO repairs it on extracted parasitics (+1.1 ps on
-  T10's estimate); a smaller margin before routing is the next step if the
-  routed result still misses.
-- The top misses hold by 13.8 ps in low and 14.2 ps in shift at one and three
-  synchronizer inputs (T10, no ECO), which the ECO's first two sessions
-  repaired on T10's estimate.
-- Five pins of the top see 0.335 ns of slew against 0.32 (T10), the worst at
-  a first fabric stage input, though the design repair keeps a 10% margin.
-- The clock mux phases after routing are 487 to 492 ps high against the
-  500 ps floor in T10, which still carries P13's port with its NAND2x1 test
-  mux output gate (24 ps of the loss at port 3); P14's port has a NAND2x2
-  there and has not yet been measured under a top. The floor equals the
-  `clk_dbg` half period, so any mismatch of rise and fall shows as a miss.
-- The far ports' scan feeds arrive 42 and 96 ps after their shift target,
-  their repeaters alone being that slow; the shift repair covers it with
-  hold buffers. A shift target that follows the far ports was not tried.
-- The ECO's detailed route does not converge on the finished wires, so it
-  routes the whole block again from the guides (84 minutes for the port in
-  P14) whenever a session changed a net.
+- The top's setup in full (-15.1 ps) and hold in shift (-5.6 ps at FF on
+  port 3's link inputs). The ECO meets both on extracted parasitics; they come
+  back when its route falls back to the whole block. Commit `d105bf9` routes
+  again only the nets of the pins that the router names as without access
+  (DRT-1231), up to three times, before it falls back; it has run only on a
+  stub of the router so far. The setup path runs through a 110 ps hold buffer
+  that the global route's hold repair puts on an AO222 node shared with a
+  faster path, as in T10.
+- Clock slew at the top: 10 pins over 60 ps at TT after the whole block was
+  routed again (123.8 ps at `u_mem_fifo.u_pointers.clear_wait[2]`); T10,
+  with the same tree settings, passed. The cause has not been read yet.
+- Flat timing (own script) fails: full setup -19.0 ps on the same path, low
+  hold -11.7 ps at FF where port 0's registers sit 65 ps after the top's
+  mean, shift hold -20.1 / -33.2 ps at SS / FF.
+- The clock mux phases after routing are 488.8 to 496.7 ps at SS against the
+  500 ps floor, which equals the `clk_dbg` half period, so any mismatch of
+  rise and fall shows as a miss.
+- The far ports' scan feeds arrive after their shift target, their repeaters
+  alone being that slow; the ECO's hold buffers cover it as long as its
+  routing stands. A shift target that follows the far ports was not tried.
+- A clean `make signoff` takes about 5 h 40 min on the 15 cores (C1: port
+  1 h 50 min with its ECO, top 2 h 55 min with its views, the top's sign-off
+  53 min); the top's ECO route alone took 61.5 min when it fell back to the
+  whole block.
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
   the pins: the first only matters while the next pop rewrites it, and the
@@ -110,15 +111,14 @@ that fails, with its figure and cause. The main ones:
 - The port pipeline model does not reach a pop that meets a waiting queue
   write, so the discard fence and the bypass of a waiting queue write rest on
   the testbench and its cover build.
-- The testbench takes 44 to 47 s at each level against the 40 s that keeps
+- The testbench took 32.5 s at the port and 46.7 s at the top in C1, against the 40 s that keeps
   gate-level simulation and mutants quick (a note of the sign-off command).
 
-Settled since the previous records: the shift mode's latency (1,040 ps in
-T9, 595 ps in T10) and with it most of its hold buffers (2,280 in T9, 896 in
-T10), the shift repair's damage to full-mode setup, the fabric stages'
-placement (output setup at `fab_out` and setup in low are met), the scan
-lock-up latch's clock slew, the top's insertion window and skew, and the
-port's hold in shift (P14).
+Settled since the previous records: the ECO's route among the finished wires
+(the extraction had been written into the database it routed), the ECO's
+place in `make signoff`, a clean run of the port to SIGNOFF PASS with the
+lock check, the top's levels check, and the signal slew at the top (T10's
+five pins).
 
 Building
 --------
@@ -134,7 +134,7 @@ KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 | `make test` | CI: sign-off checks of the RTL and testbench at both levels, the port through global placement, the top's synthesis, the project's own check self-tests, and the early constraint checks |
 | `make port-final`, `make top-final` | a level from synthesis to its routed database and GDS (`PORT_RELEASED=1` builds the top on the port's views as they stand) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (over five hours on 15 cores, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (about 5 h 40 min on 15 cores, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, clock skew and insertion, mux phases, utilization, SLVT share and scan shift on the final layouts |
 | `make four-state`, `make switch-test`, `make bench-covers` | the four-state simulation, the rate switch test on RTL and netlists, the pipeline-case covers |
 | `make model` | the protocol models (outside CI) |
