@@ -783,9 +783,12 @@ mutants and levels, which now passes on P15's report. Two checks failed::
 The ECO's last sessions had met setup at +5.8 ps and shift hold at +5.1 ps on
 extracted parasitics. The route of the whole block that followed the DRT-1231
 stop moved both paths (the setup path by 21 ps, through the same 110 ps hold
-buffer on the shared AO222 node as in T10), and the clock slew misses were not
-there in T10, whose tree had the same settings; their cause has not yet been
-read. Low-mode setup is met at +6.7 ps, hold in full and low at +9.0 and
+buffer on the shared AO222 node as in T10). The clock slew misses come from
+the tree stage: ``u_mem_fifo.u_pointers.clear_wait[2]`` hangs on the trunk
+net ``clknet_3_4_0_clk_fab_root_buffered``, a BUFx12 driving 12 leaf buffers
+and an SRAM clock buffer over 32 by 32 um, from the clock tree database on
+(read on ``5_1_cts.odb``, ``5_cts.odb``, ``5_2_grt.odb`` and the final
+database), where T10 had it on the leaf net of ``clkbuf_leaf_63``. Low-mode setup is met at +6.7 ps, hold in full and low at +9.0 and
 +2.2 ps at FF.
 
 The project's own scripts on C1 (``make -k -j 3 own-checks`` beside the top's
@@ -835,7 +838,7 @@ What C1 leaves for the next clean run:
 - The port 3 link inputs in shift and the top's setup path through the hold
   buffer on the AO222 node recur from T10; with the ECO's result kept they
   were met (+5.1 and +5.8 ps).
-- The clock slew misses need reading on the routed top.
+- The tree stage needs a check that every register hangs on a leaf net.
 - Flat timing reads the same setup path about 4 ps worse than the sign-off
   command's timing on the port's model (-19.0 against -15.1 ps), and in low
   at FF it puts port 0's registers 65 ps after the top's mean, which the

@@ -34,10 +34,11 @@ same clone at commit `f0dc6ed`, with every stage up to that route standing
 - `trc_top` (T11, on P15's views): SIGNOFF FAIL on two checks of 29, slack
   and clocks. Setup in full misses by 15.1 ps on 3 endpoints, hold in shift by
   5.6 ps at FF on 30 link inputs of port 3, and 10 clock pins exceed the
-  60 ps clock slew at TT (123.8 ps at worst). The ECO had met setup and shift
-  hold on extracted parasitics (+5.8 and +5.1 ps); its route among the
-  finished wires then stopped on a pin without access (DRT-1231) and the
-  fallback routed the whole block again, which moved both paths.
+  60 ps clock slew at TT (123.8 ps at worst, on a register that the tree
+  stage hung on a trunk net). The ECO had met setup and shift hold on
+  extracted parasitics (+5.8 and +5.1 ps); its route among the finished
+  wires then stopped on a pin without access (DRT-1231) and the fallback
+  routed the whole block again, which moved both paths.
 - The project's own scripts: the clock report, utilization, SLVT share, scan
   shift, four-state and the switch test pass (the switch test on the
   netlists after a missing latch model was added); flat timing and the clock
@@ -87,9 +88,11 @@ that fails, with its figure and cause. The main ones:
   stub of the router so far. The setup path runs through a 110 ps hold buffer
   that the global route's hold repair puts on an AO222 node shared with a
   faster path, as in T10.
-- Clock slew at the top: 10 pins over 60 ps at TT after the whole block was
-  routed again (123.8 ps at `u_mem_fifo.u_pointers.clear_wait[2]`); T10,
-  with the same tree settings, passed. The cause has not been read yet.
+- Clock slew at the top: 10 pins over 60 ps at TT (123.8 ps at
+  `u_mem_fifo.u_pointers.clear_wait[2]`). The clock tree stage hung that
+  register on a trunk net of `clk_fab` (a BUFx12 driving 12 leaf buffers over
+  32 by 32 um) rather than on a leaf net, as T10 had it. A check after the
+  tree stage that every register sits on a leaf net is the next step.
 - Flat timing (own script) fails: full setup -19.0 ps on the same path, low
   hold -11.7 ps at FF where port 0's registers sit 65 ps after the top's
   mean, shift hold -20.1 / -33.2 ps at SS / FF.
