@@ -139,7 +139,56 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder can leave a register on a net that also drives buffers. In the top of the clean
+# run C1 it left two so, among them u_mem_fifo.u_pointers.clear_wait[2] on a clk_fab trunk that a
+# BUFx12 drives to 12 leaf buffers over 32 by 32 um, whose clock pin then saw 123.8 ps of slew at
+# TT against the 60 ps limit. Each such register moves to the leaf net below its net whose driver
+# is nearest to it.
+proc move_trunk_registers {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $iterm]} {
+        lappend registers $iterm
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend leaves {*}[leaf_nets [$output getNet]]
+          }
+        }
+      }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set best ""
+      set best_distance 1e18
+      foreach leaf $leaves {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts "register [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    }
+  }
+  puts "registers moved from trunk nets to leaf nets: $moved"
+  return $moved
+}
+
 set block [ord::get_db_block]
+move_trunk_registers $block
 set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
