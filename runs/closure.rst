@@ -838,7 +838,11 @@ What C1 leaves for the next clean run:
 - The port 3 link inputs in shift and the top's setup path through the hold
   buffer on the AO222 node recur from T10; with the ECO's result kept they
   were met (+5.1 and +5.8 ps).
-- The tree stage needs a check that every register hangs on a leaf net.
+- Registers on trunk nets: commit ``01d2d45`` moves each register that the
+  tree builder leaves on a net that also drives buffers to the nearest leaf
+  net below it. Run on C1's tree database (``5_1_cts.odb``) alone, it moved
+  the two such registers of the top (``u_framer.mem_idle[3]`` and
+  ``u_mem_fifo.u_pointers.clear_wait[2]``) and left none; the port had none.
 - Flat timing reads the same setup path about 4 ps worse than the sign-off
   command's timing on the port's model (-19.0 against -15.1 ps), and in low
   at FF it puts port 0's registers 65 ps after the top's mean, which the

@@ -91,8 +91,9 @@ that fails, with its figure and cause. The main ones:
 - Clock slew at the top: 10 pins over 60 ps at TT (123.8 ps at
   `u_mem_fifo.u_pointers.clear_wait[2]`). The clock tree stage hung that
   register on a trunk net of `clk_fab` (a BUFx12 driving 12 leaf buffers over
-  32 by 32 um) rather than on a leaf net, as T10 had it. A check after the
-  tree stage that every register sits on a leaf net is the next step.
+  32 by 32 um) rather than on a leaf net, as T10 had it. Commit `01d2d45`
+  moves such registers to the nearest leaf net after the tree builder; it has
+  been tried on C1's tree database only, where it moved both such registers.
 - Flat timing (own script) fails: full setup -19.0 ps on the same path, low
   hold -11.7 ps at FF where port 0's registers sit 65 ps after the top's
   mean, shift hold -20.1 / -33.2 ps at SS / FF.
