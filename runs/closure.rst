@@ -828,7 +828,9 @@ sign-off):
 The run's summary: ``failed steps: own_checks top_signoff``, 3 passed, 2
 failed. ``runs/signoff.csv`` is renewed from it (``SIGNOFF_RECORD=1``).
 Continuous integration (``.ci/run`` from a clean clone, empty ``HOME``, on
-three cores beside the run) passed 8 of 8 steps on commit ``b732531``.
+three cores beside the run) passed 8 of 8 steps on commit ``b732531``, and
+again on ``aaf53d0`` after the ECO script, the tree's trunk register move and
+the switch test's latch models had landed.
 
 What C1 leaves for the next clean run:
 
