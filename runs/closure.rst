@@ -849,3 +849,18 @@ What C1 leaves for the next clean run:
   command's timing on the port's model (-19.0 against -15.1 ps), and in low
   at FF it puts port 0's registers 65 ps after the top's mean, which the
   port's model of that mode and corner has to be checked against.
+
+T11i: the ECO's last session again, routed among the finished wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C1's last top session was run again by hand on a copy of its database with
+the nets of the DRT-1231 pin routed again (the handling of ``d105bf9``). The
+route among the finished wires passed the point where it had stopped and
+ended with no violation in 46.7 minutes. The sign-off command's slack,
+clocks and electrical checks alone then read setup -13.1 ps at SS (same 3
+endpoints), shift hold -5.9 ps at FF (31 endpoints, port 3's link inputs)
+and the same clock slew (125.1 ps). The route of the whole block was
+therefore not the cause of the setup and hold misses, as the records above
+first read: the ECO's estimate on extracted parasitics, with the new nets
+estimated from placement, is about 19 ps optimistic on that setup path and
+11 ps on those hold paths. That is what the next run must settle.
