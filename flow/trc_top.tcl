@@ -121,10 +121,15 @@ set repeater_distance 80
 set route_adjustments {M2-M7 0.25}
 
 # ECO
-set eco_hold_margin 5
-# Setup margin of the ECO's repair (ps). On T10's top the ECO met setup at +1.1 ps on its estimate
-# and the sign-off read -0.5 ps on the rerouted database.
-set eco_setup_margin 5
+# Hold and setup margins of the ECO's repair (ps). On T10's top the ECO met setup at +1.1 ps on its
+# estimate and the sign-off read -0.5 ps on the rerouted database. On T11 it met shift hold at
+# +5.1 ps and full setup at +5.8 ps on its estimate, and the sign-off read -5.6 and -15.1 ps (T11i,
+# the same database routed among its finished wires: -5.9 and -13.1 ps): the estimate of the nets
+# that the repair changes, from placement, was up to 11 ps optimistic on port 3's link inputs and
+# 21 ps on the setup path into the interleaver. Nets without wires are not in the extracted
+# parasitics, so they keep that estimate. The margins cover those errors with about 3 ps left.
+set eco_hold_margin 14
+set eco_setup_margin 24
 # Slew margin of the ECO's design repair on extracted wires (%). Five signal pins of T10 stood at
 # up to 0.335 ns against 0.32 after the global route's repair had met the limit on its estimate.
 set eco_slew_margin 5
