@@ -864,3 +864,34 @@ therefore not the cause of the setup and hold misses, as the records above
 first read: the ECO's estimate on extracted parasitics, with the new nets
 estimated from placement, is about 19 ps optimistic on that setup path and
 11 ps on those hold paths. That is what the next run must settle.
+
+The ECO's first figures in a session (probe on C2's port)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ECO session after the first prints a worst hold slack ahead of its repair
+that the repair then changes without touching a cell: on the port, -0.77 ps
+in low, full and shift, then 5.01 ps with no cell added (P15, and again in
+the clean run C2). A session of the same script was run by hand on C2's port
+database after the first shift session (``5_4_eco_1_shift.odb``) with the
+low mode's parasitics, and the worst path read before and after the hold
+repair::
+
+    before  slack -0.77  u_write_buffer.pw_data[16]/QN to g_payload[7].payload_field[5]/SI
+            net _02771_  Wire capacitance: 0.000
+    after   slack  6.43  the same path, no cell changed
+            net _02771_  Wire capacitance: 2.575-2.575
+
+The net lost its wires when the first session resized a cell on it, and the
+extraction leaves it out of the parasitics (its name is in the name map, with
+no ``*D_NET``). Read with ``read_spef -corner``, such a net has no wire
+parasitics at all, not the placement estimate made before the read; the
+repair then estimates it from placement as it starts. So the figure printed
+ahead of the repair in a later session undercounts the nets that an earlier
+session changed, while the repair and the figures after it see them on the
+placement estimate, as intended. A small test on the flow's sample design,
+read without ``-corner``, had kept the estimate; the difference comes from
+the corners. The session's figures after the repair are the ones to read.
+That leaves the estimate itself, from placement, as the cause of T11's 19 and
+11 ps: the top's ECO margins are now 24 ps for setup and 14 ps for hold
+(commit ``9fc086c``), which cover the errors of T11 and T11i with about 3 ps
+left.
