@@ -895,3 +895,42 @@ That leaves the estimate itself, from placement, as the cause of T11's 19 and
 11 ps: the top's ECO margins are now 24 ps for setup and 14 ps for hold
 (commit ``9fc086c``), which cover the errors of T11 and T11i with about 3 ps
 left.
+
+Clean run C2 (P16 and T12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This machine started with an empty cache, so C2 is built from nothing: a
+fresh clone of main beside the project's folder with ``build/`` linked to an
+empty folder. Its port stages ran from 11:45 as ``make -j 4 port-release``
+(the first step of the sign-off script) at commit ``29fc086c``'s parent
+``4309892``; the top's ECO margins (commit ``9fc086c``) and the record above
+landed while the port routed, and touch only the top's settings and the
+records, so at 14:23 ``SIGNOFF_RECORD=1 make signoff`` ran in the same clone
+at commit ``446854c`` and found every port stage standing (the port's build
+step took 6 s). The top's synthesis had been run alone in the clone at 13:06,
+beside the port's route, and also stood.
+
+The port (P16) repeats P15 stage for stage: the same ECO figures (shift
+-6.67 to 5.01 ps with 93 cells, the other sessions unchanged, 187 nets
+routed again), and the sign-off command gave SIGNOFF PASS on ``trc_port``
+with the lock check passing, 27 checks, setup +19.0 ps at SS in full, hold
++4.1 ps at FF in every mode, power 7.55 mW, cell area 3,752 um2, the same 15
+figures as C1.
+
+The top (T12) on P16's views: the tree stage moved the two registers that
+C1's tree had left on trunk nets (``u_framer.mem_idle[3]`` and
+``u_mem_fifo.u_pointers.clear_wait[2]``, commit ``01d2d45``). Global route
+read setup +0.39 ps and hold +4.89 ps on its estimate, with 193 hold buffers
+(C1: -5.8 ps and 475), and the detailed route ended with no violation. The
+ECO sessions, with the margins of 24 ps for setup and 14 ps for hold, read
+after each repair::
+
+    shift  worst slack min -15.20 -> 10.51, 22 hold buffers, 119 cells added or resized
+    low    setup 21.68 -> 27.88, hold 3.79 -> 14.02, 19 cells
+    full   setup -5.08 -> 25.85 (design repair: 5 buffers on 7 slew nets), 6 cells
+    shift  hold 5.61 -> 10.34, 1 hold buffer; u_port3/link_valid left short,
+           its setup room (8,857.1 ps) below the shift margin and one buffer
+    low    hold 14.02, 5 cells; 323 nets without wires
+
+The route among the finished wires passed the first pass without a
+DRT-1231 stop.

@@ -317,3 +317,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,758.8
      - Closure runs
+   * - P16
+     - clean run C2 of ``9fc086c``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +19.0 (sign-off)
+     - 0
+     - +4.1 (FF) in every mode; +9.9 (SS) in ``shift``
+     - 0
+     - 0
+     - 3,752.0
+     - Closure runs
