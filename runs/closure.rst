@@ -902,8 +902,7 @@ Clean run C2 (P16 and T12)
 This machine started with an empty cache, so C2 is built from nothing: a
 fresh clone of main beside the project's folder with ``build/`` linked to an
 empty folder. Its port stages ran from 11:45 as ``make -j 4 port-release``
-(the first step of the sign-off script) at commit ``29fc086c``'s parent
-``4309892``; the top's ECO margins (commit ``9fc086c``) and the record above
+(the first step of the sign-off script) at commit ``4309892``; the top's ECO margins (commit ``9fc086c``) and the record above
 landed while the port routed, and touch only the top's settings and the
 records, so at 14:23 ``SIGNOFF_RECORD=1 make signoff`` ran in the same clone
 at commit ``446854c`` and found every port stage standing (the port's build
