@@ -328,3 +328,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,752.0
      - Closure runs
+   * - T12
+     - clean run C2 of ``446854c``, on P16
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, electrical)
+     - -99.0 (sign-off, 5 endpoints); -99.0 flat
+     - -269
+     - met in every mode (sign-off); flat +0.8 (FF) in ``full``, -9.5 (FF) in ``low``, -20.4 (FF) in ``shift``
+     - 0
+     - 0
+     - see the closure record
+     - Closure runs

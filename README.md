@@ -12,7 +12,8 @@ always-on clock (LOW) through glitch-free muxes, and in scan shift (SHIFT).
 
 ![trc_top placed](runs/trc_top_cells.png) ![trc_port routed](runs/trc_port_cells.png)
 
-*Left, `trc_top` after the timing ECO of the clean run C1 (run T11): the four
+*Left, `trc_top` after the timing ECO of the clean run C1 (run T11; C2's
+floorplan is the same): the four
 ports in the north row (hatched), the SRAMs of each port's payload and link
 banks at the south edge (outlines), and the top's cells in green, with the
 interleaver, framer and memory FIFOs between the banks of ports 1 and 2, and
@@ -22,57 +23,56 @@ filled by its cells. Wires and fillers are left out. Drawn by
 `scripts/layout_picture.py`.*
 
 **Status: not signed off.** `trc_port` is signed off; `trc_top` is not. The
-figures below come from the clean run C1: `SIGNOFF_RECORD=1 make signoff`
-from a fresh clone of commit `ef598c9` with an empty `build/`. It stopped
-after the port's route on a fault of the ECO recipe, and was resumed in the
-same clone at commit `f0dc6ed`, with every stage up to that route standing
-(see `runs/closure.rst`, Clean run C1). RTL freeze is declared at commit
+figures below come from the clean run C2: a fresh clone with an empty
+`build/`, its port stages run as `make -j 4 port-release` at commit
+`4309892`, then `SIGNOFF_RECORD=1 make signoff` at commit `446854c`, which
+changed only the top's ECO margins and the records and found every port
+stage standing (see `runs/closure.rst`, Clean run C2). Where a row names C1,
+the figure is from the clean run before it. RTL freeze is declared at commit
 `a2b615c`; the later RTL changes are the review findings of the design review.
 
-- `trc_port` (P15): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+- `trc_port` (P16): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +19.0 ps at SS, hold +4.1 ps at FF in full, low and shift.
-- `trc_top` (T11, on P15's views): SIGNOFF FAIL on two checks of 29, slack
-  and clocks. Setup in full misses by 15.1 ps on 3 endpoints, hold in shift by
-  5.6 ps at FF on 30 link inputs of port 3, and 10 clock pins exceed the
-  60 ps clock slew at TT (123.8 ps at worst, on a register that the tree
-  stage hung on a trunk net). The ECO had met setup and shift hold on
-  extracted parasitics (+5.8 and +5.1 ps); its route among the finished
-  wires then stopped on a pin without access (DRT-1231) and the fallback
-  routed the whole block again, which moved both paths.
-- The project's own scripts: the clock report, utilization, SLVT share, scan
-  shift, four-state and the switch test pass (the switch test on the
-  netlists after a missing latch model was added); flat timing and the clock
-  mux phases fail.
+- `trc_top` (T12, on P16's views): SIGNOFF FAIL on slack and electrical. Setup
+  misses by 99.0 ps at SS in full and low on 5 endpoints, `fab_in[208]` into
+  the first fabric stage, through two hold buffers on the input and a long
+  wire from the input buffer; one fabric stage input has 0.3209 ns of slope
+  against 0.32 ns. The misses of C1 are closed: shift hold, the clock slew on
+  a trunk register, and port 0's `cr_valid` setup path.
+- The project's own scripts: utilization, SLVT share, scan shift, four-state
+  and the switch test (RTL and netlists) pass; flat timing, the clock mux
+  phases and the clock report (full at SS: 654.0 ps against the 650 ps edge
+  of the insertion window) fail.
 
 Targets and results
 -------------------
 
-Run C1 unless the row says otherwise: P15 is its port, T11 its top.
+Run C2 unless the row says otherwise: P16 is its port, T12 its top (C1: P15 and T11).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +19.0 ps; top -15.1 ps (3 endpoints, port 0's `cr_valid` into the interleaver, through a 110 ps hold buffer); flat -19.0 ps | sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port +155.6 ps; top +6.7 ps; flat +6.8 ps | sign-off; own flat timing |
-| Setup at SS, SHIFT | >= 0 | port +155.6 ps; top +281.7 ps | sign-off |
-| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top +9.0 ps (full) and +2.2 ps (low) at FF, -5.6 ps at FF in shift (30 endpoints, port 3's link inputs); flat +0.5 ps at FF in full, -11.7 ps at FF in low, -33.2 ps at FF in shift | sign-off; own flat timing |
-| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 50.0 ps at SS in full, 68.4 ps in low, 45.0 ps at FF | own clock report |
-| Core insertion delay | 600 ps within 50 | 583.3 to 633.2 ps at SS in full (top mean 605.6, ports 604.7 to 609.3), 576.7 to 645.2 ps in low | own clock report |
-| Clock slew | 60 ps | port met; top 10 pins over at TT, 123.8 ps at worst | sign-off |
+| Setup at SS, FULL | >= 0 | port +19.0 ps; top -99.0 ps (5 endpoints, `fab_in[208]` into the first fabric stage, through two hold buffers and a long wire); flat -99.0 ps | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +155.6 ps; top -99.0 ps (4 endpoints, the same path); flat -99.0 ps | sign-off; own flat timing |
+| Setup at SS, SHIFT | >= 0 | port +155.6 ps; top met | sign-off |
+| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top met in every mode (C1 missed by 5.6 ps in shift); flat +0.8 ps at FF in full, -9.5 ps at FF in low, -20.4 ps at FF in shift | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 63.1 ps at SS in full, 62.6 ps in low, 47.0 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 590.9 to 654.0 ps at SS in full (the top's core reaches 654.0, over the 650 ps edge; top mean 627.3), 585.3 to 647.8 ps in low | own clock report |
+| Clock slew | 60 ps | met at both levels (C1: 10 top pins over) | sign-off |
 | SLVT share | <= 35% | 4.3% of the cells (port 4.6%, top 3.3%) | own SLVT script |
 | Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.36%, fed at the specification's bump points | sign-off |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C1's netlists (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 496.7 ps high and 488.8 ps low at SS, 494.8 ps high at FF (full); low passes | switch test, own mux phase script |
-| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.5%, top 53.5% | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.55 mW; top with ports 128.3 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C2's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.6 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.2% (own utilization script) | floorplan, sign-off |
+| Power at TT | reported, no target | port 7.55 mW; top with ports 128.3 mW in C1 (the SRAMs about 82 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C1.
+holds the figures of the clean run C2.
 
 Open items
 ----------
@@ -80,24 +80,20 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top's setup in full (-15.1 ps) and hold in shift (-5.6 ps at FF on
-  port 3's link inputs). The ECO meets both on extracted parasitics; they come
-  back when its route falls back to the whole block. Commit `d105bf9` routes
-  again only the nets of the pins that the router names as without access
-  (DRT-1231), up to three times, before it falls back; it has run only on a
-  stub of the router so far. The setup path runs through a 110 ps hold buffer
-  that the global route's hold repair puts on an AO222 node shared with a
-  faster path, as in T10.
-- Clock slew at the top: 10 pins over 60 ps at TT (123.8 ps at
-  `u_mem_fifo.u_pointers.clear_wait[2]`). The clock tree stage hung that
-  register on a trunk net of `clk_fab` (a BUFx12 driving 12 leaf buffers over
-  32 by 32 um) rather than on a leaf net, as T10 had it. Commit `01d2d45`
-  moves such registers to the nearest leaf net after the tree builder; it has
-  been tried on C1's tree database only, where it moved both such registers.
-- Flat timing (own script) fails: full setup -19.0 ps on the same path, low
-  hold -11.7 ps at FF where port 0's registers sit 65 ps after the top's
-  mean, shift hold -20.1 / -33.2 ps at SS / FF.
-- The clock mux phases after routing are 488.8 to 496.7 ps at SS against the
+- The top's setup in full and low (-99.0 ps at SS on `fab_in[208]` into the
+  first fabric stage) and one fabric stage input at 0.3209 ns of slope. The
+  path carries two hold buffers (107 and 109 ps at SS, one from the global
+  route's repair and one from the ECO's shift session) ahead of the input
+  buffer, which drives 32.9 fF of wire to the stage register. The ECO read
+  +25.85 ps in full after its repair; why its estimate missed this path by
+  125 ps is not yet read. The ECO's route among the finished wires stopped
+  once on a pin without access (DRT-1231) and routed again with that net, as
+  commit `d105bf9` does, without falling back to the whole block.
+- Flat timing (own script) fails: setup -99.0 ps on the same path, low hold
+  -9.5 ps at FF on port 0's link inputs, shift hold -20.4 ps at FF.
+- The clock report (own script) fails in full at SS by 4.0 ps: the top's
+  core reaches 654.0 ps against the 650 ps edge of the insertion window.
+- The clock mux phases after routing are 488.8 to 491.6 ps at SS against the
   500 ps floor, which equals the `clk_dbg` half period, so any mismatch of
   rise and fall shows as a miss.
 - The far ports' scan feeds arrive after their shift target, their repeaters
