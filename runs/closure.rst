@@ -933,3 +933,62 @@ after each repair::
 
 The route among the finished wires passed the first pass without a
 DRT-1231 stop.
+
+The top's build ended at 18:11 (route 51 min from 15:10; the ECO's last
+session stopped once on DRT-1231 at ``u_interleaver.g_skid[1].entry_q[0]/SE``,
+a scan enable pin whose net the ECO had not touched, and its second attempt,
+with that net routed again, ended with no violation after six passes: 411,
+245, 245 and 0 violations, without the fallback to the whole block).
+
+The sign-off command on T12 (eight jobs, from 18:11) failed on slack and
+electrical::
+
+    fail setup/full/SS: -0.098996 ns, fab_in[208] to u_fabric.first_stage[208]/D; 5 of 11368 endpoints miss, by 0.2694 ns in all
+    fail setup/low/SS_low: -0.098996 ns, the same path; 4 endpoints, 0.2356 ns in all
+    fail slew/full/SS: 1 pin over; u_fabric.second_stage[203]/D 0.3209 ns (at most 0.32), alike in low and shift
+    fail pending/hold/shift/*: nothing fails under the pending row: remove the row
+    fail pending/slew/*: nothing fails under the pending row: remove the row
+
+So C1's shift hold on port 3's link inputs, the clock slew on the trunk
+register and port 0's ``cr_valid`` setup path are met; IR drop stands at
+2.36%, and DRC, LVS, gate-level simulation, coverage, crossings and the
+other checks listed in the run's log pass. The two stale rows are removed
+from ``signoff/pending``.
+
+The setup path, read on the sign-off's report and the final database::
+
+    fab_in[208] (in)       pin at x 0.0, y 161.5 um
+    hold11161/Y  HB4xp67   +107.5 ps   (x 3.2)   ECO, first shift session
+    hold7213/Y   HB4xp67   +109.3 ps   (x 2.4)   global route's hold repair
+    input5261/Y  BUFx2 SL  +39.4 ps, 32.85 fF, 0.142 ns slope   (x 2.9)
+    u_fabric.first_stage[208]/D  +90.7 ps of wire, 0.289 ns slope   (x 93.6, y 161.5)
+
+The stage register stands 91 um east of its pin in the channel between
+ports 0 and 1, level with the pin, but the straight way runs over port 0's
+macro, so the wire goes round it: 32.85 fF is about twice the straight
+length. The ECO's low session read this endpoint at +21.68 ps on the
+extracted wire, below its 24 ps margin, and repaired it by a threshold swap
+of one cell (``Resized 1 instances: ... 1 VT``, +27.88 ps after). The ECO
+then removed the wires of every net on that cell, as it does for any changed
+cell, and estimated them from placement: the straight 91 um, which cannot see
+the macro in the way. The route among the finished wires took the way round
+again, and the sign-off read -99.0 ps. The one slew pin is a stage register
+of the same fabric bus. The next fix follows from this: a swap to a cell of
+the same footprint and pins (a threshold swap) keeps its nets' wires, and
+only nets of added or resized cells are routed again; the ECO's margin does
+not cover a wire that the estimate shortens by half. That has not been run.
+
+The own scripts on C2 (``make -k -j 3 own-checks`` beside the top's
+sign-off): utilization (port 62.1%, top 53.2%), SLVT share (4.3%), scan shift
+at both levels (2 and 12 chains), four-state and the switch test on RTL and
+on C2's netlists (20 switches, 500 ps phases in zero-delay simulation) pass.
+Flat timing fails (setup -99.0 ps at SS in full and low on the same path;
+hold -9.5 ps at FF in low, -20.4 ps at FF in shift, +0.8 ps at FF in full),
+the mux phases fail in full (491.6 ps high and 488.8 ps low at SS, 494.7 ps
+high at FF), and the clock report fails in full at SS: the top's core spans
+603.4 to 654.0 ps, 4.0 ps past the 650 ps edge of the insertion window
+(skew across 63.1 ps, within 100; low and FF pass). The cause of the late
+top registers was not read in this session.
+
+Continuous integration (``.ci/run`` from a clone of ``9fc086c``, empty
+``HOME``, on three cores beside the port's route) passed 8 of 8 steps.

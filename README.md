@@ -84,9 +84,11 @@ that fails, with its figure and cause. The main ones:
   first fabric stage) and one fabric stage input at 0.3209 ns of slope. The
   path carries two hold buffers (107 and 109 ps at SS, one from the global
   route's repair and one from the ECO's shift session) ahead of the input
-  buffer, which drives 32.9 fF of wire to the stage register. The ECO read
-  +25.85 ps in full after its repair; why its estimate missed this path by
-  125 ps is not yet read. The ECO's route among the finished wires stopped
+  buffer, which drives 32.9 fF of wire to the stage register. The ECO's low
+  session swapped the threshold of a cell on that path, then removed the
+  wires of its nets and estimated them from placement as the straight 91 um
+  across port 0, which the route must go round; a same-footprint swap should
+  keep its wires, which has not been run yet. The ECO's route among the finished wires stopped
   once on a pin without access (DRT-1231) and routed again with that net, as
   commit `d105bf9` does, without falling back to the whole block.
 - Flat timing (own script) fails: setup -99.0 ps on the same path, low hold
