@@ -949,7 +949,11 @@ electrical::
     fail pending/hold/shift/*: nothing fails under the pending row: remove the row
     fail pending/slew/*: nothing fails under the pending row: remove the row
 
-So C1's shift hold on port 3's link inputs, the clock slew on the trunk
+It finished at 18:55 with 26 checks passed, mutants, DRC and levels
+among them; the clocks check failed only on the stale pending row. Its
+figures: setup -99.0 ps, hold +6.2 ps, power 128.49 mW, cell area
+3,767.8 um2, 465,330 um of wire. ``runs/signoff.csv`` is renewed from the
+run. So C1's shift hold on port 3's link inputs, the clock slew on the trunk
 register and port 0's ``cr_valid`` setup path are met; IR drop stands at
 2.36%, and DRC, LVS, gate-level simulation, coverage, crossings and the
 other checks listed in the run's log pass. The two stale rows are removed

@@ -337,5 +337,5 @@ router's count; a dash means the run did not reach that stage.
      - met in every mode (sign-off); flat +0.8 (FF) in ``full``, -9.5 (FF) in ``low``, -20.4 (FF) in ``shift``
      - 0
      - 0
-     - see the closure record
+     - 3,767.8
      - Closure runs

@@ -33,7 +33,10 @@ the figure is from the clean run before it. RTL freeze is declared at commit
 
 - `trc_port` (P16): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +19.0 ps at SS, hold +4.1 ps at FF in full, low and shift.
-- `trc_top` (T12, on P16's views): SIGNOFF FAIL on slack and electrical. Setup
+- `trc_top` (T12, on P16's views): SIGNOFF FAIL, 26 checks passed, DRC, LVS,
+  IR drop (2.36%), mutants and levels among them; failed on slack,
+  electrical, and clocks only for two pending rows that C2 made stale (now
+  removed). Setup
   misses by 99.0 ps at SS in full and low on 5 endpoints, `fab_in[208]` into
   the first fabric stage, through two hold buffers on the input and a long
   wire from the input buffer; one fabric stage input has 0.3209 ns of slope
@@ -66,7 +69,7 @@ Run C2 unless the row says otherwise: P16 is its port, T12 its top (C1: P15 and 
 | 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C2's netlists (zero-delay) | switch test |
 | Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.6 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
 | Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.2% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.55 mW; top with ports 128.3 mW in C1 (the SRAMs about 82 mW, from estimates) | sign-off |
+| Power at TT | reported, no target | port 7.55 mW; top with ports 128.5 mW (the SRAMs about 82 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
