@@ -104,10 +104,11 @@ that fails, with its figure and cause. The main ones:
 - The far ports' scan feeds arrive after their shift target, their repeaters
   alone being that slow; the ECO's hold buffers cover it as long as its
   routing stands. A shift target that follows the far ports was not tried.
-- A clean `make signoff` takes about 5 h 40 min on the 15 cores (C1: port
-  1 h 50 min with its ECO, top 2 h 55 min with its views, the top's sign-off
-  53 min); the top's ECO route alone took 61.5 min when it fell back to the
-  whole block.
+- A clean `make signoff` took 7 h 10 min on the 15 cores in C2 (11:45 to
+  18:55: port 2 h 37 min with its ECO and views, beside CI and probes; top
+  3 h 48 min with its ECO, views and hand-off; the top's sign-off 44 min).
+  C1 took about 5 h 40 min, with the top's ECO route falling back to the
+  whole block (61.5 min).
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
   the pins: the first only matters while the next pop rewrites it, and the
