@@ -46,7 +46,26 @@ report_tns
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The pins of a net, so that a net whose pins the repair changes (a buffer inserted or removed)
+# is found and routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 # The shift mode keeps the functional budgets against a scan clock of ten times the core period,
@@ -74,16 +93,60 @@ puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"
 report_worst_slack -max
 report_worst_slack -min
 
+# SAME-FOOTPRINT SWAPS
+# A cell swapped for another of the same size whose pins have the same shapes on the same layers
+# (the kit's threshold variants differ only in their implant layer) keeps its place and its nets'
+# wires, like an unchanged cell. In the clean run C2 the top's low session repaired a fabric input
+# path by one threshold swap; the wires of the swapped cell's nets were then removed and estimated
+# from placement as the straight 91 um over port 0's macro, and the route went round the macro:
+# +27.9 ps on the estimate, -99.0 ps at sign-off.
+proc master_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [$mterm getIoType] [lsort $shapes]]
+  }
+  return [lsort $pins]
+}
+
+proc same_footprint {old new} {
+  return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight] \
+    && [master_pins $old] eq [master_pins $new]}]
+}
+
+set db [ord::get_db]
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$master getName]} {
+    set old [$db findMaster [lindex [dict get $before $name] 0]]
+    if {$old eq "NULL"} {
+      error "ECO: no master [lindex [dict get $before $name] 0] for $name"
+    }
+    if {[same_footprint $old $master]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+      continue
+    }
+  } elseif {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "ECO: [llength $changed] cells added or resized"
+puts "ECO: [llength $changed] cells added or resized, $swapped swapped for a cell of the same footprint"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 # The legality check leaves out the flow's own padding, as after global route: on T10's top one
@@ -97,9 +160,21 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# The nets on changed cells lose their wires and get new guides. The rest keep wires and guides.
+# The nets on added or resized cells lose their wires and get new guides. The rest, those of
+# same-footprint swaps among them, keep wires and guides.
 # The incremental router sees the finished wires as demand, so it reports congestion that the
 # detailed router does not meet.
+# Cells that the legalisation moved count as changed too, and so do nets whose pins changed.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    if {$inst ni $changed} {
+      lappend changed $inst
+      incr moved
+    }
+  }
+}
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -110,7 +185,17 @@ foreach inst $changed {
     }
   }
 }
-puts "ECO: $rerouted nets to route again"
+set repinned 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr repinned
+    }
+  }
+}
+puts "ECO: $rerouted nets of changed cells ($moved of them moved without a change of cell) and $repinned nets whose pins changed to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
 # The detailed router keeps the finished wires and routes the nets that have none. Its first pass
 # still visits the whole block, and the later passes only the places with violations.
