@@ -127,12 +127,15 @@ set route_adjustments {M2-M7 0.25}
 # the same database routed among its finished wires: -5.9 and -13.1 ps): the estimate of the nets
 # that the repair changes, from placement, was up to 11 ps optimistic on port 3's link inputs and
 # 21 ps on the setup path into the interleaver. Nets without wires are not in the extracted
-# parasitics, so they keep that estimate. The margins cover those errors with about 3 ps left.
+# parasitics, and the repair estimates them from placement as it starts. The margins cover those
+# errors with about 3 ps left.
 set eco_hold_margin 14
 set eco_setup_margin 24
 # Slew margin of the ECO's design repair on extracted wires (%). Five signal pins of T10 stood at
 # up to 0.335 ns against 0.32 after the global route's repair had met the limit on its estimate.
-set eco_slew_margin 5
+# With 5%, one fabric stage input of T12 (clean run C2) stood at 0.3209 ns after the ECO, which
+# read no miss there; the global route's repair keeps 10%, and so does the ECO now.
+set eco_slew_margin 10
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.
