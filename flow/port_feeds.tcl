@@ -151,3 +151,66 @@ foreach entry $port_clocks {
   puts [format "%s: target %.1f ps, %d delay buffers, arrival %.1f ps" $pin_path $target $count $arrival]
 }
 delete_clock [get_clocks scan_probe]
+
+# ROOT CHAINS AFTER THE FEEDS
+# The feeds' first buffers load the clock pins' nets, which the top's own clock mux feeds share,
+# so the top's trees arrive later than when their root chains were sized. In the clean run C3 the
+# top's core mean read 622.1 ps on the estimate after the tree stage, against the 602.0 ps that
+# its chain had measured, and 608.7 ps with the feeds' first buffers taken off the clk_dbg pin
+# net; extracted, it was 627.0 ps and its latest registers left the insertion window. Each root
+# chain is therefore sized again once every feed is in place, from the length it has.
+foreach {clock target} $root_delays {
+  if {![string is double $target]} {
+    set target [tree_mean $target [dict get $root_nets $target]]
+  }
+  set name ${clock}_root_delay
+  set root_net [dict get $root_nets $clock]
+  set count 0
+  while {[$block findInst ${name}_$count] ne "NULL"} {
+    incr count
+  }
+  set mean [tree_mean $clock $root_net]
+  set before $mean
+  if {$count && abs($mean - $target) >= $delay_step / 2.0} {
+    set source [[[$block findInst ${name}_0] findITerm A] getNet]
+    set loads {}
+    foreach load [[$block findNet ${name}_net_[expr {$count - 1}]] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL"} {
+      set from [centre [[$driver getInst] getBBox]]
+    } else {
+      set from [centre [[lindex [$source getBTerms] 0] getBBox]]
+    }
+    set to [centre [[[lindex $loads 0] getInst] getBBox]]
+    set best [list $count $mean]
+    set step $delay_step
+    foreach attempt {1 2 3 4} {
+      set next [expr {max(0, $count + int(round(($target - $mean) / $step)))}]
+      if {$next == $count} break
+      remove_chain $name $count
+      delay_chain $name $source $loads $next $from $to
+      estimate_parasitics -placement
+      set now [tree_mean $clock $root_net]
+      set step [expr {max(5.0, abs($now - $mean) / abs($next - $count))}]
+      set count $next
+      set mean $now
+      if {abs($mean - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $count $mean]
+      }
+      if {abs($mean - $target) < $delay_step / 2.0} break
+    }
+    if {[lindex $best 0] != $count} {
+      remove_chain $name $count
+      lassign $best count
+      delay_chain $name $source $loads $count $from $to
+      estimate_parasitics -placement
+      set mean [tree_mean $clock $root_net]
+    }
+  }
+  puts [format "%s root after the feeds: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
+    $clock $target $count $before $mean]
+}
