@@ -67,7 +67,12 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-global_route -start_incremental
+# The incremental global route starts only after the repair: started ahead of it, it marked every
+# net that the repair touched, trial moves that it undid and threshold swaps included, and removed
+# their wires as it ended. In the clean run C3 the top's low session so lost the routed wire of
+# fab_in[208]'s input buffer, 93.6 ps round port 0's macro at SS, to a threshold swap; the last
+# session estimated that net from placement as the straight 91 um over the macro, put a 107 ps
+# hold buffer on the path, and the sign-off read -98.8 ps there.
 # The shift mode keeps the functional budgets against a scan clock of ten times the core period,
 # so its hold buffers are held to the setup slack that the full mode would leave (see
 # shift_setup_margin): in run P13e a shift hold buffer of 110 ps on refill_valid left the full mode
@@ -160,10 +165,21 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# The nets on added or resized cells lose their wires and get new guides. The rest, those of
-# same-footprint swaps among them, keep wires and guides.
+# The nets on added, resized or moved cells, nets whose pins changed, and nets that lost their
+# wires in the repair lose their wires and get new guides, with the nets that earlier sessions left
+# without wires. The rest, those of same-footprint swaps among them, keep wires and guides. The
+# incremental router routes the nets that change while it runs, so each of those nets is
+# disconnected from one pin and connected again.
 # The incremental router sees the finished wires as demand, so it reports congestion that the
 # detailed router does not meet.
+global_route -start_incremental
+set lost 0
+dict for {name pins} $pins_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
 # Cells that the legalisation moved count as changed too, and so do nets whose pins changed.
 set moved 0
 foreach inst [$block getInsts] {
@@ -195,7 +211,19 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO: $rerouted nets of changed cells ($moved of them moved without a change of cell) and $repinned nets whose pins changed to route again"
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] ne "NULL"} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    error "ECO: net [$net getName] without wires has no instance pin"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr guided
+}
+puts "ECO: $rerouted nets of changed cells ($moved of them moved without a change of cell), $repinned nets whose pins changed and $lost nets that the repair left without wires to route again; $guided nets without wires in all"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
 # The detailed router keeps the finished wires and routes the nets that have none. Its first pass
 # still visits the whole block, and the later passes only the places with violations.
