@@ -339,3 +339,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,767.8
      - Closure runs
+   * - P17
+     - clean run C3: stages to the route at ``f95afd5``, ECO and views at ``c533db0``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +19.0 (sign-off)
+     - 0
+     - +4.1 (FF) in every mode; +9.9 (SS) in ``shift``
+     - 0
+     - 0
+     - 3,752.0
+     - Closure runs
+   * - T13
+     - clean run C3, ``make signoff`` at ``a2c47f0``, on P17
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, electrical)
+     - -98.8 (sign-off, 4 endpoints); -98.8 flat
+     - -210
+     - met in every mode (sign-off, +6.1 at FF in ``shift``); flat +1.3 (FF) in ``full``, -10.4 (FF) in ``low``, -20.4 (FF) in ``shift``
+     - 0
+     - 0
+     - 3,769.5
+     - Closure runs
