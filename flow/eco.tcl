@@ -67,7 +67,7 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-# The incremental global route starts only after the repair: started ahead of it, it marked every
+# No incremental global route runs during the repair: started ahead of it, it marked every
 # net that the repair touched, trial moves that it undid and threshold swaps included, and removed
 # their wires as it ended. In the clean run C3 the top's low session so lost the routed wire of
 # fab_in[208]'s input buffer, 93.6 ps round port 0's macro at SS, to a threshold swap; the last
@@ -166,13 +166,14 @@ foreach inst [$block getInsts] {
 
 # ROUTING
 # The nets on added, resized or moved cells, nets whose pins changed, and nets that lost their
-# wires in the repair lose their wires and get new guides, with the nets that earlier sessions left
-# without wires. The rest, those of same-footprint swaps among them, keep wires and guides. The
-# incremental router routes the nets that change while it runs, so each of those nets is
-# disconnected from one pin and connected again.
-# The incremental router sees the finished wires as demand, so it reports congestion that the
-# detailed router does not meet.
-global_route -start_incremental
+# wires in the repair lose their wires. The rest, those of same-footprint swaps among them, keep
+# their wires, and the detailed router routes only the nets without wires. A global route of the
+# whole block then gives every net its guides; it takes seconds at the top, and keeps every wire.
+# The incremental global route served before: started ahead of the repair it removed the wires of
+# every net that the repair touched (above), and started after it, with each changed net
+# disconnected from one pin and connected again, it left 163 of the top's 393 nets without wires
+# without guides in the top's low session of run C4 (on C3's placement), and the detailed
+# router then left them open.
 set lost 0
 dict for {name pins} $pins_before {
   set net [$block findNet $name]
@@ -211,20 +212,22 @@ foreach net [$block getNets] {
     }
   }
 }
-set guided 0
+puts "ECO: $rerouted nets of changed cells ($moved of them moved without a change of cell), $repinned nets whose pins changed and $lost nets that the repair left without wires to route again"
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
+set unwired 0
+set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] ne "NULL"} continue
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} {
-    error "ECO: net [$net getName] without wires has no instance pin"
+  incr unwired
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
   }
-  $iterm disconnect
-  $iterm connect $net
-  incr guided
 }
-puts "ECO: $rerouted nets of changed cells ($moved of them moved without a change of cell), $repinned nets whose pins changed and $lost nets that the repair left without wires to route again; $guided nets without wires in all"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$mode.rpt
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] of $unwired nets without wires have no guides, such as [lrange $unguided 0 4]"
+}
+puts "ECO: $unwired nets without wires, each with guides"
 # The detailed router keeps the finished wires and routes the nets that have none. Its first pass
 # still visits the whole block, and the later passes only the places with violations.
 if {[info exists ::env(ECO_ROUTE)]} {
