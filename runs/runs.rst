@@ -361,3 +361,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,769.5
      - Closure runs
+   * - T14
+     - run C4: the top from its tree stage at ``68f242a``, ECO at ``d5ac696``, on P17
+     - ``trc_top``
+     - GDS with 176 nets unrouted; sign-off timing only (``--only slack,electrical,clocks``)
+     - -38.9 (sign-off, 3 endpoints; unrouted nets without parasitics)
+     - -105
+     - +2.7 (FF) in ``shift``
+     - 0
+     - 0
+     - -
+     - Closure runs
