@@ -16,16 +16,16 @@ trc_port,timed_endpoints,31339
 trc_port,wire_length_um,126748
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
-trc_top,cell_area_um2,3767.81
+trc_top,cell_area_um2,3769.51
 trc_top,core_area_um2,69952.2
 trc_top,die_area_um2,72429.2
 trc_top,excepted_endpoints,2878
 trc_top,exceptions,83
-trc_top,hold_slack_ns,0.006162
+trc_top,hold_slack_ns,0.006138
 trc_top,max_delays_ns,17.509
 trc_top,period_ns,1
-trc_top,power_mw,128.493
-trc_top,setup_slack_ns,-0.098996
+trc_top,power_mw,128.46
+trc_top,setup_slack_ns,-0.098758
 trc_top,synth_cells,17872
 trc_top,timed_endpoints,35914
-trc_top,wire_length_um,465326
+trc_top,wire_length_um,464720

@@ -23,59 +23,61 @@ filled by its cells. Wires and fillers are left out. Drawn by
 `scripts/layout_picture.py`.*
 
 **Status: not signed off.** `trc_port` is signed off; `trc_top` is not. The
-figures below come from the clean run C2: a fresh clone with an empty
-`build/`, its port stages run as `make -j 4 port-release` at commit
-`4309892`, then `SIGNOFF_RECORD=1 make signoff` at commit `446854c`, which
-changed only the top's ECO margins and the records and found every port
-stage standing (see `runs/closure.rst`, Clean run C2). Where a row names C1,
-the figure is from the clean run before it. RTL freeze is declared at commit
-`a2b615c`; the later RTL changes are the review findings of the design review.
+figures below come from the clean run C3: a fresh clone with an empty
+`build/`, its port stages run as `make -j 4 port-release` (stages to the route
+at `f95afd5`, ECO and views at `c533db0`), then `SIGNOFF_RECORD=1 make signoff`
+at commit `a2c47f0`, which found every port stage standing (see
+`runs/closure.rst`, Clean run C3). Two fixes found on C3 and C4 (the ECO's
+routing and the top's root chains) have not finished a clean run yet. RTL
+freeze is declared at commit `a2b615c`; the later RTL changes are the review
+findings of the design review.
 
-- `trc_port` (P16): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+- `trc_port` (P17): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +19.0 ps at SS, hold +4.1 ps at FF in full, low and shift.
-- `trc_top` (T12, on P16's views): SIGNOFF FAIL, 26 checks passed, DRC, LVS,
-  IR drop (2.36%), mutants and levels among them; failed on slack,
-  electrical, and clocks only for two pending rows that C2 made stale (now
-  removed). Setup
-  misses by 99.0 ps at SS in full and low on 5 endpoints, `fab_in[208]` into
-  the first fabric stage, through two hold buffers on the input and a long
-  wire from the input buffer; one fabric stage input has 0.3209 ns of slope
-  against 0.32 ns. The misses of C1 are closed: shift hold, the clock slew on
-  a trunk register, and port 0's `cr_valid` setup path.
+- `trc_top` (T13, on P17's views): SIGNOFF FAIL, 27 checks passed, DRC, LVS,
+  IR drop (2.36%), clocks, mutants and levels among them; failed on slack, and
+  on electrical only for a pending slew row that C3 made stale (now removed).
+  Setup misses by 98.8 ps at SS in full and low on 4 endpoints, `fab_in[208]`
+  into the first fabric stage, through two hold buffers on the input and a
+  wire that goes round port 0's macro. Cause read: the ECO's incremental
+  global route removed the wires of every net that its repair touched, and
+  the last session estimated that wire from placement, straight over the
+  macro (run C4 and commit `5045830` follow it up).
 - The project's own scripts: utilization, SLVT share, scan shift, four-state
   and the switch test (RTL and netlists) pass; flat timing, the clock mux
-  phases and the clock report (full at SS: 654.0 ps against the 650 ps edge
-  of the insertion window) fail.
+  phases and the clock report (full at SS: 653.8 ps against the 650 ps edge
+  of the insertion window, cause read and fixed in commit `68f242a`, not yet
+  run clean) fail.
 
 Targets and results
 -------------------
 
-Run C2 unless the row says otherwise: P16 is its port, T12 its top (C1: P15 and T11).
+Run C3 unless the row says otherwise: P17 is its port, T13 its top (C2: P16 and T12).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +19.0 ps; top -99.0 ps (5 endpoints, `fab_in[208]` into the first fabric stage, through two hold buffers and a long wire); flat -99.0 ps | sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port +155.6 ps; top -99.0 ps (4 endpoints, the same path); flat -99.0 ps | sign-off; own flat timing |
+| Setup at SS, FULL | >= 0 | port +19.0 ps; top -98.8 ps (4 endpoints, `fab_in[208]` into the first fabric stage, through two hold buffers and a wire round port 0); flat -98.8 ps | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +155.6 ps; top -98.8 ps (3 endpoints, the same path); flat -98.8 ps | sign-off; own flat timing |
 | Setup at SS, SHIFT | >= 0 | port +155.6 ps; top met | sign-off |
-| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top met in every mode (C1 missed by 5.6 ps in shift); flat +0.8 ps at FF in full, -9.5 ps at FF in low, -20.4 ps at FF in shift | sign-off; own flat timing |
-| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 63.1 ps at SS in full, 62.6 ps in low, 47.0 ps at FF | own clock report |
-| Core insertion delay | 600 ps within 50 | 590.9 to 654.0 ps at SS in full (the top's core reaches 654.0, over the 650 ps edge; top mean 627.3), 585.3 to 647.8 ps in low | own clock report |
-| Clock slew | 60 ps | met at both levels (C1: 10 top pins over) | sign-off |
-| SLVT share | <= 35% | 4.3% of the cells (port 4.6%, top 3.3%) | own SLVT script |
+| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top met in every mode (+6.1 ps at FF in shift); flat +1.3 ps at FF in full, -10.4 ps at FF in low, -20.4 ps at FF in shift | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 62.7 ps at SS in full, 62.0 ps in low, 47.0 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 590.9 to 653.7 ps at SS in full (the top's core reaches 653.7, over the 650 ps edge; top mean 627.0), 585.2 to 647.3 ps in low | own clock report |
+| Clock slew | 60 ps | met at both levels; signal slew met too (C2: one top pin at 0.3209 ns) | sign-off |
+| SLVT share | <= 35% | 4.3% of the cells (port 4.6%, top 3.4%) | own SLVT script |
 | Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.36%, fed at the specification's bump points | sign-off |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C2's netlists (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.6 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C3's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.7 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
 | Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.2% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.55 mW; top with ports 128.5 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| Power at TT | reported, no target | port 7.55 mW; top with ports 128.46 mW (the SRAMs about 82 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C2.
+holds the figures of the clean run C3.
 
 Open items
 ----------
@@ -83,32 +85,43 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top's setup in full and low (-99.0 ps at SS on `fab_in[208]` into the
-  first fabric stage) and one fabric stage input at 0.3209 ns of slope. The
-  path carries two hold buffers (107 and 109 ps at SS, one from the global
-  route's repair and one from the ECO's shift session) ahead of the input
-  buffer, which drives 32.9 fF of wire to the stage register. The ECO's low
-  session swapped the threshold of a cell on that path, then removed the
-  wires of its nets and estimated them from placement as the straight 91 um
-  across port 0, which the route must go round; a same-footprint swap should
-  keep its wires, which has not been run yet. The ECO's route among the finished wires stopped
-  once on a pin without access (DRT-1231) and routed again with that net, as
-  commit `d105bf9` does, without falling back to the whole block.
-- Flat timing (own script) fails: setup -99.0 ps on the same path, low hold
-  -9.5 ps at FF on port 0's link inputs, shift hold -20.4 ps at FF.
-- The clock report (own script) fails in full at SS by 4.0 ps: the top's
-  core reaches 654.0 ps against the 650 ps edge of the insertion window.
-- The clock mux phases after routing are 488.8 to 491.6 ps at SS against the
+- The top's setup in full and low (-98.8 ps at SS on `fab_in[208]` into the
+  first fabric stage, C3). The path carries two hold buffers (107 and 109 ps
+  at SS) ahead of the input buffer, whose wire goes round port 0's macro
+  (93.6 ps at SS). The ECO's incremental global route removed the wires of
+  every net that its repair touched (a threshold swap included), and the last
+  session estimated that net from placement, straight over the macro, and put
+  a hold buffer on it. Keeping the swaps' wires alone (commit `c533db0`, run in
+  C3) did not help; the ECO now routes globally after its repair and removes
+  only the wires of nets that changed (commit `5045830`), which has not
+  finished a run yet. A first attempt at that (run C4, commit `d5ac696`) left
+  176 nets unrouted. The ECO's route among the finished wires stops once on a
+  pin without access (DRT-1231) in every run so far and routes clean on the
+  second attempt, as commit `d105bf9` does.
+- Flat timing (own script) fails: setup -98.8 ps on the same path, low hold
+  -10.4 ps at FF on port 0's link inputs, shift hold -20.4 ps at FF. The flat
+  script takes the mean clock arrival over every register of both levels,
+  the top's sign-off over the top's own registers, and at FF the two differ
+  (the top's reference for `clk_aon` in low is at 354.4 ps, the flat
+  launch at 319.5 ps with the 5% early derate); that difference was read on
+  C3 and not worked further.
+- The clock report (own script) fails in full at SS by 3.8 ps: the top's
+  core reaches 653.8 ps against the 650 ps edge of the insertion window. The
+  port feeds' first buffers load the clock pin nets that the top's own mux
+  feed shares, after the top's root chain was sized; the chains are now sized
+  again after the feeds (commit `68f242a`; on C3's placement the top's core
+  mean went from 622.1 to 603.7 ps on the estimate), not yet through a clean
+  run.
+- The clock mux phases after routing are 488.8 to 491.7 ps at SS against the
   500 ps floor, which equals the `clk_dbg` half period, so any mismatch of
   rise and fall shows as a miss.
 - The far ports' scan feeds arrive after their shift target, their repeaters
   alone being that slow; the ECO's hold buffers cover it as long as its
   routing stands. A shift target that follows the far ports was not tried.
-- A clean `make signoff` took 7 h 10 min on the 15 cores in C2 (11:45 to
-  18:55: port 2 h 37 min with its ECO and views, beside CI and probes; top
-  3 h 48 min with its ECO, views and hand-off; the top's sign-off 44 min).
-  C1 took about 5 h 40 min, with the top's ECO route falling back to the
-  whole block (61.5 min).
+- A clean `make signoff` took about 2 h 20 min on this machine in C3 (port
+  49 min with its ECO and views; top 1 h 30 min with its ECO, views and
+  hand-off; the top's sign-off 25 min, with the port's beside the top's
+  build); C2 took 7 h 10 min on a slower machine beside CI and probes.
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
   the pins: the first only matters while the next pop rewrites it, and the
@@ -124,7 +137,7 @@ Settled since the previous records: the ECO's route among the finished wires
 (the extraction had been written into the database it routed), the ECO's
 place in `make signoff`, a clean run of the port to SIGNOFF PASS with the
 lock check, the top's levels check, and the signal slew at the top (T10's
-five pins).
+five pins, and C2's one pin, met in C3 with the ECO's slew margin at 10%).
 
 Building
 --------
@@ -140,7 +153,7 @@ KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 | `make test` | CI: sign-off checks of the RTL and testbench at both levels, the port through global placement, the top's synthesis, the project's own check self-tests, and the early constraint checks |
 | `make port-final`, `make top-final` | a level from synthesis to its routed database and GDS (`PORT_RELEASED=1` builds the top on the port's views as they stand) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (about 5 h 40 min on 15 cores, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (about 2 h 20 min on 15 cores in C3, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, clock skew and insertion, mux phases, utilization, SLVT share and scan shift on the final layouts |
 | `make four-state`, `make switch-test`, `make bench-covers` | the four-state simulation, the rate switch test on RTL and netlists, the pipeline-case covers |
 | `make model` | the protocol models (outside CI) |
