@@ -372,3 +372,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - -
      - Closure runs
+   * - P18
+     - clean run C6 (from C5's clone): stages to the route at ``d5ac696``, ECO on at ``5045830``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +19.0 (sign-off)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 3,752.0
+     - Closure runs
+   * - T15
+     - clean run C6, ``make signoff`` at ``13f3583``, on P18
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, hold only)
+     - +14.5 (sign-off); +11.3 flat
+     - 0
+     - -3.4 (FF) in ``low`` (16 endpoints, port 0's link inputs), -3.5 (FF) in ``shift`` (16 endpoints, ``tp_ready``), +3.4 (FF) in ``full``; flat -1.9 / -4.8 / -25.1 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - 3,754.8
+     - Closure runs

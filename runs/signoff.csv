@@ -6,26 +6,26 @@ trc_port,core_area_um2,6042.68
 trc_port,die_area_um2,6387.13
 trc_port,excepted_endpoints,2494
 trc_port,exceptions,42
-trc_port,hold_slack_ns,0.004117
+trc_port,hold_slack_ns,0.004508
 trc_port,max_delays_ns,15
 trc_port,period_ns,1
-trc_port,power_mw,7.55196
-trc_port,setup_slack_ns,0.018996
+trc_port,power_mw,7.55217
+trc_port,setup_slack_ns,0.019021
 trc_port,synth_cells,22889
 trc_port,timed_endpoints,31339
-trc_port,wire_length_um,126748
+trc_port,wire_length_um,126749
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
-trc_top,cell_area_um2,3769.51
+trc_top,cell_area_um2,3754.85
 trc_top,core_area_um2,69952.2
 trc_top,die_area_um2,72429.2
 trc_top,excepted_endpoints,2878
 trc_top,exceptions,83
-trc_top,hold_slack_ns,0.006138
+trc_top,hold_slack_ns,-0.003486
 trc_top,max_delays_ns,17.509
 trc_top,period_ns,1
-trc_top,power_mw,128.46
-trc_top,setup_slack_ns,-0.098758
+trc_top,power_mw,128.417
+trc_top,setup_slack_ns,0.01454
 trc_top,synth_cells,17872
 trc_top,timed_endpoints,35914
-trc_top,wire_length_um,464720
+trc_top,wire_length_um,461523
