@@ -23,61 +23,52 @@ filled by its cells. Wires and fillers are left out. Drawn by
 `scripts/layout_picture.py`.*
 
 **Status: not signed off.** `trc_port` is signed off; `trc_top` is not. The
-figures below come from the clean run C3: a fresh clone with an empty
-`build/`, its port stages run as `make -j 4 port-release` (stages to the route
-at `f95afd5`, ECO and views at `c533db0`), then `SIGNOFF_RECORD=1 make signoff`
-at commit `a2c47f0`, which found every port stage standing (see
-`runs/closure.rst`, Clean run C3). Two fixes found on C3 and C4 (the ECO's
-routing and the top's root chains) have not finished a clean run yet. RTL
-freeze is declared at commit `a2b615c`; the later RTL changes are the review
-findings of the design review.
+figures below come from the clean run C6 (see `runs/closure.rst`, Clean run
+C6): a clone begun empty at `d5ac696`, whose port stages before the ECO stood
+when `SIGNOFF_RECORD=1 make signoff` ran at `5045830` and, after a stop for
+memory, again at `13f3583`. RTL freeze is declared at commit `a2b615c`; the
+later RTL changes are the review findings of the design review.
 
-- `trc_port` (P17): SIGNOFF PASS, 27 checks, the lock check among them. Setup
-  +19.0 ps at SS, hold +4.1 ps at FF in full, low and shift.
-- `trc_top` (T13, on P17's views): SIGNOFF FAIL, 27 checks passed, DRC, LVS,
-  IR drop (2.36%), clocks, mutants and levels among them; failed on slack, and
-  on electrical only for a pending slew row that C3 made stale (now removed).
-  Setup misses by 98.8 ps at SS in full and low on 4 endpoints, `fab_in[208]`
-  into the first fabric stage, through two hold buffers on the input and a
-  wire that goes round port 0's macro. Cause read: the ECO's incremental
-  global route removed the wires of every net that its repair touched, and
-  the last session estimated that wire from placement, straight over the
-  macro (run C4 and commit `5045830` follow it up).
-- The project's own scripts: utilization, SLVT share, scan shift, four-state
-  and the switch test (RTL and netlists) pass; flat timing, the clock mux
-  phases and the clock report (full at SS: 653.8 ps against the 650 ps edge
-  of the insertion window, cause read and fixed in commit `68f242a`, not yet
-  run clean) fail.
+- `trc_port` (P18): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+  +19.0 ps at SS, hold +4.5 ps at FF.
+- `trc_top` (T15, on P18's views): SIGNOFF FAIL, 28 checks passed, DRC, LVS,
+  routing, IR drop (2.37%), electrical, clocks, mutants and levels among them;
+  only slack fails, on hold at FF by 3.4 ps in low (16 endpoints, port 0's
+  link inputs) and 3.5 ps in shift (16 endpoints, `tp_ready` into the trace
+  sink). Setup is met (+14.5 ps at SS in full).
+- The project's own scripts: the clock report, utilization, SLVT share, scan
+  shift, four-state and the switch test (RTL and netlists) pass; flat timing
+  (hold only) and the clock mux phases fail.
 
 Targets and results
 -------------------
 
-Run C3 unless the row says otherwise: P17 is its port, T13 its top (C2: P16 and T12).
+Run C6 unless the row says otherwise: P18 is its port, T15 its top (C3: P17 and T13).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +19.0 ps; top -98.8 ps (4 endpoints, `fab_in[208]` into the first fabric stage, through two hold buffers and a wire round port 0); flat -98.8 ps | sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port +155.6 ps; top -98.8 ps (3 endpoints, the same path); flat -98.8 ps | sign-off; own flat timing |
+| Setup at SS, FULL | >= 0 | port +19.0 ps; top +14.5 ps; flat +11.3 ps (C3: -98.8 ps on `fab_in[208]`) | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +155.6 ps (C3); top +36.5 ps; flat +36.5 ps | sign-off; own flat timing |
 | Setup at SS, SHIFT | >= 0 | port +155.6 ps; top met | sign-off |
-| Hold at SS and FF, every mode | >= 0 | port +4.1 ps at FF in every mode, +9.9 ps at SS in shift; top met in every mode (+6.1 ps at FF in shift); flat +1.3 ps at FF in full, -10.4 ps at FF in low, -20.4 ps at FF in shift | sign-off; own flat timing |
-| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 62.7 ps at SS in full, 62.0 ps in low, 47.0 ps at FF | own clock report |
-| Core insertion delay | 600 ps within 50 | 590.9 to 653.7 ps at SS in full (the top's core reaches 653.7, over the 650 ps edge; top mean 627.0), 585.2 to 647.3 ps in low | own clock report |
+| Hold at SS and FF, every mode | >= 0 | port +4.5 ps at FF; top +3.4 ps at FF in full, -3.4 ps at FF in low (16 endpoints), -3.5 ps at FF in shift (16 endpoints), +7.0 ps at SS in shift; flat -1.9 / -4.8 / -25.1 ps at FF in full / low / shift, -15.7 ps at SS in shift | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 75.1 ps at SS in full, 95.0 ps in low, 48.1 and 59.4 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 557.6 to 632.7 ps at SS in full, 552.9 to 648.0 ps in low (C3: the top's core to 653.8 ps) | own clock report |
 | Clock slew | 60 ps | met at both levels; signal slew met too (C2: one top pin at 0.3209 ns) | sign-off |
-| SLVT share | <= 35% | 4.3% of the cells (port 4.6%, top 3.4%) | own SLVT script |
-| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.36%, fed at the specification's bump points | sign-off |
+| SLVT share | <= 35% | 4.4% of the cells (port 4.6%, top 4.0%) | own SLVT script |
+| Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.37%, fed at the specification's bump points | sign-off |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C3's netlists (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.7 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
-| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.2% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.55 mW; top with ports 128.46 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C6's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 495.7 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.1% (own utilization script) | floorplan, sign-off |
+| Power at TT | reported, no target | port 7.55 mW; top with ports 128.42 mW (the SRAMs about 82 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C3.
+holds the figures of the clean run C6.
 
 Open items
 ----------
@@ -85,43 +76,37 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top's setup in full and low (-98.8 ps at SS on `fab_in[208]` into the
-  first fabric stage, C3). The path carries two hold buffers (107 and 109 ps
-  at SS) ahead of the input buffer, whose wire goes round port 0's macro
-  (93.6 ps at SS). The ECO's incremental global route removed the wires of
-  every net that its repair touched (a threshold swap included), and the last
-  session estimated that net from placement, straight over the macro, and put
-  a hold buffer on it. Keeping the swaps' wires alone (commit `c533db0`, run in
-  C3) did not help; the ECO now routes globally after its repair and removes
-  only the wires of nets that changed (commit `5045830`), which has not
-  finished a run yet. A first attempt at that (run C4, commit `d5ac696`) left
-  176 nets unrouted. The ECO's route among the finished wires stops once on a
-  pin without access (DRT-1231) in every run so far and routes clean on the
-  second attempt, as commit `d105bf9` does.
-- Flat timing (own script) fails: setup -98.8 ps on the same path, low hold
-  -10.4 ps at FF on port 0's link inputs, shift hold -20.4 ps at FF. The flat
-  script takes the mean clock arrival over every register of both levels,
-  the top's sign-off over the top's own registers, and at FF the two differ
-  (the top's reference for `clk_aon` in low is at 354.4 ps, the flat
-  launch at 319.5 ps with the 5% early derate); that difference was read on
-  C3 and not worked further.
-- The clock report (own script) fails in full at SS by 3.8 ps: the top's
-  core reaches 653.8 ps against the 650 ps edge of the insertion window. The
-  port feeds' first buffers load the clock pin nets that the top's own mux
-  feed shares, after the top's root chain was sized; the chains are now sized
-  again after the feeds (commit `68f242a`; on C3's placement the top's core
-  mean went from 622.1 to 603.7 ps on the estimate), not yet through a clean
-  run.
-- The clock mux phases after routing are 488.8 to 491.7 ps at SS against the
+- The top's hold at FF in low (-3.4 ps, 16 endpoints, port 0's link inputs)
+  and shift (-3.5 ps, 16 endpoints, `tp_ready` into the trace sink). The
+  ECO's sessions read +14.1 ps there on their estimate; the difference was
+  not read. The link inputs count from the top's mean clock arrival, which
+  moved about 20 ps earlier once the root chains were sized after the port
+  feeds (commit `68f242a`).
+- Closed in C6: the top's setup (C3: -98.8 ps on `fab_in[208]`). The ECO's
+  incremental global route had removed the wires of every net that its
+  repair touched, and the last session estimated a wire round port 0's macro
+  from placement, straight over it. The ECO now removes only the wires of
+  nets that changed and routes the whole block globally for guides (commit
+  `5045830`); a first attempt with the incremental route after the repair
+  (run C4) left 176 nets unrouted. Also closed: the clock report (the top's
+  core to 653.8 ps in C3), by sizing the root chains again after the feeds.
+  The ECO's route among the finished wires stops once on a pin without
+  access (DRT-1231) in every run and routes clean on the second attempt.
+- Flat timing (own script) meets setup and misses hold: -1.9, -4.8 and
+  -25.1 ps at FF in full, low and shift, -15.7 ps at SS in shift. The flat
+  script counts the budgets from the mean clock arrival over every register
+  of both levels, the top's sign-off from the top's own registers; the shift
+  paths were not read.
+- The clock mux phases after routing are 488.8 to 495.7 ps at SS against the
   500 ps floor, which equals the `clk_dbg` half period, so any mismatch of
   rise and fall shows as a miss.
 - The far ports' scan feeds arrive after their shift target, their repeaters
   alone being that slow; the ECO's hold buffers cover it as long as its
   routing stands. A shift target that follows the far ports was not tried.
-- A clean `make signoff` took about 2 h 20 min on this machine in C3 (port
-  49 min with its ECO and views; top 1 h 30 min with its ECO, views and
-  hand-off; the top's sign-off 25 min, with the port's beside the top's
-  build); C2 took 7 h 10 min on a slower machine beside CI and probes.
+- A clean `make signoff` takes about 2 h 20 min on this machine when
+  nothing else runs (C3: port 49 min, top 1 h 30 min, the top's sign-off 25
+  min; C6's top build 1 h 14 min). Two detailed routes of the top at once do
+  not fit in its 48 GB (about 25 GB each; run C6 lost one so).
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
   the pins: the first only matters while the next pop rewrites it, and the
