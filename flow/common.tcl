@@ -225,6 +225,22 @@ proc read_flow_sdc {mode {repair 1}} {
   }
 }
 
+# CONSTRAINTS ON PARASITICS
+# Once the tree is built, the port budgets count from the register nearest the registers' mean
+# clock arrival, which the constraints pick by the arrivals of the moment they are read. Read
+# before any parasitics, they picked by arrivals without wires: in the clean run C6 the top's last
+# low ECO session counted the link inputs from a register 320.2 ps from the pin at FF, while on the
+# extracted wires the register nearest the mean is at 302.9 ps. The session read +14.2 ps of hold
+# on link0_payload[99] and the sign-off -3.4 ps. So a stage that reads the constraints after the
+# tree loads its parasitics first, reads the constraints and loads the parasitics again, since the
+# timer times a port load that the constraints set wrongly until the parasitics are read again.
+# LOAD is the script that loads the stage's parasitics.
+proc read_flow_sdc_on_parasitics {mode load {repair 1}} {
+  uplevel #0 $load
+  read_flow_sdc $mode $repair
+  uplevel #0 $load
+}
+
 # The kit's hold buffers (HB*) are barred with the other weak cells, but they give the most hold
 # delay for their area, so repair may use them.
 proc set_repair_cells {} {

@@ -285,8 +285,7 @@ if {[info exists pin_register_clocks]} {
   }
 }
 detailed_placement
-read_flow_sdc full
-estimate_parasitics -placement
+read_flow_sdc_on_parasitics full {estimate_parasitics -placement}
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100

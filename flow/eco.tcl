@@ -21,7 +21,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 set ::clock_tree_built 1
-read_flow_sdc $mode
 set_wire_parasitics
 set_repair_cells
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -33,9 +32,11 @@ foreach {layers adjustment} $route_adjustments {
 # The placement estimate goes first: the nets that the repair changes, and those that an earlier
 # mode's repair left without wires, are then estimated from placement, while every other net keeps
 # its extracted parasitics.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+read_flow_sdc_on_parasitics $mode {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -3,7 +3,6 @@ source flow/common.tcl
 read_db $build_dir/5_cts.odb
 read_timing {SS FF}
 set ::clock_tree_built 1
-read_flow_sdc full
 set_wire_parasitics
 set_repair_cells
 
@@ -19,7 +18,7 @@ pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -verbose
 
 # REPAIR ON ROUTED WIRES
-estimate_parasitics -global_routing
+read_flow_sdc_on_parasitics full {estimate_parasitics -global_routing}
 # Extraction put four long-wire repeater inputs of the top's closure run T9 at 0.33 ns against the
 # 0.32 ns limit, which this repair had met on global-route parasitics. With 10% in hand, T10 still
 # had five pins at up to 0.335 ns, 15% over the estimate (a BUFx2 driving 92 um among them), so

@@ -3,10 +3,9 @@ source flow/common.tcl
 read_db $build_dir/5_1_cts.odb
 read_timing {SS FF} $::env(MODE)
 set ::clock_tree_built 1
-read_flow_sdc $::env(MODE)
 set_wire_parasitics
 set_repair_cells
-estimate_parasitics -placement
+read_flow_sdc_on_parasitics $::env(MODE) {estimate_parasitics -placement}
 
 # HOLD IN THE SHIFT MODE
 # Every root takes scan_clk here, through the test muxes, so paths between the domains are timed

@@ -106,6 +106,8 @@ set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
+# The timer times a port load that the constraints set wrongly until the parasitics are read again.
+read_spef $build_dir/6_final.spef
 
 # CLOCK LATENCY
 # The mean arrival at the registers of each clock, from the block's clock pin, which the top's

@@ -115,6 +115,16 @@ if {!$selections} {
 }
 set_propagated_clock [all_clocks]
 
+# The timer times a port load that the constraints set wrongly until the parasitics are read again.
+if {[catch {read_spef $top_spef} message]} {
+  cannot_run "$top_spef: $message"
+}
+foreach port $ports {
+  if {[catch {read_spef -path $port $port_spef} message]} {
+    cannot_run "$port_spef under $port: $message"
+  }
+}
+
 # A loaded net without parasitics would be timed as an ideal wire. Drivers with no load, such as
 # unused outputs and unconnected scan inputs, have no net to extract.
 sta::redirect_string_begin
