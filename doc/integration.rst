@@ -50,7 +50,13 @@ Each timing model is written in a session that holds its corner alone, since
 with several corners loaded the fast view would get the slow clock-to-output
 and hide hold misses. The models of ``trc_top`` use the port model of the same
 mode and corner. They are written without input drivers, which would be
-counted into every arc, and without derates, which the integrator applies.
+counted into every arc. Their delay arcs carry no derate, which the integrator
+applies. Their setup, hold, recovery and removal values carry the block's own
+derates (5% early and late, as its constraints set them) on the clock and data
+paths behind each pin, since the integrator's derates do not reach a timing
+check: ``flow/views.tcl`` writes the model without derates and shifts each
+check value by the difference that the derates make on the worst path from
+its pin.
 Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``,
 the earliest and latest register of that clock, with the registers inside the
 ports counted through the port model. The earliest are usually the clock mux
