@@ -103,6 +103,26 @@ foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
   }
 }
 
+# A feed's chain runs from a buffer beside its source to a buffer beside the pin, since the port's
+# timing model counts from a sharp edge at its clock pin (it is written without input drivers).
+# Placed as a delay chain, a step from either end, the scan feed of port 3 in the clean run C6 had
+# four buffers, its first one driven over 71 um by the scan pin's input buffer (50.1 ps at FF
+# against 23 ps for the next ones) and its last one ending in 71 um of wire: 43.6 ps of slope at
+# the pin at FF, and the port's scan clock input buffer at 38.7 ps against the 18.2 ps that the
+# model counts, which the top's timing of port 3's link inputs in the shift mode never saw.
+proc feed_chain {name source iterm count from to} {
+  global feed_buffer
+  delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+    [$block findInst ${name}_$index] setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+  }
+}
+
 foreach entry $port_clocks {
   lassign $entry iterm net_name
   set inst [$iterm getInst]
@@ -125,14 +145,15 @@ foreach entry $port_clocks {
   } else {
     set target [dict get $targets $pin_name]
   }
-  # A long feed gets one buffer every repeater_distance at least, even where it then arrives late.
+  # A long feed gets a buffer at each end and one every repeater_distance between them at least,
+  # even where it then arrives late.
   # The delay buffers are counted from that repeated line. The feeds are built of feed_buffer: of
   # delay buffers, the scan feeds of the far ports came out 110 and 200 ps late in the top's CTS
   # once the chains ahead of the test muxes had brought the shift target down to 177 ps.
   set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
-  set least [expr {int($distance / $repeater_distance)}]
+  set least [expr {int($distance / $repeater_distance) + 1}]
   set count $least
-  delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
+  feed_chain $name $source $iterm $count $from $to
   estimate_parasitics -placement
   set bare [pin_arrival $pin_path]
   set arrival $bare
@@ -141,7 +162,7 @@ foreach entry $port_clocks {
     if {$arrival >= $target - $delay_step / 2.0 && ($count == $least || $arrival < $target + $delay_step / 2.0)} break
     remove_chain $name $count
     set count [expr {$least + max(0, int(round(($target - $bare) / $step)))}]
-    delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
+    feed_chain $name $source $iterm $count $from $to
     estimate_parasitics -placement
     set arrival [pin_arrival $pin_path]
     if {$count > $least} {
