@@ -24,6 +24,8 @@ stop() {
   exit 1
 }
 
+# The functional sessions' setup slack at block pins, for the shift sessions after them.
+rm -f build/$level/reports/eco_block_setup_*.tsv
 count=$(wc -w <<< "$sessions")
 index=0
 input=5_3_route.odb

@@ -95,9 +95,84 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_marg
 # LAST HOLD ENDPOINTS (see hold_endpoint_buffers). In run P13f one round of buffers at the
 # endpoints brought the last ones only to 0.5 ps on the estimate, and the routed database missed
 # by 0.5 ps, so the buffers now go in until each endpoint has the margin.
+# The setup slack that the functional sessions of this ECO left at the input pins of blocks, for
+# the shift sessions after them (see hold_endpoint_buffers); flow/eco.sh removes the tables before
+# the first session.
+set block_setup {}
+foreach functional {full low} {
+  set path $report_dir/eco_block_setup_$functional.tsv
+  if {$mode ne "shift" || ![file exists $path]} continue
+  set table [open $path]
+  foreach line [split [read $table] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name slack
+    if {![dict exists $block_setup $name] || $slack < [dict get $block_setup $name]} {
+      dict set block_setup $name $slack
+    }
+  }
+  close $table
+}
+puts "ECO: [dict size $block_setup] block pins with their functional setup slack"
+
+# HOLD AT BLOCK PINS IN THE SHIFT MODE
+# hold_endpoint_buffers judges a hold buffer in the shift mode by the shift setup slack less the
+# difference of the clocks' periods, which holds for paths between registers. A path from an input
+# of the level to a pin of a block has other budgets in the functional modes, so a block pin takes
+# instead the setup slack that this ECO's functional sessions left at it. In the clean run C7 the
+# top's last shift session left u_port3/scan_in[0] 15.1 ps short of hold on its estimate: its
+# shift setup slack was 4,451 ps against a difference of 8,828 ps, while the full session had left
+# 167.9 ps of setup there. Returns the number of buffers.
+proc block_pin_hold_buffers {margin prefix block_setup} {
+  global setup_margin eco_hold_buffer eco_hold_buffer_room
+  set index 0
+  foreach round {1 2 3} {
+    set short 0
+    foreach corner {FF SS} {
+      set names {}
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [$path_end pin]]
+        if {[dict exists $block_setup $name]} {
+          lappend names $name
+        }
+      }
+      foreach name $names {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_min] >= $margin} continue
+        set setup [expr {min([get_property $pin slack_max], [dict get $block_setup $name])}]
+        if {$setup < $setup_margin + $eco_hold_buffer_room} {
+          puts "hold at block pin $name left short, functional setup slack $setup"
+          continue
+        }
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins $name \
+          -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        incr index
+        incr short
+      }
+    }
+    if {!$short} break
+  }
+  return $index
+}
+if {$mode eq "shift"} {
+  puts "ECO: [block_pin_hold_buffers $eco_hold_margin eco_block_hold_[file rootname $::env(ECO_OUTPUT)] $block_setup] hold buffers at block pins"
+}
 puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"
 report_worst_slack -max
 report_worst_slack -min
+if {$mode ne "shift"} {
+  set table [open $report_dir/eco_block_setup_$mode.tsv w]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        puts $table "[list [get_full_name $pin] $slack]"
+      }
+    }
+  }
+  close $table
+}
 
 # SAME-FOOTPRINT SWAPS
 # A cell swapped for another of the same size whose pins have the same shapes on the same layers
