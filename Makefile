@@ -10,8 +10,11 @@ SOURCES ?=
 export SOURCES
 
 MODES := full low shift
-# Modes of the timing ECO's sessions, in order. The last one routes.
-ECO_SESSIONS := shift low full shift low
+# Modes of the timing ECO's sessions, in order. The last one routes. The full mode, whose setup
+# is the tightest, ends it: in the clean run C7 the top's last session, a low one, put a 108 ps
+# hold buffer on link1_valid, where the low mode has 2 ns of setup slack, and the full mode
+# missed setup there by 19.3 ps at sign-off.
+ECO_SESSIONS := shift low full shift low full
 VIEW_CORNERS := SS TT FF
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/platform.tcl flow/common.tcl flow/strict_sdc.tcl
@@ -179,7 +182,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/stream.py $(5)
 # The timing ECO on the routed database (flow/eco.sh), one mode a session, routed after the last.
 # Each session reads the parasitics that a session of its own extracts from the database before it.
 # The shift and low sessions come again after the full session, whose setup repair sees only the
-# full mode.
+# full mode, and a last full session mends the setup that their hold buffers take.
 build/$(1)/eco.stamp: build/$(1)/5_3_route.odb $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/eco.tcl flow/eco.sh $(COMMON) \
 		settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO "value:ECO_SESSIONS=$(ECO_SESSIONS)"
