@@ -394,3 +394,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,754.8
      - Closure runs
+   * - P19
+     - clean run C7 at ``b4c133b`` (begun empty at ``3de4305``)
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +23.8 (sign-off)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 3,754.2
+     - Closure runs
+   * - T16
+     - clean run C7 at ``b4c133b``, on P19
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, clocks)
+     - -19.3 (sign-off, ``link1_valid``); flat -40.1
+     - -31.1
+     - -10.6 (SS) and -9.0 (FF) in ``shift`` (``u_port3/scan_in[0]``), +13.7 (FF) in ``full`` and ``low``; flat +3.4 / +3.4 / -16.0 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - 3,806.1
+     - Closure runs
