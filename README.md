@@ -23,52 +23,60 @@ filled by its cells. Wires and fillers are left out. Drawn by
 `scripts/layout_picture.py`.*
 
 **Status: not signed off.** `trc_port` is signed off; `trc_top` is not. The
-figures below come from the clean run C6 (see `runs/closure.rst`, Clean run
-C6): a clone begun empty at `d5ac696`, whose port stages before the ECO stood
-when `SIGNOFF_RECORD=1 make signoff` ran at `5045830` and, after a stop for
-memory, again at `13f3583`. RTL freeze is declared at commit `a2b615c`; the
-later RTL changes are the review findings of the design review.
+figures below come from the clean run C7 (see `runs/closure.rst`, Run C7): a
+clone begun empty at `3de4305`, where `SIGNOFF_RECORD=1 make signoff` ran as
+a clean checkout of `b4c133b` (the two commits between change only files that
+no stage had yet read when they were pulled). RTL freeze is declared at
+commit `a2b615c`; the later RTL changes are the review findings of the design
+review.
 
-- `trc_port` (P18): SIGNOFF PASS, 27 checks, the lock check among them. Setup
-  +19.0 ps at SS, hold +4.5 ps at FF.
-- `trc_top` (T15, on P18's views): SIGNOFF FAIL, 28 checks passed, DRC, LVS,
-  routing, IR drop (2.37%), electrical, clocks, mutants and levels among them;
-  only slack fails, on hold at FF by 3.4 ps in low (16 endpoints, port 0's
-  link inputs) and 3.5 ps in shift (16 endpoints, `tp_ready` into the trace
-  sink). Setup is met (+14.5 ps at SS in full).
-- The project's own scripts: the clock report, utilization, SLVT share, scan
-  shift, four-state and the switch test (RTL and netlists) pass; flat timing
-  (hold only) and the clock mux phases fail.
+- `trc_port` (P19): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+  +23.8 ps at SS, hold +3.5 ps at FF.
+- `trc_top` (T16, on P19's views): SIGNOFF FAIL, 27 checks passed, DRC, LVS,
+  routing, IR drop (2.37%), electrical, mutants and levels among them. Slack
+  fails on setup at SS in full (-19.3 ps, `link1_valid`, 2 endpoints) and on
+  hold in shift (-10.6 ps at SS, -9.0 ps at FF, `u_port3/scan_in[0]`); clocks
+  fail on the clock slope behind one leaf (84.0 ps at TT against 60, 9 pins)
+  and on `clk_fab`'s port-register skew (48.3 ps against 45.5). Hold in low,
+  which failed in C6, is met.
+- The project's own scripts: utilization, SLVT share, scan shift, four-state
+  and the switch test (RTL and netlists) pass; flat timing, the clock report
+  (insertion in low at SS) and the clock mux phases fail.
+- Fixes for the two slack items are committed after C7 (`2e7d8a6`,
+  `6af0375`) and have not yet been through a sign-off run; the clock items
+  have no fix yet.
 
 Targets and results
 -------------------
 
-Run C6 unless the row says otherwise: P18 is its port, T15 its top (C3: P17 and T13).
+Run C7 unless the row says otherwise: P19 is its port, T16 its top (C6: P18
+and T15).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +19.0 ps; top +14.5 ps; flat +11.3 ps (C3: -98.8 ps on `fab_in[208]`) | sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port +155.6 ps (C3); top +36.5 ps; flat +36.5 ps | sign-off; own flat timing |
-| Setup at SS, SHIFT | >= 0 | port +155.6 ps; top met | sign-off |
-| Hold at SS and FF, every mode | >= 0 | port +4.5 ps at FF; top +3.4 ps at FF in full, -3.4 ps at FF in low (16 endpoints), -3.5 ps at FF in shift (16 endpoints), +7.0 ps at SS in shift; flat -1.9 / -4.8 / -25.1 ps at FF in full / low / shift, -15.7 ps at SS in shift | sign-off; own flat timing |
-| Core skew | 80 ps in a port, 100 ps across | in a port 36.4 ps; across the hierarchy 75.1 ps at SS in full, 95.0 ps in low, 48.1 and 59.4 ps at FF | own clock report |
-| Core insertion delay | 600 ps within 50 | 557.6 to 632.7 ps at SS in full, 552.9 to 648.0 ps in low (C3: the top's core to 653.8 ps) | own clock report |
-| Clock slew | 60 ps | met at both levels; signal slew met too (C2: one top pin at 0.3209 ns) | sign-off |
-| SLVT share | <= 35% | 4.4% of the cells (port 4.6%, top 4.0%) | own SLVT script |
+| Setup at SS, FULL | >= 0 | port +23.8 ps; top -19.3 ps on `link1_valid` (C6: +14.5 ps); flat -40.1 ps on the same path | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +146.3 ps; top +24.6 ps; flat +24.8 ps | sign-off; own flat timing |
+| Setup at SS, SHIFT | >= 0 | port +146.3 ps; top +264.9 ps | sign-off |
+| Hold at SS and FF, every mode | >= 0 | port +3.5 ps at FF; top +13.7 ps at FF in full and low, -10.6 ps at SS and -9.0 ps at FF in shift (`u_port3/scan_in[0]`); flat +3.4 / +3.4 / -16.0 ps at FF in full / low / shift | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 37.7 ps; across the hierarchy 76.7 ps at SS in full, 94.4 ps in low, 47.5 and 57.7 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 560.2 to 636.9 ps at SS in full; 547.6 to 642.1 ps in low, five of the top's registers under 550 ps | own clock report |
+| Clock slew | 60 ps | port met; top 84.0 ps at TT on 9 pins behind one leaf (C6: 54.9 ps) | sign-off |
+| Port register clock skew | 5% of the period or 30 ps from the mean (3% with macros) | top `clk_fab` 48.3 ps against 45.5 ps at SS in full and low (C6: 38.4 ps) | sign-off |
+| SLVT share | <= 35% | 4.5% of the cells (port 4.7%, top 3.7%) | own SLVT script |
 | Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.10%; top 2.37%, fed at the specification's bump points | sign-off |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C6's netlists (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 495.7 ps high and 488.8 ps low at SS, 494.7 ps high at FF (full); low passes | switch test, own mux phase script |
-| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.1% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.55 mW; top with ports 128.42 mW (the SRAMs about 82 mW, from estimates) | sign-off |
-| Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C7's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 495.4 ps high and 489.5 ps low at SS, 494.4 ps high at FF (full); low passes | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.1%, top 53.2% (own utilization script) | floorplan, sign-off |
+| Power at TT | reported, no target | port 7.56 mW; top with ports 129.02 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% (C6) | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C6.
+holds the figures of the clean run C7.
 
 Open items
 ----------
@@ -76,37 +84,38 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top's hold at FF in low (-3.4 ps, 16 endpoints, port 0's link inputs)
-  and shift (-3.5 ps, 16 endpoints, `tp_ready` into the trace sink). The
-  ECO's sessions read +14.1 ps there on their estimate; the difference was
-  not read. The link inputs count from the top's mean clock arrival, which
-  moved about 20 ps earlier once the root chains were sized after the port
-  feeds (commit `68f242a`).
-- Closed in C6: the top's setup (C3: -98.8 ps on `fab_in[208]`). The ECO's
-  incremental global route had removed the wires of every net that its
-  repair touched, and the last session estimated a wire round port 0's macro
-  from placement, straight over it. The ECO now removes only the wires of
-  nets that changed and routes the whole block globally for guides (commit
-  `5045830`); a first attempt with the incremental route after the repair
-  (run C4) left 176 nets unrouted. Also closed: the clock report (the top's
-  core to 653.8 ps in C3), by sizing the root chains again after the feeds.
-  The ECO's route among the finished wires stops once on a pin without
-  access (DRT-1231) in every run and routes clean on the second attempt.
-- Flat timing (own script) meets setup and misses hold: -1.9, -4.8 and
-  -25.1 ps at FF in full, low and shift, -15.7 ps at SS in shift. The flat
-  script counts the budgets from the mean clock arrival over every register
-  of both levels, the top's sign-off from the top's own registers; the shift
-  paths were not read.
-- The clock mux phases after routing are 488.8 to 495.7 ps at SS against the
+- The top's setup in full at `link1_valid` (-19.3 ps): the ECO's last
+  session, a low one, put a 108 ps hold buffer on it, where the low mode has
+  2 ns of setup slack. The ECO now ends with a full session (`6af0375`).
+- The top's hold in shift at `u_port3/scan_in[0]` (-10.6 ps at SS): the
+  ECO's shift sessions held hold buffers at block pins to the shift setup
+  slack less the clock periods' difference, which does not apply to a path
+  from a top input; they now take the setup slack that the ECO's full
+  session left at the pin (`2e7d8a6`).
+- The top's clock slope (84.0 ps at TT behind the leaf
+  `clkbuf_leaf_57_clk_core_buffered_regs`, whose routed net has 4,551 ohm)
+  and `clk_fab`'s port-register skew (48.3 ps against 45.5): both were
+  within their bars in C6 (54.9 and 38.4 ps), and neither has a fix yet.
+- Closed in C7: the gap between the ECO's estimate and the sign-off on hold.
+  The flow read the constraints, which pick the register nearest the mean
+  clock arrival as they are read, before any parasitics (`3de4305`), and the
+  port's timing model left out the port's own derates in its setup and hold
+  values (`a5474ca`). The ports' clock feeds now end in a buffer beside the
+  pin (`b4c133b`), since port 3's scan feed left 43.6 ps of slope there.
+- Flat timing (own script): setup -40.1 ps at SS in full and hold -16.0 ps
+  at FF in shift, both on the paths of the two slack items above.
+- The clock report (own script): in low at SS five of the top's core
+  registers arrive at 547.6 ps, under the 550 ps edge of the insertion
+  window.
+- The clock mux phases after routing are 489.5 to 495.4 ps at SS against the
   500 ps floor, which equals the `clk_dbg` half period, so any mismatch of
-  rise and fall shows as a miss.
-- The far ports' scan feeds arrive after their shift target, their repeaters
-  alone being that slow; the ECO's hold buffers cover it as long as its
-  routing stands. A shift target that follows the far ports was not tried.
+  rise and fall shows as a miss. The ports' distortion changes sign between
+  SS and FF, so no fixed trim meets the floor at both corners; two attempts
+  (matched inverters, the `NAND2x2` output gate) were made.
 - A clean `make signoff` takes about 2 h 20 min on this machine when
-  nothing else runs (C3: port 49 min, top 1 h 30 min, the top's sign-off 25
-  min; C6's top build 1 h 14 min). Two detailed routes of the top at once do
-  not fit in its 48 GB (about 25 GB each; run C6 lost one so).
+  nothing else runs (C7: port 75 min with probes beside it, top 88 min, the
+  top's sign-off 26 min). Two detailed routes of the top at once do not fit
+  in its 48 GB (about 25 GB each; run C6 lost one so).
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
   the pins: the first only matters while the next pop rewrites it, and the
@@ -117,12 +126,6 @@ that fails, with its figure and cause. The main ones:
   the testbench and its cover build.
 - The testbench took 32.5 s at the port and 46.7 s at the top in C1, against the 40 s that keeps
   gate-level simulation and mutants quick (a note of the sign-off command).
-
-Settled since the previous records: the ECO's route among the finished wires
-(the extraction had been written into the database it routed), the ECO's
-place in `make signoff`, a clean run of the port to SIGNOFF PASS with the
-lock check, the top's levels check, and the signal slew at the top (T10's
-five pins, and C2's one pin, met in C3 with the ECO's slew margin at 10%).
 
 Building
 --------
