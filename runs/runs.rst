@@ -416,3 +416,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,806.1
      - Closure runs
+   * - P20
+     - run C8: C7's clone, ECO onward at ``6af0375``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +23.8 (sign-off)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 3,754.2
+     - Closure runs
+   * - T17
+     - run C8: C7's clone, ECO onward at ``6af0375``, on P20
+     - ``trc_top``
+     - GDS, sign-off (FAIL: slack, clocks)
+     - -3.3 (sign-off, ``u_port3/cr_valid``); flat -12.7
+     - -3.3
+     - met in every mode at sign-off; flat +3.4 / +3.4 / -1.7 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - see the closure record
+     - Closure runs

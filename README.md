@@ -42,9 +42,11 @@ review.
 - The project's own scripts: utilization, SLVT share, scan shift, four-state
   and the switch test (RTL and netlists) pass; flat timing, the clock report
   (insertion in low at SS) and the clock mux phases fail.
-- Fixes for the two slack items are committed after C7 (`2e7d8a6`,
-  `6af0375`) and have not yet been through a sign-off run; the clock items
-  have no fix yet.
+- Run C8 reran C7 from the timing ECO with the fixes of the two slack items
+  (`2e7d8a6`, `6af0375`; not a clean run): the top's hold is met in every
+  mode and one setup endpoint misses by 3.3 ps at SS in full
+  (`u_port3/cr_valid` into the interleaver); the two clock items stand, since
+  the tree and route are C7's. The port signs off again (P20).
 
 Targets and results
 -------------------
@@ -84,14 +86,16 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. The main ones:
 
-- The top's setup in full at `link1_valid` (-19.3 ps): the ECO's last
-  session, a low one, put a 108 ps hold buffer on it, where the low mode has
-  2 ns of setup slack. The ECO now ends with a full session (`6af0375`).
-- The top's hold in shift at `u_port3/scan_in[0]` (-10.6 ps at SS): the
-  ECO's shift sessions held hold buffers at block pins to the shift setup
-  slack less the clock periods' difference, which does not apply to a path
-  from a top input; they now take the setup slack that the ECO's full
-  session left at the pin (`2e7d8a6`).
+- The top's setup in full: C8 misses by 3.3 ps at SS on one endpoint,
+  `u_port3/cr_valid` into the interleaver's grant register (flat -12.7 ps);
+  not read further. C7's -19.3 ps at `link1_valid` came from a 108 ps hold
+  buffer that the ECO's last session, a low one, put there (the low mode has
+  2 ns of setup slack); the ECO now ends with a full session (`6af0375`).
+- Closed in C8: the top's hold in shift at `u_port3/scan_in[0]` (C7: -10.6
+  ps at SS). The ECO's shift sessions held hold buffers at block pins to the
+  shift setup slack less the clock periods' difference, which does not apply
+  to a path from a top input; they now take the setup slack that the ECO's
+  functional sessions left at the pin (`2e7d8a6`).
 - The top's clock slope (84.0 ps at TT behind the leaf
   `clkbuf_leaf_57_clk_core_buffered_regs`, whose routed net has 4,551 ohm)
   and `clk_fab`'s port-register skew (48.3 ps against 45.5): both were
@@ -102,8 +106,9 @@ that fails, with its figure and cause. The main ones:
   port's timing model left out the port's own derates in its setup and hold
   values (`a5474ca`). The ports' clock feeds now end in a buffer beside the
   pin (`b4c133b`), since port 3's scan feed left 43.6 ps of slope there.
-- Flat timing (own script): setup -40.1 ps at SS in full and hold -16.0 ps
-  at FF in shift, both on the paths of the two slack items above.
+- Flat timing (own script): C8 misses setup by 12.7 ps at SS in full on the
+  top's failing setup path and hold by 1.7 ps at FF in shift on port 3's
+  link receivers (C7: -40.1 and -16.0 ps).
 - The clock report (own script): in low at SS five of the top's core
   registers arrive at 547.6 ps, under the 550 ps edge of the insertion
   window.
