@@ -56,10 +56,10 @@ and T15).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +23.8 ps; top -19.3 ps on `link1_valid` (C6: +14.5 ps); flat -40.1 ps on the same path | sign-off; own flat timing |
+| Setup at SS, FULL | >= 0 | port +23.8 ps; top -19.3 ps on `link1_valid`, and in C8 -3.3 ps on `u_port3/cr_valid` (C6: +14.5 ps); flat -40.1 ps, in C8 -12.7 ps | sign-off; own flat timing |
 | Setup at SS, LOW | >= 0 | port +146.3 ps; top +24.6 ps; flat +24.8 ps | sign-off; own flat timing |
 | Setup at SS, SHIFT | >= 0 | port +146.3 ps; top +264.9 ps | sign-off |
-| Hold at SS and FF, every mode | >= 0 | port +3.5 ps at FF; top +13.7 ps at FF in full and low, -10.6 ps at SS and -9.0 ps at FF in shift (`u_port3/scan_in[0]`); flat +3.4 / +3.4 / -16.0 ps at FF in full / low / shift | sign-off; own flat timing |
+| Hold at SS and FF, every mode | >= 0 | port +3.5 ps at FF; top +13.7 ps at FF in full and low, -10.6 ps at SS and -9.0 ps at FF in shift (`u_port3/scan_in[0]`), met in every mode in C8; flat +3.4 / +3.4 / -16.0 ps at FF in full / low / shift, in C8 -1.7 ps in shift | sign-off; own flat timing |
 | Core skew | 80 ps in a port, 100 ps across | in a port 37.7 ps; across the hierarchy 76.7 ps at SS in full, 94.4 ps in low, 47.5 and 57.7 ps at FF | own clock report |
 | Core insertion delay | 600 ps within 50 | 560.2 to 636.9 ps at SS in full; 547.6 to 642.1 ps in low, five of the top's registers under 550 ps | own clock report |
 | Clock slew | 60 ps | port met; top 84.0 ps at TT on 9 pins behind one leaf (C6: 54.9 ps) | sign-off |
