@@ -436,5 +436,5 @@ router's count; a dash means the run did not reach that stage.
      - met in every mode at sign-off; flat +3.4 / +3.4 / -1.7 (FF) in ``full`` / ``low`` / ``shift``
      - 0
      - 0
-     - see the closure record
+     - 3,806.5
      - Closure runs
