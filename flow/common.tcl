@@ -125,6 +125,27 @@ proc clock_sinks {root_net {gates_name ""}} {
   return $sinks
 }
 
+# The mean arrival (ps) at the registers that a root's tree reaches, at the slow corner, from the
+# constraints' own measure of clock arrivals. The clock mux's own flops sit ahead of the root and
+# are left out.
+proc tree_mean {clock root_net} {
+  set sinks [clock_sinks $root_net]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} continue
+    if {![dict exists $corners SS]} continue
+    set total [expr {$total + [dict get $corners SS]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock below [$root_net getName]"
+  }
+  set ::tree_count $count
+  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
 # The functional clock of each register (by instance name), from the root whose tree reaches it.
 proc register_roots {} {
   global clock_roots

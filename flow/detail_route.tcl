@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $build_dir/5_2_grt.odb
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 detailed_route \
   -output_drc $report_dir/5_3_route_drc.rpt \
   -droute_end_iter 64 \

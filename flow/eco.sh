@@ -38,6 +38,11 @@ for mode in $sessions; do
     route=(ECO_ROUTE=1)
   fi
   base=(LEVEL="$level" MODE="$mode" ECO_INPUT="$input")
+  # The root chains are trimmed on extracted wires in the first full session.
+  if [ "$mode" = full ] && [ -z "${trimmed:-}" ]; then
+    base+=(ECO_ROOT_TRIM=1)
+    trimmed=1
+  fi
   log=$logs/5_4_eco.$index.$mode.extract.log
   session "$log" "${base[@]}" ECO_EXTRACT=1 || stop "$log"
 

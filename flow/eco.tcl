@@ -23,7 +23,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 set ::clock_tree_built 1
 set_wire_parasitics
 set_repair_cells
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -32,12 +32,13 @@ foreach {layers adjustment} $route_adjustments {
 # The placement estimate goes first: the nets that the repair changes, and those that an earlier
 # mode's repair left without wires, are then estimated from placement, while every other net keeps
 # its extracted parasitics.
-read_flow_sdc_on_parasitics $mode {
+set load_parasitics {
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
 }
+read_flow_sdc_on_parasitics $mode $load_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -68,6 +69,97 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+# ROOT CHAINS ON EXTRACTED WIRES
+# The tree stage sizes each root's delay chain on the placement estimate of the clock wires, and
+# extraction of the routed trees gives other arrivals: in run C8 the top's core registers came to a
+# mean of 586.3 ps at SS in the full mode and 573.7 ps in the low mode against the 600 ps target,
+# while the port registers were at 605.9 to 611.4 ps, and five top registers were at 547.6 ps
+# against the 550 ps edge of the insertion window in the low mode. In the first full session
+# (flow/eco.sh sets ECO_ROOT_TRIM) each chain of the level's root_delays gains or loses buffers at
+# its end by the mean of its tree on the extracted wires, by the delay that one buffer of the
+# chain adds there. The nets that change are routed again with the repair's.
+proc chain_length {name} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst ${name}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+proc trim_root_chains {} {
+  global root_delays clock_roots delay_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  foreach {clock target} $root_delays {
+    set root_net [[$block findITerm [dict get $clock_roots $clock]] getNet]
+    set mean [tree_mean $clock $root_net]
+    set name ${clock}_root_delay
+    set count [chain_length $name]
+    if {!$count} {
+      error "ECO: no delay chain $name"
+    }
+    set first [get_property [get_pins ${name}_0/A] arrival_max_rise]
+    set last [get_property [get_pins ${name}_[expr {$count - 1}]/Y] arrival_max_rise]
+    set step [expr {($last - $first) / $count}]
+    set change [expr {int(round(($target - $mean) / $step))}]
+    set change [expr {max($change, 1 - $count)}]
+    puts [format "ECO: %s root: mean %.1f ps at SS against %.1f, %d buffers of %.1f ps, change %+d" \
+      $clock $mean $target $count $step $change]
+    for {set index 0} {$index < $change} {incr index} {
+      # A buffer at the end of the chain, beside its last buffer, takes the chain's loads.
+      set tail [$block findInst ${name}_[expr {$count - 1}]]
+      set tail_net [[$tail findITerm Y] getNet]
+      set inst [odb::dbInst_create $block $master ${name}_$count]
+      set net [odb::dbNet_create $block ${name}_net_$count]
+      $net setSigType CLOCK
+      foreach load [$tail_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      [$inst findITerm A] connect $tail_net
+      [$inst findITerm Y] connect $net
+      [$inst findITerm VDD] connect [$block findNet VDD]
+      [$inst findITerm VSS] connect [$block findNet VSS]
+      $inst setLocation {*}[$tail getLocation]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    for {set index 0} {$index > $change} {incr index -1} {
+      # The chain's last buffer goes, and its input net takes the loads.
+      set tail [$block findInst ${name}_[expr {$count - 1}]]
+      set tail_net [[$tail findITerm Y] getNet]
+      set input_net [[$tail findITerm A] getNet]
+      set loads {}
+      foreach load [$tail_net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      odb::dbInst_destroy $tail
+      odb::dbNet_destroy $tail_net
+      foreach load $loads {
+        $load connect $input_net
+      }
+      incr count -1
+    }
+    if {$change} {
+      puts [format "ECO: %s root: mean %.1f ps at SS with %d buffers" $clock [tree_mean $clock $root_net] $count]
+    }
+  }
+}
+if {[info exists ::env(ECO_ROOT_TRIM)] && [info exists eco_root_trim] && $eco_root_trim} {
+  trim_root_chains
+  # The timer's parasitics are loaded again over the changed chains, and the constraints read
+  # again, since their port budgets count from registers that the chains moved.
+  read_flow_sdc_on_parasitics $mode $load_parasitics
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 # No incremental global route runs during the repair: started ahead of it, it marked every
 # net that the repair touched, trial moves that it undid and threshold swaps included, and removed
 # their wires as it ended. In the clean run C3 the top's low session so lost the routed wire of

@@ -8,10 +8,18 @@ set_repair_cells
 
 # ROUTING RESOURCES
 # Every layer keeps a quarter of its tracks for the detailed router's own detours.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# CLOCK NETS
+# The global router takes its clock nets from the timer's clocks, so the constraints are read
+# ahead of it. Read only after it, as they were up to run C8, the router found no clock net
+# (GRT-0019: "Found 0 clock nets") and routed the trees as signals on M2 and up: the top's leaf
+# net clknet_leaf_57_clk_core_buffered_regs of C8 took 68 um of M3 and 26 um of M2 among its
+# 106 um, and 9 of its 20 clock pins had 84.0 ps of slope at TT against the 60 ps limit.
+read_flow_sdc_on_parasitics full {estimate_parasitics -placement}
 
 # GLOBAL ROUTE
 pin_access

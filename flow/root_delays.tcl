@@ -53,26 +53,6 @@ proc remove_chain {name count} {
   }
 }
 
-# The mean arrival at the registers that a root's tree reaches, at the slow corner. The clock
-# mux's own flops sit ahead of the root and are left out.
-proc tree_mean {clock root_net} {
-  set sinks [clock_sinks $root_net]
-  lassign [::clock_arrival::measure $clock] name pins means
-  set total 0.0
-  set count 0
-  dict for {pin corners} $pins {
-    if {![dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} continue
-    if {![dict exists $corners SS]} continue
-    set total [expr {$total + [dict get $corners SS]}]
-    incr count
-  }
-  if {!$count} {
-    error "no register of $clock below [$root_net getName]"
-  }
-  set ::tree_count $count
-  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
-}
-
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

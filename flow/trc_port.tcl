@@ -69,6 +69,9 @@ set delay_step 20
 # at 6% of their tracks), and detailed routing took 100 minutes. The lower layers, which also carry
 # the pin access, keep more of their tracks free.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15}
+# Layers of the clock nets. The port routes on M2 to M5 only, and its trees met the clock slew limit
+# with their nets on all four layers (P20: 30.7 ps at TT against 60), so they keep all four.
+set clock_layers M2-M5
 
 # ECO
 set eco_hold_margin 5

@@ -119,6 +119,9 @@ set repeater_distance 80
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router (layers, share).
 set route_adjustments {M2-M7 0.25}
+# Layers of the clock nets. M2 and M3 have about twice the resistance of M4 and M5 (46 and 36
+# against 20 and 19 ohm per um in the kit's correlation), and the top's leaf nets run up to 80 um.
+set clock_layers M4-M7
 
 # ECO
 # Hold and setup margins of the ECO's repair (ps). On T10's top the ECO met setup at +1.1 ps on its
@@ -137,6 +140,8 @@ set eco_setup_margin 24
 # read no miss there; the global route's repair keeps 10%, and so does the ECO now.
 set eco_slew_margin 10
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
+# The root chains are trimmed on the extracted wires of the routed trees (see flow/eco.tcl).
+set eco_root_trim 1
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.
 set eco_hold_buffer_room 60
