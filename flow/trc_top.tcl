@@ -79,8 +79,14 @@ set clock_root_sites {
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx12_ASAP7_75t_SL
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Leaf clusters. The top's registers lie sparser than the port's, and with clusters of 20 sinks
+# within 40 um its leaf nets ran up to 106 um of routed wire: in C7 and C8 the 20 clock pins of
+# clkbuf_leaf_57_clk_core_buffered_regs, over 35 by 4 um, saw up to 84.0 ps of slope at TT against
+# the 60 ps limit, and those of clkbuf_leaf_45_clk_fab_root_buffered 68.4 ps. With 12 sinks within
+# 25 um, a trial of the tree and route on C8's placement had 355 leaves against 222 and its worst
+# clock pin at 42.7 ps at TT on extracted wires.
+set cts_cluster_size 12
+set cts_cluster_diameter 25
 # Extracted hold at FF came out up to 24 ps below the flow's estimate in the port, so the top
 # repairs with a wider margin.
 set hold_margin 15
@@ -119,8 +125,10 @@ set repeater_distance 80
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router (layers, share).
 set route_adjustments {M2-M7 0.25}
-# Layers of the clock nets. M2 and M3 have about twice the resistance of M4 and M5 (46 and 36
-# against 20 and 19 ohm per um in the kit's correlation), and the top's leaf nets run up to 80 um.
+# Layers of the clock trunks. M2 and M3 have about twice the resistance of M4 and M5 (46 and 36
+# against 20 and 19 ohm per um in the kit's correlation), and the top's trunks run across the die.
+# The global router keeps the range to clock nets that drive no register, so the leaf nets take
+# the signal layers (see CLOCK TREE for their size).
 set clock_layers M4-M7
 
 # ECO
