@@ -55,6 +55,7 @@ proc clock_buffer {master name input output x y} {
 }
 
 set block [ord::get_db_block]
+set root_buffers {}
 if {[info exists root_buffer]} {
   foreach inst [$block getInsts] {
     if {![string match *u_output_nand [$inst getName]]} continue
@@ -67,9 +68,23 @@ if {[info exists root_buffer]} {
         $load connect $root_net
       }
     }
-    clock_buffer [[ord::get_db] findMaster $root_buffer] \
+    lappend root_buffers [clock_buffer [[ord::get_db] findMaster $root_buffer] \
       [string range [$inst getName] 0 end-[string length u_output_nand]]u_root_buffer \
-      $gate_net $root_net {*}[$inst getLocation]
+      $gate_net $root_net {*}[$inst getLocation]]
+  }
+  # The tree builder moves a placed buffer that drives a root net to the centre of its tree, and
+  # up to run C8 it took each root buffer so away from its gate: the top's core root buffer stood
+  # 116 um from its test mux and the clk_fab one 155 um, and the port's core root buffer 70 um, so
+  # that each mux's NAND2x2 drove 13 to 15 fF of wire with 110 to 130 ps of slope at SS and took
+  # 18 ps from the high phase at its output. The root buffers are legalized beside their gates
+  # and held there (FIRM, as the test muxes are) ahead of the tree.
+  set_placement_padding -global -left $place_padding -right $place_padding
+  detailed_placement
+  foreach buffer $root_buffers {
+    $buffer setPlacementStatus FIRM
+    lassign [$buffer getLocation] x y
+    puts [format "%s held at %.3f %.3f" [$buffer getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($y) / [$block getDbUnitsPerMicron]}]]
   }
 }
 
