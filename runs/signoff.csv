@@ -1,31 +1,31 @@
 name,figure,value
 trc_port,bench_egress_flits_per_kcycle,1000
 trc_port,bench_port_flits_per_kcycle,500
-trc_port,cell_area_um2,3754.23
+trc_port,cell_area_um2,3760.3
 trc_port,core_area_um2,6042.68
 trc_port,die_area_um2,6387.13
 trc_port,excepted_endpoints,2494
 trc_port,exceptions,42
-trc_port,hold_slack_ns,0.003462
+trc_port,hold_slack_ns,0.004505
 trc_port,max_delays_ns,15
 trc_port,period_ns,1
-trc_port,power_mw,7.55922
-trc_port,setup_slack_ns,0.023837
+trc_port,power_mw,7.56052
+trc_port,setup_slack_ns,0.009533
 trc_port,synth_cells,22889
 trc_port,timed_endpoints,31339
-trc_port,wire_length_um,127096
+trc_port,wire_length_um,127423
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
-trc_top,cell_area_um2,3806.11
+trc_top,cell_area_um2,3844.85
 trc_top,core_area_um2,69952.2
 trc_top,die_area_um2,72429.2
 trc_top,excepted_endpoints,2878
 trc_top,exceptions,83
-trc_top,hold_slack_ns,-0.010557
+trc_top,hold_slack_ns,0.004569
 trc_top,max_delays_ns,17.509
 trc_top,period_ns,1
-trc_top,power_mw,129.021
-trc_top,setup_slack_ns,-0.019265
+trc_top,power_mw,129.152
+trc_top,setup_slack_ns,0.024393
 trc_top,synth_cells,17872
-trc_top,timed_endpoints,35917
-trc_top,wire_length_um,469464
+trc_top,timed_endpoints,35905
+trc_top,wire_length_um,452803
