@@ -108,7 +108,9 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        combining stage (about 3 to 6 ps at SS) stays a listed miss.
      - switch test on RTL and the final netlists (20 switches, phases of
        500 ps in zero-delay simulation), and the mux phase report after
-       routing, which misses: 471.9 ps high at SS
+       routing, which misses: 471.9 ps high at SS at first; in the clean run
+       C9, with the root buffer held beside the output gate, 473.9 ps low at
+       SS and 498.0 ps high at FF
    * - R10
      - With the trace sink, one port at full rate needs about 560 egress
        flits per 1,000 cycles against about 300, so the port figure depends

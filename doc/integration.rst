@@ -162,11 +162,12 @@ Clocks
 - A rate switch completes only after the message in progress has entered the
   selected sink's FIFO, so a sink stalled for good also holds the switch.
 
-In the clean run C1 (top T11 on the ports of P15), the core flops see the
+In the clean run C9 (top T18 on the ports of P21), the core flops see the
 following arrival from the ``clk_dbg`` pin at SS in FULL (extracted, the
-project's clock report). In LOW, from the ``clk_aon`` pin, the top's core and
-ports 1 to 3 are within 8 ps of these, and port 0 is 16 ps later (608.8 to
-645.2 ps).
+project's clock report). In LOW, from the ``clk_aon`` pin, the top's core is
+7.4 ps earlier (572.9 to 631.9 ps, mean 598.2 ps) and the ports 5 to 13 ps
+later (means 609.9 to 617.7 ps); every core flop lies within 550 to 650 ps in
+both modes.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +179,14 @@ ports 1 to 3 are within 8 ps of these, and port 0 is 16 ps later (608.8 to
      - Max (ps)
    * - ``trc_top`` core
      - 2,957
-     - 583.3
+     - 580.3
      - 605.6
-     - 629.9
+     - 639.3
    * - each ``trc_port`` core
      - 4,907
-     - 592.3 to 596.9
-     - 604.7 to 609.3
-     - 628.7 to 633.2
+     - 591.7 to 597.0
+     - 602.4 to 607.7
+     - 619.8 to 625.0
 
 A rate switch runs as follows. Software starts it by a ring write of ``RATE``
 that changes its value.

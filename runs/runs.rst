@@ -438,3 +438,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,806.5
      - Closure runs
+   * - P21
+     - clean run C9 at ``7ab3730``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +9.5 (sign-off)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 3,760.3
+     - Closure runs
+   * - T18
+     - clean run C9 at ``7ab3730``, on P21
+     - ``trc_top``
+     - GDS, sign-off (all checks met; verdict judged again at ``a86621d`` once the pending rows of closed items were removed)
+     - +24.4 (sign-off); flat +24.8
+     - 0
+     - +4.6 (SS, shift) at sign-off, +12.0 at FF; flat +4.5 / +4.5 / -5.4 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - 3,844.8
+     - Closure runs
