@@ -221,7 +221,7 @@ pin, the clock pin of the register nearest that mean at SS and FF, and the
 comment beside it gives the mean. The core trees are built to the
 specification's insertion delay of 600 ps from the ``clk_dbg`` and ``clk_aon``
 pins, so the chip must balance the quadrant networks' link registers to the
-same 600 ps (see Clocks for the arrivals of the clean run C1). An input budget is then
+same 600 ps (see Clocks for the arrivals of the clean run C9). An input budget is then
 the time from the neighbour's clock edge to the data at the pin, and an output
 budget the time from the pin to the neighbour's register, its setup included.
 Minimum delays are 0, so an input may change from the clock edge at the mean
