@@ -213,16 +213,21 @@ puts "ECO: [dict size $block_setup] block pins with their functional setup slack
 # instead the setup slack that this ECO's functional sessions left at it. In the clean run C7 the
 # top's last shift session left u_port3/scan_in[0] 15.1 ps short of hold on its estimate: its
 # shift setup slack was 4,451 ps against a difference of 8,828 ps, while the full session had left
-# 167.9 ps of setup there. Returns the number of buffers.
-proc block_pin_hold_buffers {margin prefix block_setup} {
+# 167.9 ps of setup there. With "inputs" as the last argument, only the paths from the level's
+# input pins count, and the margin is judged on them alone. Returns the number of buffers.
+proc block_pin_hold_buffers {margin prefix block_setup {from all}} {
   global setup_margin eco_hold_buffer eco_hold_buffer_room
+  set start {}
+  if {$from eq "inputs"} {
+    set start [list -from [all_inputs -no_clocks]]
+  }
   set index 0
   foreach round {1 2 3} {
     set short 0
     foreach corner {FF SS} {
       set names {}
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
-          -endpoint_path_count 1 -slack_max $margin] {
+      foreach path_end [find_timing_paths {*}$start -path_delay min -corner $corner \
+          -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
         set name [get_full_name [$path_end pin]]
         if {[dict exists $block_setup $name]} {
           lappend names $name
@@ -230,7 +235,13 @@ proc block_pin_hold_buffers {margin prefix block_setup} {
       }
       foreach name $names {
         set pin [get_pins $name]
-        if {[get_property $pin slack_min] >= $margin} continue
+        if {![llength $start]} {
+          if {[get_property $pin slack_min] >= $margin} continue
+        } else {
+          set ends [find_timing_paths {*}$start -to $pin -path_delay min -corner $corner \
+            -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends] || [get_property [lindex $ends 0] slack] >= $margin} continue
+        }
         set setup [expr {min([get_property $pin slack_max], [dict get $block_setup $name])}]
         if {$setup < $setup_margin + $eco_hold_buffer_room} {
           puts "hold at block pin $name left short, functional setup slack $setup"
@@ -248,6 +259,15 @@ proc block_pin_hold_buffers {margin prefix block_setup} {
 }
 if {$mode eq "shift"} {
   puts "ECO: [block_pin_hold_buffers $eco_hold_margin eco_block_hold_[file rootname $::env(ECO_OUTPUT)] $block_setup] hold buffers at block pins"
+  # HOLD FROM THE LEVEL'S INPUTS AT BLOCK PINS. The input budgets count from the register nearest
+  # the mean clock arrival, which this level's analysis finds among its own registers and an
+  # analysis of the whole chip among all of them. Where the blocks' registers shift earlier than
+  # the level's, the chip's reference stands earlier and launches the inputs earlier, so a path
+  # from an input into a block keeps the wider margin eco_input_block_hold_margin (see the
+  # level's settings) where the level sets one.
+  if {[info exists eco_input_block_hold_margin]} {
+    puts "ECO: [block_pin_hold_buffers $eco_input_block_hold_margin eco_input_hold_[file rootname $::env(ECO_OUTPUT)] $block_setup inputs] hold buffers at block pins behind the level's inputs"
+  }
 }
 puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"
 report_worst_slack -max

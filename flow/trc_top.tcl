@@ -142,6 +142,17 @@ set clock_layers M4-M7
 # errors with about 3 ps left.
 set eco_hold_margin 14
 set eco_setup_margin 24
+# Hold margin of the shift mode at block pins behind the top's input pins (ps; see flow/eco.tcl).
+# On C9's databases at FF, the top's analysis read port 3's link inputs 13.3 to 18.4 ps better
+# than the flat analysis of both levels: the flat analysis counts the input budgets from a
+# register 13.7 ps earlier (319.0 ps against 332.8), since the ports' registers shift earlier than
+# the top's at FF, and the port's model reads hold at its pins about 4.6 ps better than the flat
+# paths behind them. The top's ECO had met 14 ps on its estimate, its sign-off read 12.8 ps at
+# u_port3/link_header[9] and the flat analysis -5.4 ps at the receiver behind it. The 107 link
+# pins under 12 ps of flat hold kept 111 to 182 ps of setup in the full mode; link_valid (37 ps of
+# setup, 9.5 ps of flat hold) is left to the setup room. 30 ps leaves about 10 ps over the widest
+# gap.
+set eco_input_block_hold_margin 30
 # Slew margin of the ECO's design repair on extracted wires (%). Five signal pins of T10 stood at
 # up to 0.335 ns against 0.32 after the global route's repair had met the limit on its estimate.
 # With 5%, one fabric stage input of T12 (clean run C2) stood at 0.3209 ns after the ECO, which
