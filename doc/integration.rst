@@ -162,9 +162,9 @@ Clocks
 - A rate switch completes only after the message in progress has entered the
   selected sink's FIFO, so a sink stalled for good also holds the switch.
 
-In the clean run C9 (top T18 on the ports of P21), the core flops see the
-following arrival from the ``clk_dbg`` pin at SS in FULL (extracted, the
-project's clock report). In LOW, from the ``clk_aon`` pin, the top's core is
+In the clean run C10 (top T19 on the ports of P22; the same figures as C9),
+the core flops see the following arrival from the ``clk_dbg`` pin at SS in
+FULL (extracted, the project's clock report). In LOW, from the ``clk_aon`` pin, the top's core is
 7.4 ps earlier (572.9 to 631.9 ps, mean 598.2 ps) and the ports 5 to 13 ps
 later (means 609.9 to 617.7 ps); every core flop lies within 550 to 650 ps in
 both modes.
@@ -221,11 +221,19 @@ pin, the clock pin of the register nearest that mean at SS and FF, and the
 comment beside it gives the mean. The core trees are built to the
 specification's insertion delay of 600 ps from the ``clk_dbg`` and ``clk_aon``
 pins, so the chip must balance the quadrant networks' link registers to the
-same 600 ps (see Clocks for the arrivals of the clean run C9). An input budget is then
+same 600 ps (see Clocks for the arrivals of the clean run C10). An input budget is then
 the time from the neighbour's clock edge to the data at the pin, and an output
 budget the time from the pin to the neighbour's register, its setup included.
 Minimum delays are 0, so an input may change from the clock edge at the mean
 arrival on, and an output changes no earlier than that edge.
+
+The block's registers are the top level's own: the ports' registers are not
+counted into the mean. In the shift mode at FF the ports' registers take
+``scan_clk`` earlier than the top's, so a reference taken over every register
+of the block stands earlier (by 13.7 ps at the reference registers' derated
+arrivals in the clean run C9). The block keeps hold at its inputs against either reference: a flat
+analysis of both levels in C10, which takes the earlier one, meets hold in
+every mode (at worst +1.4 ps at FF in shift).
 
 .. list-table:: Budgets outside the block (ps)
    :header-rows: 1

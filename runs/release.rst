@@ -1,10 +1,16 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the clean run C9 and its hand-off. Both levels pass the
-sign-off command; two of the project's own scripts miss, so the design is not
-signed off in full and ``signoff run --release`` was not run (it requires
-that nothing is open, and ``signoff/pending`` holds two rows).
+Release 1.1 is the clean run C10 and its hand-off. Both levels pass the
+sign-off command at their first verdict, and every one of the project's own
+scripts passes but the clock mux phases, which stay in ``signoff/pending``
+after three attempts. The design is therefore not signed off in full, and
+``signoff run --release`` was not run (it requires that nothing is open).
+
+Release 1.0 was the clean run C9 (build ``7ab3730``, rows ``a86621d``). It
+differs from 1.1 only in the top's timing ECO: C9's flat analysis missed hold
+at FF in the shift mode by 5.4 ps on port 3's link receivers, which
+``b63f7b9`` closed (see the closure record, Flat shift hold at FF).
 
 Commands
 --------
@@ -22,20 +28,17 @@ and the hand-off of both levels (``make -j 4 handoff``), then judges the top
 (``signoff run signoff/trc_top.toml -j 8 --record``) beside the own scripts
 (``make -k -j 3 own-checks``).
 
-The top's verdict was taken again on the same build once three rows of
-``signoff/pending`` with nothing left under them were removed::
-
-    git pull            # to a86621d: signoff/pending and runs/signoff.csv only
-    signoff run signoff/trc_top.toml -j 8 --record
-
 Commit and times
 ----------------
 
-- Build commit: ``7ab3730``; pending rows and figures: ``a86621d``.
-- Started 10:33; port build 3,344 s; top build and hand-off 4,424 s; the
-  port's sign-off 1,926 s beside the top's build; the own scripts 915 s; the
-  top's first sign-off about 23 minutes; the whole ``make signoff`` about
-  2 h 27 min on 15 cores. The top's second sign-off took about 23 minutes.
+- Build commit: ``b63f7b9``.
+- Started 15:07 and ended 18:03 (2 h 56 min on 15 cores; for its first
+  75 minutes a sign-off of another build ran beside it on 3 cores). Port
+  build 3,905 s; top build and hand-off 4,929 s; the port's sign-off 2,285 s
+  beside the top's build; the top's sign-off 1,668 s and the own scripts
+  1,156 s beside each other.
+- The builds repeat: the port's figures equal C9's, the top's routed database
+  ahead of the ECO is byte for byte C9's.
 
 Verdicts
 --------
@@ -49,23 +52,22 @@ Verdicts
      - Hold
      - Power (TT)
      - Cell area
-   * - ``trc_port`` (P21)
+   * - ``trc_port`` (P22)
      - SIGNOFF PASS, 27 checks passed
      - +9.5 ps
      - +4.5 ps (FF)
      - 7.56 mW
      - 3,760.3 um2
-   * - ``trc_top`` (T18)
-     - first SIGNOFF FAIL (only the three stale pending rows); then SIGNOFF
-       PASS, 29 checks passed
+   * - ``trc_top`` (T19)
+     - SIGNOFF PASS, 29 checks passed
      - +24.4 ps
-     - +4.6 ps (SS, shift); +12.0 ps (FF, shift)
-     - 129.15 mW
-     - 3,844.8 um2
+     - +13.2 ps (FF); +16.3 ps (SS)
+     - 129.16 mW
+     - 3,847.3 um2
 
 Not applicable at both levels: frozen (the configuration freezes nothing),
-antenna (the kit has no antenna rules), rebuilt, faults, record; at the port
-also macros and levels.
+antenna (the kit has no antenna rules), rebuilt, faults, record (the figures
+were written to ``runs/signoff.csv``); at the port also macros and levels.
 
 Own scripts
 -----------
@@ -76,14 +78,14 @@ Own scripts
    * - Script
      - Result
    * - flat timing
-     - FAIL: hold -5.4 ps at FF in shift on port 3's link receivers; passes
-       in full and low (setup +24.8 ps, hold +4.5 ps) and at SS in shift
+     - PASS in every mode and corner: setup +24.8 ps at SS; hold +4.5 ps at
+       FF in full and low, +1.4 ps at FF in shift
    * - clock report
      - PASS: port skew 28.1 ps, hierarchy skew 59.0 ps (full) and 62.3 ps
        (low) at SS, insertion 572.9 to 639.3 ps
    * - mux phases
      - FAIL in full: 473.9 ps low phase at SS, 498.0 ps high phase at FF;
-       low passes
+       low passes (three attempts, see ``signoff/pending``)
    * - utilization
      - PASS (report): port 62.2%, top 53.3% routed
    * - SLVT share
@@ -93,7 +95,7 @@ Own scripts
    * - four-state
      - PASS
    * - switch test
-     - PASS on RTL and on C9's netlists (20 switches, 500 ps phases in
+     - PASS on RTL and on C10's netlists (20 switches, 500 ps phases in
        zero-delay simulation)
 
 Hand-off
@@ -108,6 +110,6 @@ also its pin order file, whose pins, sides, layers and positions equal
 Open rows
 ---------
 
-The two rows of ``signoff/pending`` at release, with their best figures and
-causes, are in the README (Open items) and in the closure record (Clean run
-C9).
+The one row of ``signoff/pending`` at release, the clock mux phases, with its
+best figures and cause, is in the README (Open items) and in the closure
+record (Clean run C9, Clean run C10).

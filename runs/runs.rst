@@ -460,3 +460,36 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,844.8
      - Closure runs
+   * - T18e
+     - C9's build with the top's ECO run again at ``b63f7b9`` (``PORT_RELEASED=1``), on P21
+     - ``trc_top``
+     - GDS, sign-off of the top alone (levels and record fail, since no port run is in that build)
+     - +24.4 (sign-off); flat +24.8
+     - 0
+     - +13.2 (FF) at sign-off; flat +4.5 / +4.5 / +1.4 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - 3,847.3
+     - Closure runs
+   * - P22
+     - clean run C10 at ``b63f7b9``
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +9.5 (sign-off)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 3,760.3
+     - Closure runs
+   * - T19
+     - clean run C10 at ``b63f7b9``, on P22
+     - ``trc_top``
+     - GDS, sign-off (PASS)
+     - +24.4 (sign-off); flat +24.8
+     - 0
+     - +13.2 (FF) at sign-off, +16.3 at SS; flat +4.5 / +4.5 / +1.4 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - 3,847.3
+     - Closure runs

@@ -22,20 +22,14 @@ between ports 2 and 3. Right, one `trc_port` after the ECO (run P15), 62%
 filled by its cells. Wires and fillers are left out. Drawn by
 `scripts/layout_picture.py`.*
 
-**Release 1.0, not signed off in full.** Both levels pass the sign-off
-command (SIGNOFF PASS) on the clean run C9 (see `runs/closure.rst`, Clean run
-C9, and the release record `runs/release.rst`): a clone of `7ab3730` begun
-with `build/` empty, where `SIGNOFF_RECORD=1 make signoff` rebuilt both
-levels and the hand-off. The top's first verdict failed only on three rows
-of `signoff/pending` with nothing left under them; with those rows removed
-(`a86621d`, no stage input changed) the top's sign-off ran again on the same
-build. Two of the project's own scripts still miss, so `signoff/pending` is
-not empty and `signoff run --release` was not run:
+**Release 1.1, not signed off in full.** Both levels pass the sign-off
+command (SIGNOFF PASS) at their first verdict on the clean run C10 (see
+`runs/closure.rst`, Clean run C10, and the release record `runs/release.rst`):
+a clone of `b63f7b9` begun with `build/` empty, where `SIGNOFF_RECORD=1 make
+signoff` rebuilt both levels and the hand-off. Every one of the project's own
+scripts passes but one, which stays in `signoff/pending` after three
+attempts, so `signoff run --release` was not run:
 
-- Flat timing misses hold at FF in the shift mode by 5.4 ps on port 3's link
-  receivers (the top's analysis with the port's timing model, as the sign-off
-  reads it, gives +15.6 ps at `link3_header[4]` in a probe on C9's databases,
-  where the flat analysis reads -2.7 ps).
 - The clock mux phases miss the 500 ps floor (473.9 ps low phase at SS, 498.0
   ps high phase at FF, in full) after three attempts; the floor equals the
   half period, so only zero distortion meets it.
@@ -43,26 +37,27 @@ not empty and `signoff run --release` was not run:
 RTL freeze is declared at commit `a2b615c`; the later RTL changes are the
 review findings of the design review.
 
-- `trc_port` (P21): SIGNOFF PASS, 27 checks, the lock check among them. Setup
+- `trc_port` (P22): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +9.5 ps at SS, hold +4.5 ps at FF.
-- `trc_top` (T18, on P21's views): SIGNOFF PASS, 29 checks. Setup +24.4 ps at
-  SS, hold +4.6 ps (at SS in shift; +12.0 ps at FF), clock slope
-  35.4 ps at TT and port-register skew within their bars, IR drop 2.38%.
-- The project's own scripts: the clock report (insertion and skew),
-  utilization, SLVT share, scan shift, four-state and the switch test (RTL
-  and C9's netlists) pass; flat timing and the mux phases miss as above.
+- `trc_top` (T19, on P22's views): SIGNOFF PASS, 29 checks. Setup +24.4 ps at
+  SS, hold +13.2 ps at FF (+16.3 ps at SS), clock slope 35.4 ps at TT and
+  port-register skew within their bars, IR drop 2.38%.
+- The project's own scripts: flat timing across both levels (every mode and
+  corner), the clock report (insertion and skew), utilization, SLVT share,
+  scan shift, four-state and the switch test (RTL and C10's netlists) pass;
+  the mux phases miss as above.
 
 Targets and results
 -------------------
 
-Clean run C9 at `7ab3730`: P21 is its port, T18 its top.
+Clean run C10 at `b63f7b9`: P22 is its port, T19 its top.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Setup at SS, FULL | >= 0 | port +9.5 ps; top +24.4 ps; flat +24.8 ps | sign-off; own flat timing |
 | Setup at SS, LOW | >= 0 | port +153.1 ps; top +24.4 ps; flat +24.8 ps | sign-off; own flat timing |
 | Setup at SS, SHIFT | >= 0 | port +153.1 ps; top +274.4 ps; flat +300.6 ps | sign-off; own flat timing |
-| Hold at SS and FF, every mode | >= 0 | port +4.5 ps at FF; top +4.6 ps at SS in shift, +12.0 ps at FF in shift and +13.2 ps at FF in full; flat +4.5 / +4.5 ps at FF in full / low, -5.4 ps at FF in shift (port 3's link receivers), +11.8 ps at SS in shift | sign-off; own flat timing |
+| Hold at SS and FF, every mode | >= 0 | port +4.5 ps at FF; top +13.2 ps at FF and +16.3 ps at SS in every mode; flat +4.5 / +4.5 / +1.4 ps at FF in full / low / shift, +16.3 / +16.3 / +17.4 ps at SS | sign-off; own flat timing |
 | Core skew | 80 ps in a port, 100 ps across | in a port 28.1 ps; across the hierarchy 59.0 ps at SS in full, 62.3 ps in low, 52.4 ps at FF | own clock report |
 | Core insertion delay | 600 ps within 50 | 580.3 to 639.3 ps at SS in full; 572.9 to 635.1 ps in low | own clock report |
 | Clock slew | 60 ps | port 30.9 ps; top 35.4 ps at TT | sign-off |
@@ -72,16 +67,16 @@ Clean run C9 at `7ab3730`: P21 is its port, T18 its top.
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C9's netlists (zero-delay) | switch test |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on C10's netlists (zero-delay) | switch test |
 | Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 473.9 ps low (high up to 526.0 ps) at SS and 498.0 ps high at FF in full; low passes | switch test, own mux phase script |
 | Utilization | port 58%, top 52% | port 58.2%, top 52.0% at the fixed outline; routed, port 62.2%, top 53.3% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.56 mW; top with ports 129.15 mW (the SRAMs about 82 mW, from estimates) | sign-off |
+| Power at TT | reported, no target | port 7.56 mW; top with ports 129.16 mW (the SRAMs about 82 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C9.
+holds the figures of the clean run C10.
 
 Open items
 ----------
@@ -89,16 +84,10 @@ Open items
 The sign-off command judges both levels; `signoff/pending` lists every check
 that fails, with its figure and cause. Open:
 
-- Flat timing (own script), hold at FF in shift: -5.4 ps on port 3's link
-  receivers. The input budgets count from the scan clock's mean register
-  arrival, which the flat analysis takes over all registers (319.0 ps) and
-  the top's analysis over the top's own (332.8 ps), so the flat analysis
-  launches the link inputs 13.7 ps earlier; the port's model reads the hold
-  at its pin about 4 ps better than the flat paths. No fix tried.
 - The clock mux phases (own script), after three attempts (matched
   inverters, the `NAND2x2` output gate, the root buffer held beside the gate):
-  best 489.5 ps at SS (C8) and 498.0 ps at FF (C9) against a floor equal to
-  the half period. In C9 the root chains' `BUFx2` stages (about +2 ps of high
+  best 489.5 ps at SS (C8) and 498.0 ps at FF (C9, C10) against a floor equal
+  to the half period. In C9 and C10 the root chains' `BUFx2` stages (about +2 ps of high
   phase each at SS) and the functional NAND (+8 ps) lengthen the high phase.
 
 Closed in C9: the top's setup in full (C8: -3.3 ps), the top's clock slope
@@ -109,9 +98,18 @@ were 20 sinks within 40 um (`3a546eb`), the root chains were sized on the
 placement estimate (trimmed on extraction in the ECO, `a0f0d13`), and the tree
 builder moved each root buffer away from its test mux (`7ab3730`).
 
-- A clean `make signoff` takes about 2 h 20 min on this machine when
-  nothing else runs (C9: port 56 min, top and hand-off 74 min, the top's
-  sign-off about 23 min, the own scripts 15 min). Two detailed routes of the top at once do not fit
+Closed in C10: flat timing's hold at FF in shift (C9: -5.4 ps on port 3's
+link receivers, now +1.4 ps at worst, on another path). The input budgets
+count from the register nearest the scan clock's mean arrival, which the flat
+analysis finds among all registers, 13.7 ps ahead of the top's own, and the
+port's model reads hold at its pins about 4.6 ps better than the flat paths.
+The top's last shift ECO session now keeps 30 ps of hold at block pins behind
+the top's inputs (`b63f7b9`).
+
+- A clean `make signoff` takes about 2 h 20 min to 3 h on this machine (C9,
+  alone: port 56 min, top and hand-off 74 min, the top's sign-off about
+  23 min, the own scripts 15 min; C10, beside a sign-off of another build:
+  2 h 56 min). Two detailed routes of the top at once do not fit
   in its 48 GB (about 25 GB each; run C6 lost one so).
 - Two mutants survive: a refill-wait term of the completion queues and one
   bit of the top ring node's time-out counter. Neither can be told apart at
@@ -138,7 +136,7 @@ KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 | `make test` | CI: sign-off checks of the RTL and testbench at both levels, the port through global placement, the top's synthesis, the project's own check self-tests, and the early constraint checks |
 | `make port-final`, `make top-final` | a level from synthesis to its routed database and GDS (`PORT_RELEASED=1` builds the top on the port's views as they stand) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (about 2 h 30 min on 15 cores in C9, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (2 h 27 min on 15 cores in C9 and 2 h 56 min in C10, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make own-checks` | flat timing, clock skew and insertion, mux phases, utilization, SLVT share and scan shift on the final layouts |
 | `make four-state`, `make switch-test`, `make bench-covers` | the four-state simulation, the rate switch test on RTL and netlists, the pipeline-case covers |
 | `make model` | the protocol models (outside CI) |
