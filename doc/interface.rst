@@ -500,9 +500,9 @@ answers at once.
    * - 0x00
      - ``ID``
      - RO
-     - 0x54524301
+     - 0x54524310
      -
-     - Block identifier
+     - Bits 31:8: 0x545243 ("TRC"). Bits 7:0: revision (see below)
    * - 0x01
      - ``RATE``
      - RW
@@ -606,6 +606,21 @@ answers at once.
      - 0
      - ``rst_core_n``
      - Bits 15:0: loss events, saturating
+
+The revision field of the top's ``ID`` tells software which silicon it runs
+on. Bits 7:4 count base-layer revisions and bits 3:0 metal revisions, the
+latter reset to 0 by each new base layer. Each bit is drawn from a tie cell
+in metal, so a metal-only revision changes its value.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - ``ID`` bits 7:0
+     - Release
+   * - 0x01
+     - 1.0 and 1.1, before the field was defined
+   * - 0x10
+     - 1.2, the first with spare cells
 
 Rate switch
 -----------

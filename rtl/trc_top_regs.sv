@@ -39,9 +39,20 @@ module trc_top_regs (
   localparam logic [7:0] ADDRESS_DROPPED = 8'h08;
   localparam logic [7:0] ADDRESS_MEM_ERRORS = 8'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'h5452_4301;
+  localparam logic [23:0] ID_NAME = 24'h54_5243;   // "TRC"
+  localparam logic [7:0] REVISION = 8'h10;         // base layers 1, metal 0
   localparam logic [25:0] BUF_SIZE_RESET = 26'h400;   // 0x10000 bytes
   localparam logic [15:0] FLUSH_IDLE_RESET = 16'd256;
+
+  // REVISION
+
+  logic [7:0] revision;
+
+  trc_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // RING NODE
 
@@ -243,7 +254,7 @@ module trc_top_regs (
     access_error = 1'b0;
     access_read_data = '0;
     case (access_address)
-      ADDRESS_ID: access_read_data = ID_VALUE;
+      ADDRESS_ID: access_read_data = {ID_NAME, revision};
       ADDRESS_RATE: access_read_data = {31'd0, rate_register};
       ADDRESS_SINK: begin
         access_done = access_write ? core_control_done : !restoring;

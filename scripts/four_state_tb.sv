@@ -386,7 +386,7 @@ module four_state_tb;
     $display("checking from %0.3f ns", check_start);
 
     ring_access(0, 0, 8'h00, 0, answer);
-    if (answer !== 32'h54524301) begin
+    if (answer !== 32'h54524310) begin
       errors = errors + 1;
       $display("top ID reads %h", answer);
     end

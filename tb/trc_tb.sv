@@ -1976,7 +1976,7 @@ module trc_tb;
     power_on();
 
     // reset values
-    ring_expect(TOP, TOP_ID, 32'h54524301, "ID");
+    ring_expect(TOP, TOP_ID, 32'h54524310, "ID");
     ring_expect(TOP, TOP_RATE, 1, "RATE");
     ring_expect(TOP, TOP_SINK, 1, "SINK");
     ring_expect(TOP, TOP_BUF_BASE, 0, "BUF_BASE");
@@ -2008,7 +2008,7 @@ module trc_tb;
       check_read_only(p + 1, PORT_OVERFLOWS, 0, "OVERFLOWS");
       check_read_only(p + 1, PORT_LOSSES, 0, "LOSSES");
     end
-    check_read_only(TOP, TOP_ID, 32'h54524301, "ID");
+    check_read_only(TOP, TOP_ID, 32'h54524310, "ID");
     check_read_only(TOP, TOP_STATUS, 1, "STATUS");
     check_read_only(TOP, TOP_BUF_OFFSET, 0, "BUF_OFFSET");
     check_read_only(TOP, TOP_DROPPED, 0, "DROPPED");
