@@ -72,6 +72,7 @@
       "rtl/trc_trace_sink.sv",
       "rtl/trc_axi_master.sv",
       "rtl/trc_fabric_pipe.sv",
+      "rtl/trc_revision.sv",
       "rtl/trc_top_regs.sv",
       "rtl/trc_rate_ctrl.sv",
       "rtl/trc_rate_seq.sv",

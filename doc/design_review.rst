@@ -456,3 +456,124 @@ testbench run (its ``+test=`` name) or the run record that covers it.
        ``link_rate_low`` is due to change, and 4 cycles after it, in both
        directions, with the value read back and the flush time checked at
        the end). Passes, seeds 1 to 4.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant draw (its default seed) leaves the survivors
+below at the port and top levels. The numbers are the command's own. A
+survivor is answered by a testbench run that fails on it, or argued where no
+input sequence at the pins, within the interface specification, tells it
+apart from the design. The port's mutants sit in every instance of the
+module, and the top's in the one instance that the row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 58
+
+   * - Level
+     - Mutant
+     - Place and change
+     - State
+   * - port
+     - 5
+     - ``trc_reg_bridge``, status read of ``u_core_bridge``:
+       ``!acknowledge_ring`` stuck at 1, so a read request may rise while
+       the acknowledge of the last read is still high
+     - Argued. The change shows only if a status read reaches the node while
+       the synchronized acknowledge of the previous read is still 1. Once
+       ``read_request`` falls, the core drops its acknowledge within three
+       core edges (12 ns in LOW), or about 22 ns later when a rate switch
+       stops the core clock (G2), and the ring side sees it two ring edges
+       after that. A host sends its next request only after it has taken the
+       answer from ``ring_out``, so the request goes round five nodes and the
+       host's register before it reaches the node again: at least 6 ring
+       cycles after a done read and 5 after a time-out, which leaves 50 ns
+       and 40 ns for the acknowledge to fall. In test mode every domain runs
+       on ``scan_clk`` and the acknowledge is low in the ring domain 5 edges
+       after the fall, within both windows. The old acknowledge is therefore
+       never seen by a new request.
+   * - port
+     - 12, 102
+     - ``trc_reset_sync``, ``u_reset_ring.first_stage_n`` stuck at 1 (12) or
+       never reset (102), so the port's ring reset ends on the first
+       ``clk_ring`` edge after ``rst_ring_n`` rises instead of the second
+     - Argued. The top node's own synchronizer holds it in reset through the
+       second edge, so no word reaches a port node before the fourth edge,
+       and until then every port node drives ``ring_out_valid`` low in both
+       versions. What is left is the bridge's update after the release, which
+       ends one ring cycle sooner. The port's core therefore takes
+       ``CONTROL`` one ring cycle earlier, and a ``CONTROL`` write that
+       reaches the port in the first ring cycles after the release is
+       answered one ring cycle sooner. The interface specification fixes
+       neither time (the core takes ``CONTROL`` after the release, and a
+       write takes about 6 ring cycles), so a test would only repeat the
+       RTL's own cycle count. A fixed write latency after a ring reset would
+       let a write at the release answer both.
+   * - port
+     - 17
+     - ``trc_discard_queue``, fence of entry 49: bit 3 of
+       ``entry_fence[entry] - 4'd1`` inverted, so a fence of 1 that is
+       counted down while its descriptor cannot be taken becomes 8
+     - Answered by ``discard_flood``. In each of 26 rounds five sources
+       overflow once, in random order behind reads of completed messages,
+       and no flit follows the last abandon, so the five descriptors of a
+       round wait on late retirements with nothing behind them. Each round
+       takes the five queue entries after the last round's, which lays the
+       rounds over every entry twice. A fence that turns to 8 never reaches
+       0 without more traffic, so the slots are never freed and the drain
+       fails on the credits.
+   * - port
+     - 92
+     - ``trc_ring_node``, bit 3 of ``wait_count``'s next value after
+       ``else if (busy)`` inverted
+     - Argued, with a proof. A taken request loads 8 instead of 0, and each
+       busy cycle then loads (w + 1) XOR 8. After n busy cycles the count is
+       n for odd n and n XOR 8 for even n (by induction: an even n XOR 8 has
+       bit 0 clear, so adding 1 does not carry into bit 3). The count reaches
+       63 exactly when n is 63, since n XOR 8 = 63 would need n = 55, which is
+       odd. Only the time-out compare reads the count, and every request
+       reloads it, so the time-out falls in the same cycle.
+   * - port
+     - 104
+     - ``trc_reg_bridge``, status capture of ``u_core_bridge``:
+       ``request_target && !read_acknowledge`` inverted as the enable of
+       ``status_captured``
+     - Argued. The register then copies the core's status in every core
+       cycle except the one in which the acknowledge rises, so a read
+       returns the status of the core cycle before the ring node takes its
+       answer instead of the cycle of the acknowledge. Both cycles lie
+       between the request's arrival and the answer. The interface
+       specification lets the domain capture in any one of its cycles and
+       gives no latency from a flit or a slot release to the status counts,
+       so no check at the pins can name the capture cycle. The mixed word
+       that the hold prevents needs a real crossing and cannot appear in a
+       zero-delay simulation.
+   * - port
+     - 105
+     - ``trc_source_counters``, source 3: bit 0 of a constant inverted in the
+       clear at its report offer, so the offer also writes the counter
+       update, and source 3 takes the overflow count of the source being
+       judged
+     - Answered by ``errors``. Every source in turn gets one loss while the
+       source eight apart overflows at full rate, so each report is offered
+       while another source holds an overflow count. The borrowed overflows
+       are reported for source 3 and exceed its events in the per-source
+       check. ``discard_flood`` also fails on it.
+   * - top
+     - 101
+     - ``trc_completion_queues`` in ``u_port1``, chain 1: the clear of
+       ``refill_wait`` when a refill is used is stuck off, so the flag stays
+       1 until the chain's next pop
+     - Argued. ``refill_wait`` is read only together with ``refilled`` of its
+       chain, in the refill's use and in the offer of a refilled head. The
+       refills of a class alternate between its two chains as the pops do,
+       so the next refill of chain 1 belongs to the chain's next pop, and
+       that pop rewrites the flag first. This is reasoning, not a proof, and
+       no simulation of the mutant against the design is kept.
+   * - top
+     - 107
+     - ``trc_ring_node`` in ``u_regs``, bit 3 of ``wait_count``'s next value
+       after ``else if (busy)`` inverted
+     - Argued, as port mutant 92. The top node's time-out still falls after
+       exactly 63 counts.

@@ -1278,6 +1278,7 @@ module trc_tb;
     end
     start_storm();
     saturated_losses();
+    report_sources(3);
 
     // ring error responses
     for (int i = 0; i < 3; i++) begin
@@ -1377,6 +1378,39 @@ module trc_tb;
                       u_scoreboard.loss_reported[1][source] - losses_reported, losses));
   endtask
 
+  // Every source in turn gets one loss, a one-flit message with a sequence gap, while the source
+  // eight apart overflows at full rate, so that each report is offered while another source holds
+  // an overflow count. A report must carry its own source's counts and clear them, and nothing
+  // that another source counted.
+  task automatic report_sources(int rounds);
+    int sequence_number [PORTS][SOURCES];
+    int id;
+    drain(40000, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      id = 32'h4C00_0000 + 65536 * p;
+      for (int s = 0; s < SOURCES; s++)
+        sequence_number[p][s] = int'(u_scoreboard.expected_sequence[p][s]);
+      for (int round = 0; round < rounds; round++) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          int other = (s + SOURCES / 2) % SOURCES;
+          queue_flit(p, make_header(s, round % 4, 1, 1, sequence_number[p][s] + 1), id, 0);
+          sequence_number[p][s] += 2;
+          id++;
+          for (int message = 0; message < 2; message++) begin
+            for (int i = 0; i < MAX_FLITS; i++)
+              queue_flit(p, make_header(other, 1, i == 0, 0, sequence_number[p][other]), id, i);
+            sequence_number[p][other]++;
+            id++;
+          end
+        end
+      end
+      links[p].gap_percent = 0;
+    end
+    while (!queues_empty())
+      core_cycles(10);
+    drain(40000, 0);
+  endtask
+
   // Ports 0 and 1 send only start flits, each abandoning the open message of its source, while
   // ports 2 and 3 carry ordinary messages that must keep moving.
   task automatic start_storm();
@@ -1468,6 +1502,54 @@ module trc_tb;
         error($sformatf("link %0d never held while its discard queue filled", p));
     end
     check_port_status();
+  endtask
+
+  // A few sources overflow once each, in a random interleaving, and no flit follows the last
+  // abandon. Completed 8-flit messages wait behind a stalled memory sink and are read while the
+  // overflows arrive, and every discard walk holds back the link writes behind it, so that the
+  // write buffer holds flits ahead of each walk and retires them late. Each walk waits for exactly
+  // those flits, and with no later traffic nothing else can release it, so the drain finds any
+  // walk that was never made.
+  task automatic discard_tail(int round, int sources, int preload);
+    int sequence_number [PORTS][SOURCES];
+    int sent [SOURCES];
+    int id;
+    drain(40000, 0);
+    u_memory.stall = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      id = 32'h7400_0000 + 32'h0010_0000 * round + 65536 * p;
+      for (int s = 0; s < SOURCES; s++)
+        sequence_number[p][s] = int'(u_scoreboard.expected_sequence[p][s]);
+      for (int message = 0; message < preload; message++) begin
+        int s = message % SOURCES;
+        for (int i = 0; i < MAX_FLITS; i++)
+          queue_flit(p, make_header(s, s % 4, i == 0, i == MAX_FLITS - 1, sequence_number[p][s]),
+                     id + message, i);
+        sequence_number[p][s]++;
+      end
+      links[p].gap_percent = 0;
+    end
+    while (!queues_empty())
+      core_cycles(10);
+    core_cycles(100);
+
+    // overflows
+    for (int p = 0; p < PORTS; p++) begin
+      id = 32'h7400_0000 + 32'h0010_0000 * round + 65536 * p + 256;
+      for (int s = 0; s < SOURCES; s++)
+        sent[s] = 0;
+      for (int step = 0; step < sources * MAX_FLITS; step++) begin
+        int s = pick(sources);
+        while (sent[s] == MAX_FLITS)
+          s = (s + 1) % sources;
+        queue_flit(p, make_header(s, 2, sent[s] == 0, 0, sequence_number[p][s]), id + s, sent[s]);
+        sent[s]++;
+      end
+    end
+    u_memory.stall = 0;
+    while (!queues_empty())
+      core_cycles(10);
+    drain(40000, 0);
   endtask
 
   // One-flit messages from four sources fill port 0 behind a stalled sink and then drain in
@@ -1886,6 +1968,9 @@ module trc_tb;
     set_sink(0);
     discard_flood(1, 30, 8, 1);
     discard_flood(2, 20, 16, 0);
+    // Five descriptors a round, so that 26 rounds lay them over each of the 64 queue entries twice
+    for (int round = 0; round < 26; round++)
+      discard_tail(round, 5, 8);
     final_checks();
   endtask
 
