@@ -678,8 +678,10 @@ The 16 context gates (27 loads, 160 to 290 um2) stay whole. A port then has 42
 gates and the top 27, and no part spans more than 382 um2.
 
 The tree builder sees only the registers below each root. The insertion delay
-is then made up by delay chains of ``BUFx2`` cells, sized at the slow corner
-from the mean clock arrival at the registers:
+is then made up by delay chains, sized at the slow corner from the mean clock
+arrival at the registers. A chain after a test mux is built of ``BUFx2`` cells,
+and a chain or feed ahead of a mux output of pairs of equal inverters, which
+keep the clock's phases (see Pulse floor and duty cycle):
 
 - At the top, each root (core mux, ``clk_aon``, ``clk_fab``, ``clk_tp`` and
   ``clk_ring``) gets a chain on the functional input of its test mux, up to a
@@ -1153,15 +1155,68 @@ Pulse floor and duty cycle
 
 At 1.0 GHz both phases of ``clk_dbg`` are 500 ps only if no stage distorts
 them, and the two phases always add up to the period. A phase of at least
-500 ps on both sides is therefore met only with zero distortion. At SS an
-inverter output rises slower than it falls (``INVx4``: 28.8 against 24.0 ps at
-20 ps slew and 11.5 fF). In a pair of equal stages with equal loads the second
-undoes the first, so the feed and the mux output stage are built from matched
-pairs. The latch-based gate adds about 3 ps at SS and well under 1 ps at FF,
-and the combining stage adds about as much, which no pairing removes. We
-expect the shorter phase at each mux output to be 494 to 497 ps at SS and
-within 1 ps of 500 ps at FF (estimate). The project's own timing script reports
-the shortest high and low phase at each mux output at SS and FF, and any phase
-under 500 ps is carried as a listed miss with its figure. In simulation, where
-cells have no delay, the switch test checks that no pulse is shorter than
-500 ps on RTL and netlist.
+500 ps on both sides is therefore met only with zero distortion.
+
+An inverting stage whose output rises later than it falls lengthens the phase
+that enters it high by the difference, and the next inverting stage takes it
+back if it is the same cell with the same load. In the kit's Liberty the
+difference is small for an inverter and large for a NAND2. ``INVx2`` at 15 ps
+of input slew and 0.9 fF rises in 10.9 ps and falls in 9.6 ps at SS (6.3 and
+5.4 ps at FF). ``NAND2x1`` at 30 ps and 1.44 fF rises in 28.8 ps and falls in
+20.3 ps at SS (17.1 and 10.5 ps at FF). A buffer's two inner stages differ in
+size, so it never undoes its own difference. In the clean run C9 every
+``BUFx2`` of the top's core chain lengthened the high phase by about 2 ps at
+SS. We therefore build every stage between a clock pin and a mux output from
+pairs:
+
+- The ``clk_dbg`` and ``clk_aon`` feeds from the top's pins to the port pins
+  are pairs of inverters of the feed buffer's size. The last pair stands
+  beside the port pin and the other inverters are spread evenly, so that both
+  inverters of a pair drive the same wire into the same cell.
+- The top's root chains ahead of the test muxes are pairs of ``INVx2``.
+- Each mux input passes an inverter pair.
+- The output inverter of each gated leg is a NAND2 with both inputs on the
+  gated clock. An edge then passes four NAND2 stages (the leg's output, the
+  merge gate and the test mux's two gates), which pair off.
+
+Two shares are left that no pairing removes. The latch-based gate does not
+invert and shortens the high phase by about 3.5 ps at SS and 0.5 ps at FF.
+The test mux's output ``NAND2x2`` drives the root buffer from a slower input
+than its partner sees. We offset the gate with a sized mismatch in the mux
+input pair: its first inverter is ``INVx1``, which rises later against the
+``INVx2`` behind it. The offset is about the gate's share at SS and smaller at
+FF, where the gate's share is small too. The shares of the port's mux in the
+tree stage of the trial P23a (placement estimate, late analysis) are listed below.
+
+.. list-table:: Phase shares at the port's mux output (ps of high phase)
+   :header-rows: 1
+
+   * - Stages
+     - SS
+     - FF
+   * - input pair, ``INVx1`` and ``INVx2``
+     - +2.9
+     - +0.3
+   * - clock gate, ``ICGx1``
+     - -3.5
+     - -0.5
+   * - leg output ``NAND2x1`` and merge ``NAND2x2``
+     - +2.0
+     - +0.4
+   * - functional ``NAND2x1`` and output ``NAND2x2``
+     - +0.3
+     - -1.1
+   * - mux in all
+     - +1.7
+     - -0.8
+
+The project's own timing script takes each phase from the early and from the
+late analysis and keeps the shorter, and in P23a the two analyses differ by
+0.4 to 0.6 ps because the early one sees shorter slews. No arrangement makes
+both exact at both corners, so we expect the shorter phase at each mux output
+to be 497.5 to 499 ps at SS and 498.5 to 499 ps at FF (estimate), and the
+floor stays a listed miss of 1 to 3 ps. The script reports the shortest high
+and low phase at each mux output at SS and FF, and lists the worst mux's
+path stage by stage from the top's clock pin. In simulation, where cells have
+no delay, the switch test checks that no pulse is shorter than 500 ps on RTL
+and netlist.

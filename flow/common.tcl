@@ -165,13 +165,25 @@ proc register_roots {} {
 # such endpoint gets a hold buffer right ahead of its pin, in rounds, until it has the margin. An
 # endpoint keeps room in its setup slack for one more buffer: in the shift mode the difference of
 # the clock that its register takes in the functional modes, and that of the fastest clock where
-# the endpoint is a pin of the level. Returns the number of buffers.
-proc hold_endpoint_buffers {mode margin prefix} {
+# the endpoint is a pin of the level.
+#
+# With -block_setup, only the input pins of blocks that the dictionary names are judged, each by
+# the smaller of its own setup slack and the functional setup slack that the dictionary gives,
+# since a path from an input of the level to a block pin has other budgets in the functional
+# modes. With -from inputs, only the paths from the level's inputs count, and the margin is judged
+# on them alone. Returns the number of buffers.
+proc hold_endpoint_buffers {mode margin prefix args} {
   global setup_margin eco_hold_buffer eco_hold_buffer_room
+  set at_blocks [dict exists $args -block_setup]
+  set block_setup [expr {$at_blocks ? [dict get $args -block_setup] : {}}]
+  set start {}
+  if {[dict exists $args -from] && [dict get $args -from] eq "inputs"} {
+    set start [list -from [all_inputs -no_clocks]]
+  }
   set floors {}
   set roots {}
   set widest 0.0
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && !$at_blocks} {
     set floors [shift_setup_differences]
     set widest [tcl::mathfunc::max 0.0 {*}[dict values $floors]]
     set roots [register_roots]
@@ -182,28 +194,40 @@ proc hold_endpoint_buffers {mode margin prefix} {
     foreach corner {FF SS} {
       # Names first, since a buffer changes the timing graph under the path ends.
       set names {}
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
-          -endpoint_path_count 1 -slack_max $margin] {
-        lappend names [get_full_name [$path_end pin]]
+      foreach path_end [find_timing_paths {*}$start -path_delay min -corner $corner \
+          -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [$path_end pin]]
+        if {!$at_blocks || [dict exists $block_setup $name]} {
+          lappend names $name
+        }
       }
       foreach name $names {
         set pin [get_pins -quiet $name]
-        set on_register [expr {$pin ne ""}]
-        if {!$on_register} {
+        set on_register [expr {$pin ne "" && !$at_blocks}]
+        if {$pin eq ""} {
           set pin [get_ports $name]
         }
-        if {[get_property $pin slack_min] >= $margin} continue
-        set difference $widest
-        if {$mode eq "shift" && $on_register && [string match */SI $name]} {
+        if {[llength $start]} {
+          set ends [find_timing_paths {*}$start -to $pin -path_delay min -corner $corner \
+            -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends] || [get_property [lindex $ends 0] slack] >= $margin} continue
+        } elseif {[get_property $pin slack_min] >= $margin} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        set difference 0.0
+        if {$at_blocks} {
+          set setup [expr {min($setup, [dict get $block_setup $name])}]
+        } elseif {$mode eq "shift" && !$on_register} {
+          set difference $widest
+        } elseif {$mode eq "shift" && ![string match */SI $name]} {
           # A scan input is timed in the shift mode only.
-          set difference 0.0
-        } elseif {$mode eq "shift" && $on_register} {
+          set difference $widest
           set register [get_full_name [get_cells -of_objects $pin]]
           if {[dict exists $roots $register] && [dict exists $floors [dict get $roots $register]]} {
             set difference [dict get $floors [dict get $roots $register]]
           }
         }
-        set setup [get_property $pin slack_max]
         if {$setup < $difference + $setup_margin + $eco_hold_buffer_room} {
           puts "hold endpoint $name left short, setup slack $setup"
           continue

@@ -88,30 +88,40 @@ proc chain_length {name} {
 }
 
 proc trim_root_chains {} {
-  global root_delays clock_roots delay_buffer
+  global root_delays clock_roots delay_buffer root_delays_ahead
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $delay_buffer]
+
+  # Chains ahead of the test muxes are inverter pairs (flow/root_delays.tcl), so they change by
+  # whole pairs and never invert the clock.
+  set cell $delay_buffer
+  set stage_count 1
+  if {[info exists root_delays_ahead] && $root_delays_ahead} {
+    regsub {^BUF} $delay_buffer INV cell
+    set stage_count 2
+  }
+  set master [[ord::get_db] findMaster $cell]
   foreach {clock target} $root_delays {
     set root_net [[$block findITerm [dict get $clock_roots $clock]] getNet]
     set mean [tree_mean $clock $root_net]
     set name ${clock}_root_delay
-    set count [chain_length $name]
-    if {!$count} {
-      error "ECO: no delay chain $name"
+    set stages [chain_length $name]
+    if {!$stages || $stages % $stage_count} {
+      error "ECO: delay chain $name has $stages stages"
     }
+    set count [expr {$stages / $stage_count}]
     set first [get_property [get_pins ${name}_0/A] arrival_max_rise]
-    set last [get_property [get_pins ${name}_[expr {$count - 1}]/Y] arrival_max_rise]
+    set last [get_property [get_pins ${name}_[expr {$stages - 1}]/Y] arrival_max_rise]
     set step [expr {($last - $first) / $count}]
     set change [expr {int(round(($target - $mean) / $step))}]
     set change [expr {max($change, 1 - $count)}]
-    puts [format "ECO: %s root: mean %.1f ps at SS against %.1f, %d buffers of %.1f ps, change %+d" \
+    puts [format "ECO: %s root: mean %.1f ps at SS against %.1f, %d steps of %.1f ps, change %+d" \
       $clock $mean $target $count $step $change]
-    for {set index 0} {$index < $change} {incr index} {
-      # A buffer at the end of the chain, beside its last buffer, takes the chain's loads.
-      set tail [$block findInst ${name}_[expr {$count - 1}]]
+    for {set index 0} {$index < $change * $stage_count} {incr index} {
+      # A stage at the end of the chain, beside its last one, takes the chain's loads.
+      set tail [$block findInst ${name}_[expr {$stages - 1}]]
       set tail_net [[$tail findITerm Y] getNet]
-      set inst [odb::dbInst_create $block $master ${name}_$count]
-      set net [odb::dbNet_create $block ${name}_net_$count]
+      set inst [odb::dbInst_create $block $master ${name}_$stages]
+      set net [odb::dbNet_create $block ${name}_net_$stages]
       $net setSigType CLOCK
       foreach load [$tail_net getITerms] {
         if {[$load isInputSignal]} {
@@ -125,11 +135,11 @@ proc trim_root_chains {} {
       [$inst findITerm VSS] connect [$block findNet VSS]
       $inst setLocation {*}[$tail getLocation]
       $inst setPlacementStatus PLACED
-      incr count
+      incr stages
     }
-    for {set index 0} {$index > $change} {incr index -1} {
-      # The chain's last buffer goes, and its input net takes the loads.
-      set tail [$block findInst ${name}_[expr {$count - 1}]]
+    for {set index 0} {$index > $change * $stage_count} {incr index -1} {
+      # The chain's last stage goes, and its input net takes the loads.
+      set tail [$block findInst ${name}_[expr {$stages - 1}]]
       set tail_net [[$tail findITerm Y] getNet]
       set input_net [[$tail findITerm A] getNet]
       set loads {}
@@ -143,10 +153,11 @@ proc trim_root_chains {} {
       foreach load $loads {
         $load connect $input_net
       }
-      incr count -1
+      incr stages -1
     }
     if {$change} {
-      puts [format "ECO: %s root: mean %.1f ps at SS with %d buffers" $clock [tree_mean $clock $root_net] $count]
+      puts [format "ECO: %s root: mean %.1f ps at SS with %d steps" $clock [tree_mean $clock $root_net] \
+        [expr {$stages / $stage_count}]]
     }
   }
 }
@@ -207,58 +218,14 @@ foreach functional {full low} {
 puts "ECO: [dict size $block_setup] block pins with their functional setup slack"
 
 # HOLD AT BLOCK PINS IN THE SHIFT MODE
-# hold_endpoint_buffers judges a hold buffer in the shift mode by the shift setup slack less the
-# difference of the clocks' periods, which holds for paths between registers. A path from an input
-# of the level to a pin of a block has other budgets in the functional modes, so a block pin takes
-# instead the setup slack that this ECO's functional sessions left at it. In the clean run C7 the
-# top's last shift session left u_port3/scan_in[0] 15.1 ps short of hold on its estimate: its
-# shift setup slack was 4,451 ps against a difference of 8,828 ps, while the full session had left
-# 167.9 ps of setup there. With "inputs" as the last argument, only the paths from the level's
-# input pins count, and the margin is judged on them alone. Returns the number of buffers.
-proc block_pin_hold_buffers {margin prefix block_setup {from all}} {
-  global setup_margin eco_hold_buffer eco_hold_buffer_room
-  set start {}
-  if {$from eq "inputs"} {
-    set start [list -from [all_inputs -no_clocks]]
-  }
-  set index 0
-  foreach round {1 2 3} {
-    set short 0
-    foreach corner {FF SS} {
-      set names {}
-      foreach path_end [find_timing_paths {*}$start -path_delay min -corner $corner \
-          -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
-        set name [get_full_name [$path_end pin]]
-        if {[dict exists $block_setup $name]} {
-          lappend names $name
-        }
-      }
-      foreach name $names {
-        set pin [get_pins $name]
-        if {![llength $start]} {
-          if {[get_property $pin slack_min] >= $margin} continue
-        } else {
-          set ends [find_timing_paths {*}$start -to $pin -path_delay min -corner $corner \
-            -group_path_count 1 -endpoint_path_count 1]
-          if {![llength $ends] || [get_property [lindex $ends 0] slack] >= $margin} continue
-        }
-        set setup [expr {min([get_property $pin slack_max], [dict get $block_setup $name])}]
-        if {$setup < $setup_margin + $eco_hold_buffer_room} {
-          puts "hold at block pin $name left short, functional setup slack $setup"
-          continue
-        }
-        insert_buffer -buffer_cell $eco_hold_buffer -load_pins $name \
-          -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-        incr index
-        incr short
-      }
-    }
-    if {!$short} break
-  }
-  return $index
-}
+# A block pin is judged by the setup slack that this ECO's functional sessions left at it, since
+# the shift setup slack less the difference of the clocks' periods holds only for paths between
+# registers. In the clean run C7 the top's last shift session left u_port3/scan_in[0] 15.1 ps
+# short of hold on its estimate: its shift setup slack was 4,451 ps against a difference of
+# 8,828 ps, while the full session had left 167.9 ps of setup there.
 if {$mode eq "shift"} {
-  puts "ECO: [block_pin_hold_buffers $eco_hold_margin eco_block_hold_[file rootname $::env(ECO_OUTPUT)] $block_setup] hold buffers at block pins"
+  puts "ECO: [hold_endpoint_buffers shift $eco_hold_margin eco_block_hold_[file rootname $::env(ECO_OUTPUT)] \
+    -block_setup $block_setup] hold buffers at block pins"
   # HOLD FROM THE LEVEL'S INPUTS AT BLOCK PINS. The input budgets count from the register nearest
   # the mean clock arrival, which this level's analysis finds among its own registers and an
   # analysis of the whole chip among all of them. Where the blocks' registers shift earlier than
@@ -266,7 +233,9 @@ if {$mode eq "shift"} {
   # from an input into a block keeps the wider margin eco_input_block_hold_margin (see the
   # level's settings) where the level sets one.
   if {[info exists eco_input_block_hold_margin]} {
-    puts "ECO: [block_pin_hold_buffers $eco_input_block_hold_margin eco_input_hold_[file rootname $::env(ECO_OUTPUT)] $block_setup inputs] hold buffers at block pins behind the level's inputs"
+    puts "ECO: [hold_endpoint_buffers shift $eco_input_block_hold_margin \
+      eco_input_hold_[file rootname $::env(ECO_OUTPUT)] -block_setup $block_setup -from inputs] hold buffers\
+      at block pins behind the level's inputs"
   }
 }
 puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"

@@ -123,6 +123,30 @@ proc feed_chain {name source iterm count from to} {
   }
 }
 
+# The feeds of the clock mux pins end at mux outputs whose phases must hold, so they are built of
+# inverter pairs of the feed buffer's size, and their count is in pairs. The last pair stands
+# beside the pin and the other inverters are spread evenly from the source, so that the two
+# inverters of every pair drive the same wire into the same cell.
+set paired_feeds {clk_dbg clk_aon}
+proc paired_feed_chain {name source iterm count from to} {
+  global feed_buffer
+  set stages [expr {2 * $count}]
+  delay_chain $name $source [list $iterm] $stages $from $to [matching_inverter $feed_buffer]
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set spread [expr {$stages - 2}]
+  for {set index 0} {$index < $stages} {incr index} {
+    set fraction [expr {$index < $spread ? double($index) / $spread : 1.0}]
+    [$block findInst ${name}_$index] setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+  }
+}
+
+proc remove_feed {name count paired} {
+  remove_chain $name [expr {$paired ? 2 * $count : $count}]
+}
+
 foreach entry $port_clocks {
   lassign $entry iterm net_name
   set inst [$iterm getInst]
@@ -151,25 +175,34 @@ foreach entry $port_clocks {
   # delay buffers, the scan feeds of the far ports came out 110 and 200 ps late in the top's CTS
   # once the chains ahead of the test muxes had brought the shift target down to 177 ps.
   set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
-  set least [expr {int($distance / $repeater_distance) + 1}]
+  set paired [expr {$pin_name in $paired_feeds}]
+  set builder [expr {$paired ? "paired_feed_chain" : "feed_chain"}]
+  if {!$paired} {
+    set least [expr {int($distance / $repeater_distance) + 1}]
+  } elseif {$distance < $repeater_distance} {
+    set least 1
+  } else {
+    set least [expr {int(ceil($distance / (2.0 * $repeater_distance))) + 1}]
+  }
   set count $least
-  feed_chain $name $source $iterm $count $from $to
+  $builder $name $source $iterm $count $from $to
   estimate_parasitics -placement
   set bare [pin_arrival $pin_path]
   set arrival $bare
   set step $delay_step
   foreach attempt {1 2 3 4} {
     if {$arrival >= $target - $delay_step / 2.0 && ($count == $least || $arrival < $target + $delay_step / 2.0)} break
-    remove_chain $name $count
+    remove_feed $name $count $paired
     set count [expr {$least + max(0, int(round(($target - $bare) / $step)))}]
-    feed_chain $name $source $iterm $count $from $to
+    $builder $name $source $iterm $count $from $to
     estimate_parasitics -placement
     set arrival [pin_arrival $pin_path]
     if {$count > $least} {
       set step [expr {max(5.0, ($arrival - $bare) / ($count - $least))}]
     }
   }
-  puts [format "%s: target %.1f ps, %d delay buffers, arrival %.1f ps" $pin_path $target $count $arrival]
+  puts [format "%s: target %.1f ps, %d %s, arrival %.1f ps" $pin_path $target $count \
+    [expr {$paired ? "inverter pairs" : "buffers"}] $arrival]
 }
 delete_clock [get_clocks scan_probe]
 
@@ -186,16 +219,17 @@ foreach {clock target} $root_delays {
   }
   set name ${clock}_root_delay
   set root_net [dict get $root_nets $clock]
-  set count 0
-  while {[$block findInst ${name}_$count] ne "NULL"} {
-    incr count
+  set stages 0
+  while {[$block findInst ${name}_$stages] ne "NULL"} {
+    incr stages
   }
+  set count [expr {$root_chain_paired ? $stages / 2 : $stages}]
   set mean [tree_mean $clock $root_net]
   set before $mean
   if {$count && abs($mean - $target) >= $delay_step / 2.0} {
     set source [[[$block findInst ${name}_0] findITerm A] getNet]
     set loads {}
-    foreach load [[$block findNet ${name}_net_[expr {$count - 1}]] getITerms] {
+    foreach load [[$block findNet ${name}_net_[expr {$stages - 1}]] getITerms] {
       if {[$load isInputSignal]} {
         lappend loads $load
       }
@@ -212,8 +246,8 @@ foreach {clock target} $root_delays {
     foreach attempt {1 2 3 4} {
       set next [expr {max(0, $count + int(round(($target - $mean) / $step)))}]
       if {$next == $count} break
-      remove_chain $name $count
-      delay_chain $name $source $loads $next $from $to
+      remove_root_chain $name $count
+      root_chain $name $source $loads $next $from $to
       estimate_parasitics -placement
       set now [tree_mean $clock $root_net]
       set step [expr {max(5.0, abs($now - $mean) / abs($next - $count))}]
@@ -225,13 +259,13 @@ foreach {clock target} $root_delays {
       if {abs($mean - $target) < $delay_step / 2.0} break
     }
     if {[lindex $best 0] != $count} {
-      remove_chain $name $count
+      remove_root_chain $name $count
       lassign $best count
-      delay_chain $name $source $loads $count $from $to
+      root_chain $name $source $loads $count $from $to
       estimate_parasitics -placement
       set mean [tree_mean $clock $root_net]
     }
   }
-  puts [format "%s root after the feeds: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
+  puts [format "%s root after the feeds: target %.1f ps, %d delay steps, mean arrival %.1f ps before and %.1f ps after" \
     $clock $target $count $before $mean]
 }

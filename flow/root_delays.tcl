@@ -43,6 +43,15 @@ proc delay_chain {name source_net loads count from to {buffer ""}} {
   }
 }
 
+# The inverter of a buffer's size and threshold (BUFx2_ASAP7_75t_L gives INVx2_ASAP7_75t_L).
+proc matching_inverter {buffer} {
+  regsub {^BUF} $buffer INV inverter
+  if {[[ord::get_db] findMaster $inverter] eq "NULL"} {
+    error "no inverter $inverter to pair in place of $buffer"
+  }
+  return $inverter
+}
+
 proc remove_chain {name count} {
   set block [ord::get_db_block]
   for {set index 0} {$index < $count} {incr index} {
@@ -132,6 +141,26 @@ if {$gate_chains} {
 # Each chain sits between a root mux output and the tree that the builder grew from it, or, with
 # root_delays_ahead, on the functional leg of the root's test mux. A target is either in ps or the
 # mean arrival of another clock's registers.
+
+# Ahead of the test muxes a chain lies between a clock pin and a mux output, so it must keep the
+# clock's phases. Each of its steps is then a pair of equal inverters, which drive equal loads,
+# in place of one delay buffer: in the clean run C9 every BUFx2 of the core chain lengthened the
+# high phase by about 2 ps at SS. The count of a chain is in steps.
+set root_chain_paired [expr {[info exists root_delays_ahead] && $root_delays_ahead}]
+proc root_chain {name source_net loads count from to} {
+  global root_chain_paired delay_buffer
+  if {$root_chain_paired} {
+    delay_chain $name $source_net $loads [expr {2 * $count}] $from $to [matching_inverter $delay_buffer]
+  } else {
+    delay_chain $name $source_net $loads $count $from $to
+  }
+}
+
+proc remove_root_chain {name count} {
+  global root_chain_paired
+  remove_chain $name [expr {$root_chain_paired ? 2 * $count : $count}]
+}
+
 set root_nets {}
 foreach {clock root_pin} $clock_roots {
   dict set root_nets $clock [[$block findITerm $root_pin] getNet]
@@ -171,9 +200,9 @@ foreach {clock target} $root_delays {
   set count 0
   set best {}
   foreach attempt {1 2 3 4 5 6 7 8} {
-    remove_chain $name $count
+    remove_root_chain $name $count
     set count [expr {max(0, int(round(($target - $bare) / $step)))}]
-    delay_chain $name $chain_net $root_loads $count $from $to
+    root_chain $name $chain_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
     if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} {
@@ -185,12 +214,12 @@ foreach {clock target} $root_delays {
 
   # A chain that did not settle keeps the closest length that was tried.
   if {[lindex $best 0] != $count} {
-    remove_chain $name $count
+    remove_root_chain $name $count
     lassign $best count
-    delay_chain $name $chain_net $root_loads $count $from $to
+    root_chain $name $chain_net $root_loads $count $from $to
     estimate_parasitics -placement
     set mean [tree_mean $clock $root_net]
   }
-  puts [format "%s root: target %.1f ps, %d delay buffers, mean arrival %.1f ps before and %.1f ps after" \
+  puts [format "%s root: target %.1f ps, %d delay steps, mean arrival %.1f ps before and %.1f ps after" \
     $clock $target $count $bare $mean]
 }

@@ -19,9 +19,11 @@ module trc_clock_mux (
   logic aon_feed_n;
   logic aon_feed;
 
-  // Both inputs pass through the same pair of inverters so that the rise and
-  // fall delays of each leg cancel and the duty cycle is kept.
-  INVx2_ASAP7_75t_R u_dbg_feed_first (
+  // Each input passes a pair of inverters, whose rise and fall delays nearly
+  // cancel. The first is one size down on purpose: its rise then trails its
+  // fall by more than the second's does, which lengthens the high phase by
+  // about what the clock gate takes from it at the slow corner.
+  INVx1_ASAP7_75t_R u_dbg_feed_first (
     .A (clk_dbg),
     .Y (dbg_feed_n)
   );
@@ -31,7 +33,7 @@ module trc_clock_mux (
     .Y (dbg_feed)
   );
 
-  INVx2_ASAP7_75t_R u_aon_feed_first (
+  INVx1_ASAP7_75t_R u_aon_feed_first (
     .A (clk_aon),
     .Y (aon_feed_n)
   );
@@ -104,17 +106,22 @@ module trc_clock_mux (
   logic aon_gated_n;
   logic merged_clk;
 
-  INVx2_ASAP7_75t_R u_dbg_output_inv (
+  // The output inverters are NAND2 gates with both inputs on the gated clock.
+  // A NAND2 rises slower than it falls, so an edge that passed three of them
+  // came out with a short high phase; with this fourth one they pair off.
+  NAND2x1_ASAP7_75t_R u_dbg_output_nand (
     .A (dbg_gated),
+    .B (dbg_gated),
     .Y (dbg_gated_n)
   );
 
-  INVx2_ASAP7_75t_R u_aon_output_inv (
+  NAND2x1_ASAP7_75t_R u_aon_output_nand (
     .A (aon_gated),
+    .B (aon_gated),
     .Y (aon_gated_n)
   );
 
-  NAND2x1_ASAP7_75t_R u_merge_nand (
+  NAND2x2_ASAP7_75t_R u_merge_nand (
     .A (dbg_gated_n),
     .B (aon_gated_n),
     .Y (merged_clk)

@@ -49,29 +49,31 @@ foreach failure $failures {
   puts "miss: $failure"
 }
 
-# STAGES OF THE SHORTEST HIGH PHASE
-# The path is walked back from the mux output, each time to the input of the driving cell that
-# carries the clock, the latest where several do, so every stage's share of the lost phase can be
-# read off.
-proc phase_of {pin} {
+# STAGES OF THE WORST MUX
+# The mux with the shortest phase, high or low, is walked back from its output to the top's clock
+# pin, across the port boundary, each time to the input of the driving cell that carries the clock
+# (the latest where several do). At an inverted pin the low phase carries the clock's high phase,
+# so the columns give the width of the phase that the clock's high phase became. Both the early and
+# the late analysis are listed, since the verdict takes the shorter phase of either.
+proc phases_of {pin} {
   set high_early [expr {[get_property $pin arrival_min_fall] - [get_property $pin arrival_min_rise]}]
   set high_late [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
-  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
-    [expr {min($high_early, $high_late)}]]
+  return [list $high_early $high_late]
+}
+
+proc carries {pin clock} {
+  return [expr {$clock in [lmap item [get_property $pin clocks] {get_name $item}]}]
 }
 
 proc clock_input {pin clock} {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {![llength $driver]} {
-    return ""
-  }
-  if {[get_full_name $driver] ne [get_full_name $pin]} {
-    return $driver
-  }
   set best ""
   set best_arrival -Inf
-  foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-    if {$clock ni [lmap item [get_property $input clocks] {get_name $item}]} continue
+  foreach input [get_fanin -to $pin -flat -pin_levels 1] {
+    if {[get_full_name $input] eq [get_full_name $pin]} continue
+    if {[get_ports -quiet [get_full_name $input]] ne "" && [get_pins -quiet [get_full_name $input]] eq ""} {
+      continue
+    }
+    if {![carries $input $clock]} continue
     set input_arrival [get_property $input arrival_max_rise]
     if {$input_arrival > $best_arrival} {
       set best $input
@@ -81,37 +83,50 @@ proc clock_input {pin clock} {
   return $best
 }
 
-set shortest_mux ""
-set shortest_stage_high Inf
+set worst_mux ""
+set worst_phase Inf
 foreach {group mux} $muxes {
-  set high [lindex [phase_of [mux_output $mux $clock]] 2]
-  if {$high < $shortest_stage_high} {
-    set shortest_stage_high $high
-    set shortest_mux $mux
+  lassign [phases_of [mux_output $mux $clock]] high_early high_late
+  set shorter [expr {min($high_early, $high_late, $period - $high_early, $period - $high_late)}]
+  if {$shorter < $worst_phase} {
+    set worst_phase $shorter
+    set worst_mux $mux
   }
 }
 set stages {}
-set pin [mux_output $shortest_mux $clock]
-while {$pin ne "" && [llength $stages] < 64} {
+set pin [mux_output $worst_mux $clock]
+while {$pin ne "" && [llength $stages] < 200} {
   set stages [linsert $stages 0 $pin]
   set pin [clock_input $pin $clock]
 }
-puts "\nstages of $shortest_mux from the clock pin (ps, late arrivals; an inverted pin's low phase"
-puts "carries the clock's high phase):"
-puts [format "%-64s %-28s %9s %9s %9s %9s" pin cell rise fall phase change]
-set previous ""
+if {[llength $stages] < 2} {
+  cannot_run "the clock path of $worst_mux could not be walked back"
+}
+puts [format "\nstages of %s from the clock pin at %s (ps; phase: the clock's high phase at each pin):" \
+  $worst_mux $corner]
+puts [format "%-64s %-26s %9s %9s %9s %9s %8s %8s" pin cell rise_late fall_late phase_early phase_late \
+  change_early change_late]
+set previous {}
 foreach pin $stages {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
-  set phase [expr {abs($fall - $rise)}]
+  set phases [lmap phase [phases_of $pin] {expr {abs($phase)}}]
   set cell ""
   if {[get_cells -quiet -of_objects $pin] ne ""} {
     set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
   }
-  set change [expr {$previous eq "" ? 0.0 : $phase - $previous}]
-  puts [format "%-64s %-28s %9.2f %9.2f %9.2f %9.2f" [get_full_name $pin] $cell $rise $fall $phase $change]
-  set previous $phase
+  set changes {0.0 0.0}
+  if {[llength $previous]} {
+    set changes [lmap now $phases before $previous {expr {$now - $before}}]
+  }
+  puts [format "%-64s %-26s %9.2f %9.2f %9.2f %9.2f %8.2f %8.2f" [get_full_name $pin] $cell $rise $fall \
+    {*}$phases {*}$changes]
+  set previous $phases
 }
+lassign $previous phase_early phase_late
+lassign [lmap phase [phases_of [lindex $stages 0]] {expr {abs($phase)}}] first_early first_late
+puts [format "stage total of %s: %.2f ps early, %.2f ps late" $worst_mux [expr {$phase_early - $first_early}] \
+  [expr {$phase_late - $first_late}]]
 
 # VERDICT
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
