@@ -40,7 +40,7 @@ run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "faile
 	ci-flow check-floorplan check-floorplan-selftest check-constraints-selftest \
 	check-supply-selftest handoff-sdc-selftest selftest test model port-release handoff signoff own-checks \
 	port-cts port-grt port-route port-final top-cts top-grt top-route top-final \
-	own-checks-selftest own-utilization own-slvt-share own-scan-shift \
+	own-checks-selftest own-utilization own-slvt-share own-scan-shift own-spares \
 	four-state switch-test four-state-selftest switch-test-selftest bench-covers
 
 all: top-place
@@ -130,7 +130,18 @@ build/$(1)/4_1_split.odb: build/$(1)/split.stamp
 		build/$(1)/4_1_global.odb build/$(1)/4_1_split.odb build/$(1)/reports/gate_split.txt)
 	@grep -h "^summary" build/$(1)/reports/gate_split.txt
 
-build/$(1)/place.stamp: build/$(1)/4_1_split.odb sdc/$(1).full.sdc $(4) FORCE
+# Spare cells for a metal-only ECO, fixed at legal sites before the detailed placement legalizes
+# the rest around them (specification, ECO provisions).
+build/$(1)/spares.stamp: build/$(1)/4_1_split.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/spares.py flow/settings.py settings:flow/$(1).tcl:PLACEMENT
+
+build/$(1)/4_1_spares.odb: build/$(1)/spares.stamp
+	@echo "spare cells $(1)"
+	@$$(call run,build/$(1)/logs/4_1_spares.log,$(ORPY) flow/spares.py $(1) \
+		build/$(1)/4_1_split.odb build/$(1)/4_1_spares.odb build/$(1)/reports/spares.txt)
+	@grep -h "^summary" build/$(1)/reports/spares.txt
+
+build/$(1)/place.stamp: build/$(1)/4_1_spares.odb sdc/$(1).full.sdc $(4) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/detail_place.tcl $(COMMON) settings:flow/$(1).tcl:PLACEMENT
 
 build/$(1)/4_place.odb: build/$(1)/place.stamp
@@ -409,9 +420,15 @@ own-scan-shift: FORCE
 		build/trc_top/reports/scan_chains.txt $(OWN_DIR)/scan_shift_top)
 	@tail -1 $(OWN_DIR)/scan_shift.trc_top.log
 
+# Spare cells of both levels by kind, and their distance over the logic area (specification, ECO
+# provisions).
+own-spares: FORCE
+	@$(call run,$(OWN_DIR)/spares.log,$(ORPY2) scripts/spare_report.py trc_port=$(OWN_PORT_DB) trc_top=$(OWN_TOP_DB))
+	@tail -1 $(OWN_DIR)/spares.log
+
 own-checks: $(foreach session,$(FLAT_SESSIONS),own-flat-timing-$(session)) \
 	$(foreach session,$(CLOCK_SESSIONS),own-clock-report-$(session) own-mux-phases-$(session)) \
-	own-utilization own-slvt-share own-scan-shift four-state switch-test
+	own-utilization own-slvt-share own-scan-shift own-spares four-state switch-test
 
 FLAT_CASE := TOP_NETLIST=tests/cases/flat_case_top.v PORT_NETLIST=tests/cases/flat_case_port.v \
 	TOP_SPEF=tests/cases/flat_case_top.spef PORT_SPEF=tests/cases/flat_case_port.spef \
@@ -432,6 +449,7 @@ own-checks-selftest: build/trc_port/4_1_global.odb
 		--top build/selftest/blockless_top.odb,the top holds 0 port blocks)
 	@$(call expect_failure,scan_shift,bash scripts/scan_shift.sh trc_port build/trc_port/4_1_global.odb \
 		build/trc_port/reports/scan_chains.txt build/selftest/scan_shift tests/cases/scan_shift_bypass.txt,SCAN SHIFT FAIL trc_port)
+	@$(call expect_failure,spares,$(ORPY2) scripts/spare_report.py trc_port=build/trc_port/4_1_global.odb,FAIL spares)
 
 # FOUR-STATE AND SWITCH TESTS
 four-state:

@@ -745,6 +745,167 @@ span at most 80 ps on the flow's estimate and leave 20 ps for the difference
 between the estimate and extraction. The same split keeps every register inside
 the 600 ps insertion window of plus or minus 50 ps.
 
+ECO provisions
+--------------
+
+A late fix must be possible in metal alone, so each level carries spare cells
+in its base layers. They are placed after global placement, scan stitching and
+clock gate splitting, fixed at legal sites, and the detailed placement
+legalizes the other cells around them. The later steps leave them where they
+stand.
+
+Kinds
+~~~~~
+
+A fix of one to a few gates needs an inversion, a buffer, the basic NAND and
+NOR, a compound AND-OR gate of each polarity, a parity, a select, a register,
+a clock gate and a constant. Each spare is the cell that the level already
+uses for that function: the logic is mostly RVT at drive x1 (the port's
+synthesis gives 65% RVT, 25% LVT and 10% SLVT, led by ``AO21x1``, ``NOR2x1``,
+``NAND2x1``, ``INVx1`` and ``OAI21x1``), the parity cells are the ``x2`` cells
+that synthesis picks, and the registers are LVT, like every flop of the design.
+
+.. list-table:: Spare kinds, one of each in a cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Note
+   * - inv, buf
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     -
+   * - nand2, nor2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     -
+   * - aoi21, oai21
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     -
+   * - xor2, xnor2
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     -
+   * - mux2
+     - ``AO22x1_ASAP7_75t_R``
+     - ASAP7 has no 2:1 mux cell. An ``AO22`` with the cluster's inverter on
+       the select stands in, as synthesis builds the design's selects from
+       AND-OR cells.
+   * - flop
+     - ``DFFASRHQNx1_ASAP7_75t_L``
+     - The functional registers are ``DFFHQNx1`` LVT, with the synchronous
+       reset in their D logic, and scan swaps them for ``SDFHx1``, which has
+       no reset pin. The registers with a reset pin (clock mux flops, reset
+       synchronizers) are ``DFFASRHQNx1`` LVT. The spare is that cell: with
+       ``SETN`` and ``RESETN`` high it is a plain register, a synchronous
+       reset takes the cluster's ``NOR2`` or ``AOI21`` ahead of D, and
+       ``RESETN`` serves an asynchronous one.
+   * - icg
+     - ``ICGx1_ASAP7_75t_R``
+     - the design's clock gate
+   * - tiehi, tielo
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - the cluster's own ties, and spares for a constant
+
+Every spare input is tied through the two tie cells of its cluster: all inputs
+low, except the flop's ``SETN`` and ``RESETN``, which are held high (inactive).
+The flop's clock pin is tied low, so it is on no clock tree, and the chains are
+stitched before the spares exist, so it is on no chain. Outputs are left open.
+The ties are RVT because the flow's tie repair splits and moves the LVT ties
+of synthesis (``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``) and leaves
+other cells alone, as it leaves the RVT revision ties of the ID register.
+
+The spares and their tie nets are named ``spare_<cluster>_<kind>`` and
+``spare_<cluster>_tie_high`` or ``_tie_low``. All spares except the flops, and
+the tie nets, are ``dont_touch``, so that no repair sizes, buffers or removes
+them. The flops are left free, because a ``dont_touch`` flop stops the tree
+builder (ODB-0370); being unclocked and unloaded, they are on no path that a
+repair sees. ``dont_touch`` also refuses any new connection (ODB-0373), so an
+ECO clears it on the cells and nets that it takes. The spares are held with
+the status that DEF writes as ``FIXED`` (``FIRM`` in OpenDB), which the
+detailed placement, the tree step and the timing ECO (which locks the other
+cells around its own legalization and frees them again) all leave in place.
+The spare flops are unclocked by design: the flow's timing check and the
+hand-off constraint check leave their clock pins out of ``check_setup``.
+Sign-off's own constrained check passes them unaided.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Each level gets about 2% of its standard cells as spares, counted after global
+placement without taps: 21,951 cells in the port give 34 clusters of 13, or
+442 spares (2.01%), and 18,708 cells at the top give 29 clusters, or 377
+spares (2.02%).
+
+The logic area of a level is the set of tiles, 20 rows (5.4 um) square, that
+hold one of the level's own standard cells after global placement. In the port
+that is the whole core, 6,038 um2. At the top the macro rows hold no cells,
+so the logic area is the band between the port row and the bank row, the gaps
+and pin edges of the bank controllers, the centre with the interleaver and the
+framer, the fabric channels between the ports and the west end with the ring
+node and the rate controller. Clusters are seeded at points of the
+logic area as far apart as possible and then moved to the median of the tiles
+that each serves, which evens out the area of each. Each cluster is one run
+of cells on one row, two sites apart (the flow pads each cell by one site),
+at the nearest free sites inside the logic area, clear of taps, blocks and
+SRAMs with their halos, placement blockages and held cells, and 6 um clear of
+the points where the detailed placement puts the clock roots.
+
+Every point of a level's logic area lies within 60 um (Manhattan) of a spare
+of each kind. The limit keeps the wire that a fix adds inside the slew limit
+at 1.0 GHz. Sign-off holds every signal pin to the Liberty limit of 320 ps at
+each corner, and the flow repairs to 5 to 20% below it. The weakest spare
+output is the rising ``NAND2x1``. At SS, with a 50 ps input slope and one
+``INVx1`` load (0.58 fF), on the kit's signal wire (0.173 fF/um and
+32.3 ohm/um, the correlation values of the flow's estimate), its slope at the
+far end is about 246 ps at 90 um of wire and 273 ps at 100 um, taking the
+far-end slope as the root sum of the cell's output slope and 2.2 times the
+wire's Elmore delay (estimate). A fix's wire runs from the spare to the point
+of the fix, at most the limit in Manhattan length, and we allow half again for
+detours and the fix's other pins (estimate): 1.5 x 60 um = 90 um, 246 ps,
+inside the 256 ps that a 20% margin leaves.
+
+A clock gate taken from a spare drives a clock net, which sign-off holds to
+60 ps at TT on clock pins. ``ICGx1`` into four register clock pins (2.0 fF)
+reaches 60 ps at about 26 um of wire, and with the cluster's ``BUFx2`` behind
+it at about 55 um (estimates, as above at TT). A clock gating fix therefore
+takes the gate and the buffer of a cluster within about 35 um of its registers;
+the spacing below meets that in the port everywhere and at the top over most
+of the logic area.
+
+.. list-table:: Spares after placement
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Area
+     - Leakage at TT
+     - Largest distance
+   * - ``trc_port``
+     - 442 in 34 clusters (2.01%)
+     - 58.0 um2 (1.6% of the routed cells)
+     - 0.11 uW (0.4% of the level's)
+     - 20.3 um (inverter), 16.0 um (clock gate)
+   * - ``trc_top``
+     - 377 in 29 clusters (2.02% of 18,708)
+     - 49.5 um2
+     - not read at placement
+     - 53.2 um (inverter), 49.2 um (xnor2)
+
+Revision ties
+~~~~~~~~~~~~~
+
+The revision field of the ID register comes from eight pairs of tie cells at
+the top (``u_regs.u_revision.g_bit[N].u_high`` and ``.u_low``, N = 0 to 7,
+``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``), one of which drives the
+bit and the other is open (Rhodolite-TRC interface specification). The spare
+step fixes each pair side by side where global placement put the driving one,
+and sets both ``dont_touch``, so a metal edit that moves a bit from one cell
+of its pair to the other has its source a few sites away.
+
+The project's own check reports the spares of both levels by kind on the final
+databases with their count, and the largest distance from the logic area to
+each kind against the 60 um limit. It fails on a layout without spares, with
+a kind missing, with a spare unfixed, off its sites or with an open input, and
+with any distance over the limit.
+
 Targets
 -------
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build_dir/4_1_split.odb
+read_db $build_dir/4_1_spares.odb
 read_timing SS
 read_flow_sdc full
 set_wire_parasitics

@@ -27,20 +27,26 @@ sta::redirect_string_begin
 check_setup -verbose
 set findings [sta::redirect_string_end]
 puts $report "check_setup:\n$findings"
+# The spare flops (flow/spares.py) have their clock pin tied low, so they are unclocked by design.
 set failures {}
 set section ""
 set findings_by_section {}
+set spares_only {}
 foreach line [split $findings \n] {
   if {[regexp {^Warning: (.*)$} $line -> section]} {
     dict set findings_by_section $section {}
+    dict set spares_only $section 0
     continue
   }
   set name [string trim $line]
-  if {$name ne ""} {
+  if {[regexp {^spare_\d+_flop/CLK$} $name]} {
+    dict set spares_only $section 1
+  } elseif {$name ne ""} {
     dict lappend findings_by_section $section $name
   }
 }
 dict for {section names} $findings_by_section {
+  if {![llength $names] && [dict get $spares_only $section]} continue
   lappend failures "check_setup is not clean: $section (such as [lrange $names 0 2])"
 }
 

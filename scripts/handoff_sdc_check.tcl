@@ -50,6 +50,26 @@ if {[catch {read_sdc $handoff_sdc} message]} {
 sta::redirect_string_begin
 check_setup -verbose
 set findings [string trim [sta::redirect_string_end]]
+# The spare flops (flow/spares.py) have their clock pin tied low, so they are unclocked by design.
+# Their pins, and a warning that names nothing else, are left out.
+set kept {}
+set section [list "" {} 0]
+foreach line [concat [split $findings \n] [list "Warning: end"]] {
+  if {[regexp {^Warning: } $line]} {
+    lassign $section warning names spares
+    if {[llength $names] || ($warning ne "" && !$spares)} {
+      lappend kept $warning {*}$names
+    }
+    set section [list $line {} 0]
+  } elseif {[regexp {^spare_\d+_flop/CLK$} [string trim $line]]} {
+    lset section 2 1
+  } elseif {[string trim $line] ne ""} {
+    set names [lindex $section 1]
+    lappend names $line
+    lset section 1 $names
+  }
+}
+set findings [join $kept \n]
 if {$findings ne ""} {
   fail "check_setup is not clean:\n$findings"
 }

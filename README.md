@@ -137,7 +137,7 @@ KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
 | `make port-final`, `make top-final` | a level from synthesis to its routed database and GDS (`PORT_RELEASED=1` builds the top on the port's views as they stand) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | rebuilds both levels, then runs the sign-off command and the project's own scripts (2 h 27 min on 15 cores in C9 and 2 h 56 min in C10, see the open items; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
-| `make own-checks` | flat timing, clock skew and insertion, mux phases, utilization, SLVT share and scan shift on the final layouts |
+| `make own-checks` | flat timing, clock skew and insertion, mux phases, utilization, SLVT share, scan shift and spare cells on the final layouts |
 | `make four-state`, `make switch-test`, `make bench-covers` | the four-state simulation, the rate switch test on RTL and netlists, the pipeline-case covers |
 | `make model` | the protocol models (outside CI) |
 | `make selftest` | each of the project's own checks on a bad input |
