@@ -498,18 +498,12 @@ module, and the top's in the one instance that the row names.
      - ``trc_reset_sync``, ``u_reset_ring.first_stage_n`` stuck at 1 (12) or
        never reset (102), so the port's ring reset ends on the first
        ``clk_ring`` edge after ``rst_ring_n`` rises instead of the second
-     - Argued. The top node's own synchronizer holds it in reset through the
-       second edge, so no word reaches a port node before the fourth edge,
-       and until then every port node drives ``ring_out_valid`` low in both
-       versions. What is left is the bridge's update after the release, which
-       ends one ring cycle sooner. The port's core therefore takes
-       ``CONTROL`` one ring cycle earlier, and a ``CONTROL`` write that
-       reaches the port in the first ring cycles after the release is
-       answered one ring cycle sooner. The interface specification fixes
-       neither time (the core takes ``CONTROL`` after the release, and a
-       write takes about 6 ring cycles), so a test would only repeat the
-       RTL's own cycle count. A fixed write latency after a ring reset would
-       let a write at the release answer both.
+     - Answered by ``reset_ring``. The interface specification gives the
+       edge of a ``CONTROL`` write's answer after a ring reset (Register
+       ring, Port access timing), and the run puts such a write on
+       ``ring_in`` at edge 3 of four releases, one for each port. The bridge's
+       update after the release ends one edge sooner, so ports 0 to 2 answer
+       at edge 16 - N instead of 17 - N.
    * - port
      - 17
      - ``trc_discard_queue``, fence of entry 49: bit 3 of
@@ -539,16 +533,12 @@ module, and the top's in the one instance that the row names.
      - ``trc_reg_bridge``, status capture of ``u_core_bridge``:
        ``request_target && !read_acknowledge`` inverted as the enable of
        ``status_captured``
-     - Argued. The register then copies the core's status in every core
-       cycle except the one in which the acknowledge rises, so a read
-       returns the status of the core cycle before the ring node takes its
-       answer instead of the cycle of the acknowledge. Both cycles lie
-       between the request's arrival and the answer. The interface
-       specification lets the domain capture in any one of its cycles and
-       gives no latency from a flit or a slot release to the status counts,
-       so no check at the pins can name the capture cycle. The mixed word
-       that the hold prevents needs a real crossing and cannot appear in a
-       zero-delay simulation.
+     - Answered by ``ring``. The interface specification fixes the core edge
+       at which a port captures its counts (Register ring, Port access
+       timing). For each port the run reads ``HEADER_ERRORS`` in FULL with a
+       header error on the link pins two core edges after the capture. The
+       mutant copies the counts until the answer leaves, so it returns the
+       count with that error in it.
    * - port
      - 105
      - ``trc_source_counters``, source 3: bit 0 of a constant inverted in the

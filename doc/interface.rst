@@ -622,6 +622,37 @@ in metal, so a metal-only revision changes its value.
    * - 0x10
      - 1.2, the first with spare cells
 
+Port access timing
+~~~~~~~~~~~~~~~~~~
+
+Edges here are rising edges of ``clk_ring``, and t is the edge at which a
+request is taken from ``ring_in``. Port N takes the request at edge
+t + 1 + N. After a ring reset, edge 1 is the first edge at which
+``rst_ring_n`` is high. The top node takes no word from ``ring_in`` before
+edge 3. Each port runs the update that carries its ``CONTROL`` default to
+the core until edge 7, and a ``CONTROL`` write that reaches the port earlier
+is handled as if it had reached it at edge 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access to port N
+     - Timing
+   * - ``CONTROL`` write
+     - The host samples the answer on ``ring_out`` at edge t + 11
+   * - ``CONTROL`` write taken at edge t after a ring reset
+     - The host samples the answer at edge t + 11 or 17 - N, whichever is
+       later
+   * - Read of ``HEADER_ERRORS``, ``FREE_SLOTS``, ``OVERFLOWS`` or ``LOSSES``
+     - The port captures its counts at the third core edge after ring edge
+       t + 2 + N, or at the fourth where that core edge falls within the
+       synchronizer's resolution time of the ring edge
+
+A read answers with the counts as they stood at the capture edge. A flit
+that reaches the link pins after that edge is therefore not in the answer,
+even when it is counted before the answer leaves. The number of ring cycles
+until the answer depends on the ratio of the core and ring clocks.
+
 Rate switch
 -----------
 

@@ -387,6 +387,70 @@ module trc_tb;
     lost = u_ring.response_lost[ticket];
   endtask
 
+  // RING TIMING
+  int ring_edges;                         // edge 1 is the first with rst_ring_n high
+  int ring_in_edge;                       // last edge that took a word from ring_in
+  int ring_out_edge;                      // last edge that found a word on ring_out
+
+  always @(posedge ring_clk) begin
+    ring_edges = (rst_ring_n === 1'b1) ? ring_edges + 1 : 0;
+    if (ring_in_valid === 1'b1)
+      ring_in_edge = ring_edges;
+    if (ring_out_valid === 1'b1)
+      ring_out_edge = ring_edges;
+  end
+
+  // Writes CONTROL = 1 of a port and checks the edge of its answer on ring_out. With at_release
+  // set the write is put on ring_in for edge 3 of a ring reset's release, where the port is
+  // still running the update that follows the reset.
+  task automatic control_write_timing(int port, bit at_release);
+    longint ticket;
+    int expected;
+    if (at_release) begin
+      repeat (2)
+        @(posedge ring_clk);
+      #1;
+      if (ring_edges != 2)
+        error($sformatf("timed CONTROL write starts at ring edge %0d", ring_edges));
+    end
+    ticket = u_ring.post(u_ring.request(1, port + 1, PORT_CONTROL, 1), u_ring.CHECK_DONE, 0,
+                         "timed CONTROL write", at_release);
+    ring_wait(ticket);
+    expected = ring_in_edge + 11;
+    if (at_release && expected < 17 - port)
+      expected = 17 - port;
+    if (ring_out_edge != expected)
+      error($sformatf("CONTROL write of port %0d from ring edge %0d answered at edge %0d, not %0d",
+                      port, ring_in_edge, ring_out_edge, expected));
+  endtask
+
+  // A status read returns the counts as they stand at the port's third core edge after ring edge
+  // t + 2 + port, where t takes the request from ring_in. A header error on the link pins at the
+  // fifth core edge is counted before the answer leaves but must not be in it. Runs in FULL with
+  // the link idle.
+  task automatic status_capture_timing(int port);
+    logic [31:0] count_before;
+    longint ticket;
+    ring_read(port + 1, PORT_HEADER_ERRORS, count_before);
+    ticket = u_ring.post(u_ring.request(0, port + 1, PORT_HEADER_ERRORS, 0), u_ring.CHECK_VALUE,
+                         count_before, "HEADER_ERRORS read just before a header error");
+    do
+      @(posedge ring_clk);
+    while (ring_in_valid !== 1'b1);
+    repeat (port + 2)
+      @(posedge ring_clk);
+
+    core_cycles(3);
+    @(negedge clk_dbg);
+    queue_flit(port, make_header(SOURCES + pick(SOURCE_CODES - SOURCES), 0, 1, 1, 0), 0, 0);
+    core_cycles(2);
+    if (link_valid[port] !== 1'b1 || int'(link_header[port][5:0]) < SOURCES)
+      error($sformatf("link %0d: header error not on the pins at the fifth core edge", port));
+    ring_wait(ticket);
+    ring_expect(port + 1, PORT_HEADER_ERRORS, count_before + 1,
+                "HEADER_ERRORS after a header error");
+  endtask
+
   // COMMON STEPS
   task automatic core_cycles(int count);
     repeat (count) begin
@@ -1233,6 +1297,19 @@ module trc_tb;
     if (link_rate_low !== 1'b0)
       error("a ring reset changed the rate");
     core_cycles(800);
+
+    // CONTROL write timing, at rest and from edge 3 after a ring reset
+    for (int p = 0; p < PORTS; p++)
+      control_write_timing(p, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      #(pick(10) * 0.1);
+      rst_ring_n = 0;
+      repeat (3)
+        @(posedge clk_ring);
+      #0.5;
+      rst_ring_n = 1;
+      control_write_timing(p, 1);
+    end
 
     ring_reset_memory(0);
     ring_reset_memory(1);
@@ -2109,6 +2186,10 @@ module trc_tb;
     set_rate(0);
     ring_expect(TOP, TOP_RATE, 0, "RATE");
     ring_expect(TOP, TOP_STATUS, 0, "STATUS in FULL");
+
+    // capture cycle of a status read
+    for (int p = 0; p < PORTS; p++)
+      status_capture_timing(p);
 
     // a 64-byte buffer, set while the memory side is in reset
     rst_fab_n = 0;
