@@ -469,3 +469,91 @@ switch-test-selftest:
 # pipeline situations that the port pipeline model found.
 bench-covers:
 	bash scripts/bench_covers.sh
+
+# METAL-ONLY ECO TRIAL
+# Outside signoff and CI. The patches in eco/ apply to one copy of rtl/ and tb/, which the
+# project's synthesis maps into the trial's folder. The patch script then changes only metal on a
+# copy of the level's released database, taken from build/LEVEL/ as the normal flow left it, and
+# the trial's sign-off configuration judges the result against that database.
+ECO_DIR := build/eco_trial
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_THREADS := 4
+ECO_OR := THREADS=$(ECO_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS)
+# Ports that scan adds or rewires, and the scan enable, held low: the patch is computed in the
+# functional mode, as equiv compares it.
+ECO_IGNORE := scan_out*
+ECO_HOLD := scan_en=0
+
+.PHONY: eco-trial eco-trial-port eco-trial-top eco-trial-top-global eco-trial-source
+.PRECIOUS: $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/edits.tcl $(ECO_DIR)/%/6_final.odb
+
+$(ECO_SOURCE)/patched.stamp: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv)
+	@echo "ECO source"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/build
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@ln -s $(abspath flow) $(ECO_SOURCE)/flow
+	@for patch in $(ECO_PATCHES); do \
+		echo "  $$patch: $$(head -1 $$patch)"; \
+		patch -s -p1 -d $(ECO_SOURCE) < $$patch || { echo "failed: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+eco-trial-source: $(ECO_SOURCE)/patched.stamp
+
+# The project's synthesis, run in the copy, where it finds rtl/ and writes build/LEVEL/.
+$(ECO_DIR)/%/1_synth.v: $(ECO_SOURCE)/patched.stamp flow/synth.tcl flow/platform.tcl flow/%.tcl
+	@echo "ECO synth $*"
+	@mkdir -p $(ECO_DIR)/$*/logs
+	@$(call run,$(ECO_DIR)/$*/logs/1_synth.log,(cd $(ECO_SOURCE) && LEVEL=$* $(YOSYS) -c flow/synth.tcl))
+	@cp $(ECO_SOURCE)/build/$*/1_synth.v $@
+
+# The patch against a copy of the released database: spare cells and tie moves, as an edit script.
+# The port's first trial missed shift-mode hold at SS by 11.4 ps on the new path from ring_in_valid
+# to ring_out[1], which the released logic had met through its own gates, so that pin takes a
+# spare buffer.
+ECO_HOLD_BUFFERS_trc_port := 'u_regs.u_node.ring_out[1]$$_SDFFE_PP0P_/D'
+ECO_ARGS_trc_port := $(foreach port,$(ECO_IGNORE),--ignore '$(port)') $(foreach hold,$(ECO_HOLD),--hold $(hold)) \
+	$(foreach pin,$(ECO_HOLD_BUFFERS_trc_port),--hold-buffer $(pin))
+ECO_ARGS_trc_top := $(foreach port,$(ECO_IGNORE),--ignore '$(port)') $(foreach hold,$(ECO_HOLD),--hold $(hold)) \
+	--lib build/trc_port/trc_port.full.SS.lib
+
+$(ECO_DIR)/%/edits.tcl: $(ECO_DIR)/%/1_synth.v flow/metal_eco.py Makefile
+	@echo "ECO patch $*"
+	@test -f build/$*/6_final.odb || { echo "failed: no released database build/$*/6_final.odb"; exit 1; }
+	@mkdir -p $(ECO_DIR)/$*/reports
+	@cp build/$*/6_final.odb $(ECO_DIR)/$*/released.odb
+	@$(call run,$(ECO_DIR)/$*/logs/6_eco_patch.log,$(ORPY) flow/metal_eco.py $* $(ECO_DIR)/$*/released.odb \
+		$(ECO_DIR)/$*/1_synth.v $@ $(ECO_DIR)/$*/reports/eco_patch.txt --work $(ECO_DIR)/$*/patch $(ECO_ARGS_$*))
+	@grep -h "^summary" $(ECO_DIR)/$*/reports/eco_patch.txt
+
+$(ECO_DIR)/%/6_final.odb: $(ECO_DIR)/%/edits.tcl flow/metal_eco.tcl flow/metal_eco.sh
+	@echo "ECO route $*"
+	@bash flow/metal_eco.sh $* $(ECO_DIR)/$* $(ECO_OR)
+
+# The top's trial merges the port's trial GDS where it exists.
+eco_gds_list = $(subst $(space),$(comma),$(CELL_GDS) $(if $(filter trc_top,$(1)),$(abspath \
+	$(firstword $(wildcard $(ECO_DIR)/trc_port/6_final.gds) build/trc_port/6_final.gds))))
+
+$(ECO_DIR)/%/6_final.gds: $(ECO_DIR)/%/6_final.odb flow/stream.py
+	@echo "ECO stream $*"
+	@$(call run,$(ECO_DIR)/$*/logs/6_stream.log,$(KLAYOUT) -zz -r flow/stream.py \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd design=$* \
+		-rd def_file=$(ECO_DIR)/$*/6_final.def -rd lefs=$(call lef_list,$*) \
+		-rd gds_files=$(call eco_gds_list,$*) -rd out=$@)
+
+eco-trial-port: $(ECO_DIR)/trc_port/6_final.gds
+eco-trial-top: $(ECO_DIR)/trc_top/6_final.gds
+
+# The top's global route alone, for a trial without time for its detailed route.
+eco-trial-top-global: $(ECO_DIR)/trc_top/edits.tcl
+	@$(call run,$(ECO_DIR)/trc_top/logs/6_eco_grt.log,LEVEL=trc_top ECO_DIR=$(ECO_DIR)/trc_top \
+		ECO_START=$(ECO_DIR)/trc_top/released.odb ECO_EDITS=$< ECO_GLOBAL_ONLY=1 $(ECO_OR) flow/metal_eco.tcl)
+
+eco-trial: eco-trial-port eco-trial-top
+
+# SIGN-OFF OF THE TRIAL
+# Frozen layout, equivalence with the changed RTL's netlist, and timing, for each level.
+ECO_CHECKS ?= frozen,equiv,timing
+eco-trial-signoff-%: FORCE
+	signoff run signoff/$*.eco_trial.toml --only $(ECO_CHECKS) -j 3 --out $(ECO_DIR)/signoff/$*
