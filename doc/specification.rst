@@ -1376,7 +1376,10 @@ late analysis and keeps the shorter, and in P23a the two analyses differ by
 0.4 to 0.6 ps because the early one sees shorter slews. No arrangement makes
 both exact at both corners, so we expect the shorter phase at each mux output
 to be 497.5 to 499 ps at SS and 498.5 to 499 ps at FF (estimate), and the
-floor stays a listed miss of 1 to 3 ps. The script reports the shortest high
+floor stays a listed miss of 1 to 3 ps. In the development run D1 the port muxes read
+498.5 to 498.7 ps at SS after routing, and the top's core mux 491.2 ps, of
+which 6.4 ps are lost ahead of the mux on the ``clk_dbg`` input's modelled
+driver and wire. The script reports the shortest high
 and low phase at each mux output at SS and FF, and lists the worst mux's
 path stage by stage from the top's clock pin. In simulation, where cells have
 no delay, the switch test checks that no pulse is shorter than 500 ps on RTL

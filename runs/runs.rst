@@ -493,3 +493,47 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,847.3
      - Closure runs
+   * - P23a
+     - ``f2ba611`` with the fourth mux attempt's port side, a trial
+     - ``trc_port``
+     - clock tree (placement estimate)
+     - +6.4
+     - \-
+     - +4.4 (FF)
+     - \-
+     - \-
+     - \-
+     - Specification, Pulse floor and duty cycle
+   * - P23
+     - development run D1 at ``62346a3`` (spares, revision ties, fourth mux attempt)
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +17.3 (sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 3,806.4
+     - Closure runs
+   * - T20
+     - development run D1 at ``62346a3``, on P23
+     - ``trc_top``
+     - GDS, sign-off (FAIL on slack)
+     - -38.2 (sign-off); flat -38.1
+     - -812 (sign-off, 81 endpoints)
+     - -9.1 (FF), -11.4 (SS) at sign-off; flat -9.1 / -9.1 / -2.5 (FF) in ``full`` / ``low`` / ``shift``
+     - 0
+     - 0
+     - T20_AREA
+     - Closure runs
+   * - E1
+     - metal-only ECO trial on P23's ``6_final.odb`` (not released)
+     - ``trc_port``
+     - GDS, frozen, equiv and timing (pass)
+     - pass (54 of 54 slack items)
+     - \-
+     - pass
+     - \-
+     - 0
+     - 3,806.4 (no cell added)
+     - ECO trial

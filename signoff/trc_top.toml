@@ -209,13 +209,13 @@ reason = "clear request of a FIFO's read-side reset and its echo from the core s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trace_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_pointer[7]"]
+from = ["u_trace_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_gray"]
 gated_by = ["u_trace_fifo.u_pointers.clearing", "u_mem_fifo.u_pointers.clearing"]
-reason = "Gray write pointers, published one step a cycle and held at zero on the read side while it clears. The top bit of a Gray pointer equals the binary one, so synthesis keeps one flop for both in the memory FIFO"
+reason = "Gray write pointers, published one step a cycle and held at zero on the read side while it clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mem_fifo.u_pointers.sink_cleared", "u_mem_fifo.u_pointers.publish_gray", "u_mem_fifo.u_pointers.publish_pointer[7]"]
+from = ["u_mem_fifo.u_pointers.sink_cleared", "u_mem_fifo.u_pointers.publish_gray"]
 gated_by = ["u_axi.fifo_clear"]
 reason = "the memory FIFO's read side is also reset by the AXI4 master's one-cycle clear after a ring reset, as by rst_fab_n"
 

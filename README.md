@@ -34,8 +34,31 @@ attempts, so `signoff run --release` was not run:
   ps high phase at FF, in full) after three attempts; the floor equals the
   half period, so only zero distortion meets it.
 
+**Release 1.2, in progress.** Release 1.1 stands, built from commit
+`2cb27f6`, and the table below gives its figures. The main branch
+has moved on to release 1.2, which adds spare cells to both levels (the
+specification, ECO provisions), a revision field in the top's `ID` drawn from
+tie pairs that a metal edit can swap (0x54524310; the interface
+specification), a metal-only ECO flow with its trial (`runs/eco_trial.rst`),
+tests for five of the port's surviving mutants and a fourth attempt at the
+mux phases. Its first build, the development run D1 (`runs/closure.rst`,
+Release 1.2 development run D1), gives:
+
+- `trc_port` (P23): SIGNOFF PASS, 28 checks. Setup +17.3 ps at SS, hold
+  +4.7 ps at FF, 7.57 mW.
+- `trc_top` (T20): fails on slack, at the `fab_in` inputs (setup -38.2 ps at
+  SS, hold -9.1 ps at FF). The top's new root chains of paired inverters
+  spread the early and late clock arrivals that the input budgets count from.
+- Mux phases: 498.5 ps at the port muxes and 491.2 ps at the top's mux at SS
+  (C10: 473.9 ps), 498.0 ps at FF.
+- The own spare check passes at the port and fails at the top's two north
+  corners (111.5 um against 60 um).
+
+These rows stand in `signoff/pending`. Release 1.2 is recorded only from a
+clean `make signoff` with both levels at SIGNOFF PASS.
+
 RTL freeze is declared at commit `a2b615c`; the later RTL changes are the
-review findings of the design review.
+review findings of the design review, and in release 1.2 the revision field.
 
 - `trc_port` (P22): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +9.5 ps at SS, hold +4.5 ps at FF.
@@ -111,16 +134,27 @@ the top's inputs (`b63f7b9`).
   23 min, the own scripts 15 min; C10, beside a sign-off of another build:
   2 h 56 min). Two detailed routes of the top at once do not fit
   in its 48 GB (about 25 GB each; run C6 lost one so).
-- Two mutants survive: a refill-wait term of the completion queues and one
-  bit of the top ring node's time-out counter. Neither can be told apart at
-  the pins: the first only matters while the next pop rewrites it, and the
-  second still times out after exactly 63 counts (2 million random cycles
-  showed no difference).
+- Surviving mutants of the sign-off command's draw (the design review,
+  Surviving mutants, has each argument in full):
+
+  | Level | Mutant | Place | State |
+  |---|---|---|---|
+  | port | 5 | core bridge, `!acknowledge_ring` stuck at 1 | argued: the old acknowledge is low before a host's next request can reach the node |
+  | port | 92 | ring node, bit 3 of `wait_count` | argued with a proof: the time-out still falls after exactly 63 counts |
+  | top | 101 | completion queues, a refill-wait clear | argued by reasoning, no proof: the chain's next pop rewrites the flag first |
+  | top | 107 | top ring node, bit 3 of `wait_count` | argued as port 92 |
+
+  Port mutants 12, 102 (ring reset synchronizer), 17 (discard fence), 104
+  (status capture enable) and 105 (source constant) are caught by the
+  `reset_ring`, `discard_flood`, `ring` and `errors` runs. The catch of 17 is
+  by a random sequence: a hand-mutated copy swept over all 64 queue entries
+  was caught on 63.
 - The port pipeline model does not reach a pop that meets a waiting queue
   write, so the discard fence and the bypass of a waiting queue write rest on
   the testbench and its cover build.
-- The testbench took 32.5 s at the port and 46.7 s at the top in C1, against the 40 s that keeps
-  gate-level simulation and mutants quick (a note of the sign-off command).
+- The testbench's runs take 23.7 s at the port (the sign-off command's
+  figure in P23) and 26.1 s at the top (its bench check on the RTL), within
+  the 40 s that keeps gate-level simulation and mutants quick.
 
 Building
 --------
