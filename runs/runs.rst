@@ -524,7 +524,7 @@ router's count; a dash means the run did not reach that stage.
      - -9.1 (FF), -11.4 (SS) at sign-off; flat -9.1 / -9.1 / -2.5 (FF) in ``full`` / ``low`` / ``shift``
      - 0
      - 0
-     - T20_AREA
+     - 4,074.8
      - Closure runs
    * - E1
      - metal-only ECO trial on P23's ``6_final.odb`` (not released)

@@ -46,9 +46,11 @@ Release 1.2 development run D1), gives:
 
 - `trc_port` (P23): SIGNOFF PASS, 28 checks. Setup +17.3 ps at SS, hold
   +4.7 ps at FF, 7.57 mW.
-- `trc_top` (T20): fails on slack, at the `fab_in` inputs (setup -38.2 ps at
-  SS, hold -9.1 ps at FF). The top's new root chains of paired inverters
-  spread the early and late clock arrivals that the input budgets count from.
+- `trc_top` (T20): SIGNOFF FAIL, 26 checks passed. Slack fails at the
+  `fab_in` inputs (setup -38.2 ps at SS, hold -9.1 ps at FF), where the new
+  root chains of paired inverters spread the early and late clock arrivals
+  that the input budgets count from. Clocks fails on a slope of 91.6 ps at
+  the ring node's registers, and record on the changed figures.
 - Mux phases: 498.5 ps at the port muxes and 491.2 ps at the top's mux at SS
   (C10: 473.9 ps), 498.0 ps at FF.
 - The own spare check passes at the port and fails at the top's two north
