@@ -831,11 +831,17 @@ Count and spacing
 
 Each level gets about 2% of its standard cells as spares, counted after global
 placement without taps: 21,951 cells in the port give 34 clusters of 13, or
-442 spares (2.01%), and 18,708 cells at the top give 29 clusters, or 377
-spares (2.02%).
+442 spares (2.01%). The spacing below decides where the share does not
+reach: a cluster is added while a corner of the logic area lies farther than
+50 um from every cluster site, which leaves 10 um for a cluster's width and
+its move to free sites. At the top that gives 45 clusters, or 585 spares
+(3.1% of 18,720 cells).
 
 The logic area of a level is the set of tiles, 20 rows (5.4 um) square, that
-hold one of the level's own standard cells after global placement. In the port
+hold one of the level's own standard cells after global placement. The tile
+at each signal pin belongs to it too, since the pin buffers and their hold
+buffers are placed there later (in the development run D1 the top's north
+corners held them 111 um from the nearest spare). In the port
 that is the whole core, 6,038 um2. At the top the macro rows hold no cells,
 so the logic area is the band between the port row and the bank row, the gaps
 and pin edges of the bank controllers, the centre with the interleaver and the
@@ -884,10 +890,10 @@ of the logic area.
      - 0.11 uW (0.4% of the level's)
      - 20.3 um (inverter), 16.0 um (clock gate)
    * - ``trc_top``
-     - 377 in 29 clusters (2.02% of 18,708)
-     - 49.5 um2
+     - 585 in 45 clusters (3.1% of 18,720)
+     - 76.8 um2
      - not read at placement
-     - 53.2 um (inverter), 49.2 um (xnor2)
+     - 52.3 um (inverter), at the spare step on D1's placement
 
 Revision ties
 ~~~~~~~~~~~~~

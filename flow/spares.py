@@ -38,6 +38,9 @@ FREE_KINDS = ("flop",)
 PREFIX = "spare_"
 # Share of the level's standard cells (specification, ECO provisions).
 SPARE_SHARE = 0.02
+# Largest distance from the logic area to a spare of each kind (specification, ECO provisions).
+DISTANCE_LIMIT_UM = 60.0
+REACH_MARGIN_UM = 10.0
 # Tiles of the logic area: a tile of 20 rows square that holds at least one of the level's own
 # standard cells after global placement.
 TILE_ROWS = 20
@@ -110,6 +113,20 @@ for inst in logic_cells:
     box = inst.getBBox()
     tiles.add((((box.xMin() + box.xMax()) // 2 - core.xMin()) // TILE,
                ((box.yMin() + box.yMax()) // 2 - core.yMin()) // TILE))
+
+# The pin buffers and the hold buffers behind them are placed beside the pins after this step, so
+# the core tile at each signal pin belongs to the logic area too. In the development run D1 the
+# top's north corners held such buffers 111 um from the nearest spare.
+columns = (core.xMax() - core.xMin() - 1) // TILE
+rows_of_tiles = (core.yMax() - core.yMin() - 1) // TILE
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    placed, x, y = bterm.getFirstPinLocation()
+    if not placed:
+        continue
+    tiles.add((min(max((x - core.xMin()) // TILE, 0), columns),
+               min(max((y - core.yMin()) // TILE, 0), rows_of_tiles)))
 tiles = sorted(tiles)
 
 
@@ -246,28 +263,45 @@ def place_run(insts, x, y):
 # Spread over the logic area: farthest-point seeds, then Lloyd's iterations over the tile centres,
 # which even out the area that each cluster serves.
 standard_cells = len(logic_cells)
-clusters = max(1, int(round(SPARE_SHARE * standard_cells / len(KINDS))))
-clusters = min(clusters, len(centres))
-start = int(numpy.argmin(numpy.abs(centres - centres.mean(axis=0)).sum(axis=1)))
-chosen = [start]
-nearest = numpy.abs(centres - centres[start]).sum(axis=1)
-while len(chosen) < clusters:
-    far = int(numpy.argmax(nearest))
-    chosen.append(far)
-    nearest = numpy.minimum(nearest, numpy.abs(centres - centres[far]).sum(axis=1))
-points = centres[chosen].copy()
-for _ in range(50):
-    distances = numpy.abs(centres[:, None, :] - points[None, :, :]).sum(axis=2)
-    owner = distances.argmin(axis=1)
-    moved = points.copy()
-    for index in range(clusters):
-        members = centres[owner == index]
-        if len(members):
-            # The median minimizes the Manhattan distance of the members.
-            moved[index] = numpy.median(members, axis=0)
-    if numpy.array_equal(moved, points):
+corners = numpy.array([corner for box in map(tile_box, tiles)
+                       for corner in ((box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3]))],
+                      dtype=float)
+
+
+def spread(count):
+    start = int(numpy.argmin(numpy.abs(centres - centres.mean(axis=0)).sum(axis=1)))
+    chosen = [start]
+    nearest = numpy.abs(centres - centres[start]).sum(axis=1)
+    while len(chosen) < count:
+        far = int(numpy.argmax(nearest))
+        chosen.append(far)
+        nearest = numpy.minimum(nearest, numpy.abs(centres - centres[far]).sum(axis=1))
+    points = centres[chosen].copy()
+    for _ in range(50):
+        distances = numpy.abs(centres[:, None, :] - points[None, :, :]).sum(axis=2)
+        owner = distances.argmin(axis=1)
+        moved = points.copy()
+        for index in range(count):
+            members = centres[owner == index]
+            if len(members):
+                # The median minimizes the Manhattan distance of the members.
+                moved[index] = numpy.median(members, axis=0)
+        if numpy.array_equal(moved, points):
+            break
+        points = moved
+    return points
+
+
+# The share sets the count, and a cluster more is added while a tile corner lies farther from
+# every site than the distance limit less REACH_MARGIN_UM, which leaves room for the width of a
+# cluster and its move to free sites.
+clusters = min(max(1, int(round(SPARE_SHARE * standard_cells / len(KINDS)))), len(centres))
+while True:
+    points = spread(clusters)
+    reach = numpy.abs(corners[:, None, :] - points[None, :, :]).sum(axis=2).min(axis=1).max()
+    if reach <= um(DISTANCE_LIMIT_UM - REACH_MARGIN_UM) or clusters >= len(centres):
         break
-    points = moved
+    clusters += 1
 
 # SPARES
 supplies = {name: block.findNet(name) for name in ("VDD", "VSS")}
