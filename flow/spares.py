@@ -1,10 +1,3 @@
-"""Spare cells for a metal-only ECO (Rhodolite-TRC specification, ECO provisions).
-
-Run after global placement, scan stitching and clock gate splitting. Places clusters of spare
-cells, one of each kind, at legal sites spread over the level's logic area, ties their inputs to the
-cluster's tie cells and fixes them, so that the detailed placement legalizes the other cells around
-them. At the top it also fixes the revision tie pairs of the ID register side by side.
-"""
 import re
 import sys
 
