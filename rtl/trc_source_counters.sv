@@ -89,7 +89,9 @@ module trc_source_counters #(
 
   // A report takes the counts of its source when it is offered and holds
   // them until the pop. Counts of the source in the read-modify-write above
-  // hold the offer back one cycle so that none is lost.
+  // hold the offer back one cycle so that none is lost. The sources are taken
+  // in turn: the scan passes a source only while both its counts are zero, and
+  // otherwise waits on it until its report is offered and taken.
   logic [7:0] select_overflows;
   logic [7:0] select_losses;
   logic       select_blocked;
@@ -140,7 +142,7 @@ module trc_source_counters #(
         cr_valid <= 1'b0;
         cr_source <= next_source;
       end
-    end else if (!select_blocked) begin
+    end else if (!select_blocked && select_overflows == 8'd0 && select_losses == 8'd0) begin
       cr_source <= next_source;
     end
   end
