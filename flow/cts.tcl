@@ -202,8 +202,49 @@ proc move_trunk_registers {block} {
   return $moved
 }
 
+# CROWDED LEAF NETS
+# The tree builder can also hang more registers on one net than its clusters hold, driven from
+# afar. In D1 the top's ring node had 23 registers on clknet_4_11_0_clk_ring_root_buffered, driven
+# from 30 um away, and their clock pins saw 91.6 ps of slope at TT against the 60 ps limit. Where
+# the settings give leaf_register_limit, the registers of a net with more than that get a leaf
+# buffer of the tree's smallest size at their centre.
+proc split_crowded_leaves {block limit master} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] <= $limit} continue
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set leaf [odb::dbNet_create $block [$net getName]_leaf]
+    $leaf setSigType CLOCK
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set buffer [clock_buffer $master [$net getName]_leaf_buffer $net $leaf \
+      [expr {int($x / [llength $registers])}] [expr {int($y / [llength $registers])}]]
+    puts "[llength $registers] registers of [$net getName] moved behind [$buffer getName]"
+    incr split
+  }
+  puts "crowded leaf nets split: $split"
+}
+
 set block [ord::get_db_block]
 move_trunk_registers $block
+if {[info exists leaf_register_limit]} {
+  split_crowded_leaves $block $leaf_register_limit [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+}
 set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name

@@ -88,19 +88,17 @@ proc chain_length {name} {
 }
 
 proc trim_root_chains {} {
-  global root_delays clock_roots delay_buffer root_delays_ahead
+  global root_delays clock_roots delay_buffer root_paired_clocks
   set block [ord::get_db_block]
-
-  # Chains ahead of the test muxes are inverter pairs (flow/root_delays.tcl), so they change by
-  # whole pairs and never invert the clock.
-  set cell $delay_buffer
-  set stage_count 1
-  if {[info exists root_delays_ahead] && $root_delays_ahead} {
-    regsub {^BUF} $delay_buffer INV cell
-    set stage_count 2
-  }
-  set master [[ord::get_db] findMaster $cell]
   foreach {clock target} $root_delays {
+    # Paired chains (flow/root_delays.tcl) change by whole pairs and never invert the clock.
+    set cell $delay_buffer
+    set stage_count 1
+    if {[info exists root_paired_clocks] && $clock in $root_paired_clocks} {
+      regsub {^BUF} $delay_buffer INV cell
+      set stage_count 2
+    }
+    set master [[ord::get_db] findMaster $cell]
     set root_net [[$block findITerm [dict get $clock_roots $clock]] getNet]
     set mean [tree_mean $clock $root_net]
     set name ${clock}_root_delay

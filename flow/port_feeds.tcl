@@ -223,7 +223,7 @@ foreach {clock target} $root_delays {
   while {[$block findInst ${name}_$stages] ne "NULL"} {
     incr stages
   }
-  set count [expr {$root_chain_paired ? $stages / 2 : $stages}]
+  set count [expr {[root_chain_paired $name] ? $stages / 2 : $stages}]
   set mean [tree_mean $clock $root_net]
   set before $mean
   if {$count && abs($mean - $target) >= $delay_step / 2.0} {

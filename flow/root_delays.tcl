@@ -142,14 +142,20 @@ if {$gate_chains} {
 # root_delays_ahead, on the functional leg of the root's test mux. A target is either in ps or the
 # mean arrival of another clock's registers.
 
-# Ahead of the test muxes a chain lies between a clock pin and a mux output, so it must keep the
-# clock's phases. Each of its steps is then a pair of equal inverters, which drive equal loads,
-# in place of one delay buffer: in the clean run C9 every BUFx2 of the core chain lengthened the
-# high phase by about 2 ps at SS. The count of a chain is in steps.
-set root_chain_paired [expr {[info exists root_delays_ahead] && $root_delays_ahead}]
+# A chain ahead of a test mux that feeds a clock mux lies between a clock pin and a mux output
+# whose phases must hold, so each of its steps is a pair of equal inverters, which drive equal
+# loads, in place of one delay buffer: in the clean run C9 every BUFx2 of the core chain
+# lengthened the high phase by about 2 ps at SS. The settings list these clocks in
+# root_paired_clocks. The count of a chain is in steps.
+proc root_chain_paired {name} {
+  global root_paired_clocks
+  regsub {_root_delay$} $name {} clock
+  return [expr {[info exists root_paired_clocks] && $clock in $root_paired_clocks}]
+}
+
 proc root_chain {name source_net loads count from to} {
-  global root_chain_paired delay_buffer
-  if {$root_chain_paired} {
+  global delay_buffer
+  if {[root_chain_paired $name]} {
     delay_chain $name $source_net $loads [expr {2 * $count}] $from $to [matching_inverter $delay_buffer]
   } else {
     delay_chain $name $source_net $loads $count $from $to
@@ -157,8 +163,7 @@ proc root_chain {name source_net loads count from to} {
 }
 
 proc remove_root_chain {name count} {
-  global root_chain_paired
-  remove_chain $name [expr {$root_chain_paired ? 2 * $count : $count}]
+  remove_chain $name [expr {[root_chain_paired $name] ? 2 * $count : $count}]
 }
 
 set root_nets {}

@@ -87,6 +87,7 @@ set root_buffer BUFx12_ASAP7_75t_SL
 # clock pin at 42.7 ps at TT on extracted wires.
 set cts_cluster_size 12
 set cts_cluster_diameter 25
+set leaf_register_limit 16
 # Extracted hold at FF came out up to 24 ps below the flow's estimate in the port, so the top
 # repairs with a wider margin.
 set hold_margin 15
@@ -111,6 +112,12 @@ set root_delays {
 # between roots share only up to the scan clock's input buffer, left 1,463 shift hold misses of up
 # to 105 ps ahead of repair. Round the chains, the shift latency falls by their length.
 set root_delays_ahead 1
+# Only the clk_dbg chain is built of inverter pairs, since only its half period equals the core
+# muxes' 500 ps pulse floor. Paired INVx2 chains spread the early and late arrivals twice as far
+# as the derates alone: in D1 the clk_fab reference register read 265.2 ps early and 325.3 ps late
+# at FF, and the fab_in budgets, which count from that register without common-path credit,
+# missed setup by 38.2 ps and hold by 11.4 ps. The other chains are of delay buffers, as in C10.
+set root_paired_clocks {clk_dbg}
 set core_insertion 600
 # The clock mux's power-on reset flops sit on the clk_aon pin net, which had a 173 ps slope at TT
 # in run T7 against the 60 ps clock slew limit.
