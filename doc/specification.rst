@@ -679,9 +679,9 @@ gates and the top 27, and no part spans more than 382 um2.
 
 The tree builder sees only the registers below each root. The insertion delay
 is then made up by delay chains, sized at the slow corner from the mean clock
-arrival at the registers. A chain after a test mux is built of ``BUFx2`` cells,
-and a chain or feed ahead of a mux output of pairs of equal inverters, which
-keep the clock's phases (see Pulse floor and duty cycle):
+arrival at the registers. The chains are built of ``BUFx2`` cells, except the
+top's core chain and the feeds of the port muxes, which are built of pairs of
+equal inverters that keep the clock's phases (see Pulse floor and duty cycle):
 
 - At the top, each root (core mux, ``clk_aon``, ``clk_fab``, ``clk_tp`` and
   ``clk_ring``) gets a chain on the functional input of its test mux, up to a
@@ -1340,7 +1340,12 @@ pairs:
   are pairs of inverters of the feed buffer's size. The last pair stands
   beside the port pin and the other inverters are spread evenly, so that both
   inverters of a pair drive the same wire into the same cell.
-- The top's root chains ahead of the test muxes are pairs of ``INVx2``.
+- The top's core root chain, between the core mux and its test mux, is built
+  of pairs of ``INVx2``. The other roots meet no floor and keep ``BUFx2``
+  chains, because a paired chain spreads the early and late arrivals further.
+  In D1, with paired chains on every root, the ``clk_fab`` register that the
+  ``fab_in`` budgets count from read 265.2 ps early and 325.3 ps late at FF,
+  and those inputs missed setup by 38.2 ps and hold by 11.4 ps.
 - Each mux input passes an inverter pair.
 - The output inverter of each gated leg is a NAND2 with both inputs on the
   gated clock. An edge then passes four NAND2 stages (the leg's output, the
