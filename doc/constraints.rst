@@ -122,7 +122,7 @@ helper). Minimum input and output delays are 0.
    * - ``scan_in``, ``scan_out``
      - the clock of the chain's flops
      - 500
-     - 2000
+     - 2000, but 450 on chain 1 and 800 on chain 2
 
 In the shift mode every register shifts on ``scan_clk``, so the functional
 pins keep their ``full`` budgets against it and the scan pins take half its

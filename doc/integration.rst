@@ -138,7 +138,8 @@ Clocks
    * - ``clk_dbg``
      - 1.0 GHz
      - debug PLL, running from any write of ``RATE`` = 0 until that switch
-       ends and whenever ``link_rate_low`` is 0
+       ends and whenever ``link_rate_low`` is 0, and resting low whenever it
+       is stopped
    * - ``clk_aon``
      - 250 MHz
      - always-on PLL, running whenever the block has power, through every
@@ -196,14 +197,22 @@ that changes its value.
 2. The core finishes the message in progress and drains its pipelines.
 3. The rate controller, on ``clk_aon``, closes the old clock at all five clock
    muxes, waits until all have closed, then opens the new clock at all five.
-4. ``link_rate_low`` changes, and 16 core cycles later every ``linkN_hold``
-   falls. The partners change their own clock within those 16 cycles.
+4. ``link_rate_low`` changes, and 17 core cycles later every ``linkN_hold``
+   falls. That is one cycle after the partners must have changed their own
+   clock (see Link partners).
 
 The debug PLL may be stopped only while ``link_rate_low`` is 1, which holds
 from power-on and from the end of a switch to LOW, since a glitch-free mux
 cannot leave a stopped clock. It must be running before software writes
 ``RATE`` = 0 and must keep running in FULL. ``clk_aon`` never stops while the
 block has power.
+
+While it is stopped, power-on included, ``clk_dbg`` must rest low. The clock
+gate latch on the ``clk_dbg`` side of each mux is not reset and holds while
+``clk_dbg`` is high. A latch that powers up at 1 under a ``clk_dbg`` stopped
+high therefore holds the mux output high, and the core behind it gets no
+``clk_aon`` edge until ``clk_dbg`` first falls. That fall can come at any
+point of a ``clk_aon`` high phase and cut it short.
 
 Constraints
 -----------
@@ -352,8 +361,8 @@ interface specification. In short:
   credits that follow, and it takes every flit that reached the block between
   the core reset and the restart code as lost
 - it takes its clock from ``link_rate_low`` (``clk_dbg`` at 0, ``clk_aon`` at
-  1) and completes its own clock change within the 16 core cycles between the
-  change of ``link_rate_low`` and the fall of hold
+  1) and completes its own clock change within 16 core cycles after
+  ``link_rate_low`` changes
 - it sizes its credit pool for a credit returned at most six core cycles after
   its slot is freed
 
@@ -459,8 +468,8 @@ passes each reset input straight through its synchronizer. ``scan_en`` at 1
 shifts every chain by one bit on each ``scan_clk`` cycle (100 MHz), and at 0
 the flops capture. The block has twelve chains, four of the top and two in
 each port, as listed in the Rhodolite-TRC specification, Scan. Chain
-``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Scan pins are timed
-against ``scan_clk`` with 3 ns outside the block.
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The budgets of the scan
+pins are given under Constraints.
 
 .. list-table:: Chains of the clean run C1
    :header-rows: 1

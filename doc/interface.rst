@@ -278,10 +278,11 @@ A port handles each valid flit by these rules, in this order.
 6. A flit with ``end`` completes its message. The completed message is queued
    for the interleaver in its class.
 7. When every slot belongs to an open message, the port abandons its oldest
-   open message as an overflow. A slot of a message that is being discarded
-   or read does not belong to an open message. Since an open message holds at
-   most 7 slots, this needs more than 36 sources, and the port has the logic
-   for it only then. At 16 sources rule 7 never fires.
+   open message as an overflow, and that source discards until its next start
+   flit. A slot of a message that is being discarded or read does not belong
+   to an open message. Since an open message holds at most 7 slots, this needs
+   more than 36 sources, and the port has the logic for it only then. At
+   16 sources rule 7 never fires.
 
 The sequence field of a flit without start is not checked. Dropped flits are
 never written to memory. Slots of abandoned messages return their credits
@@ -368,6 +369,12 @@ Order and priority
 - Count reports have priority over every message class. Message classes
   follow in strict priority, class 0 first. Within a class or among count
   reports, ports are served round robin.
+- Priority decides among the heads that the ports offer in the grant cycle. A
+  port offers none while a discard is due and in the third cycle after one of
+  its messages is granted, and it offers a head only while its bank budget
+  leaves room for that head's walk. A lower class of another port, or a
+  shorter message of a lower class of the same port, can then leave ahead of
+  a waiting higher class.
 - A port offers one count report at a time, taking its sources in turn and
   skipping those whose overflow and loss counts are both zero. The offered
   source and counts hold steady until the report is taken. The counts move
@@ -400,7 +407,8 @@ Trace sink
 ----------
 
 With ``SINK`` = 1 each message or count report leaves as one frame of 64-bit
-words on ``tp_data``.
+words on ``tp_data``. Once ``tp_valid`` is 1, it and ``tp_data`` hold until
+the word moves or ``rst_tp_n`` is asserted.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -460,14 +468,18 @@ A host sends one request with ``response`` 0 and waits for it to come back at
 
 - Each node passes a word on in one ring cycle. A word addressed to no node
   (node 5 to 7), or one with ``response`` 1, comes back unchanged.
-- The addressed node keeps the request until its access is done and sends the
-  response at least 2 ring cycles after the request reached it. A word that
-  reaches a node while it keeps a request is dropped.
+- The addressed node keeps the request until its access is done. It loads the
+  response into its output at the earliest one ring cycle after it takes the
+  request, one cycle later than a word that it passes on. The host therefore
+  samples the answer to a read that answers at once on ``ring_out`` at edge
+  t + 6 (t as in Port access timing). A word that reaches a node while it
+  keeps a request is dropped.
 - A write response carries the written data. A read response carries the
   register's value, or 0 with ``error``.
 - An unmapped address (0x0A to 0xFF at the top, 0x06 to 0xFF in a port)
   answers with ``error``. A write to a read-only register is ignored and
   answered without error.
+- Bits outside a register's fields read as 0, and writes to them are ignored.
 
 Control registers live in the ring domain, and reads of them answer at once,
 except just after a ring reset (see Memory sink after a ring reset).
@@ -552,7 +564,9 @@ answers at once.
      - RO
      - 0
      - ``rst_core_n``
-     - Bits 15:0: bursts and frames lost by a reset, saturating (see Resets)
+     - Bits 15:0: partial bursts and frames dropped by a reset, and memory
+       messages that a core reset completes with fillers, saturating (see
+       Resets). Whole bursts and frames cleared from a FIFO are not counted
    * - 0x09
      - ``MEM_ERRORS``
      - RO
@@ -669,14 +683,16 @@ switch ends. ``STATUS`` bit 1 is 1 while the rate controller runs a switch.
    clock muxes, waits until all have closed, then opens the new clock and
    waits until all are open. ``STATUS`` bit 0 then changes, and bit 1 falls
    3 ``clk_aon`` cycles later.
-4. The grants resume, ``link_rate_low`` changes, and 16 core cycles later
+4. The grants resume, ``link_rate_low`` changes, and 17 core cycles later
    every ``linkN_hold`` falls and the counted credits are sent.
 
 No flit is lost, repeated or reordered by a switch. No clock mux output has
 a high or low phase shorter than 500 ps. ``clk_dbg`` must run from the write
 of ``RATE`` = 0 to the end of that switch, and may stop only while
-``link_rate_low`` is 1. Link partners take their clock from
-``link_rate_low``.
+``link_rate_low`` is 1. Whenever it is stopped, power-on included, it must
+rest low. Link partners take their clock from ``link_rate_low`` and must
+change to the new clock within 16 core cycles after ``link_rate_low``
+changes.
 
 Resets
 ------
@@ -699,25 +715,30 @@ domain. Each may be applied alone.
        AXI4 master has started always completes. A memory message whose
        header is already in a whole burst is completed with as many filler
        flits as it still owes, before any new message, so the stored stream
-       stays parseable. ``DROPPED`` counts such a loss once for each sink, in
-       the first core cycle after the release. ``RATE``, ``link_rate_low``,
-       the rate controller and the clock selection are not reset, and a rate
-       switch in progress goes on.
+       stays parseable. ``DROPPED`` counts one for each sink whose partial
+       burst or frame is dropped or whose memory message is completed with
+       fillers, and it holds the new count from the third core cycle after the
+       release. ``RATE``, ``link_rate_low``, the rate controller and the clock
+       selection are not reset, and a rate switch in progress goes on.
    * - ``rst_fab_n``
      - The AXI4 master, ``BUF_OFFSET``, ``MEM_ERRORS`` and both pointers of
-       the memory FIFO are cleared. The framer drops its partial burst,
-       counts it in ``DROPPED``, drops the rest of the memory message in
-       progress, and treats the memory sink as full until the FIFO is cleared.
-       After the release the master stays idle for at least 32 ``clk_fab``
-       cycles (about 35 in all). The next burst goes to ``BUF_BASE`` and
-       starts with a header flit. The fabric's AXI4 port is reset with
-       ``rst_fab_n``, so no burst is left open there.
+       the memory FIFO are cleared, so the whole bursts in it are lost. The
+       framer drops its partial burst, counts it in ``DROPPED``, drops the
+       rest of the memory message in progress, and treats the memory sink as
+       full until the FIFO is cleared. A message of which no flit has been
+       written yet is sent whole after the clear. After the release the
+       master stays idle for at least 32 ``clk_fab`` cycles (about 35 in
+       all). The next burst goes to ``BUF_BASE`` and starts with a header
+       flit. The fabric's AXI4 port is reset with ``rst_fab_n``, so no burst
+       is left open there.
    * - ``rst_tp_n``
-     - The trace sink and both pointers of the trace FIFO are cleared. The
-       framer drops its partial frame, counts it in ``DROPPED``, drops the
-       rest of the trace message in progress, and treats the trace sink as
-       full until the FIFO is cleared. After the release the sink stays idle
-       for at least 32 ``clk_tp`` cycles (about 35 in all).
+     - The trace sink and both pointers of the trace FIFO are cleared, so the
+       whole frames in it are lost. The framer drops its partial frame,
+       counts it in ``DROPPED``, drops the rest of the trace message in
+       progress, and treats the trace sink as full until the FIFO is cleared.
+       A message of which no word has been written yet is sent whole after
+       the clear. After the release the sink stays idle for at least
+       32 ``clk_tp`` cycles (about 35 in all).
    * - ``rst_ring_n``
      - A ring word in flight is lost. ``SINK``, ``BUF_BASE``, ``BUF_SIZE``
        and ``FLUSH_IDLE`` keep their values while the reset lasts, so the

@@ -462,8 +462,9 @@ instantiates it with no parameter override. ``port_id`` gives its number.
    * - ``refill_valid``, ``refill_class``, ``refill_entry``
      - in
      - 1, 2, 32
-     - Link entry of the head slot of a popped message. ``refill_entry`` is
-       the link bank's output and is valid only while ``refill_valid`` is 1
+     - Closing entry (the link entry of the last slot but one, or of the only
+       slot) of a popped message. ``refill_entry`` is the link bank's output
+       and is valid only while ``refill_valid`` is 1
    * - ``cq_valid``, ``cq_desc``
      - out
      - 4, 4 x 23
@@ -545,9 +546,8 @@ Port and bank controller
 - After ``cq_pop`` the turn passes to the class's other chain, whose head
   ``cq_valid`` and ``cq_desc`` show in the following cycle. The popped chain
   takes its next head from ``refill_entry``, the closing entry's read, which
-  is valid only in the cycle ``refill_valid`` is 1 (after the read of the last
-  slot but one), and shows no head until then. A chain that held one
-  message ignores the refill.
+  is valid only in the cycle ``refill_valid`` is 1, and shows no head until
+  then. A chain that held one message ignores the refill.
 - A discard walk frees ``dd_count`` + 1 slots starting at ``dd_head``. The port
   raises ``dd_valid`` only after every write buffer entry ahead of the
   descriptor has retired (case P1) and when the bank budget allows the walk's
@@ -586,7 +586,8 @@ Grant and read timing
    * - G + 2
      - The bank controller reads the head slot in both banks
    * - G + 3
-     - ``refill_*`` and the ``release_*`` of the head slot reach the port
+     - The ``release_*`` of the head slot reach the port, and so do the
+       ``refill_*`` of a message of one or two payload flits
    * - G + 4
      - ``read_valid`` with the first payload flit, from the bank register
    * - G + 5
@@ -594,7 +595,9 @@ Grant and read timing
    * - G + 6
      - First payload flit on ``egress_*``
 
-After a message of L payload flits the next grant comes in G + L + 1 at the
+For a message of L payload flits with L of 2 or more, ``refill_*`` reach the
+port in G + L + 1, one cycle after the read of its closing entry. After a
+message of L payload flits the next grant comes in G + L + 1 at the
 earliest, and after a count report in G + 1. The grant latency, from the
 state that ``cq_valid`` reflects to the first read, is 3 cycles and must not
 exceed 4. A ``read_stall`` raised in a cycle pauses all four walks from the

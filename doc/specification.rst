@@ -148,10 +148,11 @@ both. A read walk starts at a message's head slot and follows the
 one cycle gives the address of the next. Reads take priority, and the port's
 writes use every cycle in which their bank is not read. A discard walk reads
 only the link bank, so payload writes go on during it. The payload read data
-is registered at the bank before it travels to the interleaver. The link
-entry read at the head slot goes back to the port straight from the link
-bank's output, as the refill of its queue chain. Every slot of a read or
-discard walk is released once.
+is registered at the bank before it travels to the interleaver. The closing
+entry of the message (the link entry of its last slot but one, or of its only
+slot) goes back to the port straight from the link bank's output, as the
+refill of its queue chain. Every slot of a read or discard walk is released
+once.
 
 Interleaver
 ~~~~~~~~~~~
@@ -235,12 +236,18 @@ follows.
    and lowers ``switch_request`` 3 ``clk_aon`` cycles later.
 5. When ``u_rate_seq`` sees ``switch_request`` fall, it lowers ``quiet`` and
    ``freeze`` and takes ``link_rate_low`` from ``rate_low``. Sixteen core
-   cycles later ``hold_request`` falls and the counted credits leave.
+   cycles later ``hold_request`` falls, and one cycle after that each port
+   lowers ``linkN_hold`` and sends its counted credits.
 
 Nothing passes between the top and a port while the five muxes stop and
 start at different moments, because the freeze spans the whole change. The
 debug PLL may stop only while ``link_rate_low`` is 1, since a glitch-free mux
-cannot leave a stopped clock.
+cannot leave a stopped clock, and ``clk_dbg`` must rest low while it is
+stopped. The clock gate latch on the ``clk_dbg`` side of each mux is not
+reset and holds while ``clk_dbg`` is high. A ``clk_dbg`` stopped high at
+power-on, with that latch at 1, therefore holds the mux output high, and the
+core gets no ``clk_aon`` edge until ``clk_dbg`` first falls, which can end the
+high phase at any point of ``clk_aon``.
 
 A switch completes only when the message in progress has entered the selected
 sink's FIFO, so a sink that stays stalled also holds the switch.
@@ -1003,8 +1010,10 @@ Grant pipeline and queue refill
 
 The cycles of a grant are listed in the Rhodolite-TRC microarchitecture,
 Grant and read timing. Counted from a grant in cycle G, the port sees
-``cq_pop`` in G + 1, the bank controller reads the head slot in G + 2, and the
-refill reaches the port in G + 3, straight from the link bank's output.
+``cq_pop`` in G + 1 and the bank controller reads the head slot in G + 2.
+The refill is the read of the closing entry and reaches the port straight from
+the link bank's output, so for a message of one or two flits it reaches the
+port in G + 3.
 ``cq_valid`` in cycle G is a register that reflects the port's state in
 G - 1, so the grant latency, from that state to the first read of the walk,
 is 3 cycles, within the 4 that the write buffer allows (below).
@@ -1060,11 +1069,11 @@ credit is on the pin 4 cycles after the flit is in the pin register. Both are
 within the limit of six.
 
 After hold falls, the credits counted during hold leave first, at two a cycle.
-The freeze ends 16 cycles before hold falls, and reads in those cycles can
-count up to 16 credits. Reads then free one slot a cycle, so the backlog
-shrinks by one a cycle, and a slot freed in the first cycle after hold falls
-gets its credit 8 cycles later. The six-cycle bound therefore holds again once
-the counted credits have been sent.
+The freeze ends 16 cycles before ``hold_request`` falls, and reads in those
+cycles can count up to 16 credits. Reads then free one slot a cycle, so the
+backlog shrinks by one a cycle, and a slot freed in the first cycle after hold
+falls gets its credit 8 cycles later. The six-cycle bound therefore holds again
+once the counted credits have been sent.
 
 Open messages and deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
