@@ -1356,6 +1356,7 @@ module trc_tb;
     start_storm();
     saturated_losses();
     report_sources(3);
+    report_turns(48);
 
     // ring error responses
     for (int i = 0; i < 3; i++) begin
@@ -1486,6 +1487,76 @@ module trc_tb;
     while (!queues_empty())
       core_cycles(10);
     drain(40000, 0);
+  endtask
+
+  // With reports off, every source of every port completes a message and then one with a
+  // sequence gap, so that each holds one loss. Reports are then turned on again, ports 0 and 2
+  // stay at rest, and on ports 1 and 3 the odd sources in turn send messages with a gap, one
+  // flit every two cycles, so that each counts a loss every 16 cycles. The first 16 reports of
+  // every port must come as a rotation of its sources, and the scoreboard fails a source that
+  // holds a count while more than SOURCES reports of other sources pass it.
+  task automatic report_turns(int rounds);
+    int sequence_number [PORTS][SOURCES];
+    int id [PORTS];
+    int reported [$];
+    string order;
+    bit in_turn;
+    drain(40000, 0);
+
+    // one loss on every source, reports off
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(p + 1, PORT_CONTROL, 0);
+      u_scoreboard.watch_turns(p, 1);
+    end
+    core_cycles(50);
+    for (int p = 0; p < PORTS; p++) begin
+      u_scoreboard.block_reports(p, 1, $realtime);
+      id[p] = 32'h4E00_0000 + 65536 * p;
+      for (int s = 0; s < SOURCES; s++)
+        sequence_number[p][s] = int'(u_scoreboard.expected_sequence[p][s]);
+      for (int gap = 0; gap <= 5; gap += 5) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          queue_flit(p, make_header(s, 0, 1, 1, sequence_number[p][s] + gap), id[p], 0);
+          id[p]++;
+        end
+      end
+      for (int s = 0; s < SOURCES; s++)
+        sequence_number[p][s] += 6;
+      links[p].gap_percent = 0;
+    end
+    while (!queues_empty())
+      core_cycles(10);
+    core_cycles(200);
+
+    // reports on, odd ports under load
+    for (int p = 0; p < PORTS; p++) begin
+      u_scoreboard.block_reports(p, 0, 0);
+      ring_write(p + 1, PORT_CONTROL, 1);
+      if (p % 2 == 1) begin
+        for (int round = 0; round < rounds; round++) begin
+          for (int s = 1; s < SOURCES; s += 2) begin
+            queue_flit(p, make_header(s, 0, 1, 1, sequence_number[p][s] + 1), id[p], 0);
+            sequence_number[p][s] += 2;
+            id[p]++;
+          end
+        end
+      end
+    end
+    drain(40000, 0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      reported = u_scoreboard.turn_order[p];
+      order = "";
+      in_turn = reported.size() >= SOURCES;
+      for (int i = 0; i < SOURCES && i < reported.size(); i++) begin
+        order = {order, $sformatf(" %0d", reported[i])};
+        if (i > 0 && reported[i] != (reported[i - 1] + 1) % SOURCES)
+          in_turn = 0;
+      end
+      if (!in_turn)
+        error($sformatf("the first count reports of port %0d take the sources%s", p, order));
+      u_scoreboard.watch_turns(p, 0);
+    end
   endtask
 
   // Ports 0 and 1 send only start flits, each abandoning the open message of its source, while

@@ -43,6 +43,12 @@ module trc_tb_scoreboard
   bit      reports_blocked [PORTS];
   realtime reports_blocked_from [PORTS];
 
+  // REPORT TURNS
+  bit turn_watch [PORTS];
+  int turn_order [PORTS][$];              // sources of the reports seen while watched
+  int turn_held [PORTS][SOURCE_CODES];    // watched counts not yet reported
+  int turn_passed [PORTS][SOURCE_CODES];  // reports of other sources while it holds a count
+
   // PORT STATUS COUNTS SINCE THE LAST CORE RESET
   int header_errors [PORTS];
   int port_overflows [PORTS];
@@ -114,6 +120,7 @@ module trc_tb_scoreboard
       case_header_errors[p] = 0;
       reports_blocked[p] = 0;
       reports_blocked_from[p] = 0;
+      turn_watch[p] = 0;
       dropping[p] = 0;
       messages_port[p] = 0;
     end
@@ -133,6 +140,8 @@ module trc_tb_scoreboard
 
   // MESSAGE RULES
   function automatic void count_event(int port, int source, bit overflow);
+    if (turn_watch[port])
+      turn_held[port][source]++;
     if (overflow) begin
       overflow_events[port][source]++;
       overflow_certain[port][source]++;
@@ -309,6 +318,32 @@ module trc_tb_scoreboard
     reports_blocked_from[port] = from;
   endfunction
 
+  function automatic void watch_turns(int port, bit on);
+    turn_watch[port] = on;
+    turn_order[port].delete();
+    for (int s = 0; s < SOURCE_CODES; s++) begin
+      turn_held[port][s] = 0;
+      turn_passed[port][s] = 0;
+    end
+  endfunction
+
+  // A count made after the offer of its source's report is not in that report. It stays held,
+  // and its wait starts again at the report.
+  function automatic void take_turn(int sink, int port, int source, int counts);
+    turn_order[port].push_back(source);
+    turn_held[port][source] = (turn_held[port][source] > counts) ?
+                              turn_held[port][source] - counts : 0;
+    turn_passed[port][source] = 0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (s != source && turn_held[port][s] != 0) begin
+        turn_passed[port][s]++;
+        if (turn_passed[port][s] == SOURCES + 1)
+          error($sformatf("sink %0d: port %0d source %0d still holds a count after %0d reports of other sources",
+                          sink, port, s, SOURCES + 1));
+      end
+    end
+  endfunction
+
   // EGRESS
   function automatic bit check_header(int sink, logic [127:0] flit);
     if (flit[127:39] != '0)
@@ -401,6 +436,8 @@ module trc_tb_scoreboard
     if (reports_blocked[port] && $realtime > reports_blocked_from[port])
       error($sformatf("sink %0d: count report of port %0d while its reports are disabled", sink,
                       port));
+    if (turn_watch[port])
+      take_turn(sink, port, source, overflows + losses);
     overflow_reported[port][source] += overflows;
     loss_reported[port][source] += losses;
     if (overflow_reported[port][source] > overflow_events[port][source] ||
