@@ -8,11 +8,14 @@ read_db $build_dir/5_4_eco.odb
 # the router had routed again the nets of a pin without access. Cells on the data paths that still
 # miss setup in the full mode are swapped from RVT to LVT, which keeps footprint, pins and wires,
 # ahead of the fillers, which follow the flavour of their neighbours. A cell is swapped only while
-# its hold slack at either corner stays above the ECO's hold margin twice over.
+# its hold slack at either corner stays above the ECO's hold margin twice over. The extraction runs
+# in a session of its own, since it leaves the database changed (see flow/eco.tcl).
+set ::env(EXTRACT_INPUT) 5_4_eco.odb
+set ::env(EXTRACT_OUTPUT) 5_5_swap.spef
+exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl \
+  >& $build_dir/logs/5_5_extract.log
 read_timing {SS FF} full
 set ::clock_tree_built 1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_5_swap.spef
 read_spef $build_dir/5_5_swap.spef
 read_mode_sdc full
 set swapped {}
