@@ -841,8 +841,8 @@ placement without taps: 21,951 cells in the port give 34 clusters of 13, or
 442 spares (2.01%). The spacing below decides where the share does not
 reach: a cluster is added while a corner of the logic area lies farther than
 50 um from every cluster site, which leaves 10 um for a cluster's width and
-its move to free sites. At the top that gives 45 clusters, or 585 spares
-(3.1% of 18,720 cells).
+its move to free sites. At the top that gave 36 clusters, or 468 spares
+(2.50% of 18,729 cells), in the development run D2.
 
 The logic area of a level is the set of tiles, 20 rows (5.4 um) square, that
 hold one of the level's own standard cells after global placement. The tile
@@ -897,10 +897,10 @@ of the logic area.
      - 0.11 uW (0.4% of the level's)
      - 20.3 um (inverter), 16.0 um (clock gate)
    * - ``trc_top``
-     - 585 in 45 clusters (3.1% of 18,720)
-     - 76.8 um2
+     - 468 in 36 clusters (2.50% of 18,729)
+     - 61.4 um2
      - not read at placement
-     - 52.3 um (inverter), at the spare step on D1's placement
+     - 60.4 um (inverter), at the spare step of D2
 
 Revision ties
 ~~~~~~~~~~~~~

@@ -537,3 +537,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 3,806.4 (no cell added)
      - ECO trial
+   * - P24
+     - development run D2 at ``ee2293f``, finish stage at ``7a213a6`` (count report fix, threshold swap)
+     - ``trc_port``
+     - GDS, sign-off (PASS)
+     - +5.3 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 3,831.0
+     - Closure runs
+   * - T21
+     - development run D2 at ``ee2293f``, on P24
+     - ``trc_top``
+     - timing ECO, stopped in its fourth session
+     - +7.9 (flow, ECO's first full session)
+     - \-
+     - +1.4 (flow)
+     - 0
+     - \-
+     - \-
+     - Closure runs

@@ -1,19 +1,19 @@
 name,figure,value
 trc_port,bench_egress_flits_per_kcycle,1000
 trc_port,bench_port_flits_per_kcycle,500
-trc_port,cell_area_um2,3760.3
+trc_port,cell_area_um2,3831.04
 trc_port,core_area_um2,6042.68
 trc_port,die_area_um2,6387.13
 trc_port,excepted_endpoints,2494
 trc_port,exceptions,42
-trc_port,hold_slack_ns,0.004505
+trc_port,hold_slack_ns,0.003941
 trc_port,max_delays_ns,15
 trc_port,period_ns,1
-trc_port,power_mw,7.56052
-trc_port,setup_slack_ns,0.009533
-trc_port,synth_cells,22889
-trc_port,timed_endpoints,31339
-trc_port,wire_length_um,127423
+trc_port,power_mw,7.58237
+trc_port,setup_slack_ns,0.005343
+trc_port,synth_cells,23224
+trc_port,timed_endpoints,31330
+trc_port,wire_length_um,130113
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
 trc_top,cell_area_um2,3847.31

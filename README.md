@@ -34,33 +34,41 @@ attempts, so `signoff run --release` was not run:
   ps high phase at FF, in full) after three attempts; the floor equals the
   half period, so only zero distortion meets it.
 
-**Release 1.2, in progress.** Release 1.1 stands, built from commit
-`2cb27f6`, and the table below gives its figures. The main branch
-has moved on to release 1.2, which adds spare cells to both levels (the
-specification, ECO provisions), a revision field in the top's `ID` drawn from
-tie pairs that a metal edit can swap (0x54524310; the interface
-specification), a metal-only ECO flow with its trial (`runs/eco_trial.rst`),
-tests for five of the port's surviving mutants and a fourth attempt at the
-mux phases. Its first build, the development run D1 (`runs/closure.rst`,
-Release 1.2 development run D1), gives:
+**Main branch: release 1.2 work and run D2.** Release 1.1 stands, built from
+commit `2cb27f6`, and the table below gives its figures. The main branch
+adds spare cells to both levels (the specification, ECO provisions), a
+revision field in the top's `ID` drawn from tie pairs that a metal edit can
+swap (0x54524310; the interface specification), a metal-only ECO flow with
+its trial (`runs/eco_trial.rst`), tests for five of the port's surviving
+mutants, a fourth attempt at the mux phases, and count reports that take the
+sources in turn (the interface specification, Order and priority; the
+testbench's `errors` run checks it). The development run D1 built the first
+three and failed at the top (`runs/closure.rst`, Release 1.2 development run
+D1). The development run D2 (`runs/closure.rst`, Development run D2) rebuilds
+both levels with the count report fix, buffer root chains on every top clock
+but the core's, a leaf buffer for crowded clock nets, and a threshold swap on
+the final extraction:
 
-- `trc_port` (P23): SIGNOFF PASS, 28 checks. Setup +17.3 ps at SS, hold
-  +4.7 ps at FF, 7.57 mW.
-- `trc_top` (T20): SIGNOFF FAIL, 26 checks passed. Slack fails at the
-  `fab_in` inputs (setup -38.2 ps at SS, hold -9.1 ps at FF), where the new
-  root chains of paired inverters spread the early and late clock arrivals
-  that the input budgets count from. Clocks fails on a slope of 91.6 ps at
-  the ring node's registers, and record on the changed figures.
-- Mux phases: 498.5 ps at the port muxes and 491.2 ps at the top's mux at SS
-  (C10: 473.9 ps), 498.0 ps at FF.
-- The own spare check passes at the port and fails at the top's two north
-  corners (111.5 um against 60 um).
+- `trc_port` (P24): SIGNOFF PASS, 27 checks. Setup +5.3 ps at SS, hold
+  +3.9 ps at FF, 7.58 mW, 3,831.0 um2 of cells. Its mutant survivors are 5
+  and 92, as before.
+- `trc_top` (T21): no sign-off. It was stopped in its timing ECO so that the
+  port's sign-off could finish within the session. After the ECO's first
+  full session the flow read +7.9 ps of setup and +1.4 ps of hold (global
+  route: -66.1 ps, led by link pins, no longer by `fab_in`), and its shift
+  sessions left hold short at 337 of port 3's pins and at
+  `u_port3/scan_in[1]` (-39.6 ps). D1's top rows stay open.
 
 These rows stand in `signoff/pending`. Release 1.2 is recorded only from a
 clean `make signoff` with both levels at SIGNOFF PASS.
 
+The metal-only ECO trial (`make eco-trial-port`, `make eco-trial-top`) and its
+patches in `eco/` ran at commit `1d83b60` on D1's databases. They stay
+outside `make signoff` and CI, and were not run on D2.
+
 RTL freeze is declared at commit `a2b615c`; the later RTL changes are the
-review findings of the design review, and in release 1.2 the revision field.
+review findings of the design review, and on the main branch the revision
+field and the count report order. Release 1.1 (clean run C10) gave:
 
 - `trc_port` (P22): SIGNOFF PASS, 27 checks, the lock check among them. Setup
   +9.5 ps at SS, hold +4.5 ps at FF.
@@ -101,7 +109,8 @@ Clean run C10 at `b63f7b9`: P22 is its port, T19 its top.
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the figures of the clean run C10.
+holds the port's figures from P24 (run D2) and the top's from the clean run
+C10.
 
 Open items
 ----------
@@ -154,9 +163,11 @@ the top's inputs (`b63f7b9`).
 - The port pipeline model does not reach a pop that meets a waiting queue
   write, so the discard fence and the bypass of a waiting queue write rest on
   the testbench and its cover build.
-- The testbench's runs take 23.7 s at the port (the sign-off command's
-  figure in P23) and 26.1 s at the top (its bench check on the RTL), within
-  the 40 s that keeps gate-level simulation and mutants quick.
+- The testbench's runs took 23.7 s at the port in P23 and 26.1 s at the top,
+  within the 40 s that keeps gate-level simulation and mutants quick. With
+  the count report cases (3 us more of the `errors` run's 27 us), P24's two
+  sign-offs read 53 s and 61 s on a machine shared with other runs, over that
+  bound. They were not timed again on an idle machine.
 
 Building
 --------
