@@ -839,10 +839,11 @@ Count and spacing
 Each level gets about 2% of its standard cells as spares, counted after global
 placement without taps: 21,951 cells in the port give 34 clusters of 13, or
 442 spares (2.01%). The spacing below decides where the share does not
-reach: a cluster is added while a corner of the logic area lies farther than
-50 um from every cluster site, which leaves 10 um for a cluster's width and
-its move to free sites. At the top that gave 36 clusters, or 468 spares
-(2.50% of 18,729 cells), in the development run D2.
+reach: with the clusters placed at the free sites that they will take, a
+cluster is added while a point of the logic area lies farther than 55 um from
+the nearest spare of some kind, which leaves 5 um for cells that later steps
+place in tiles outside the logic area. At the top that gave 45 clusters, or
+585 spares (3.12% of 18,729 cells), in the development run D3.
 
 The logic area of a level is the set of tiles, 20 rows (5.4 um) square, that
 hold one of the level's own standard cells after global placement. The tile
@@ -897,10 +898,10 @@ of the logic area.
      - 0.11 uW (0.4% of the level's)
      - 20.3 um (inverter), 16.0 um (clock gate)
    * - ``trc_top``
-     - 468 in 36 clusters (2.50% of 18,729)
-     - 61.4 um2
+     - 585 in 45 clusters (3.12% of 18,729)
+     - 76.8 um2
      - not read at placement
-     - 60.4 um (inverter), at the spare step of D2
+     - 52.3 um (inverter), at the spare step of D3
 
 Revision ties
 ~~~~~~~~~~~~~

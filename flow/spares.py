@@ -33,7 +33,7 @@ PREFIX = "spare_"
 SPARE_SHARE = 0.02
 # Largest distance from the logic area to a spare of each kind (specification, ECO provisions).
 DISTANCE_LIMIT_UM = 60.0
-REACH_MARGIN_UM = 10.0
+REACH_MARGIN_UM = 5.0
 # Tiles of the logic area: a tile of 20 rows square that holds at least one of the level's own
 # standard cells after global placement.
 TILE_ROWS = 20
@@ -256,9 +256,6 @@ def place_run(insts, x, y):
 # Spread over the logic area: farthest-point seeds, then Lloyd's iterations over the tile centres,
 # which even out the area that each cluster serves.
 standard_cells = len(logic_cells)
-corners = numpy.array([corner for box in map(tile_box, tiles)
-                       for corner in ((box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3]))],
-                      dtype=float)
 
 
 def spread(count):
@@ -285,16 +282,80 @@ def spread(count):
     return points
 
 
-# The share sets the count, and a cluster more is added while a tile corner lies farther from
-# every site than the distance limit less REACH_MARGIN_UM, which leaves room for the width of a
-# cluster and its move to free sites.
+# Points of the logic area at which the distance to the spares is measured: 10 sites apart in x
+# and 2 rows in y in every tile, and the tiles' edges, as the final check measures it.
+step_x, step_y = 10 * SITE, 2 * ROW_HEIGHT
+samples = []
+for box in map(tile_box, tiles):
+    xs = numpy.arange(box[0], box[2] + 1, step_x)
+    ys = numpy.arange(box[1], box[3] + 1, step_y)
+    grid_x, grid_y = numpy.meshgrid(numpy.append(xs, box[2]), numpy.append(ys, box[3]))
+    samples.append(numpy.stack([grid_x.ravel(), grid_y.ravel()], axis=1))
+samples = numpy.unique(numpy.concatenate(samples), axis=0).astype(float)
+
+
+def farthest(spots):
+    """Largest Manhattan distance from a sample point to the nearest of the spots."""
+    worst = 0.0
+    for chunk in range(0, len(samples), 20000):
+        part = samples[chunk:chunk + 20000]
+        worst = max(worst, float(numpy.abs(part[:, None, :] - spots[None, :, :]).sum(axis=2).min(axis=1).max()))
+    return worst
+
+
+# A cluster's run: the kinds in order, GAP_SITES apart, and the centre of each kind from the run's
+# left edge.
+kind_widths = [masters[kind].getWidth() for kind, _, _ in KINDS]
+run_width = sum(kind_widths) + GAP_SITES * SITE * (len(KINDS) + 1)
+kind_offsets = []
+cursor = GAP_SITES * SITE
+for cell_width in kind_widths:
+    kind_offsets.append(cursor + cell_width // 2)
+    cursor += cell_width + GAP_SITES * SITE
+
+
+def placing_order(points):
+    return sorted(range(len(points)), key=lambda index: (-points[index][1], points[index][0]))
+
+
+def trial_reach(points):
+    """Places the clusters' runs as the SPARES step below would, without creating cells, and
+    returns the largest distance of the logic area from a spare of any kind (None if a cluster
+    finds no free row)."""
+    saved = {index: list(spans) for index, spans in row_blocked.items()}
+    lefts = []
+    try:
+        for index in placing_order(points):
+            x, y = (int(value) for value in points[index])
+            found = find_place(x, y, run_width)
+            if found is None:
+                return None
+            _, row_index, left = found
+            row_blocked[row_index].append((left, left + run_width))
+            lefts.append((left, rows[row_index].getOrigin()[1]))
+    finally:
+        row_blocked.clear()
+        row_blocked.update(saved)
+    return max(farthest(numpy.array([[left + offset, bottom + ROW_HEIGHT / 2] for left, bottom in lefts],
+                                    dtype=float))
+               for offset in kind_offsets)
+
+
+# The share sets the count, and a cluster more is added while a point of the logic area lies
+# farther than the distance limit less REACH_MARGIN_UM from a spare of some kind, with the
+# clusters placed at the free sites that they will take. The margin leaves room for cells that
+# later steps place in tiles outside this logic area.
 clusters = min(max(1, int(round(SPARE_SHARE * standard_cells / len(KINDS)))), len(centres))
 while True:
     points = spread(clusters)
-    reach = numpy.abs(corners[:, None, :] - points[None, :, :]).sum(axis=2).min(axis=1).max()
-    if reach <= um(DISTANCE_LIMIT_UM - REACH_MARGIN_UM) or clusters >= len(centres):
+    reach = trial_reach(points)
+    if reach is not None and reach <= um(DISTANCE_LIMIT_UM - REACH_MARGIN_UM):
         break
+    if clusters >= len(centres):
+        fail(f"{clusters} clusters leave the logic area {'without a free row' if reach is None else f'{reach / DBU:.1f} um'} "
+             f"from a spare, against {DISTANCE_LIMIT_UM - REACH_MARGIN_UM:.1f} um")
     clusters += 1
+print(f"spares: {clusters} clusters, the logic area within {reach / DBU:.2f} um of every kind at the trial")
 
 # SPARES
 supplies = {name: block.findNet(name) for name in ("VDD", "VSS")}
@@ -307,7 +368,7 @@ def connect_supplies(inst):
             iterm.connect(supplies[pin])
 
 
-order = sorted(range(clusters), key=lambda index: (-points[index][1], points[index][0]))
+order = placing_order(points)
 placed = []
 for number, index in enumerate(order):
     x, y = (int(value) for value in points[index])
@@ -385,17 +446,6 @@ elif pairs:
     fail(f"{LEVEL} holds revision tie cells, which belong to the top")
 
 # REPORT
-# Largest Manhattan distance from a point of the logic area to the nearest spare of each kind,
-# over points 2 sites apart in x and 2 rows in y in every tile.
-step_x, step_y = 10 * SITE, 2 * ROW_HEIGHT
-samples = []
-for box in map(tile_box, tiles):
-    xs = numpy.arange(box[0], box[2] + 1, step_x)
-    ys = numpy.arange(box[1], box[3] + 1, step_y)
-    grid_x, grid_y = numpy.meshgrid(numpy.append(xs, box[2]), numpy.append(ys, box[3]))
-    samples.append(numpy.stack([grid_x.ravel(), grid_y.ravel()], axis=1))
-samples = numpy.unique(numpy.concatenate(samples), axis=0).astype(float)
-
 lines = [f"level {LEVEL} standard_cells {standard_cells} clusters {clusters} kinds {len(KINDS)} "
          f"spares {clusters * len(KINDS)} share_pct {100.0 * clusters * len(KINDS) / standard_cells:.2f}",
          f"logic_area_um2 {logic_area:.1f} tiles {len(tiles)} tile_um {TILE / DBU:.3f} "
@@ -406,11 +456,7 @@ for kind, master_name, _ in KINDS:
     area += clusters * master.getWidth() * master.getHeight() / DBU / DBU
     spots = numpy.array([[(box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2]
                          for box in (block.findInst(f"{cluster}_{kind}").getBBox() for cluster, *_ in placed)])
-    worst = 0.0
-    for chunk in range(0, len(samples), 20000):
-        part = samples[chunk:chunk + 20000]
-        worst = max(worst, float(numpy.abs(part[:, None, :] - spots[None, :, :]).sum(axis=2).min(axis=1).max()))
-    lines.append(f"kind {kind} master {master_name} count {clusters} max_distance_um {worst / DBU:.2f}")
+    lines.append(f"kind {kind} master {master_name} count {clusters} max_distance_um {farthest(spots) / DBU:.2f}")
 for cluster, left, bottom, width, x, y in placed:
     lines.append(f"cluster {cluster} at {left / DBU:.3f} {bottom / DBU:.3f} width_um {width / DBU:.3f} "
                  f"moved_um {(abs(left + width // 2 - x) + abs(bottom + ROW_HEIGHT // 2 - y)) / DBU:.2f}")
