@@ -50,6 +50,95 @@ set_propagated_clock [get_clocks scan_probe]
 estimate_parasitics -placement
 set arrivals [shift_arrivals]
 
+set shift_latency [read_latency shift]
+
+# The scan clock's own net winds past every test mux on its way east, so the ports' scan feeds
+# start at the pin's input buffer instead.
+set scan_source ""
+foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set master [[[$load getInst] getMaster] getName]
+  if {[$load isInputSignal] && [string match BUF* $master]} {
+    set scan_source [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
+# A feed's chain runs from a buffer beside its source to a buffer beside the pin, since the port's
+# timing model counts from a sharp edge at its clock pin (it is written without input drivers).
+# Placed as a delay chain, a step from either end, the scan feed of port 3 in the clean run C6 had
+# four buffers, its first one driven over 71 um by the scan pin's input buffer (50.1 ps at FF
+# against 23 ps for the next ones) and its last one ending in 71 um of wire: 43.6 ps of slope at
+# the pin at FF, and the port's scan clock input buffer at 38.7 ps against the 18.2 ps that the
+# model counts, which the top's timing of port 3's link inputs in the shift mode never saw.
+proc feed_chain {name source iterm count from to} {
+  global feed_buffer
+  delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+    [$block findInst ${name}_$index] setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+  }
+}
+
+# The ends and span (um) of a feed, and its least count of buffers: a long feed gets a buffer at
+# each end and one every repeater_distance between them at least. A feed of inverter pairs counts
+# its pairs otherwise (see paired_feed_chain).
+proc feed_span {iterm source} {
+  global dbu repeater_distance
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL"} {
+    set from [centre [[$driver getInst] getBBox]]
+  } else {
+    set from [centre [[lindex [$source getBTerms] 0] getBBox]]
+  }
+  set to [centre [$iterm getBBox]]
+  set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
+  return [list $from $to $distance [expr {int($distance / $repeater_distance) + 1}]]
+}
+
+# SCAN FEEDS' REACH
+# The scan feeds start at the scan pin's input buffer on the die's west edge, and port 3's crosses
+# about 360 um. Of its least count of buffers it arrived at 294.6 ps at SS on the tree stage's
+# estimate in the first start of the development run D3 (stopped for this change), against a
+# target of 224.1 ps from the top's registers, and on T21's routed database port 3's scan clock pin was 69.5 ps later than port 2's at FF. The
+# top's shift sessions then left port 3's link and scan inputs short of hold, by up to 39.8 ps at
+# SS, where the full mode's setup had no room for hold buffers. So each scan feed is first built
+# of its least count, and the scan legs below bring the top's registers late enough in the shift
+# mode that the slowest of them arrives on its target. The shift mode has no insertion window.
+set scan_reach 0.0
+set reach_feeds {}
+foreach entry $port_clocks {
+  lassign $entry iterm net_name
+  if {[[$iterm getMTerm] getName] ne "scan_clk" || $scan_source eq ""} continue
+  lassign [feed_span $iterm $scan_source] from to distance least
+  set name [[$iterm getInst] getName]_scan_clk_reach
+  feed_chain $name $scan_source $iterm $least $from $to
+  lappend reach_feeds [list $name $least $iterm $net_name]
+}
+if {[llength $reach_feeds]} {
+  estimate_parasitics -placement
+  foreach feed $reach_feeds {
+    lassign $feed name least iterm
+    set pin_path [[$iterm getInst] getName]/scan_clk
+    set arrival [pin_arrival $pin_path]
+    set scan_reach [expr {max($scan_reach, $arrival + [dict get $shift_latency scan_clk])}]
+    puts [format "%s: %d buffers at least, arrival %.1f ps, registers at %.1f ps" $pin_path $least \
+      $arrival [expr {$arrival + [dict get $shift_latency scan_clk]}]]
+  }
+  # The pins go back to the nets that they had, and the trial feeds are removed.
+  foreach feed $reach_feeds {
+    lassign $feed name least iterm net_name
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    remove_chain $name $least
+  }
+  # The first scan leg measures its base on these parasitics: left from the trial, they put the
+  # clk_dbg leg's 2 buffers at 148.4 ps where they moved the root by 70.0 ps.
+  estimate_parasitics -placement
+}
+
 # SCAN LEGS
 # The scan clock reaches the test muxes at different times, the east one last, so each earlier
 # scan leg gets a delay chain beside its mux. Every root then shifts within a step of the latest,
@@ -57,6 +146,10 @@ set arrivals [shift_arrivals]
 set latest 0.0
 dict for {clock entry} $arrivals {
   set latest [expr {max($latest, [lindex $entry 1])}]
+}
+if {$scan_reach > $latest} {
+  puts [format "scan legs: the latest root at %.1f ps, the scan feeds' reach at %.1f ps" $latest $scan_reach]
+  set latest $scan_reach
 }
 dict for {clock entry} $arrivals {
   lassign $entry mux arrival
@@ -91,37 +184,6 @@ dict for {clock entry} [shift_arrivals] {
 }
 set shift_mean [expr {$shift_total / $shift_count}]
 puts [format "shift mode register mean: %.1f ps" $shift_mean]
-set shift_latency [read_latency shift]
-
-# The scan clock's own net winds past every test mux on its way east, so the ports' scan feeds
-# start at the pin's input buffer instead.
-set scan_source ""
-foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
-  set master [[[$load getInst] getMaster] getName]
-  if {[$load isInputSignal] && [string match BUF* $master]} {
-    set scan_source [[[$load getInst] findITerm Y] getNet]
-  }
-}
-
-# A feed's chain runs from a buffer beside its source to a buffer beside the pin, since the port's
-# timing model counts from a sharp edge at its clock pin (it is written without input drivers).
-# Placed as a delay chain, a step from either end, the scan feed of port 3 in the clean run C6 had
-# four buffers, its first one driven over 71 um by the scan pin's input buffer (50.1 ps at FF
-# against 23 ps for the next ones) and its last one ending in 71 um of wire: 43.6 ps of slope at
-# the pin at FF, and the port's scan clock input buffer at 38.7 ps against the 18.2 ps that the
-# model counts, which the top's timing of port 3's link inputs in the shift mode never saw.
-proc feed_chain {name source iterm count from to} {
-  global feed_buffer
-  delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
-  set block [ord::get_db_block]
-  lassign $from x0 y0
-  lassign $to x1 y1
-  for {set index 0} {$index < $count} {incr index} {
-    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
-    [$block findInst ${name}_$index] setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] \
-      [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-  }
-}
 
 # The feeds of the clock mux pins end at mux outputs whose phases must hold, so they are built of
 # inverter pairs of the feed buffer's size, and their count is in pairs. The last pair stands
@@ -157,32 +219,20 @@ foreach entry $port_clocks {
   if {$pin_name eq "scan_clk" && $scan_source ne ""} {
     set source $scan_source
   }
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL"} {
-    set from [centre [[$driver getInst] getBBox]]
-  } else {
-    set from [centre [[lindex [$source getBTerms] 0] getBBox]]
-  }
-  set to [centre [$iterm getBBox]]
   if {$pin_name eq "scan_clk"} {
     set target [expr {$shift_mean - [dict get $shift_latency scan_clk]}]
   } else {
     set target [dict get $targets $pin_name]
   }
-  # A long feed gets a buffer at each end and one every repeater_distance between them at least,
-  # even where it then arrives late.
-  # The delay buffers are counted from that repeated line. The feeds are built of feed_buffer: of
-  # delay buffers, the scan feeds of the far ports came out 110 and 200 ps late in the top's CTS
-  # once the chains ahead of the test muxes had brought the shift target down to 177 ps.
-  set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
+  # The delay buffers are counted from the feed's least count (see feed_span), even where it then
+  # arrives late. The feeds are built of feed_buffer: of delay buffers, the scan feeds of the far
+  # ports came out 110 and 200 ps late in the top's CTS once the chains ahead of the test muxes had
+  # brought the shift target down to 177 ps.
+  lassign [feed_span $iterm $source] from to distance least
   set paired [expr {$pin_name in $paired_feeds}]
   set builder [expr {$paired ? "paired_feed_chain" : "feed_chain"}]
-  if {!$paired} {
-    set least [expr {int($distance / $repeater_distance) + 1}]
-  } elseif {$distance < $repeater_distance} {
-    set least 1
-  } else {
-    set least [expr {int(ceil($distance / (2.0 * $repeater_distance))) + 1}]
+  if {$paired} {
+    set least [expr {$distance < $repeater_distance ? 1 : int(ceil($distance / (2.0 * $repeater_distance))) + 1}]
   }
   set count $least
   $builder $name $source $iterm $count $from $to
