@@ -694,13 +694,15 @@ equal inverters that keep the clock's phases (see Pulse floor and duty cycle):
   ``clk_ring``) gets a chain on the functional input of its test mux, up to a
   mean arrival of 600 ps. All roots take ``scan_clk`` in the shift mode, round
   the chains: each test mux's scan input gets a chain of its own (a scan leg)
-  that brings its registers' mean to that of the latest root, so that the
-  roots shift together. While the chains stood after the muxes (run T9), the
+  that brings its registers' mean to that of the latest root, or later where
+  a port's scan feed of its least length arrives later (below), so that the
+  roots and the ports shift together. The shift mode has no insertion
+  window. While the chains stood after the muxes (run T9), the
   registers shifted about 1,040 ps behind ``scan_clk``. Paths between roots
   share only the scan clock's input buffer, so the 5% early and late derates
   on that latency left up to 105 ps of hold to repair in the shift mode, and
   the 2,280 hold buffers of that repair cost the full mode its setup. Ahead of
-  the muxes the registers shift about 600 ps behind ``scan_clk``.
+  the muxes the registers shift about 650 ps behind ``scan_clk``.
 - In a port, the ``clk_ring`` root is delayed to the core's mean arrival by a
   chain after its test mux.
 - The port's clock pins are left out of the top's tree. Each is fed from its
@@ -711,6 +713,11 @@ equal inverters that keep the clock's phases (see Pulse floor and duty cycle):
   port's latency in that mode, and ``clk_ring`` follows the top's ring
   registers. The feeds are built of ``BUFx8`` SLVT buffers. A feed longer
   than 80 um gets a buffer every 80 um even where it then arrives late.
+  The scan feeds start at the scan pin's input buffer on the west edge, and
+  port 3's, about 360 um long, arrives about 70 ps after the roots' own
+  latest shift arrival at SS; the scan legs therefore bring the top's
+  registers to the arrival of the slowest scan feed (646.4 ps in the
+  development run D3, on the tree stage's estimate).
 - The tree builder is given only the root nets below the test muxes and the
   gated nets. Its own latency balancing would otherwise delay the clock mux
   synchronizers, which sit on the feed nets, to the core's latency.
