@@ -87,6 +87,53 @@ proc chain_length {name} {
   return $count
 }
 
+# Adds stages of the master at the end of a chain (named NAME_0, NAME_1 and so on, with nets
+# NAME_net_N), or removes its last ones, and returns its new length.
+proc resize_chain {name master stage_change} {
+  set block [ord::get_db_block]
+  set stages [chain_length $name]
+  for {set index 0} {$index < $stage_change} {incr index} {
+    # A stage at the end of the chain, beside its last one, takes the chain's loads.
+    set tail [$block findInst ${name}_[expr {$stages - 1}]]
+    set tail_net [[$tail findITerm Y] getNet]
+    set inst [odb::dbInst_create $block $master ${name}_$stages]
+    set net [odb::dbNet_create $block ${name}_net_$stages]
+    $net setSigType CLOCK
+    foreach load [$tail_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    [$inst findITerm A] connect $tail_net
+    [$inst findITerm Y] connect $net
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setLocation {*}[$tail getLocation]
+    $inst setPlacementStatus PLACED
+    incr stages
+  }
+  for {set index 0} {$index > $stage_change} {incr index -1} {
+    # The chain's last stage goes, and its input net takes the loads.
+    set tail [$block findInst ${name}_[expr {$stages - 1}]]
+    set tail_net [[$tail findITerm Y] getNet]
+    set input_net [[$tail findITerm A] getNet]
+    set loads {}
+    foreach load [$tail_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    odb::dbInst_destroy $tail
+    odb::dbNet_destroy $tail_net
+    foreach load $loads {
+      $load connect $input_net
+    }
+    incr stages -1
+  }
+  return $stages
+}
+
 proc trim_root_chains {} {
   global root_delays clock_roots delay_buffer root_paired_clocks
   set block [ord::get_db_block]
@@ -114,45 +161,7 @@ proc trim_root_chains {} {
     set change [expr {max($change, 1 - $count)}]
     puts [format "ECO: %s root: mean %.1f ps at SS against %.1f, %d steps of %.1f ps, change %+d" \
       $clock $mean $target $count $step $change]
-    for {set index 0} {$index < $change * $stage_count} {incr index} {
-      # A stage at the end of the chain, beside its last one, takes the chain's loads.
-      set tail [$block findInst ${name}_[expr {$stages - 1}]]
-      set tail_net [[$tail findITerm Y] getNet]
-      set inst [odb::dbInst_create $block $master ${name}_$stages]
-      set net [odb::dbNet_create $block ${name}_net_$stages]
-      $net setSigType CLOCK
-      foreach load [$tail_net getITerms] {
-        if {[$load isInputSignal]} {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      [$inst findITerm A] connect $tail_net
-      [$inst findITerm Y] connect $net
-      [$inst findITerm VDD] connect [$block findNet VDD]
-      [$inst findITerm VSS] connect [$block findNet VSS]
-      $inst setLocation {*}[$tail getLocation]
-      $inst setPlacementStatus PLACED
-      incr stages
-    }
-    for {set index 0} {$index > $change * $stage_count} {incr index -1} {
-      # The chain's last stage goes, and its input net takes the loads.
-      set tail [$block findInst ${name}_[expr {$stages - 1}]]
-      set tail_net [[$tail findITerm Y] getNet]
-      set input_net [[$tail findITerm A] getNet]
-      set loads {}
-      foreach load [$tail_net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads $load
-        }
-      }
-      odb::dbInst_destroy $tail
-      odb::dbNet_destroy $tail_net
-      foreach load $loads {
-        $load connect $input_net
-      }
-      incr stages -1
-    }
+    set stages [resize_chain $name $master [expr {$change * $stage_count}]]
     if {$change} {
       puts [format "ECO: %s root: mean %.1f ps at SS with %d steps" $clock [tree_mean $clock $root_net] \
         [expr {$stages / $stage_count}]]
@@ -167,6 +176,77 @@ if {[info exists ::env(ECO_ROOT_TRIM)] && [info exists eco_root_trim] && $eco_ro
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# SCAN LEGS ON THE FUNCTIONAL SESSIONS' REPAIR
+# The scan clock is no clock in the functional modes, so their design repair sees its distribution
+# as data. In the development run D3 the first full session buffered the scan clock's wire to the
+# core's test mux against its slope (309 ps at SS), which brought the core's registers 109 ps
+# earlier in the shift mode than the tree stage had balanced them, and the next shift session
+# read -85.5 ps of hold into the fabric's registers. Each test mux's scan input is therefore
+# measured before the design repair, on a probe clock at the scan pin, and its scan leg (see
+# flow/port_feeds.tcl) gains or loses buffers at its end until it arrives as before. Both are
+# measured on the placement estimate: within the session a net that the repair splits keeps the
+# extracted parasitics of its whole wire, and a trial on D3's first shift session so read the
+# same arrivals after the repair as before it.
+# Only the top has scan legs.
+proc has_scan_legs {} {
+  global clock_roots
+  if {![info exists clock_roots]} {
+    return 0
+  }
+  foreach {clock root_pin} $clock_roots {
+    if {[chain_length ${clock}_scan_leg]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_leg_arrivals {} {
+  global clock_roots
+  estimate_parasitics -placement
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  set arrivals {}
+  foreach {clock root_pin} $clock_roots {
+    regsub {\.u_output_nand\.Y$} [string map {/ .} $root_pin] {} mux
+    set arrival [get_property [get_pins $mux.u_scan_nand/A] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "ECO: no scan clock arrival at $mux.u_scan_nand/A"
+    }
+    dict set arrivals $clock [list $mux $arrival]
+  }
+  delete_clock [get_clocks scan_probe]
+  return $arrivals
+}
+
+proc mend_scan_legs {before} {
+  global delay_buffer delay_step load_parasitics
+  set master [[ord::get_db] findMaster $delay_buffer]
+  foreach attempt {1 2} {
+    set changed 0
+    dict for {clock entry} [scan_leg_arrivals] {
+      lassign $entry mux now
+      set was [lindex [dict get $before $clock] 1]
+      set name ${clock}_scan_leg
+      set stages [chain_length $name]
+      puts [format "ECO: %s scan leg: %d buffers, scan input at %.1f ps against %.1f ps" $clock $stages $now $was]
+      if {abs($now - $was) < $delay_step / 2.0} continue
+      if {!$stages} {
+        error "ECO: $clock has no scan leg to mend"
+      }
+      set step [expr {([get_property [get_pins ${name}_[expr {$stages - 1}]/Y] arrival_max_rise] - \
+        [get_property [get_pins ${name}_0/A] arrival_max_rise]) / $stages}]
+      set change [expr {max(-$stages, int(round(($was - $now) / $step)))}]
+      if {!$change} continue
+      resize_chain $name $master $change
+      incr changed
+    }
+    if {!$changed} break
+  }
+  # The session's parasitics again: the extracted wires, and the estimate of the changed nets.
+  uplevel #0 $load_parasitics
 }
 
 # No incremental global route runs during the repair: started ahead of it, it marked every
@@ -187,7 +267,15 @@ if {$mode eq "shift"} {
   set hold_setup_margin [shift_setup_margin]
 } else {
   if {$mode eq "full"} {
+    set scan_legs {}
+    if {[has_scan_legs]} {
+      set scan_legs [scan_leg_arrivals]
+      uplevel #0 $load_parasitics
+    }
     repair_design -slew_margin $eco_slew_margin
+    if {[dict size $scan_legs]} {
+      mend_scan_legs $scan_legs
+    }
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
 }
