@@ -559,3 +559,14 @@ router's count; a dash means the run did not reach that stage.
      - \-
      - \-
      - Closure runs
+   * - T22
+     - development run D3 on P24: spares from ``bf8c3cd``, tree from ``1903db2``, ECO on from ``f761a05``
+     - ``trc_top``
+     - GDS, sign-off (slack PASS, clocks open)
+     - +1.7 (sign-off); flat -0.9
+     - 0
+     - +8.4 (FF, sign-off; +5.0 in ``low``); flat -2.9 (FF, ``shift``)
+     - 0
+     - 0
+     - 4,031.0
+     - Closure runs

@@ -34,7 +34,7 @@ attempts, so `signoff run --release` was not run:
   ps high phase at FF, in full) after three attempts; the floor equals the
   half period, so only zero distortion meets it.
 
-**Main branch: release 1.2 work and run D2.** Release 1.1 stands, built from
+**Main branch: release 1.2 work and run D3.** Release 1.1 stands, built from
 commit `2cb27f6`, and the table below gives its figures. The main branch
 adds spare cells to both levels (the specification, ECO provisions), a
 revision field in the top's `ID` drawn from tie pairs that a metal edit can
@@ -42,29 +42,37 @@ swap (0x54524310; the interface specification), a metal-only ECO flow with
 its trial (`runs/eco_trial.rst`), tests for five of the port's surviving
 mutants, a fourth attempt at the mux phases, and count reports that take the
 sources in turn (the interface specification, Order and priority; the
-testbench's `errors` run checks it). The development run D1 built the first
-three and failed at the top (`runs/closure.rst`, Release 1.2 development run
-D1). The development run D2 (`runs/closure.rst`, Development run D2) rebuilds
-both levels with the count report fix, buffer root chains on every top clock
-but the core's, a leaf buffer for crowded clock nets, and a threshold swap on
-the final extraction:
+testbench's `errors` run checks it). The development runs D1 and D2
+(`runs/closure.rst`) built them and failed at the top. The development run
+D3 (`runs/closure.rst`, Development run D3) builds the top again on D2's
+port, with spares placed to a trial of their distance, the top's registers
+brought late enough in the shift mode for the far ports' scan feeds, and the
+scan legs kept through the ECO's design repair:
 
-- `trc_port` (P24): SIGNOFF PASS, 27 checks. Setup +5.3 ps at SS, hold
-  +3.9 ps at FF, 7.58 mW, 3,831.0 um2 of cells. Its mutant survivors are 5
-  and 92, as before.
-- `trc_top` (T21): no sign-off. It was stopped in its timing ECO so that the
-  port's sign-off could finish within the session. After the ECO's first
-  full session the flow read +7.9 ps of setup and +1.4 ps of hold (global
-  route: -66.1 ps, led by link pins, no longer by `fab_in`), and its shift
-  sessions left hold short at 337 of port 3's pins and at
-  `u_port3/scan_in[1]` (-39.6 ps). D1's top rows stay open.
+- `trc_port` (P24, run D2): SIGNOFF PASS, 27 checks. Setup +5.3 ps at SS,
+  hold +3.9 ps at FF, 7.58 mW, 3,831.0 um2 of cells. Its mutant survivors are
+  5 and 92, as before. D3 did not build it again.
+- `trc_top` (T22, run D3, on P24): not signed off, one check open. Slack
+  passes in every mode (setup +1.7 ps at SS, hold +5.0 ps at FF), with DRC,
+  LVS, IR drop, gate simulation, mutants and the rest; clocks stay open on
+  3 of 4,776 clock pins at 134.9 ps of slope at TT against 60 ps, the
+  power-on reset synchronizer's registers, hung on two `clk_ring` leaf nets
+  whose buffers stand 117 and 145 um away. The full run's verdict was
+  SIGNOFF FAIL only because the pending rows of the top's slack and record
+  no longer covered a miss; they are removed, and `--only slack,clocks`
+  then read slack PASS.
+- The project's own scripts on T22 and P24: spares, clock skew and
+  insertion, utilization and SLVT share pass; flat timing misses by 0.9 ps
+  of setup at SS in full and 2.9 ps of hold at FF in shift, one path each;
+  the mux phases miss as before (491.6 ps at SS, 497.9 ps at FF, high
+  phase). Scan shift, four-state and the switch test pass.
 
 These rows stand in `signoff/pending`. Release 1.2 is recorded only from a
 clean `make signoff` with both levels at SIGNOFF PASS.
 
 The metal-only ECO trial (`make eco-trial-port`, `make eco-trial-top`) and its
 patches in `eco/` ran at commit `1d83b60` on D1's databases. They stay
-outside `make signoff` and CI, and were not run on D2.
+outside `make signoff` and CI, and were not run on D2 or D3.
 
 RTL freeze is declared at commit `a2b615c`; the later RTL changes are the
 review findings of the design review, and on the main branch the revision
@@ -109,8 +117,7 @@ Clean run C10 at `b63f7b9`: P22 is its port, T19 its top.
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the port's figures from P24 (run D2) and the top's from the clean run
-C10.
+holds the port's figures from P24 (run D2) and the top's from T22 (run D3).
 
 Open items
 ----------
