@@ -55,9 +55,9 @@ scan legs kept through the ECO's design repair:
 - `trc_top` (T22, run D3, on P24): not signed off, one check open. Slack
   passes in every mode (setup +1.7 ps at SS, hold +5.0 ps at FF), with DRC,
   LVS, IR drop, gate simulation, mutants and the rest; clocks stay open on
-  3 of 4,776 clock pins at 134.9 ps of slope at TT against 60 ps, the
-  power-on reset synchronizer's registers, hung on two `clk_ring` leaf nets
-  whose buffers stand 117 and 145 um away. The full run's verdict was
+  3 of 4,776 clock pins, the worst at 134.9 ps of slope at TT against 60 ps
+  on the power-on reset synchronizer's first register; its two registers
+  hang on `clk_ring` leaf nets whose buffers stand 117 and 145 um away. The full run's verdict was
   SIGNOFF FAIL only because the pending rows of the top's slack and record
   no longer covered a miss; they are removed, and `--only slack,clocks`
   then read slack PASS.
