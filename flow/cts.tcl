@@ -72,12 +72,11 @@ if {[info exists root_buffer]} {
       [string range [$inst getName] 0 end-[string length u_output_nand]]u_root_buffer \
       $gate_net $root_net {*}[$inst getLocation]]
   }
-  # The tree builder moves a placed buffer that drives a root net to the centre of its tree, and
-  # up to run C8 it took each root buffer so away from its gate: the top's core root buffer stood
-  # 116 um from its test mux and the clk_fab one 155 um, and the port's core root buffer 70 um, so
-  # that each mux's NAND2x2 drove 13 to 15 fF of wire with 110 to 130 ps of slope at SS and took
-  # 18 ps from the high phase at its output. The root buffers are legalized beside their gates
-  # and held there (FIRM, as the test muxes are) ahead of the tree.
+  # The tree builder moves a placed buffer that drives a root net to the centre of its tree, up to
+  # 155 um away from its gate, and each mux's NAND2x2 would then drive 13 to 15 fF of wire with
+  # over 100 ps of slope at SS and take about 18 ps from the high phase at its output. The root
+  # buffers are legalized beside their gates and held there (FIRM, as the test muxes are) ahead of
+  # the tree.
   set_placement_padding -global -left $place_padding -right $place_padding
   detailed_placement
   foreach buffer $root_buffers {
@@ -155,11 +154,9 @@ proc leaf_nets {net} {
 }
 
 # REGISTERS ON TRUNK NETS
-# The tree builder can leave a register on a net that also drives buffers. In the top of the clean
-# run C1 it left two so, among them u_mem_fifo.u_pointers.clear_wait[2] on a clk_fab trunk that a
-# BUFx12 drives to 12 leaf buffers over 32 by 32 um, whose clock pin then saw 123.8 ps of slew at
-# TT against the 60 ps limit. Each such register moves to the leaf net below its net whose driver
-# is nearest to it.
+# The tree builder can leave a register on a net that also drives buffers, a trunk that spreads
+# over tens of um to its leaf buffers, whose slope at TT is about twice the 60 ps limit at such a
+# clock pin. Each such register moves to the leaf net below its net whose driver is nearest to it.
 proc move_trunk_registers {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -204,10 +201,9 @@ proc move_trunk_registers {block} {
 
 # CROWDED LEAF NETS
 # The tree builder can also hang more registers on one net than its clusters hold, driven from
-# afar. In D1 the top's ring node had 23 registers on clknet_4_11_0_clk_ring_root_buffered, driven
-# from 30 um away, and their clock pins saw 91.6 ps of slope at TT against the 60 ps limit. Where
-# the settings give leaf_register_limit, the registers of a net with more than that get a leaf
-# buffer of the tree's smallest size at their centre.
+# afar, and a net of some 20 registers driven from 30 um away gives their clock pins about 90 ps of
+# slope at TT against the 60 ps limit. Where the settings give leaf_register_limit, the registers
+# of a net with more than that get a leaf buffer of the tree's smallest size at their centre.
 proc split_crowded_leaves {block limit master} {
   set split 0
   foreach net [$block getNets] {
@@ -240,11 +236,82 @@ proc split_crowded_leaves {block limit master} {
   puts "crowded leaf nets split: $split"
 }
 
+# FAR SINKS
+# Where no other sink of its clock lies near, the tree builder can hang a register or clock gate on
+# a net whose driver stands far away, and the long wire then gives its clock pin a slow slope. Each
+# sink more than twice the cluster diameter from its net's driver moves behind a buffer of the
+# tree's smallest size at the centre of its group: the far sinks of a net within one cluster
+# diameter of the farthest one left form a group. The buffer hangs on the same net, so the wire
+# still runs to it, but its input takes the slope in place of the sinks' clock pins.
+proc buffer_far_sinks {block diameter master} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {2 * $diameter * $dbu}]
+  set reach [expr {$diameter * $dbu}]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(DFF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $limit} {
+        lappend far [list $distance $iterm $x $y]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set group 0
+    while {[llength $far]} {
+      lassign [lindex $far 0] - - seed_x seed_y
+      set members {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry - - x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set name [$net getName]_far_[incr group]
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      set x 0
+      set y 0
+      foreach entry $members {
+        lassign $entry distance iterm member_x member_y
+        set x [expr {$x + $member_x}]
+        set y [expr {$y + $member_y}]
+        $iterm disconnect
+        $iterm connect $leaf
+        puts [format "far sink %s/%s of %s at %.1f um from its driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$net getName] [expr {double($distance) / $dbu}]]
+      }
+      set count [llength $members]
+      set buffer [clock_buffer $master ${name}_buffer $net $leaf [expr {int($x / $count)}] \
+        [expr {int($y / $count)}]]
+      puts "$count far sinks of [$net getName] moved behind [$buffer getName]"
+      incr buffers
+    }
+  }
+  puts "far sink buffers: $buffers"
+}
+
 set block [ord::get_db_block]
 move_trunk_registers $block
 if {[info exists leaf_register_limit]} {
   split_crowded_leaves $block $leaf_register_limit [[ord::get_db] findMaster [lindex $cts_buffers 0]]
 }
+buffer_far_sinks $block $cts_cluster_diameter [[ord::get_db] findMaster [lindex $cts_buffers 0]]
 set macro_leaves 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_name

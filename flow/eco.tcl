@@ -262,6 +262,24 @@ proc mend_scan_legs {before} {
 # setup repair sees their hold buffers, and the sessions after it mend the hold that its repair
 # may take from the other modes. Slew and capacitance are judged alike in every mode, so the design
 # repair runs in the full session, ahead of the setup repair.
+# EARLY DELAYS OF THE BLOCKS' MODELS
+# A block's timing model gives each clock-to-output arc one table for early and late paths, that of
+# its latest path. In the shift mode at FF the port's earliest path from scan_clk to an output can
+# stand about 5% ahead of it: to cq_desc[11] the model gives 277.6 ps and the earliest path
+# 262.7 ps, without derates. Where the level's settings give eco_shift_block_early_derate, the
+# shift sessions take it as the blocks' early cell derate in place of the constraints' own, so
+# that hold repair behind the blocks' outputs counts from their earliest paths.
+if {$mode eq "shift" && [info exists eco_shift_block_early_derate]} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getName]
+    }
+  }
+  set_timing_derate -early -cell_delay $eco_shift_block_early_derate [get_cells $blocks]
+  puts "ECO: early cell derate $eco_shift_block_early_derate on [llength $blocks] blocks"
+  report_worst_slack -min
+}
 set hold_setup_margin $eco_setup_margin
 if {$mode eq "shift"} {
   set hold_setup_margin [shift_setup_margin]

@@ -64,11 +64,10 @@ foreach load [[[$block findBTerm scan_clk] getNet] getITerms] {
 
 # A feed's chain runs from a buffer beside its source to a buffer beside the pin, since the port's
 # timing model counts from a sharp edge at its clock pin (it is written without input drivers).
-# Placed as a delay chain, a step from either end, the scan feed of port 3 in the clean run C6 had
-# four buffers, its first one driven over 71 um by the scan pin's input buffer (50.1 ps at FF
-# against 23 ps for the next ones) and its last one ending in 71 um of wire: 43.6 ps of slope at
-# the pin at FF, and the port's scan clock input buffer at 38.7 ps against the 18.2 ps that the
-# model counts, which the top's timing of port 3's link inputs in the shift mode never saw.
+# Placed as a delay chain, a step from either end, a long feed's first buffer is driven over tens
+# of um of wire and its last one ends in as much: the slope at the pin then reaches about 40 ps at
+# FF, and the port's scan clock input buffer takes about twice the delay that the model counts,
+# which the top's timing of the port's inputs never sees.
 proc feed_chain {name source iterm count from to} {
   global feed_buffer
   delay_chain $name $source [list $iterm] $count $from $to $feed_buffer
@@ -100,13 +99,12 @@ proc feed_span {iterm source} {
 
 # SCAN FEEDS' REACH
 # The scan feeds start at the scan pin's input buffer on the die's west edge, and port 3's crosses
-# about 360 um. Of its least count of buffers it arrived at 294.6 ps at SS on the tree stage's
-# estimate in the first start of the development run D3 (stopped for this change), against a
-# target of 224.1 ps from the top's registers, and on T21's routed database port 3's scan clock pin was 69.5 ps later than port 2's at FF. The
-# top's shift sessions then left port 3's link and scan inputs short of hold, by up to 39.8 ps at
-# SS, where the full mode's setup had no room for hold buffers. So each scan feed is first built
-# of its least count, and the scan legs below bring the top's registers late enough in the shift
-# mode that the slowest of them arrives on its target. The shift mode has no insertion window.
+# about 360 um: of its least count of buffers it arrives some 70 ps after the target that the
+# top's registers set, and a port whose scan clock arrives that late leaves its link and scan
+# inputs short of hold in the shift mode, where the full mode's setup has no room for hold
+# buffers. So each scan feed is first built of its least count, and the scan legs below bring the
+# top's registers late enough in the shift mode that the slowest of them arrives on its target.
+# The shift mode has no insertion window.
 set scan_reach 0.0
 set reach_feeds {}
 foreach entry $port_clocks {
@@ -258,11 +256,9 @@ delete_clock [get_clocks scan_probe]
 
 # ROOT CHAINS AFTER THE FEEDS
 # The feeds' first buffers load the clock pins' nets, which the top's own clock mux feeds share,
-# so the top's trees arrive later than when their root chains were sized. In the clean run C3 the
-# top's core mean read 622.1 ps on the estimate after the tree stage, against the 602.0 ps that
-# its chain had measured, and 608.7 ps with the feeds' first buffers taken off the clk_dbg pin
-# net; extracted, it was 627.0 ps and its latest registers left the insertion window. Each root
-# chain is therefore sized again once every feed is in place, from the length it has.
+# so the top's trees arrive later than when their root chains were sized, by some 20 ps, which
+# takes the latest registers out of the insertion window. Each root chain is therefore sized again
+# once every feed is in place, from the length it has.
 foreach {clock target} $root_delays {
   if {![string is double $target]} {
     set target [tree_mean $target [dict get $root_nets $target]]

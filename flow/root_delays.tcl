@@ -79,9 +79,9 @@ estimate_parasitics -placement
 
 # GATED BRANCHES
 # The tree builder grows each clock gate's branch on its own and does not balance it against the
-# free registers of its root. In T7 the interleaver's gated skid registers came out 30 to 50 ps
-# ahead of the rest of the core. Each gate's output gets a delay chain that brings its registers'
-# mean to the mean of its root's other registers.
+# free registers of its root, and a gated branch can come out 30 to 50 ps ahead of the rest of its
+# root. Each gate's output gets a delay chain that brings its registers' mean to the mean of its
+# root's other registers.
 proc sink_mean {arrivals sinks} {
   set total 0.0
   set count 0
@@ -144,8 +144,8 @@ if {$gate_chains} {
 
 # A chain ahead of a test mux that feeds a clock mux lies between a clock pin and a mux output
 # whose phases must hold, so each of its steps is a pair of equal inverters, which drive equal
-# loads, in place of one delay buffer: in the clean run C9 every BUFx2 of the core chain
-# lengthened the high phase by about 2 ps at SS. The settings list these clocks in
+# loads, in place of one delay buffer, each BUFx2 of which lengthens the high phase by about 2 ps
+# at SS. The settings list these clocks in
 # root_paired_clocks. The count of a chain is in steps.
 proc root_chain_paired {name} {
   global root_paired_clocks

@@ -79,12 +79,10 @@ set clock_root_sites {
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx12_ASAP7_75t_SL
-# Leaf clusters. The top's registers lie sparser than the port's, and with clusters of 20 sinks
-# within 40 um its leaf nets ran up to 106 um of routed wire: in C7 and C8 the 20 clock pins of
-# clkbuf_leaf_57_clk_core_buffered_regs, over 35 by 4 um, saw up to 84.0 ps of slope at TT against
-# the 60 ps limit, and those of clkbuf_leaf_45_clk_fab_root_buffered 68.4 ps. With 12 sinks within
-# 25 um, a trial of the tree and route on C8's placement had 355 leaves against 222 and its worst
-# clock pin at 42.7 ps at TT on extracted wires.
+# Leaf clusters. The top's registers lie sparser than the port's: clusters of 20 sinks within
+# 40 um gave leaf nets of up to 106 um of routed wire and clock pins over the 60 ps slope limit at
+# TT, while clusters of 12 sinks within 25 um keep the leaf wires short. Nets of more than
+# leaf_register_limit registers are split (see flow/cts.tcl).
 set cts_cluster_size 12
 set cts_cluster_diameter 25
 set leaf_register_limit 16
@@ -107,20 +105,19 @@ set root_delays {
   clk_tp 600
   clk_ring 600
 }
-# The chains sit ahead of the test muxes. After the muxes every register of T9 shifted about
-# 1,040 ps behind scan_clk, and the early and late derates of 5% on that latency, which paths
-# between roots share only up to the scan clock's input buffer, left 1,463 shift hold misses of up
-# to 105 ps ahead of repair. Round the chains, the shift latency falls by their length.
+# The chains sit ahead of the test muxes. Behind the muxes the shift mode would carry their whole
+# length on scan_clk, and the early and late derates of 5% on that latency, which paths between
+# roots share only up to the scan clock's input buffer, would leave hold misses of up to 100 ps
+# between the roots. Round the chains, the shift latency falls by their length.
 set root_delays_ahead 1
 # Only the clk_dbg chain is built of inverter pairs, since only its half period equals the core
 # muxes' 500 ps pulse floor. Paired INVx2 chains spread the early and late arrivals twice as far
-# as the derates alone: in D1 the clk_fab reference register read 265.2 ps early and 325.3 ps late
-# at FF, and the fab_in budgets, which count from that register without common-path credit,
-# missed setup by 38.2 ps and hold by 11.4 ps. The other chains are of delay buffers, as in C10.
+# as the derates alone, and budgets that count from a reference register without common-path
+# credit then lose setup and hold alike. The other chains are of delay buffers.
 set root_paired_clocks {clk_dbg}
 set core_insertion 600
-# The clock mux's power-on reset flops sit on the clk_aon pin net, which had a 173 ps slope at TT
-# in run T7 against the 60 ps clock slew limit.
+# The clock mux's power-on reset flops sit on the clk_aon pin net, whose slope at TT would be
+# about three times the 60 ps clock slew limit.
 set pin_register_clocks {clk_aon}
 set pin_register_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -139,31 +136,27 @@ set route_adjustments {M2-M7 0.25}
 set clock_layers M4-M7
 
 # ECO
-# Hold and setup margins of the ECO's repair (ps). On T10's top the ECO met setup at +1.1 ps on its
-# estimate and the sign-off read -0.5 ps on the rerouted database. On T11 it met shift hold at
-# +5.1 ps and full setup at +5.8 ps on its estimate, and the sign-off read -5.6 and -15.1 ps (T11i,
-# the same database routed among its finished wires: -5.9 and -13.1 ps): the estimate of the nets
-# that the repair changes, from placement, was up to 11 ps optimistic on port 3's link inputs and
-# 21 ps on the setup path into the interleaver. Nets without wires are not in the extracted
-# parasitics, and the repair estimates them from placement as it starts. The margins cover those
-# errors with about 3 ps left.
+# Hold and setup margins of the ECO's repair (ps). The repair estimates the nets that it changes,
+# and those without wires, from placement, while the rest keep their extracted parasitics; on the
+# routed database that estimate came out up to 11 ps optimistic for hold on port 3's link inputs
+# and up to 21 ps for setup into the interleaver. The margins cover those errors with about 3 ps
+# left.
 set eco_hold_margin 14
 set eco_setup_margin 24
 # Hold margin of the shift mode at block pins behind the top's input pins (ps; see flow/eco.tcl).
-# On C9's databases at FF, the top's analysis read port 3's link inputs 13.3 to 18.4 ps better
-# than the flat analysis of both levels: the flat analysis counts the input budgets from a
-# register 13.7 ps earlier (319.0 ps against 332.8), since the ports' registers shift earlier than
-# the top's at FF, and the port's model reads hold at its pins about 4.6 ps better than the flat
-# paths behind them. The top's ECO had met 14 ps on its estimate, its sign-off read 12.8 ps at
-# u_port3/link_header[9] and the flat analysis -5.4 ps at the receiver behind it. The 107 link
-# pins under 12 ps of flat hold kept 111 to 182 ps of setup in the full mode; link_valid (37 ps of
-# setup, 9.5 ps of flat hold) is left to the setup room. 30 ps leaves about 10 ps over the widest
-# gap.
+# At FF the top's analysis reads port 3's link inputs up to about 18 ps better than the flat
+# analysis of both levels: the flat analysis counts the input budgets from a register about 14 ps
+# earlier, since the ports' registers shift earlier than the top's at FF, and the port's model
+# reads hold at its pins about 5 ps better than the flat paths behind them. 30 ps leaves about
+# 10 ps over the widest gap.
 set eco_input_block_hold_margin 30
-# Slew margin of the ECO's design repair on extracted wires (%). Five signal pins of T10 stood at
-# up to 0.335 ns against 0.32 after the global route's repair had met the limit on its estimate.
-# With 5%, one fabric stage input of T12 (clean run C2) stood at 0.3209 ns after the ECO, which
-# read no miss there; the global route's repair keeps 10%, and so does the ECO now.
+# Early cell derate of the blocks in the shift sessions (see flow/eco.tcl), in place of the
+# constraints' 0.95: the port model's clock-to-output arcs at FF in the shift mode stand up to
+# about 5% after the port's earliest paths, and 0.95 times 0.946 is about 0.90.
+set eco_shift_block_early_derate 0.90
+# Slew margin of the ECO's design repair on extracted wires (%). Pins that the global route's
+# repair had met on its estimate came out up to 5% over the limit extracted, and at a margin of 5%
+# the ECO left a pin at the limit, so the ECO keeps 10%, as the global route's repair does.
 set eco_slew_margin 10
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
 # The root chains are trimmed on the extracted wires of the routed trees (see flow/eco.tcl).
