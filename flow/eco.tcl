@@ -9,10 +9,9 @@ read_timing {SS FF} $mode
 
 # EXTRACTION
 # Extraction runs in a session of its own, which writes the parasitics and leaves the database as it
-# was. Written back with the extracted parasitics in it, the database came to the detailed router
-# with 294,651 violations at 30% of its first pass on P14's port, against 164 when extraction had
-# not run in the session (see the closure record, ECO routing). The router then cannot route the
-# changed nets among the finished wires.
+# was. Written back with the extracted parasitics in it, the database comes to the detailed router
+# with some thousand times the violations (see the closure record, ECO routing), and the router
+# then cannot route the changed nets among the finished wires.
 set spef $report_dir/5_4_eco_$mode.spef
 if {[info exists ::env(ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -71,10 +70,8 @@ foreach net [$block getNets] {
 }
 # ROOT CHAINS ON EXTRACTED WIRES
 # The tree stage sizes each root's delay chain on the placement estimate of the clock wires, and
-# extraction of the routed trees gives other arrivals: in run C8 the top's core registers came to a
-# mean of 586.3 ps at SS in the full mode and 573.7 ps in the low mode against the 600 ps target,
-# while the port registers were at 605.9 to 611.4 ps, and five top registers were at 547.6 ps
-# against the 550 ps edge of the insertion window in the low mode. In the first full session
+# extraction of the routed trees gives other arrivals, up to some 25 ps from the target, enough to
+# take the earliest registers out of the insertion window. In the first full session
 # (flow/eco.sh sets ECO_ROOT_TRIM) each chain of the level's root_delays gains or loses buffers at
 # its end by the mean of its tree on the extracted wires, by the delay that one buffer of the
 # chain adds there. The nets that change are routed again with the repair's.
@@ -180,15 +177,13 @@ if {[info exists ::env(ECO_ROOT_TRIM)] && [info exists eco_root_trim] && $eco_ro
 
 # SCAN LEGS ON THE FUNCTIONAL SESSIONS' REPAIR
 # The scan clock is no clock in the functional modes, so their design repair sees its distribution
-# as data. In the development run D3 the first full session buffered the scan clock's wire to the
-# core's test mux against its slope (309 ps at SS), which brought the core's registers 109 ps
-# earlier in the shift mode than the tree stage had balanced them, and the next shift session
-# read -85.5 ps of hold into the fabric's registers. Each test mux's scan input is therefore
-# measured before the design repair, on a probe clock at the scan pin, and its scan leg (see
-# flow/port_feeds.tcl) gains or loses buffers at its end until it arrives as before. Both are
-# measured on the placement estimate: within the session a net that the repair splits keeps the
-# extracted parasitics of its whole wire, and a trial on D3's first shift session so read the
-# same arrivals after the repair as before it.
+# as data, and it may buffer the scan clock's wire to a test mux against its slope, which brings
+# that mux's registers some 100 ps earlier in the shift mode than the tree stage balanced them.
+# Each test mux's scan input is therefore measured before the design repair, on a probe clock at
+# the scan pin, and its scan leg (see flow/port_feeds.tcl) gains or loses buffers at its end until
+# it arrives as before. Both are measured on the placement estimate: within the session a net
+# that the repair splits keeps the extracted parasitics of its whole wire, so the estimate reads
+# the same arrivals after the repair as before it where the repair left the legs alone.
 # Only the top has scan legs.
 proc has_scan_legs {} {
   global clock_roots
@@ -249,19 +244,6 @@ proc mend_scan_legs {before} {
   uplevel #0 $load_parasitics
 }
 
-# No incremental global route runs during the repair: started ahead of it, it marked every
-# net that the repair touched, trial moves that it undid and threshold swaps included, and removed
-# their wires as it ended. In the clean run C3 the top's low session so lost the routed wire of
-# fab_in[208]'s input buffer, 93.6 ps round port 0's macro at SS, to a threshold swap; the last
-# session estimated that net from placement as the straight 91 um over the macro, put a 107 ps
-# hold buffer on the path, and the sign-off read -98.8 ps there.
-# The shift mode keeps the functional budgets against a scan clock of ten times the core period,
-# so its hold buffers are held to the setup slack that the full mode would leave (see
-# shift_setup_margin): in run P13e a shift hold buffer of 110 ps on refill_valid left the full mode
-# 88 ps short of setup. The full session follows the first shift and low sessions, so that its
-# setup repair sees their hold buffers, and the sessions after it mend the hold that its repair
-# may take from the other modes. Slew and capacitance are judged alike in every mode, so the design
-# repair runs in the full session, ahead of the setup repair.
 # EARLY DELAYS OF THE BLOCKS' MODELS
 # A block's timing model gives each clock-to-output arc one table for early and late paths, that of
 # its latest path. In the shift mode at FF the port's earliest path from scan_clk to an output can
@@ -280,6 +262,19 @@ if {$mode eq "shift" && [info exists eco_shift_block_early_derate]} {
   puts "ECO: early cell derate $eco_shift_block_early_derate on [llength $blocks] blocks"
   report_worst_slack -min
 }
+
+# No incremental global route runs during the repair: started ahead of it, it marked every
+# net that the repair touched, trial moves that it undid and threshold swaps included, and removed
+# their wires as it ended. A net so stripped of a wire routed round a macro is estimated from
+# placement as the straight line over it, some 90 ps short, and its hold repair then costs as much
+# setup at sign-off.
+# The shift mode keeps the functional budgets against a scan clock of ten times the core period,
+# so its hold buffers are held to the setup slack that the full mode would leave (see
+# shift_setup_margin), since a shift hold buffer of 100 ps would leave the full mode as far short
+# of setup. The full session follows the first shift and low sessions, so that its
+# setup repair sees their hold buffers, and the sessions after it mend the hold that its repair
+# may take from the other modes. Slew and capacitance are judged alike in every mode, so the design
+# repair runs in the full session, ahead of the setup repair.
 set hold_setup_margin $eco_setup_margin
 if {$mode eq "shift"} {
   set hold_setup_margin [shift_setup_margin]
@@ -299,9 +294,9 @@ if {$mode eq "shift"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 
-# LAST HOLD ENDPOINTS (see hold_endpoint_buffers). In run P13f one round of buffers at the
-# endpoints brought the last ones only to 0.5 ps on the estimate, and the routed database missed
-# by 0.5 ps, so the buffers now go in until each endpoint has the margin.
+# LAST HOLD ENDPOINTS (see hold_endpoint_buffers). One round of buffers at the endpoints can bring
+# the last ones only to a fraction of a ps on the estimate, so the buffers go in until each
+# endpoint has the margin.
 # The setup slack that the functional sessions of this ECO left at the input pins of blocks, for
 # the shift sessions after them (see hold_endpoint_buffers); flow/eco.sh removes the tables before
 # the first session.
@@ -324,9 +319,8 @@ puts "ECO: [dict size $block_setup] block pins with their functional setup slack
 # HOLD AT BLOCK PINS IN THE SHIFT MODE
 # A block pin is judged by the setup slack that this ECO's functional sessions left at it, since
 # the shift setup slack less the difference of the clocks' periods holds only for paths between
-# registers. In the clean run C7 the top's last shift session left u_port3/scan_in[0] 15.1 ps
-# short of hold on its estimate: its shift setup slack was 4,451 ps against a difference of
-# 8,828 ps, while the full session had left 167.9 ps of setup there.
+# registers: at a block's scan input the shift setup slack can be half that difference while the
+# full session left well over 100 ps of setup there.
 if {$mode eq "shift"} {
   puts "ECO: [hold_endpoint_buffers shift $eco_hold_margin eco_block_hold_[file rootname $::env(ECO_OUTPUT)] \
     -block_setup $block_setup] hold buffers at block pins"
@@ -362,10 +356,8 @@ if {$mode ne "shift"} {
 # SAME-FOOTPRINT SWAPS
 # A cell swapped for another of the same size whose pins have the same shapes on the same layers
 # (the kit's threshold variants differ only in their implant layer) keeps its place and its nets'
-# wires, like an unchanged cell. In the clean run C2 the top's low session repaired a fabric input
-# path by one threshold swap; the wires of the swapped cell's nets were then removed and estimated
-# from placement as the straight 91 um over port 0's macro, and the route went round the macro:
-# +27.9 ps on the estimate, -99.0 ps at sign-off.
+# wires, like an unchanged cell: a net whose wires were removed is estimated from placement as the
+# straight line, which over a macro is some 90 ps shorter than the route round it.
 proc master_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -415,8 +407,8 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $changed] cells added or resized, $swapped swapped for a cell of the same footprint"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
-# The legality check leaves out the flow's own padding, as after global route: on T10's top one
-# repair buffer (place3702) failed the padding check after a legal placement.
+# The legality check leaves out the flow's own padding, as after global route: a repair buffer can
+# fail the padding check after a legal placement.
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 foreach inst [$block getInsts] {
@@ -432,9 +424,8 @@ foreach inst [$block getInsts] {
 # whole block then gives every net its guides; it takes seconds at the top, and keeps every wire.
 # The incremental global route served before: started ahead of the repair it removed the wires of
 # every net that the repair touched (above), and started after it, with each changed net
-# disconnected from one pin and connected again, it left 163 of the top's 393 nets without wires
-# without guides in the top's low session of run C4 (on C3's placement), and the detailed
-# router then left them open.
+# disconnected from one pin and connected again, it left some of the changed nets without wires and
+# without guides, and the detailed router then left them open.
 set lost 0
 dict for {name pins} $pins_before {
   set net [$block findNet $name]
@@ -512,9 +503,8 @@ if {[info exists ::env(ECO_ROUTE)]} {
     puts "ECO: wires of $removed nets removed ahead of detailed routing"
   }
   # Pins that an earlier attempt of this session left without an access point (DRT-1231): their
-  # nets lose their wires too and are routed again. In the clean run of commit f0dc6ed the top's
-  # route among the finished wires stopped so on a scan enable pin whose net the ECO had not
-  # touched.
+  # nets lose their wires too and are routed again. The route among the finished wires can stop so
+  # on a pin whose net the ECO has not touched.
   if {[info exists ::env(ECO_NO_ACCESS_PINS)]} {
     foreach name [split [string trim $::env(ECO_NO_ACCESS_PINS)] " "] {
       if {$name eq ""} continue
