@@ -241,8 +241,11 @@ proc split_crowded_leaves {block limit master} {
 # a net whose driver stands far away, and the long wire then gives its clock pin a slow slope. Each
 # sink more than twice the cluster diameter from its net's driver moves behind a buffer of the
 # tree's smallest size at the centre of its group: the far sinks of a net within one cluster
-# diameter of the farthest one left form a group. The buffer hangs on the same net, so the wire
-# still runs to it, but its input takes the slope in place of the sinks' clock pins.
+# diameter of the farthest one left form a group. Where the net's driver is a buffer, the new
+# buffer hangs on that buffer's input net beside it, so the far sinks keep their level of the
+# tree and about its latency; the wire to them then runs on that net, and the new buffer's input
+# takes its slope in place of the sinks' clock pins. Behind another driver it hangs on the net
+# itself.
 proc buffer_far_sinks {block diameter master} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {2 * $diameter * $dbu}]
@@ -252,6 +255,10 @@ proc buffer_far_sinks {block diameter master} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    set source $net
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
     set box [[$driver getInst] getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -297,9 +304,9 @@ proc buffer_far_sinks {block diameter master} {
           [[$iterm getMTerm] getName] [$net getName] [expr {double($distance) / $dbu}]]
       }
       set count [llength $members]
-      set buffer [clock_buffer $master ${name}_buffer $net $leaf [expr {int($x / $count)}] \
+      set buffer [clock_buffer $master ${name}_buffer $source $leaf [expr {int($x / $count)}] \
         [expr {int($y / $count)}]]
-      puts "$count far sinks of [$net getName] moved behind [$buffer getName]"
+      puts "$count far sinks of [$net getName] moved behind [$buffer getName] on [$source getName]"
       incr buffers
     }
   }
