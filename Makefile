@@ -11,9 +11,8 @@ export SOURCES
 
 MODES := full low shift
 # Modes of the timing ECO's sessions, in order. The last one routes. The full mode, whose setup
-# is the tightest, ends it: in the clean run C7 the top's last session, a low one, put a 108 ps
-# hold buffer on link1_valid, where the low mode has 2 ns of setup slack, and the full mode
-# missed setup there by 19.3 ps at sign-off.
+# is the tightest, ends it: a last low session can put a hold buffer of 100 ps on a path where
+# the low mode has nanoseconds of setup slack and the full mode very little.
 ECO_SESSIONS := shift low full shift low full
 VIEW_CORNERS := SS TT FF
 RTL := $(sort $(wildcard rtl/*.sv))

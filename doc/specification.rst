@@ -697,12 +697,13 @@ equal inverters that keep the clock's phases (see Pulse floor and duty cycle):
   that brings its registers' mean to that of the latest root, or later where
   a port's scan feed of its least length arrives later (below), so that the
   roots and the ports shift together. The shift mode has no insertion
-  window. While the chains stood after the muxes (run T9), the
-  registers shifted about 1,040 ps behind ``scan_clk``. Paths between roots
-  share only the scan clock's input buffer, so the 5% early and late derates
-  on that latency left up to 105 ps of hold to repair in the shift mode, and
-  the 2,280 hold buffers of that repair cost the full mode its setup. Ahead of
-  the muxes the registers shift about 650 ps behind ``scan_clk``.
+  window. The chains stand ahead of the muxes so that the shift mode does not
+  carry them: behind the muxes the registers would shift about 1,000 ps
+  behind ``scan_clk``, and since paths between roots share only the scan
+  clock's input buffer, the 5% early and late derates on that latency would
+  leave up to about 100 ps of hold between roots to repair in the shift mode,
+  with hold buffers that the full mode's setup has no room for. Ahead of the
+  muxes the registers shift about 650 ps behind ``scan_clk``.
 - In a port, the ``clk_ring`` root is delayed to the core's mean arrival by a
   chain after its test mux.
 - The port's clock pins are left out of the top's tree. Each is fed from its
@@ -727,6 +728,21 @@ equal inverters that keep the clock's phases (see Pulse floor and duty cycle):
   its root and does not balance the two. Before the root chains are sized,
   each gate's output gets a chain of its own that brings its registers' mean
   arrival to that of the root's free registers.
+- Every clock pin must meet the 60 ps slope limit at TT, and the tree builder
+  can hang a register where a long wire slows its edge. After the tree is
+  built, a register left on a trunk net moves to the nearest leaf net below
+  it; at the top, a net of more than 16 registers gets a leaf buffer at their
+  centre; and a register or clock gate more than twice the leaf cluster
+  diameter from its net's driver (50 um at the top, 80 um in the port) moves
+  behind a buffer of the tree's smallest size at the centre of its group.
+  Where the net's driver is a buffer, the new buffer takes the driver's
+  input net, so the far sinks keep their level of the tree and about its
+  latency. At the top the rule finds seven registers in the development run
+  D4: the four registers of the clock block's power-on and
+  ring reset synchronizers and the first stages of two synchronizers beside
+  them, 81 to 147 um from ``clk_ring`` buffers among the ring node's
+  registers, and one bank register at 50.4 um. The port has none
+  (its farthest sink stands 20.3 um from its driver).
 
 The chains are sized on the flow's estimate, so the estimate must match
 extraction. The tree's nets are routed with double spacing, and with the kit's
@@ -855,8 +871,8 @@ place in tiles outside the logic area. At the top that gave 45 clusters, or
 The logic area of a level is the set of tiles, 20 rows (5.4 um) square, that
 hold one of the level's own standard cells after global placement. The tile
 at each signal pin belongs to it too, since the pin buffers and their hold
-buffers are placed there later (in the development run D1 the top's north
-corners held them 111 um from the nearest spare). In the port
+buffers are placed there later, and without it the top's north corners would
+hold them over 100 um from the nearest spare. In the port
 that is the whole core, 6,038 um2. At the top the macro rows hold no cells,
 so the logic area is the band between the port row and the bank row, the gaps
 and pin edges of the bank controllers, the centre with the interleaver and the
@@ -1348,9 +1364,9 @@ difference is small for an inverter and large for a NAND2. ``INVx2`` at 15 ps
 of input slew and 0.9 fF rises in 10.9 ps and falls in 9.6 ps at SS (6.3 and
 5.4 ps at FF). ``NAND2x1`` at 30 ps and 1.44 fF rises in 28.8 ps and falls in
 20.3 ps at SS (17.1 and 10.5 ps at FF). A buffer's two inner stages differ in
-size, so it never undoes its own difference. In the clean run C9 every
-``BUFx2`` of the top's core chain lengthened the high phase by about 2 ps at
-SS. We therefore build every stage between a clock pin and a mux output from
+size, so it never undoes its own difference: each ``BUFx2`` of a chain
+lengthens the high phase by about 2 ps at SS (the top's core chain in the
+clean run C9). We therefore build every stage between a clock pin and a mux output from
 pairs:
 
 - The ``clk_dbg`` and ``clk_aon`` feeds from the top's pins to the port pins
@@ -1359,10 +1375,10 @@ pairs:
   inverters of a pair drive the same wire into the same cell.
 - The top's core root chain, between the core mux and its test mux, is built
   of pairs of ``INVx2``. The other roots meet no floor and keep ``BUFx2``
-  chains, because a paired chain spreads the early and late arrivals further.
-  In D1, with paired chains on every root, the ``clk_fab`` register that the
-  ``fab_in`` budgets count from read 265.2 ps early and 325.3 ps late at FF,
-  and those inputs missed setup by 38.2 ps and hold by 11.4 ps.
+  chains, because a paired chain spreads the early and late arrivals about
+  twice as far as the derates alone, and the ``fab_in`` budgets, which count
+  from one ``clk_fab`` register without common-path credit, would lose setup
+  and hold by that spread.
 - Each mux input passes an inverter pair.
 - The output inverter of each gated leg is a NAND2 with both inputs on the
   gated clock. An edge then passes four NAND2 stages (the leg's output, the
@@ -1404,10 +1420,10 @@ late analysis and keeps the shorter, and in P23a the two analyses differ by
 0.4 to 0.6 ps because the early one sees shorter slews. No arrangement makes
 both exact at both corners, so we expect the shorter phase at each mux output
 to be 497.5 to 499 ps at SS and 498.5 to 499 ps at FF (estimate), and the
-floor stays a listed miss of 1 to 3 ps. In the development run D1 the port muxes read
-498.5 to 498.7 ps at SS after routing, and the top's core mux 491.2 ps, of
-which 6.4 ps are lost ahead of the mux on the ``clk_dbg`` input's modelled
-driver and wire. The script reports the shortest high
+floor stays a listed miss of 1 to 3 ps at the port muxes. At the top's core
+mux a further 6 ps or so are lost ahead of the mux, on the ``clk_dbg`` input's
+modelled driver and wire. The figures after routing stand in the closure
+record. The script reports the shortest high
 and low phase at each mux output at SS and FF, and lists the worst mux's
 path stage by stage from the top's clock pin. In simulation, where cells have
 no delay, the switch test checks that no pulse is shorter than 500 ps on RTL

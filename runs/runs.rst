@@ -570,3 +570,14 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 4,031.0
      - Closure runs
+   * - T23
+     - development run D4 at ``bea8bcb`` on P24: tree (far sinks) and ECO (blocks' early derate in shift) from ``5c4316c``
+     - ``trc_top``
+     - GDS, sign-off (PASS)
+     - +2.0 (sign-off); flat -2.4
+     - 0
+     - +5.9 (FF, ``low``, sign-off); flat +2.6 (FF, ``low``)
+     - 0
+     - 0
+     - 4,029.1
+     - Closure runs
