@@ -108,7 +108,7 @@ that fails, with its figure and cause. Open, on D4:
 - The clock mux phases (own script), after four attempts (matched inverter
   pairs, the `NAND2x2` output gate, the root buffer held beside the gate,
   paired chains and feeds with a sized input pair): 491.5 ps high at SS and
-  497.9 ps at FF in full at the top's core mux; best 491.2 ps at SS (D1) and
+  497.9 ps at FF in full at the top's core mux; best 491.6 ps at SS (D3) and
   498.0 ps at FF (C9, C10, D1), against a floor equal to the half period. At
   the top's mux 6.4 ps of the high phase are lost ahead of its first
   inverter, on the `clk_dbg` input's driver and wire.
