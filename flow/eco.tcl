@@ -290,9 +290,160 @@ if {$mode eq "shift"} {
       mend_scan_legs $scan_legs
     }
   }
+  # The buffers that a low session put in under the full mode's setup (see block_hold_buffers)
+  # keep their cells through the full mode's setup repair, which does not see the low mode's hold
+  # that they give.
+  set guard_cells {}
+  if {$mode eq "full"} {
+    set guard_cells [get_cells -quiet eco_low_guard_*]
+  }
+  if {[llength $guard_cells]} {
+    set_dont_touch $guard_cells
+    puts "ECO: [llength $guard_cells] buffers of the low sessions' guard kept through setup repair"
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -repair_tns 100
+  if {[llength $guard_cells]} {
+    unset_dont_touch $guard_cells
+  }
+}
+# HOLD AT BLOCK PINS UNDER THE FULL MODE'S SETUP
+# A path into a block pin has a budget of its own in each mode. The low session times the low mode
+# alone, whose setup slack at the pins is some nanoseconds, so its hold repair there is bounded by
+# nothing that the full mode needs, and the full session after it can win that setup back only by
+# resizing the hold buffers, which leaves a buffer of some 26 ps at SS where the pin may have less
+# setup slack than that. The full session, for its part, bars a hold buffer of the last hold
+# endpoints wherever the setup slack is under its margin and the buffer's room, while a smaller
+# buffer would fit. Where the level's settings give eco_block_hold_cells, the block pins are
+# judged so (see block_hold_buffers):
+# - In a low session after a full session has written its setup slack at the blocks' input pins,
+#   a pin whose slack there is under eco_block_guard_slack is left out of the hold repair, and its
+#   room is that slack.
+# - In a full session, a pin that the hold repair left under the hold margin has its own setup
+#   slack as its room.
+# The pins so judged are left out of the last hold endpoints below.
+set block_guard [expr {[info exists eco_block_hold_cells] && ($mode eq "full" || ($mode eq "low" && \
+  [file exists $report_dir/eco_block_setup_full.tsv]))}]
+set guarded {}
+set rooms {}
+if {$block_guard && $mode eq "low"} {
+  set table [open $report_dir/eco_block_setup_full.tsv]
+  foreach line [split [read $table] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name slack
+    if {$slack < $eco_block_guard_slack} {
+      lappend guarded $name
+      dict set rooms $name $slack
+    }
+  }
+  close $table
+}
+if {[llength $guarded]} {
+  set_false_path -hold -to [get_pins $guarded]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+if {[llength $guarded]} {
+  unset_path_exceptions -hold -to [get_pins $guarded]
+}
+
+# The block pin's database pin.
+proc block_iterm {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [string map {\\ {}} $name]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $name]
+  }
+  if {$iterm eq "NULL"} {
+    error "ECO: no pin $name in the database"
+  }
+  return $iterm
+}
+
+# Each pin of ROOMS (pin name to the full mode's setup slack, in ps, that its buffers may take)
+# gets, in rounds while its hold is under the margin, a buffer of eco_block_hold_cells right ahead
+# of it: the first of that list that brings the hold to the margin and leaves eco_setup_margin of
+# the room, else the one that leaves eco_setup_margin with the most hold, else, where the hold is
+# negative, the first that brings it to zero and leaves the room positive. A buffer's setup cost
+# is what it takes of the pin's setup slack in this session's mode, at SS. Returns the number of
+# buffers.
+proc block_hold_buffers {rooms prefix} {
+  global eco_block_hold_cells eco_hold_margin eco_setup_margin
+  set count 0
+  dict for {name room} $rooms {
+    set pin [get_pins $name]
+    set iterm [block_iterm $name]
+    foreach round {1 2 3} {
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $eco_hold_margin} break
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || abs($setup) >= 1e6} {
+        error "ECO: no setup slack at $name"
+      }
+      insert_buffer -buffer_cell [lindex $eco_block_hold_cells 0] -load_pins $name \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      # The name that the buffer got, from the driver of the pin's new net.
+      set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set choice ""
+      set best ""
+      set rescue ""
+      foreach cell $eco_block_hold_cells {
+        replace_cell $buffer $cell
+        set left [expr {$room - ($setup - [get_property $pin slack_max])}]
+        set gain [get_property $pin slack_min]
+        if {$left >= $eco_setup_margin && $gain >= $eco_hold_margin} {
+          set choice $cell
+          break
+        }
+        if {$left >= $eco_setup_margin && $gain > $hold && ($best eq "" || $gain > [lindex $best 1])} {
+          set best [list $cell $gain]
+        }
+        if {$rescue eq "" && $hold < 0 && $gain >= 0 && $left > 0} {
+          set rescue $cell
+        }
+      }
+      if {$choice eq "" && $best ne ""} {
+        set choice [lindex $best 0]
+      }
+      if {$choice eq "" && $rescue ne ""} {
+        set choice $rescue
+      }
+      if {$choice eq ""} {
+        remove_buffers $buffer
+        puts [format "ECO: %s left at %.1f ps of hold, with %.1f ps of full-mode setup room" $name \
+          $hold $room]
+        break
+      }
+      replace_cell $buffer $choice
+      set room [expr {$room - ($setup - [get_property $pin slack_max])}]
+      puts [format "ECO: %s gets %s (%s): hold %.1f ps, full-mode setup room %.1f ps" $name \
+        $buffer $choice [get_property $pin slack_min] $room]
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$block_guard && $mode eq "low"} {
+  puts "ECO: [llength $guarded] block pins under $eco_block_guard_slack ps of full-mode setup,\
+    [block_hold_buffers $rooms eco_low_guard] buffers"
+}
+if {$block_guard && $mode eq "full"} {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    set pin [$path_end pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    if {$master eq "NULL" || ![$master isBlock]} continue
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && abs($setup) < 1e6} {
+      dict set rooms $name $setup
+      lappend guarded $name
+    }
+  }
+  puts "ECO: [llength $guarded] block pins under the hold margin after the repair,\
+    [block_hold_buffers $rooms eco_full_guard] buffers"
+}
 
 # LAST HOLD ENDPOINTS (see hold_endpoint_buffers). One round of buffers at the endpoints can bring
 # the last ones only to a fraction of a ps on the estimate, so the buffers go in until each
@@ -336,7 +487,13 @@ if {$mode eq "shift"} {
       at block pins behind the level's inputs"
   }
 }
+if {[llength $guarded]} {
+  set_false_path -hold -to [get_pins $guarded]
+}
 puts "ECO: [hold_endpoint_buffers $mode $eco_hold_margin eco_hold_$mode]"
+if {[llength $guarded]} {
+  unset_path_exceptions -hold -to [get_pins $guarded]
+}
 report_worst_slack -max
 report_worst_slack -min
 if {$mode ne "shift"} {

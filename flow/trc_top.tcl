@@ -164,3 +164,11 @@ set eco_root_trim 1
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.
 set eco_hold_buffer_room 60
+# Buffers for hold at block pins where the full mode's setup bounds it (see flow/eco.tcl), in
+# order of their delay at SS.
+set eco_block_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L}
+# Full-mode setup slack (ps) under which a block pin's hold in the low sessions goes to those
+# buffers and not to the hold repair: the repair's largest buffer (HB4xp67) takes about 120 ps at
+# SS, and the full mode keeps eco_setup_margin.
+set eco_block_guard_slack 150
