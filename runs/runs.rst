@@ -581,3 +581,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 4,029.1
      - Closure runs
+   * - T24
+     - development run D5 at ``d590cff`` on P24: tree from ``d590cff`` (far sinks keep their level)
+     - ``trc_top``
+     - GDS, hand-off (no sign-off; three own scripts)
+     - +11.1 (flow, last ECO session); flat -9.5
+     - \-
+     - +6.3 (flow); flat +3.4 (FF, ``low``)
+     - 0
+     - 0
+     - \-
+     - Closure runs
+   * - T25
+     - development run D6 on T24's route: ECO from the block pin rules
+     - ``trc_top``
+     - GDS, sign-off (PASS)
+     - +10.5 (sign-off); flat -10.1
+     - 0
+     - +3.5 (FF, ``low``, sign-off); flat +3.9 (FF)
+     - 0
+     - 0
+     - 4,048.3
+     - Closure runs
