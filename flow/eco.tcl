@@ -75,6 +75,46 @@ foreach net [$block getNets] {
 # (flow/eco.sh sets ECO_ROOT_TRIM) each chain of the level's root_delays gains or loses buffers at
 # its end by the mean of its tree on the extracted wires, by the delay that one buffer of the
 # chain adds there. The nets that change are routed again with the repair's.
+# The ports' registers of a clock in the level's eco_trim_port_clocks follow the top's own through
+# the port feeds, which the trim leaves as they are. Such a chain is trimmed toward the mean of the
+# ports' registers, so that the top's registers stay level with the ports': the flat analysis of
+# both levels counts the port budgets from the register nearest the mean of all registers, the
+# top's sign-off from the one nearest the mean of the top's own.
+# The mean arrival (ps) at the SS corner of the registers of the level's block instances for a
+# clock, from the arrival at each block's clock pin of that name and the block's own latency in
+# the session's mode (written with its timing views).
+proc block_register_mean {clock} {
+  global mode
+  set latency {}
+  set path build/trc_port/trc_port.latency.$mode.SS
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set latency {*}$line
+    }
+  }
+  close $file
+  if {![dict exists $latency $clock]} {
+    error "ECO: $path gives no latency of $clock"
+  }
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach cell [get_cells -filter "ref_name == trc_port" *] {
+    set pin [get_pins [get_full_name $cell]/$clock]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock SS]} {
+      error "ECO: [get_full_name $pin] has no arrival of $clock at SS"
+    }
+    set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $clock SS]] + [dict get $latency $clock]}]
+    incr count
+  }
+  if {!$count} {
+    error "ECO: no block instance for the trim of $clock toward its ports"
+  }
+  return [expr {$total / $count}]
+}
+
 proc chain_length {name} {
   set block [ord::get_db_block]
   set count 0
@@ -132,9 +172,14 @@ proc resize_chain {name master stage_change} {
 }
 
 proc trim_root_chains {} {
-  global root_delays clock_roots delay_buffer root_paired_clocks
+  global root_delays clock_roots delay_buffer root_paired_clocks eco_trim_port_clocks
   set block [ord::get_db_block]
   foreach {clock target} $root_delays {
+    set toward "the target"
+    if {[info exists eco_trim_port_clocks] && $clock in $eco_trim_port_clocks} {
+      set target [block_register_mean $clock]
+      set toward "the ports' registers"
+    }
     # Paired chains (flow/root_delays.tcl) change by whole pairs and never invert the clock.
     set cell $delay_buffer
     set stage_count 1
@@ -156,8 +201,8 @@ proc trim_root_chains {} {
     set step [expr {($last - $first) / $count}]
     set change [expr {int(round(($target - $mean) / $step))}]
     set change [expr {max($change, 1 - $count)}]
-    puts [format "ECO: %s root: mean %.1f ps at SS against %.1f, %d steps of %.1f ps, change %+d" \
-      $clock $mean $target $count $step $change]
+    puts [format "ECO: %s root: mean %.1f ps at SS against %.1f (%s), %d steps of %.1f ps, change %+d" \
+      $clock $mean $target $toward $count $step $change]
     set stages [resize_chain $name $master [expr {$change * $stage_count}]]
     if {$change} {
       puts [format "ECO: %s root: mean %.1f ps at SS with %d steps" $clock [tree_mean $clock $root_net] \

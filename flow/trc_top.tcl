@@ -161,6 +161,12 @@ set eco_slew_margin 10
 set eco_hold_buffer HB1xp67_ASAP7_75t_L
 # The root chains are trimmed on the extracted wires of the routed trees (see flow/eco.tcl).
 set eco_root_trim 1
+# Clocks whose port feeds follow the top's registers (flow/port_feeds.tcl): their chains are
+# trimmed toward the mean of the ports' registers, not the insertion target (see flow/eco.tcl).
+# Trimmed toward the target alone, a chain moves the top's registers against the ports' by up to
+# a step (about 16 ps at SS for a pair of the clk_dbg chain), and the flat analysis then counts the
+# input budgets from a register that much later than the top's own reference.
+set eco_trim_port_clocks {clk_dbg clk_ring}
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.
 set eco_hold_buffer_room 60
