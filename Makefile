@@ -176,7 +176,8 @@ build/$(1)/5_3_route.odb: build/$(1)/route.stamp
 	@$$(call run,build/$(1)/logs/5_3_route.log,LEVEL=$(1) $(OR) flow/detail_route.tcl)
 
 build/$(1)/finish.stamp: build/$(1)/5_4_eco.odb FORCE
-	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/finish.tcl flow/extract.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO
+	@$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^) flow/finish.tcl flow/extract.tcl $(COMMON) settings:flow/$(1).tcl:ROUTING settings:flow/$(1).tcl:ECO \
+		settings:flow/$(1).tcl:FINISH
 
 build/$(1)/6_final.odb: build/$(1)/finish.stamp
 	@echo "fill and extraction $(1)"

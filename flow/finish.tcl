@@ -52,6 +52,24 @@ foreach round {1 2 3 4} {
   if {!$count} break
 }
 puts "cells swapped to LVT: [llength [lsort -unique $swapped]]"
+
+# LISTED SWAPS
+# Cells that the level's settings name (finish_vt_swaps) take the master given for each, of the
+# same footprint and pins, for timing that only the flat analysis of both levels shows.
+foreach {name master} $finish_vt_swaps {
+  set inst [[ord::get_db_block] findInst $name]
+  set new [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $new eq "NULL"} {
+    error "finish: no cell $name or master $master for a listed swap"
+  }
+  set old [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] || \
+      [lsort [lmap term [$old getMTerms] {$term getName}]] ne [lsort [lmap term [$new getMTerms] {$term getName}]]} {
+    error "finish: $master does not share the footprint and pins of $name ([$old getName])"
+  }
+  $inst swapMaster $new
+  puts "listed swap: $name from [$old getName] to $master"
+}
 report_worst_slack -max
 report_worst_slack -min
 

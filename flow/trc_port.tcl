@@ -85,3 +85,6 @@ set eco_hold_buffer HB1xp67_ASAP7_75t_L
 # Setup slack that an endpoint keeps for one more hold buffer (ps), about twice the buffer's delay
 # at SS.
 set eco_hold_buffer_room 60
+# FINISH
+# The finish stage swaps no cell by name (see flow/finish.tcl).
+set finish_vt_swaps {}

@@ -178,3 +178,17 @@ set eco_block_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
 # buffers and not to the hold repair: the repair's largest buffer (HB4xp67) takes about 120 ps at
 # SS, and the full mode keeps eco_setup_margin.
 set eco_block_guard_slack 150
+# FINISH
+# Cells that the finish stage swaps by name to another threshold voltage of the same footprint,
+# which keeps pins and wires (see flow/finish.tcl): name, new master. The flat analysis of both
+# levels reads the link_valid paths into port 0 about 5 ps worse than the top's analysis with the
+# port's model, on hold at FF in the low mode and on setup at SS in the full mode, and leaves them
+# a window of a few ps that the top's ECO does not see. The two SLVT buffers between link0_valid
+# and the port's pin take RVT, which the flat analysis of T26's final database (same parasitics,
+# cells swapped in the timer) read at +0.8 ps of hold in low and +0.3 ps of setup in full, against
+# -4.4 and +17.7 ps with both in SLVT. Of the single swaps and resizes of either buffer it tried,
+# none held both at or above zero.
+set finish_vt_swaps {
+  input5323 BUFx6f_ASAP7_75t_R
+  hold11356 BUFx6f_ASAP7_75t_R
+}

@@ -603,3 +603,25 @@ router's count; a dash means the run did not reach that stage.
      - 0
      - 4,048.3
      - Closure runs
+   * - T26
+     - development run D7 on T24's route: ECO with the root trim toward the ports' registers
+     - ``trc_top``
+     - GDS, sign-off (PASS)
+     - +8.6 (sign-off); flat +3.0
+     - 0
+     - +0.9 (FF, ``low``, sign-off); flat -4.4 (FF, ``low``)
+     - 0
+     - 0
+     - 4,028.2
+     - Closure runs
+   * - T27
+     - development run D8 on T26's ECO: finish with two listed threshold swaps
+     - ``trc_top``
+     - GDS, sign-off (PASS)
+     - +6.9 (sign-off); flat +0.3
+     - 0
+     - +6.0 (FF, ``low``, sign-off); flat +0.8 (FF, ``low``)
+     - 0
+     - 0
+     - 4,028.2
+     - Closure runs

@@ -16,16 +16,16 @@ trc_port,timed_endpoints,31330
 trc_port,wire_length_um,130113
 trc_top,bench_egress_flits_per_kcycle,1000
 trc_top,bench_port_flits_per_kcycle,500
-trc_top,cell_area_um2,4048.27
+trc_top,cell_area_um2,4028.22
 trc_top,core_area_um2,69952.2
 trc_top,die_area_um2,72429.2
 trc_top,excepted_endpoints,2878
 trc_top,exceptions,83
-trc_top,hold_slack_ns,0.003513
+trc_top,hold_slack_ns,0.006031
 trc_top,max_delays_ns,17.509
 trc_top,period_ns,1
-trc_top,power_mw,130.455
-trc_top,setup_slack_ns,0.010546
+trc_top,power_mw,130.399
+trc_top,setup_slack_ns,0.006934
 trc_top,synth_cells,17920
 trc_top,timed_endpoints,35920
-trc_top,wire_length_um,469534
+trc_top,wire_length_um,469273

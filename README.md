@@ -31,7 +31,7 @@ commit `2cb27f6`. Every one of the project's own scripts passes but the clock
 mux phases, which miss the 500 ps floor, so `signoff run --release` was not
 run.
 
-**Main branch: release 1.2 work, run D6.** The main branch adds spare cells to
+**Main branch: release 1.2 work, run D8.** The main branch adds spare cells to
 both levels (the specification, ECO provisions), a revision field in the top's
 `ID` drawn from tie pairs that a metal edit can swap (0x54524310; the
 interface specification), a metal-only ECO flow with its trial
@@ -39,24 +39,28 @@ interface specification), a metal-only ECO flow with its trial
 fourth attempt at the mux phases, count reports that take the sources in turn
 (the interface specification, Order and priority; the testbench's `errors` run
 checks it), a clock tree stage that gives far sinks a buffer of their own at
-their level of the tree, and timing ECO rules for hold at block pins under the
-full mode's setup. Its latest layouts are P24 and T25 (`runs/closure.rst`,
-Development runs D5 and D6):
+their level of the tree, timing ECO rules for hold at block pins under the
+full mode's setup, an ECO trim of the root chains that keeps the top's
+registers level with the ports', and two threshold swaps by name in the
+finish stage. Its latest layouts are P24 and T27 (`runs/closure.rst`,
+Development runs D5 to D8):
 
 - `trc_port` (P24): SIGNOFF PASS, 27 checks, judged in D4 at `bea8bcb`. Its
   tree stage and timing ECO ran again in D4, and two of its ECO sessions in
-  D6, and wrote the same databases. Setup +5.3 ps at SS, hold +3.9 ps at FF,
+  D6, and wrote the same databases. Its ECO and finish stages were not run
+  again at D7's root trim and D8's listed swaps, which act only where the
+  level's settings name clocks or cells (the port's name none). Setup
+  +5.3 ps at SS, hold +3.9 ps at FF,
   7.58 mW, 3,831.0 um2 of cells.
-- `trc_top` (T25, built on P24's views): SIGNOFF PASS, 29 checks, every
-  sign-off check within its bar: setup +10.5 ps at SS, hold +3.5 ps at FF
+- `trc_top` (T27, built on P24's views): SIGNOFF PASS, 29 checks, every
+  sign-off check within its bar: setup +6.9 ps at SS, hold +6.0 ps at FF
   (in low), clock slope 58.9 ps at worst at TT (0 of 4,776 clock pins over
-  60 ps), IR drop 2.39%, 130.46 mW, 4,048.3 um2 of cells.
-- The project's own scripts on T25 and P24: flat timing passes hold in every
-  mode and misses setup at SS in full by 10.1 ps on port 0's scan input path,
-  and on four more paths from the top's inputs into the ports; the mux phases
-  miss at SS and FF in full. The clock report (skew and insertion), spares,
-  utilization, the SLVT share, scan shift, four-state and the switch test
-  pass.
+  60 ps), IR drop 2.39%, 130.4 mW, 4,028.2 um2 of cells.
+- The project's own scripts on T27 and P24: flat timing passes setup and
+  hold in every mode (setup +0.3 ps at SS in full, hold +0.8 ps at FF in
+  low); the mux phases miss at SS and FF in full. The clock report (skew and
+  insertion), spares, utilization, the SLVT share, scan shift, four-state and
+  the switch test pass.
 
 Release 1.2 is recorded only from a clean `make signoff` with both levels at
 SIGNOFF PASS and the own scripts' misses settled.
@@ -72,59 +76,57 @@ order.
 Targets and results
 -------------------
 
-Development run D6: P24 is its port (judged at `bea8bcb` in D4), T25 its top.
+Development run D8: P24 is its port (judged at `bea8bcb` in D4), T27 its top.
 The flat timing, clock report and mux phase figures are the project's own
 scripts on both final layouts; the rest is the sign-off command's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FULL | >= 0 | port +5.3 ps; top +10.5 ps; flat -10.1 ps | sign-off; own flat timing |
-| Setup at SS, LOW | >= 0 | port +148.7 ps; top +22.9 ps; flat +23.4 ps | sign-off; own flat timing |
+| Setup at SS, FULL | >= 0 | port +5.3 ps; top +6.9 ps; flat +0.3 ps | sign-off; own flat timing |
+| Setup at SS, LOW | >= 0 | port +148.7 ps; top +21.4 ps; flat +21.1 ps | sign-off; own flat timing |
 | Setup at SS, SHIFT | >= 0 | port +148.7 ps; top +264.0 ps; flat +296.5 ps | sign-off; own flat timing |
-| Hold at SS and FF, every mode | >= 0 | port +3.9 ps at FF in every mode (+6.0 ps at SS in shift); top +6.9 / +3.5 / +12.4 ps at FF in full / low / shift, +14.9 ps at SS; flat +3.9 / +3.9 / +5.4 ps at FF, +14.9 / +14.9 / +18.3 ps at SS | sign-off; own flat timing |
-| Core skew | 80 ps in a port, 100 ps across | in a port 24.4 ps; across the hierarchy 65.4 ps at SS in full, 69.1 ps in low, 56.4 ps at FF | own clock report |
-| Core insertion delay | 600 ps within 50 | 573.6 to 639.1 ps at SS in full; 567.2 to 636.3 ps in low | own clock report |
+| Hold at SS and FF, every mode | >= 0 | port +3.9 ps at FF in every mode (+6.0 ps at SS in shift); top +7.1 / +6.0 / +12.4 ps at FF in full / low / shift, +14.7 ps at SS; flat +3.5 / +0.8 / +5.4 ps at FF, +14.7 / +14.7 / +18.3 ps at SS | sign-off; own flat timing |
+| Core skew | 80 ps in a port, 100 ps across | in a port 24.4 ps; across the hierarchy 53.3 ps at SS in full, 55.1 ps in low, 56.4 ps at FF | own clock report |
+| Core insertion delay | 600 ps within 50 | 588.9 to 642.2 ps at SS in full; 581.1 to 636.2 ps in low | own clock report |
 | Clock slew | 60 ps | port 28.9 ps; top 58.9 ps at TT | sign-off |
 | Port register clock skew | 5% of the period or 30 ps from the mean (3% with macros) | met at both levels | sign-off |
-| SLVT share | <= 35% | 4.6% of the cells (port 3.6%, top 8.2%) | own SLVT script |
+| SLVT share | <= 35% | 4.4% of the cells (port 3.6%, top 7.6%) | own SLVT script |
 | Static IR drop | 3% per rail (port 0.5%, top 2.5%) | port 0.13%; top 2.39% (VDD; VSS 2.19%), fed at the specification's bump points | sign-off |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Egress flits per 1,000 core cycles | 1,000 | 1,000 | testbench workload |
 | Port flits per 1,000 core cycles | 500 | 500 (1-flit and 8-flit messages) | testbench workload |
-| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on T25's and P24's netlists (zero-delay) | switch test |
-| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 490.99 ps high at SS and 497.93 ps high at FF in full; low passes | switch test, own mux phase script |
-| Utilization | port 58%, top 52% | routed, port 63.4%, top 53.6% (own utilization script) | floorplan, sign-off |
-| Power at TT | reported, no target | port 7.58 mW; top with ports 130.46 mW (the SRAMs about 113 mW, from estimates) | sign-off |
+| 20 rate switches under traffic | no flit lost, repeated or reordered | pass on RTL and on T27's and P24's netlists (zero-delay) | switch test |
+| Shortest clock mux phase | >= 500 ps | 500 ps in zero-delay simulation; STA after routing 491.03 ps high at SS and 497.90 ps high at FF in full; low passes | switch test, own mux phase script |
+| Utilization | port 58%, top 52% | routed, port 63.4%, top 53.5% (own utilization script) | floorplan, sign-off |
+| Power at TT | reported, no target | port 7.58 mW; top with ports 130.4 mW (the SRAMs about 113 mW, from estimates) | sign-off |
 | Coverage | 90% lines and branches | port 99.7% / 98.9%; top 99.6% / 98.8% | sign-off |
 
 The run records are in `runs/`: the run table, the port sizing, the placement
 of both levels, the port's scan, clock tree and routing, the top's clock tree
 and routing, the top's power grid, and the closure runs. `runs/signoff.csv`
-holds the port's figures from P24 and the top's from T25.
+holds the port's figures from P24 and the top's from T27.
 
 Open items
 ----------
 
 The sign-off command judges both levels; `signoff/pending` lists every check
-that fails, with its figure and cause. Open, on D6:
+that fails, with its figure and cause. Open, on D8:
 
 - The clock mux phases (own script), after four attempts (matched inverter
   pairs, the `NAND2x2` output gate, the root buffer held beside the gate,
-  paired chains and feeds with a sized input pair): 490.99 ps high at SS and
-  497.93 ps at FF in full at the top's core mux, 0.5 ps under the figure
-  listed before at SS (491.5 ps, D4); best 491.6 ps at SS (D3) and 498.0 ps
-  at FF (C9, C10, D1), against a floor equal to the half period. At the top's
-  mux 6.1 ps of the high phase are lost ahead of its first inverter, on the
-  `clk_dbg` input's driver and wire.
-- Flat timing's setup at SS in full (own script): -10.1 ps on `scan_in[4]`
-  into port 0's scan input, and four more paths from the top's inputs into
-  the ports down to -0.8 ps; worse than the -2.4 ps listed before (D4), best
-  -0.9 ps (D3). The top's sign-off reads the first at +10.5 ps at the port's
-  pin. The flat analysis counts the full mode's input budgets from a register
-  17.5 ps later at SS than the top's own analysis does (681.2 against
-  663.6 ps; 0.3 ps apart in T23), and the path carries a full-mode hold
-  buffer of 35.9 ps at SS that the timing ECO put in on the estimate with
-  26 ps of setup to spare.
+  paired chains and feeds with a sized input pair): 491.03 ps high at SS and
+  497.90 ps at FF in full at the top's core mux, 0.5 ps under the figure
+  listed before D6 at SS (491.5 ps, D4); best 491.6 ps at SS (D3) and
+  498.0 ps at FF (C9, C10, D1), against a floor equal to the half period. At
+  the top's mux 6.1 ps of the high phase are lost ahead of its first
+  inverter, on the `clk_dbg` input's driver and wire.
+- Flat timing passes in every mode on T27, with little to spare at port 0's
+  `link_valid` input: +0.3 ps of setup at SS in full and +0.8 ps of hold at
+  FF in low. The flat analysis reads those paths about 5 ps worse on each
+  side than the top's sign-off with the port's model, and the finish stage
+  meets both only by two threshold swaps by name (`finish_vt_swaps` in
+  `flow/trc_top.tcl`), which hold for this routed database alone. The
+  timing ECO has no rule that sees that difference.
 - A clean `make signoff` takes about 2 h 20 min to 3 h on this machine (C9,
   alone: port 56 min, top and hand-off 74 min, the top's sign-off about
   23 min, the own scripts 15 min; C10, beside a sign-off of another build:
@@ -149,8 +151,9 @@ that fails, with its figure and cause. Open, on D6:
   write, so the discard fence and the bypass of a waiting queue write rest on
   the testbench and its cover build.
 - The testbench's runs exceed the 40 s that keeps gate-level simulation and
-  mutants quick: the top's sign-off in D6 read 42 s, and the port's in D4
-  45 s, on a machine shared with other runs.
+  mutants quick at the port: its sign-off in D4 read 45 s, on a machine
+  shared with other runs. The top's sign-offs in D7 and D8 gave no such
+  note (D6: 42 s).
 
 Building
 --------
