@@ -119,7 +119,11 @@ that fails, with its figure and cause. Open, on D8:
   listed before D6 at SS (491.5 ps, D4); best 491.6 ps at SS (D3) and
   498.0 ps at FF (C9, C10, D1), against a floor equal to the half period. At
   the top's mux 6.1 ps of the high phase are lost ahead of its first
-  inverter, on the `clk_dbg` input's driver and wire.
+  inverter, on the `clk_dbg` input's driver and wire. A timer trial on
+  T27's database (`runs/closure.rst`, Development run D8) read 499.25 ps at
+  SS and 499.67 ps at FF with the `clk_dbg` leg's first inverter and clock
+  gate in SLVT, which also bring the top's core clock 39 ps earlier; no
+  layout has been built with it.
 - Flat timing passes in every mode on T27, with little to spare at port 0's
   `link_valid` input: +0.3 ps of setup at SS in full and +0.8 ps of hold at
   FF in low. The flat analysis reads those paths about 5 ps worse on each
